@@ -1,0 +1,260 @@
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding was fixed in the specification unless
+the table gives a reason for none, and the last column names the testbench
+run or flow run that covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Carriers k = -262 and -260 share staging word 258 and arrive two
+       carriers apart. At one carrier a cycle the second read reaches the
+       bank before the first write, and at the lane rate even a pair one
+       carrier apart is missed by a bypass that looks back one write only.
+       The later write undoes the earlier slot.
+     - serious
+     - Every staging read is compared with every write not yet in the
+       bank, across symbol boundaries too, and takes the word from the
+       youngest match. The pairs to distance 7 are listed in the
+       architecture.
+     - staging_pairs (every listed pair at both lane rates, value by
+       value)
+   * - R2
+     - The bench put its wide gaps before the FIC symbols, but decoding
+       follows a symbol. Symbol 4 leaves about 16,600 cycles of decoding and
+       symbol 5 arrives 1,550 to 3,100 cycles later, so FIBs 7 to 12 of every
+       frame and every selected MSC symbol overran.
+     - serious
+     - After each symbol with decode work the testbench waits that
+       symbol's decode time from the throughput table. Only the run that
+       overruns on purpose shortens the gap.
+     - workload (no overrun, and ``os_err`` only on each entry's first 15
+       frames), overrun
+   * - R3
+     - With ``os_ready`` low for 1 ms during a 36-CU symbol, the next burst
+       cut the pass, and the next 15 frames took a sixteenth of their bits
+       from stale slots with ``os_err`` low. Rewriting entry 0 from 12 to 6
+       CUs moved entry 1's region from word 576 to 288, and a table write
+       between two symbols of one CIF split a frame across two profiles.
+     - serious
+     - A 16-CIF incomplete history per entry, with ``os_err`` on every frame
+       that reads a marked CIF. A commit copies every setting into a pending
+       set that becomes active at a CIF boundary. Each entry has its own
+       base word, and overlapping entries are rejected.
+     - overrun (``os_ready`` low across a selected symbol, ``os_err`` on
+       the cut frame and the 15 after it), subchannels (one entry replaced
+       while the other stays clean, ``rst_cfg_n`` alone in mid-decode),
+       table_change
+   * - R4
+     - Lane B empty, both pointers at 100. ``rst_fb_n`` alone set the write
+       pointer to 0, four Gray bits at once, so the core could compute 3 to
+       127 entries and pop stale data. ``rst_core_n`` alone left the write
+       pointer at 100 against a read pointer of 0, and the core popped 100
+       entries.
+     - serious
+     - Either reset restarts both sides of the FIFO through a request and
+       acknowledge handshake, each flop is reset only by its own domain, and
+       the read side discards entries up to the next marker.
+     - resets (each lane reset and ``rst_core_n`` alone with the pointers
+       mid-range, in mid-burst, and a burst in the first cycle after the
+       release)
+   * - R5
+     - Lane B absent for symbol 21 and back at 22 gave z22 x conj(z20), two
+       DQPSK steps, summed at full weight with no ``os_err``. A lane that
+       stopped at carrier 1000 stalled the core until the healthy lane's
+       FIFO overflowed.
+     - serious
+     - A reference-valid flag per lane (a lane that missed part of a symbol
+       stays out of the next one), a 48-carrier start window and a
+       16-carrier stall limit.
+     - lane_faults (bursts 32 carriers apart in both orders, a lane absent
+       for one symbol, a lane stopping mid-burst)
+   * - R6
+     - The chains ran through the reset synchronizers, so each 0 shifted
+       through the last ``rst_core_n`` flop reset every core flop and
+       cleared the chains, and the reset pins were free in ``shift``.
+     - serious
+     - Each synchronizer passes its pin through when ``test_mode`` is high,
+       and ``shift`` holds all four reset pins at 1 by case analysis.
+     - the scan shift simulation through every chain, sign-off timing in
+       ``shift`` mode
+   * - R7
+     - A duty-cycle term of 1.22 ns (5% of 24.414 ns) as edge-to-edge
+       uncertainty landed on every capture flop, since each capture is
+       launched by the opposite edge, leaving about -0.64 ns of setup at
+       zero skew.
+     - serious
+     - No duty term in the SDC, because the 50% waveform is exact at the
+       pins. The one half-cycle path inside a lane domain keeps 1.221 ns
+       more slack than the SDC reports.
+     - sign-off timing, ``func`` mode, both corners (lane capture setup and
+       hold), the lane half-cycle margin in the project's timing report
+   * - R8
+     - A 40 um channel with 20 um halos left no room for the macro-edge
+       registers, ten sky130 SRAMs with 40 um channels had failed global
+       routing, and the corner slots would have held 0.42 mm2 of cells in
+       0.68 mm2.
+     - serious
+     - 60 um channels with 10 um halos, macros flush with the core edge,
+       logic spread into the channels beside its macros, a 70% ceiling on
+       local density, and the outline fixed at RTL freeze from the measured
+       area (the grid needs a core of 4.168 mm2, 45% of 0.45 mm2 of cells
+       gives 4.02).
+     - the global route of the first floorplan with its congestion map, the
+       floorplan check in CI
+   * - R9
+     - ``clk_cfg`` samples every other core edge, so a one-cycle core event
+       on the other edge is never seen. Half of all overrun and CRC events
+       went uncounted while timing passed, and a one-cycle cfg strobe acted
+       twice in the core.
+     - serious
+     - Counters live in the core domain and are read over the synchronous
+       path. Commands to the core are levels or four-phase handshakes.
+     - counters (events on both core phases and in consecutive cycles, read
+       back exactly)
+   * - R10
+     - The locked cell ceiling of 68,000 was read as relaxing the 34,000
+       estimate.
+     - raised as serious
+     - Not changed. The ceiling guards against gross growth and is twice the
+       estimate because synthesis settings alone move the count by half.
+       The size is set by ``NUM_ACS`` at the first synthesis and tracked
+       against 34,000.
+     - the cell counts of the first synthesis, recorded in the run table
+   * - R11
+     - ``clk_scan`` drives the lane and cfg trees, whose setup uncertainty
+       is 0.49 ns, but carried less.
+     - minor
+     - 0.49 ns on ``clk_scan``.
+     - sign-off timing, ``shift`` mode
+   * - R12
+     - The kit's Liberty already charges 13.81 pJ a clock edge on each port,
+       4.52 mW per macro at 81.92 MHz, and a locked macro power of 4 mW
+       would have been added on top.
+     - minor
+     - No macro power in the limits. The power report shows each active
+       macro at 4 mW or more.
+     - sign-off power and IR drop, from the workload's activity
+   * - R13
+     - The negative-edge scan capture flop needs about 0.69 ns of setup at
+       ss, which leaves about 0.32 ns at zero skew, so setup fails from
+       -0.32 ns although the window is +/-0.6 ns. Buffers and delay cells
+       drift about +0.24 ns from ss to ff.
+     - minor
+     - Aim at +0.2 ns at ss and check every capture flop at both corners.
+     - the capture-skew report, both corners
+   * - R14
+     - At 4 units a new metric is written before the old metric of the same
+       state has been read, so the metrics cannot be updated in place, and a
+       serial add, compare and select does not fit one cycle.
+     - minor
+     - Two metric banks that swap every step, the written bank shifting in
+       two chains that form the trellis shuffle, 8-bit modular metrics, and
+       the compare taken from metric and branch-metric differences in
+       parallel with the adds.
+     - sign-off timing, ``func`` mode at ss, with no exception on the loop,
+       and workload
+   * - R15
+     - The SRAM address and mask pins have a 0.04 ns slew limit, and the
+       best buffer gives 0.05 ns into 10 fF at ss.
+     - minor
+     - The SDC's design-wide max transition applies to those pins, and they
+       are listed as macro pins with that reason in the sign-off
+       configuration.
+     - sign-off electrical check
+   * - R16
+     - ``os_valid`` falls during a core reset without ``os_last``, so the
+       DSP could join a cut block to the next one.
+     - minor
+     - The chip resets the DSP's stream input with ``rst_core_n``, and the
+       first block after the reset is whole.
+     - resets (``rst_core_n`` alone mid-block)
+
+Second review
+-------------
+
+A later reading of the plan found six more cases. Each held for the plan as
+written, and the specification now settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 38 22
+
+   * - case
+     - failing case
+     - rule now specified
+     - covered by
+   * - 1
+     - Lane B disabled and ``rst_fa_n`` asserted during symbol 20. The core
+       saw the markers of 19 and 21 only and counted 21 as 20, so every
+       later symbol landed 48 CUs early and its frames left without
+       ``os_err``. A core reset in mid-frame left the same gap.
+     - Frame sync is lost after a core reset, whenever no lane is usable,
+       and after a time-out without a symbol. Symbols are then discarded
+       until the next phase reference, and every entry's whole history is
+       marked incomplete.
+     - review_cases, resets
+   * - 2
+     - Both lanes stalled in the symbol that held all 36 selected CUs of CIF
+       r. Frame r ended with ``os_err``, but frames r+1 to r+15, each with a
+       sixteenth of its bits from CIF r, did not.
+     - A lost or partly received symbol that carries CUs of an enabled
+       entry marks its CIF incomplete for that entry, so frames r to r+15
+       all end with ``os_err``.
+     - review_cases
+   * - 3
+     - ``rst_fa_n`` fell just before a ``clk_core`` edge in mid-burst. The
+       read pointer and its synchronizers, which are core flops, changed in
+       the setup window of pairing logic that was not in reset, so lane B
+       could pop a carrier without the carrier address advancing.
+     - Every flop is reset asynchronously by its own domain only. A lane
+       reset reaches the core through a synchronizer, blocks the read side
+       before a disturbed pointer can reach its comparison, and the read
+       pointer is then cleared synchronously. Flops that the other of
+       ``clk_core`` and ``clk_cfg`` samples clear synchronously as well.
+     - resets (``rst_fa_n`` alone in mid-burst), lane_faults, the sign-off
+       crossing check
+   * - 4
+     - After one commit, ``rst_cfg_n`` alone returned the commit toggle to
+       0, which the core took as a new commit of the cleared table. After
+       ``rst_core_n`` alone, whether the table was reloaded depended on the
+       parity of the number of commits.
+     - The commit is a request level held until the core acknowledges and
+       cleared by ``rst_cfg_n``. ``rst_cfg_n`` alone keeps the core's table.
+       After ``rst_core_n`` the core has no table until the next commit, and
+       a request pending at the release is served.
+     - review_cases, table_change, resets (each reset alone after an odd
+       and an even number of commits)
+   * - 5
+     - The core copied the live registers at the CIF boundary, so an entry
+       written but deliberately not committed went live with the wrong CUs
+       or profile, and after 15 CIFs its frames left without ``os_err``.
+     - A commit copies every setting into a pending set as soon as the core
+       accepts it, while further settings writes stall, and the pending set
+       becomes active at the next CIF boundary.
+     - table_change, review_cases (entries written, not committed, across a
+       boundary)
+   * - 6
+     - The DSP held ``os_ready`` low after three words of a FIB and an
+       overrun followed. Whether the FIB ended with a fourth word or was
+       padded to eight was open, and a stall of a whole frame left up to 28
+       blocks that each needed a word in a full FIFO.
+     - A started block ends early with one filler word (data 0, ``os_last``,
+       ``os_err``), for which one FIFO place is always free. A block not
+       started is omitted and counted in ``BLOCK_DROP_COUNT``.
+     - overrun (``os_ready`` low mid-FIB, and a stall across a whole frame
+       with the count read back)

@@ -1,0 +1,145 @@
+Integration notes
+=================
+
+``cdec`` is placed at the chip's top level as one hardened macro with all
+signal pins on its south edge, in the order given in ``interface.rst``. It
+needs four functional clocks, four reset pins and the chip grid on its met5
+straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - clock
+     - what the chip must keep
+   * - ``clk_core``
+     - 81.92 MHz from the chip PLL.
+   * - ``clk_cfg``
+     - exactly ``clk_core`` divided by two, from the same PLL through the
+       clock controller, with every rising edge aligned to a rising edge of
+       ``clk_core`` at our pins. The block times the paths between the two
+       as synchronous paths of one core period, and its trees are balanced
+       to each other from the pins inward. Any skew between the two pins is
+       therefore taken from those paths. The timing view has no internal
+       paths, so the chip must keep the skew between the two pins below the
+       worst slack of the ``clk_core`` to ``clk_cfg`` paths in the block's
+       sign-off timing report, at both corners.
+   * - ``clk_fa``, ``clk_fb``
+     - forwarded by each front end, 40.96 MHz, 45 to 55% duty, asynchronous
+       to every other clock and to each other. Each lane's clock and data
+       must reach our pins with the data valid from 1.8 ns before to 1.8 ns
+       after each clock edge, so the chip routes each lane's 14 pins as a
+       matched group. The clock must run for one rising edge after the last
+       carrier of a burst.
+   * - ``clk_scan``
+     - 25 MHz from the test controller, used only while ``test_mode`` is
+       high.
+
+The AXI4-Lite bridge launches and captures on ``clk_cfg`` itself, and the DSP
+on ``clk_core``. The budgets at our pins are 12.2 ns each way for AXI4-Lite
+and 5.5 ns each way for the stream, counted from the mean clock arrival at
+the block's port registers.
+
+Resets
+------
+
+Each of ``rst_core_n``, ``rst_cfg_n``, ``rst_fa_n`` and ``rst_fb_n`` may be
+asserted at any time and released in any order. The block synchronizes each
+release to its own clock, so the chip needs no synchronizer of its own, but
+the clock of a domain must run while its reset is released.
+
+The chip must reset the DSP's stream input with ``rst_core_n``. A core reset
+drops ``os_valid`` at once, so a block in progress on the stream ends
+without ``os_last``. With its input reset by the same pin, the DSP discards
+the partial block instead of joining it to the next one. The first block
+that the block sends after the reset is whole.
+
+``rst_cfg_n`` alone leaves decoding running with the last committed table.
+The bridge must allow for writes that stall with ``axi_awready`` low. A
+write to ``CTRL``, ``COMMIT`` or a table entry waits while a commit is being
+acknowledged, and for the whole of a core reset if a commit request is
+pending.
+
+In functional use ``test_mode`` and ``scan_en`` must be held low, and all
+four reset pins must be held high while the chip shifts its scan chains.
+
+Power
+-----
+
+The supply nets are ``vccd1`` and ``vssd1``. Met5 straps run east to west
+across the whole core, a pair of them (one of each net) every 27.2 um, and
+carry on over the macros. The block is fed where the chip grid
+meets these straps at the west and east edges of the block. Each strap end
+is a feed point, and the block's IR-drop run uses exactly these points as
+its sources. The chip grid must connect to every one of them on both rails.
+
+Static drop inside the block is within 3% of the supply per rail, measured
+from those feed points. The chip's own drop to the feed points adds to it,
+so the chip's budget for that path must leave room for the block's 3%. The
+ten macros draw 45.2 mW when all are clocked on both ports (25.1 mA at
+1.8 V). The cells' share and the total come from the workload's power
+report, which the hand-off includes.
+
+Hand-off
+--------
+
+The Makefile builds every view from a clean checkout. Figures that rest on
+the macros' typical-only model are estimates and are marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - content
+   * - GDS
+     - the block with the macros merged, pin shapes on the layers that the
+       LEF gives
+   * - LEF
+     - the abstract: outline, pins in the south-edge order, obstructions on
+       met1 to met4, and the met5 straps as power pins
+   * - Liberty
+     - timing views at ss_100C_1v60 and ff_n40C_1v95, each written in a
+       run of its own, with the port budgets above as the block's timing
+   * - netlist
+     - the routed netlist with the scan chains stitched
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - one set per mode, ``func`` and ``shift``
+   * - capture-skew report
+     - see below
+   * - power report
+     - from the workload's activity, with each macro's figure
+
+Capture-skew report
+-------------------
+
+The front ends' window is stated at our pins, so the chip needs proof that
+every lane capture flop samples inside it. The report lists, for each lane
+and each capture flop (the rising-edge I and marker flops and the
+falling-edge Q and phase-reference flops), at ss and at ff:
+
+- the clock arrival at the flop, measured from the lane clock pin
+- the data arrival at the flop, measured from its data pin
+- the skew, clock arrival minus data arrival, which must lie within
+  +/-0.6 ns and is aimed at +0.2 ns at ss
+- the setup and hold slack of the capture.
+
+It also gives each lane's clock insertion (at most 3.0 ns) and the margin of
+the lane's half-cycle path, which must keep 1.221 ns more setup slack than
+the SDC reports. A line that misses its limit is marked, and the report
+ends with the count of misses per lane and corner.
+
+Scan
+----
+
+Eight chains run through every flop, the lane capture flops included. They
+are entered at ``scan_in[7:0]`` and leave at ``scan_out[7:0]``, with a
+negative-edge flop at the head of each chain. While ``test_mode`` is high
+every clock root takes ``clk_scan``, and the reset synchronizers pass their
+pins straight through. The chip shifts at 25 MHz with ``scan_en`` high,
+inputs and outputs with 10 ns of the period each way at our pins.
