@@ -1,0 +1,388 @@
+Verification
+============
+
+The top-level testbench drives both lanes with carriers from a Python
+reference model, programs the registers over AXI4-Lite and compares every
+block on the output stream with the blocks the model expects. The model is
+written from the specification (doc/interface.rst and the unit
+specifications in doc/units) and from "Sistema Eureka 147", sections 1.5 to
+1.9. It never looks at the decoder's state beyond what the ports and
+registers show.
+
+Reference model
+---------------
+
+The model is plain Python 3.11 with NumPy, in ``model/``.
+
+==================  ===========================================================
+file                contents
+==================  ===========================================================
+``standard.py``     energy-dispersal PRBS, CRC-16, mother code, puncturing
+                    vectors and profiles, time and frequency interleaving
+``transmitter.py``  FIB assembly, FIC codewords, MSC logical frames, CIFs,
+                    symbol bits, QPSK, pi/4-DQPSK and the two lanes
+``receiver.py``     the demapper and combiner arithmetic, staging words
+``decoder.py``      depuncturing and two Viterbi decoders
+``runs.py``         one bench run: schedule, carrier blocks, expected blocks
+``gen_cases.py``    the runs, and the command that writes ``tests/cases/``
+``loopback.py``     the model's own check of the case files
+==================  ===========================================================
+
+Transmit side
+~~~~~~~~~~~~~
+
+Facts of the standard are computed from its rules wherever it gives one:
+
+- the PRBS of x^9+x^5+1 from the all-ones state ("Sistema Eureka 147",
+  section 1.5.1), restarted for each 768-bit FIC vector and each logical
+  frame,
+- the mother code x0 to x3 of section 1.6.1.1,
+- the 16 delays of the time interleaver (section 1.7, Table 20), which are the
+  4-bit reversal of i mod 16,
+- the frequency interleaving F(n) of section 1.9.6 from the recursion
+  Pi(i) = 13 Pi(i-1) + 511 mod 2,048.
+
+Typed in are the 24 puncturing vectors and the tail vector (section 1.6.1.2,
+Table 14), the EEP profiles of Tables 17 and 19 as formulas in n, and three
+UEP profiles at 32 kbit/s from the standard's UEP table. A profile is
+rejected unless its blocks cover I bits and its coded length fits its CU
+size with less than 64 bits of padding, which checks every typed profile.
+
+A FIB is 30 data bytes and its CRC (x^16+x^12+x^5+1, preset to ones, sent
+complemented). A FIB that must fail has its CRC inverted. Three FIBs form the
+768-bit FIC vector, and the four codewords of a frame are multiplexed over
+symbols 2 to 4 as section 1.9.4.1 gives. Each subchannel carries random
+logical frames, seeded by the run, the subchannel and the frame. CIF r
+carries bit i of logical frame r - d(i mod 16), and CUs that no subchannel
+uses carry the padding PRBS of section 1.8.
+
+Carrier k of symbol l carries q(l,n) with k = F(n). The DQPSK state of each
+carrier starts from a phase reference whose phases are random multiples of
+pi/2, because the receiver only uses it as a reference. Each lane has a
+static two-path channel (echo 0.45 at 5.5 samples for lane A, 0.6 at 9.1 for
+lane B), a level of 900 for a unit carrier on lane A and 720 on lane B,
+complex Gaussian noise with a standard deviation of 45 per component (170 in
+``subchannels`` and 230 in ``workload``), and rounding and clipping to 12
+bits. Every run programs a scale of 11.
+
+Receiver expectations
+~~~~~~~~~~~~~~~~~~~~~
+
+The staging words follow the integer arithmetic of the demapper and the
+combiner exactly (stored8, the products, the power, the CSI update with its
+restart on the phase reference and whenever the lane's reference is not
+valid, the weighting with the stored CSI, the sum of the used lanes and the
+3-bit scaling). The model applies the combiner's rules for a lane that is
+absent, late (its marker 48 or more carriers after the other lane's), stopped
+or in reset: such a lane writes the carrier store for the carriers it
+delivered, is left out of that symbol and the next one, and rejoins two
+symbols later.
+
+The expected data of a block is the transmitted payload, never a decoder's
+output. The cases keep the channel good enough that the decoder must return
+the payload. The integer soft values of most runs carry no sign error, only
+erasures where the CSI is low. In ``workload`` the FIC values carry 17 sign
+errors in 9,216 (and 9% erasures), which both Viterbi decoders of the model
+correct. A FIB expects ``os_err``
+equal to its CRC failure. An MSC frame leaving in CIF r expects ``os_err``
+low only when CIFs r-15 to r were all received whole, in frame sync, with
+the entry active and unchanged, and without an overrun. Otherwise it expects
+``os_err`` high and its data are not compared. A block that an overrun, an
+``os_ready`` stall or a lost symbol can cut is droppable.
+
+Case files
+----------
+
+``python3 model/gen_cases.py`` writes one folder per bench run under
+``tests/cases/`` (the folder name is the run's ``+test=NAME``) and the
+folder's README.rst. It uses fixed seeds, so it rebuilds the folder exactly.
+Each run folder holds three files. All three are ``$readmemh`` text with one
+hex value a line, and ``//`` comments are allowed anywhere. The first line of
+each file is a comment that names the generator.
+
+=================  =========  ==================================================
+file               word       contents
+=================  =========  ==================================================
+``schedule.hex``   64 bits    commands, in time order
+``carriers.hex``   24 bits    carrier blocks, ``{I[11:0], Q[11:0]}`` two's complement
+``expected.hex``   32 bits    expected output blocks
+=================  =========  ==================================================
+
+Carrier blocks
+~~~~~~~~~~~~~~
+
+Block *b* is words ``b*1536`` to ``b*1536+1535`` in arrival order, carrier
+*c* = 0 to 1535, which is k = -768 to -1 and then 1 to 768. A block holds
+one lane's view of one symbol. Each lane has its own blocks, and the
+schedule names the block of each lane for every symbol.
+
+A symbol that carries nothing the run decodes is sent as a repeat: the
+schedule names the block that the lane sent last. The transmitter's phase
+does not move across a repeat, so the next new block is still a correct
+differential step from the carriers the receiver has stored. Noise only
+enters with new blocks.
+
+Schedule
+~~~~~~~~
+
+A command is a header word and zero or more argument words. The opcode is in
+header bits [63:56], and bits that a command does not name are 0. The bench
+runs the commands one after another, and a command starts when the one
+before it has finished.
+
+Every run starts with all four resets asserted for 20 core cycles and
+released together. The schedule begins in the first ``clk_cfg`` cycle after
+the release, so it opens with the register writes and a commit.
+
+=======  ==========  ==========================================================
+opcode   name        fields
+=======  ==========  ==========================================================
+0x01     SYMBOL      [48] phase reference (``fa_sym``/``fb_sym`` also high at
+                     the falling edge of the first carrier), [49] lane A
+                     sends, [50] lane B sends, [51] do not wait for the burst
+                     to end, [52] short symbol, [47:32] signed lane B start
+                     minus lane A start in carriers. Argument 1: [63:32]
+                     lane A block, [31:0] lane B block. Argument 2: [31:16]
+                     and [15:0] the number of carriers after which lane A and
+                     lane B stop (0xFFFF for the whole burst).
+0x02     WAIT        [31:0] core cycles
+0x03     AXI_WR      [49:48] expected BRESP, [47:44] WSTRB, [43:32] address,
+                     [31:0] data
+0x04     AXI_RD      [55:52] source of the expected value (0 the literal in
+                     argument 1, 1 FIBs seen, 2 MSC frames seen, 3 blocks
+                     omitted, each counted by the bench since the last core
+                     reset), [49:48] expected RRESP, [43:32] address.
+                     Argument 1: [63:32] mask, [31:0] expected value.
+0x05     RESET       [35:32] pins asserted together (bit 0 ``rst_core_n``,
+                     1 ``rst_cfg_n``, 2 ``rst_fa_n``, 3 ``rst_fb_n``),
+                     [31:0] core cycles held low. The next command starts in
+                     the first cycle of its own clock after the release.
+0x06     SYNC        wait until both lane drivers have finished their burst
+0x07     READY       ``os_ready``: [33:32] 0 always high, 1 low at random
+                     with probability [15:8]/256 a cycle, 2 held low until the
+                     next READY
+0x08     LANERATE    [32] lane clocks at 24.414 ns (0) or at the core rate
+                     (1), from the next burst on
+0x09     DIAG        [10:0] deinterleaver word. Argument 1: [63:32] mask,
+                     [31:0] expected ``DIAG_DATA``
+0x0A     IDLE        wait until the stream has had no ``os_valid`` for [31:0]
+                     core cycles. Argument 1: [31:0] time-out in core cycles
+0x0B     FIGURE      read ``SYMBOL_CYCLES`` and print
+                     ``FIGURE symbol_cycles N``
+0x0C     EPOCH       the expected blocks of the previous epoch are abandoned
+                     (follows a reset that includes ``rst_core_n``)
+0xFF     END         every block that may not be dropped must have been seen
+=======  ==========  ==========================================================
+
+A lane that stops early holds its clock low for the rest of the burst, and
+its data pins carry junk. A short symbol (bit 52) is different: each sending
+lane gives only its first N carriers from argument 2, its clock keeps
+running, and the next command starts at once, so the next marker ends the
+burst. A SYMBOL with bit 51 set returns as soon as both bursts have started,
+so a WAIT and a RESET can land in mid-burst, and a SYNC then waits for the
+bursts to end. A DIAG follows a WAIT of 100 core cycles after the burst, so
+that the last staging writes have left the combiner.
+
+Expected blocks
+~~~~~~~~~~~~~~~
+
+Each block is a header word followed by its data words (the first
+transmitted bit in bit 31). The word ``0xE0000000`` ends the file.
+
+=========  ===========================================================
+bits       header field
+=========  ===========================================================
+[31:28]    0xA
+[27:26]    ``os_err`` on the last word: 0 must be low, 1 must be high,
+           2 either, 3 either with the data compared only when it is low
+[25]       compare the data words
+[24]       droppable: the block may be omitted (and counted) or cut short
+           by a filler word
+[23:20]    epoch (the number of core resets before it in the schedule)
+[19]       FIB (``os_fic``)
+[17:12]    subchannel ID (0 for a FIB)
+[11:0]     number of words (8 for a FIB, I/32 for an MSC frame)
+=========  ===========================================================
+
+The bench matches blocks per stream, that is the FIC and each subchannel ID,
+in the order of the file. The order between streams is free. A block shorter
+than its header ends with one filler word (data 0, ``os_last`` and
+``os_err`` high) and is accepted only where the block is droppable. A
+droppable block that has not appeared when a later block of its stream
+arrives, or at END, is counted as omitted.
+
+Schedule timing
+---------------
+
+Bench time is short, so symbols that carry nothing to decode cost as little as
+possible. Every symbol of a frame is still sent, because the combiner counts
+markers and loses frame sync on a phase reference that comes early.
+
+- A symbol with decode work is a new, whole burst. Decode work means symbols
+  2 to 4 while FIC decoding is on, or an MSC symbol that holds a CU of an
+  active entry.
+- The symbol before it is a whole repeat, so that both lanes have a valid
+  reference for the decoded symbol.
+- Every other symbol is short, with 16 carriers. The combiner ends it as a
+  lost symbol, which touches no history because it holds no selected CU.
+  SYMBOL_LOST_COUNT counts it, and the expected counter values include it.
+- After a symbol with decode work the bench waits 1,000 + 1.1 x 16 x S core
+  cycles, where S is the number of trellis steps that the symbol completes
+  (a share of I + 6 for each entry with CUs in it, plus 30; 1,030 for an
+  FIC symbol). This covers the pass at 16 cycles a step with NUM_ACS = 4.
+  ``python3 model/gen_cases.py --num-acs N`` sizes the gaps for 2 or 8
+  units.
+- After a whole symbol without decode work the bench waits 200 cycles, and
+  after a short one it goes on at once.
+
+The expected blocks do not depend on the gap, except where a run overruns
+on purpose with a shorter one.
+
+Test plan
+---------
+
+The bench runs the eleven cases below. The cycle counts are the model's
+estimate of bursts, gaps and register accesses at the core clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 10
+
+   * - run
+     - what it shows
+     - clean blocks
+     - core cycles
+   * - ``workload``
+     - One frame at the real lane rate with FIC decoding and two subchannels
+       (UEP 32 kbit/s level 3 and EEP-1A 8 kbit/s, 36 CU), noise that the
+       code must correct. Gives the activity for power.
+     - 12
+     - 176,298
+   * - ``capacity``
+     - Both lanes at the core rate. Prints ``FIGURE symbol_cycles N`` after
+       the third burst (goal 1,600 or less, 1,544 by the combiner's
+       specification). No other run prints it.
+     - 0
+     - 5,398
+   * - ``fic_crc``
+     - One frame of FIBs, four of them with a failing CRC (``os_err`` high,
+       data compared), and CRC_FAIL_COUNT and FIB_COUNT.
+     - 12
+     - 70,340
+   * - ``subchannels``
+     - UEP and EEP subchannels of 36 CU together, clean after the 15-CIF
+       delay (CIF 15). In CIF 14 ``rst_cfg_n`` alone in mid-decode, then
+       entry 1 is replaced at the CIF 16 boundary while entry 0 stays clean
+       (R3). Random ``os_ready``.
+     - 3
+     - 404,387
+   * - ``staging_pairs``
+     - Every staging word after a symbol at each lane rate, and the 18 words
+       holding carriers 1 to 4 apart after offsets of 32 carriers, one lane
+       alone and the lane left out after it (R1).
+     - 706 words
+     - 47,864
+   * - ``lane_faults``
+     - Bursts 32 carriers apart in both orders, lane B absent, lane A
+       stopping at carrier 700, each lane late by 64 carriers and discarded,
+       a symbol lost to an absent and a stopping lane. Staging words after
+       each, the drop counts and SYMBOL_LOST_COUNT (R5).
+     - 100 words
+     - 30,032
+   * - ``overrun``
+     - A deliberate overrun (a short gap after the CIF 0 symbol), and
+       ``os_ready`` held low across the CIF 1 symbol of a 12-word frame, so a
+       started block gets its filler word. Frames of CIF 15 and 16 carry
+       ``os_err``, CIF 17 is clean. OVERRUN_COUNT is 2 and BLOCK_DROP_COUNT
+       equals the bench's count (R2, R3).
+     - 1
+     - 222,676
+   * - ``table_change``
+     - A commit in CIF 0 renumbers the entry from CIF 1 on, an uncommitted
+       write never takes effect, and ``rst_cfg_n`` alone makes no commit
+       (COMMIT reads 0 in the first cycle after).
+     - 0
+     - 51,088
+   * - ``resets``
+     - ``rst_fa_n`` in mid-burst, ``rst_fb_n`` right before a burst,
+       ``rst_cfg_n`` during FIC decoding (FIBs stay exact, ID read in the
+       first cycle after) and ``rst_core_n`` in mid-burst (FIB_COUNT read in
+       the first cycle after, new commit, first block whole) (R4, R16).
+     - 12
+     - 85,714
+   * - ``counters``
+     - 6,144 lane drops in runs of consecutive core cycles, symbols before
+       frame sync and short symbols in SYMBOL_LOST_COUNT, frames in
+       FRAME_COUNT, and zero counts read exactly (R9).
+     - 0
+     - 47,094
+   * - ``review_cases``
+     - A symbol lost to both lanes stopping in CIF 1 flags frames up to CIF
+       16 and CIF 17 is clean. A second commit, then ``rst_cfg_n`` and
+       entries written without a commit, which change nothing. Lane B
+       disabled and ``rst_fa_n`` in mid-burst lose frame sync, and the first
+       frame after the next phase reference carries ``os_err``.
+     - 2
+     - 193,641
+   * - total
+     -
+     -
+     - 1,334,532
+
+The cases of the second review map onto these runs: the lost-symbol gap and
+the loss of frame sync (case 1) and the 16 flagged frames (case 2) in
+``review_cases``, the lane reset against running core logic (case 3) in
+``resets`` and ``lane_faults``, commit parity (case 4) in ``review_cases``,
+``table_change`` and ``resets``, uncommitted entries (case 5) in
+``table_change`` and ``review_cases``, and the filler word and omitted
+blocks (case 6) in ``overrun``.
+
+Model self-check
+----------------
+
+``python3 model/loopback.py`` reads the case files as the bench does and
+decodes them without the generator. It first holds ``standard.py`` against
+figures that the standard prints (the first 16 PRBS bits of Table 13, 15
+rows of Table 21, Table 20), against the depuncturer's rule for Table 14,
+against the octal generators 133, 171, 145, 133 and against the CRC check
+value 0xD64E of "123456789".
+
+It then receives every run twice. The ideal receiver forms the
+floating-point DQPSK products of each lane, sums the lanes that have a
+valid reference, and decodes with a maximum-likelihood Viterbi over the whole
+block. The integer receiver uses the demapper and combiner arithmetic and the
+decoder's own rule (start metrics 0 and 48, the even predecessor on a tie,
+32-bit windows traced from min(32w + 223, I + 5)). Each run passes when
+every clean block of ``expected.hex`` is found, in order, among the decoded
+blocks of its stream, and when each decoded block agrees with its own
+re-encoding on all but 0.2% of its confident soft values. The ideal receiver
+checks the sign of every non-zero field of the DIAG words, and the integer
+receiver checks each word exactly.
+
+All eleven runs pass with both receivers (``capacity``, ``table_change`` and
+``counters`` have no clean block and report NONE). The check was seen to fail
+on wrong input. With the last kept bit of V16 moved one place at the
+transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload``,
+``fic_crc`` and ``resets`` fail on all 12 FIBs each, although the code
+corrects most of the misplaced bits, because the re-encoding disagrees. V16
+is only used by the FIC, so the MSC runs pass. With V8 moved
+(``--wrong-puncturing 8``), ``subchannels`` fails on its two UEP frames.
+
+Limits
+------
+
+- The expected blocks assume that the decoder returns the payload. This
+  holds for a correct decoder, because the soft values carry few sign errors,
+  but a decoder fault that only shows on noisy input can pass.
+- Data are compared in 36 FIBs and 6 MSC frames. Frames with an incomplete
+  history are checked for ``os_err``, subchannel ID and length only.
+- Cut and omitted blocks around an overrun or a stall are droppable, so the
+  bench checks their form and count, not which ones were cut.
+- Short symbols are lost symbols. The runs therefore exercise the lost-symbol
+  path in almost every frame, and the MSC symbols without selected CUs are
+  never received whole.
+- The lane drop counts after a lane stops mid-burst and the
+  SYMBOL_LOST_COUNT after ``rst_core_n`` depend on the bench's timing and
+  are not checked.
+- The phase reference is not the standard's table of section 1.9.3.2,
+  which the receiver does not need.

@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+import receiver
+import runs
+import standard as std
+import transmitter as tx
+from runs import Entry, Run
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCALE = 11
+NOISE = 45
+
+
+def lanes(seed, noise=NOISE):
+    return [
+        tx.Lane(seed * 10 + 1, 900, np.exp(0.4j), 0.45, 5.5, noise),
+        tx.Lane(seed * 10 + 2, 900, 0.8 * np.exp(-1.2j), 0.6, 9.1, noise),
+    ]
+
+
+def start(run, entries=(), fic=True, fast=False):
+    """Lane rate, register writes and the first commit."""
+    if fast:
+        run.lane_rate(True)
+    run.axi_read(runs.ID, 0x43444543, comment="ID")
+    run.write_ctrl(True, True, fic, SCALE)
+    for index, entry in enumerate(entries):
+        run.write_entry(index, entry)
+    run.commit()
+
+
+def frames(run, count, until=None, options=None):
+    """Send symbols up to the end of frame count - 1, or up to symbol until of frame count.
+
+    options maps (frame, symbol) to keyword arguments of Run.symbol.
+    """
+    options = options or {}
+    while run.frame < count or (until is not None and run.frame == count and run.symbol_number <= until):
+        key = (run.frame, run.symbol_number)
+        run.symbol(**options.get(key, {}))
+
+
+def counter_checks(run, names):
+    values = dict(crc_fail=(runs.CRC_FAIL_COUNT, "crc_fail"), fib=(runs.FIB_COUNT, "fib"),
+                  frame=(runs.FRAME_COUNT, "frame"), lost=(runs.SYMBOL_LOST_COUNT, "lost"))
+    for name in names:
+        address, key = values[name]
+        run.axi_read(address, run.counts[key] & 0xFFFF, 0xFFFF, comment=f"{name} count")
+
+
+def finish(run, names=("crc_fail", "fib")):
+    run.idle(3000, 200000)
+    counter_checks(run, names)
+    run.end()
+    return run
+
+
+# PROFILES USED BY THE RUNS
+
+EEP_1A_8K = std.eep_a(1, 1)
+EEP_3A_8K = std.eep_a(3, 1)
+EEP_4A_8K = std.eep_a(4, 1)
+EEP_4A_16K = std.eep_a(4, 2)
+UEP_3_32K = std.uep_32k(3)
+
+
+# RUNS
+
+def workload(seed, table=None):
+    """Real lane rate, FIC and two subchannels of 36 CU in all, with noise that the code must correct."""
+    services = [tx.Service(11, 0, UEP_3_32K, seed), tx.Service(12, 24, EEP_1A_8K, seed)]
+    entries = [Entry(0, UEP_3_32K, 11, 0), Entry(24, EEP_1A_8K, 12, 1152)]
+    run = Run("workload", seed, services, lanes(seed, noise=230), table=table)
+    start(run, entries, fic=True)
+    frames(run, 1)
+    return finish(run, ("crc_fail", "fib", "frame"))
+
+
+def capacity(seed, table=None):
+    """Both lanes at the core rate, and the only FIGURE symbol_cycles."""
+    run = Run("capacity", seed, [], lanes(seed), table=table)
+    start(run, fic=False, fast=True)
+    run.symbol()
+    run.symbol(new=True)
+    run.symbol(new=True)
+    run.figure()
+    run.end()
+    return run
+
+
+def fic_crc(seed, table=None):
+    """FIBs that pass and fail their CRC in one frame."""
+    pattern = lambda frame, index: index not in (1, 5, 6, 11)
+    run = Run("fic_crc", seed, [], lanes(seed), pattern, table=table)
+    start(run, fic=True, fast=True)
+    frames(run, 1)
+    return finish(run)
+
+
+def subchannels(seed, table=None):
+    """UEP and EEP subchannels of 36 CU checked after the 15-CIF delay, then rst_cfg_n alone and an entry change."""
+    replacement = EEP_3A_8K
+    services = [tx.Service(31, 0, UEP_3_32K, seed), tx.Service(32, 24, EEP_1A_8K, seed),
+                tx.Service(33, 36, replacement, seed)]
+    first = [Entry(0, UEP_3_32K, 31, 0), Entry(24, EEP_1A_8K, 32, 1152)]
+    run = Run("subchannels", seed, services, lanes(seed, noise=170), table=table)
+    start(run, first, fic=False, fast=True)
+    run.ready(1, 64)
+
+    def cfg_reset(run):
+        run.wait(4000)
+        run.reset_cfg()
+        run.axi_read(runs.ID, 0x43444543, comment="first access after the cfg reset")
+        run.axi_read(runs.CTRL, 0, comment="registers cleared")
+
+    def change(run):
+        run.write_ctrl(True, True, False, SCALE)
+        run.write_entry(0, first[0])
+        run.write_entry(1, Entry(36, replacement, 33, 1152))
+        run.commit()
+
+    options = {(3, 41): dict(after=cfg_reset), (3, 60): dict(after=change)}
+    frames(run, 4, until=5, options=options)
+    run.ready(0)
+    return finish(run, ("frame",))
+
+
+PAIR_WORDS = sorted({word for distance, _, _, word in receiver.staging_pairs() if distance <= 4})
+
+
+def staging_pairs(seed, table=None):
+    """Staging words read back after symbols at both lane rates, with lane offsets and one lane alone."""
+    run = Run("staging_pairs", seed, [], lanes(seed), table=table)
+    start(run, fic=False)
+    run.symbol()
+    run.symbol(diag="all")
+    run.symbol(offset=32, diag=PAIR_WORDS)
+    run.lane_rate(True)
+    run.symbol(diag="all")
+    run.symbol(offset=-32, diag=PAIR_WORDS)
+    run.symbol(lanes=(False, True), diag=PAIR_WORDS)
+    run.symbol(diag=PAIR_WORDS)
+    run.symbol(diag=PAIR_WORDS)
+    run.end()
+    return run
+
+
+def lane_faults(seed, table=None):
+    """Bursts 32 carriers apart in both orders, a lane absent, a lane stopping, a late lane discarded."""
+    run = Run("lane_faults", seed, [], lanes(seed), table=table)
+    start(run, fic=False, fast=True)
+    sample = [16, 24, 41, 92, 142, 155, 175, 196, 258, 307]
+    run.symbol()
+    run.symbol(offset=32, diag=sample)
+    run.symbol(offset=-32, diag=sample)
+    run.symbol(lanes=(True, False), diag=sample)
+    run.symbol(diag=sample)
+    run.symbol(diag=sample)
+    run.symbol(stop=(700, runs.WHOLE), diag=sample)
+    run.symbol(diag=sample)
+    run.symbol(offset=64, late=(False, True), diag=sample)
+    run.symbol(diag=sample)
+    run.symbol(new=True, offset=-64, late=(True, False))
+    run.symbol(new=True, lanes=(False, True), stop=(runs.WHOLE, 900))
+    run.symbol(new=True)
+    run.symbol(diag=sample)
+    run.sync_lanes()
+    run.axi_read(runs.LANE_A_DROP_COUNT, run.counts["drop"][0], 0xFFFF, comment="lane A drops")
+    run.axi_read(runs.LANE_B_DROP_COUNT, run.counts["drop"][1], 0xFFFF, comment="lane B drops")
+    counter_checks(run, ("lost",))
+    run.end()
+    return run
+
+
+def overrun(seed, table=None):
+    """A deliberate overrun, and os_ready held low across a selected symbol with os_err on the frames after."""
+    services = [tx.Service(41, 0, EEP_4A_16K, seed)]
+    run = Run("overrun", seed, services, lanes(seed), table=table)
+    start(run, [Entry(0, EEP_4A_16K, 41, 0)], fic=False, fast=True)
+
+    def stall(run):
+        run.stall(True)
+
+    def release(run):
+        run.stall(False)
+
+    options = {
+        (0, 5): dict(gap=1500, cut=True),
+        (0, 22): dict(after=stall),
+        (0, 24): dict(short=runs.SHORT, after=release),
+    }
+    frames(run, 4, until=23, options=options)
+    run.idle(3000, 200000)
+    run.axi_read(runs.OVERRUN_COUNT, 2, 0xFFFF, comment="overruns")
+    run.axi_read(runs.BLOCK_DROP_COUNT, 0, 0xFFFF, source=3, comment="blocks omitted")
+    run.end()
+    return run
+
+
+def table_change(seed, table=None):
+    """A commit takes effect at the next CIF boundary, uncommitted writes never do, and rst_cfg_n makes no commit."""
+    services = [tx.Service(51, 0, EEP_4A_8K, seed)]
+    run = Run("table_change", seed, services, lanes(seed), table=table)
+    start(run, [Entry(0, EEP_4A_8K, 51, 0)], fic=False, fast=True)
+
+    def renumber(run):
+        run.write_entry(0, Entry(0, EEP_4A_8K, 52, 0))
+        run.commit()
+
+    def uncommitted(run):
+        run.write_entry(0, Entry(0, EEP_4A_8K, 53, 0))
+        run.write_entry(1, Entry(8, EEP_4A_8K, 54, 192))
+
+    def cfg_reset(run):
+        run.wait(1000)
+        run.reset_cfg()
+        run.axi_read(runs.COMMIT, 0, comment="first access after the cfg reset: no commit pending")
+
+    options = {(0, 10): dict(after=renumber), (0, 30): dict(after=uncommitted), (0, 45): dict(after=cfg_reset)}
+    frames(run, 1, until=5, options=options)
+    return finish(run, ("frame",))
+
+
+def resets(seed, table=None):
+    """Each lane reset, rst_cfg_n and rst_core_n alone in mid-traffic, each followed at once by an access."""
+    services = [tx.Service(71, 0, EEP_4A_8K, seed)]
+    run = Run("resets", seed, services, lanes(seed), table=table)
+    start(run, fic=True, fast=True)
+
+    def lane_a_mid_burst(run):
+        run.wait(600)
+        run.reset(runs.RESET_FA, 40, "rst_fa_n alone in mid-burst")
+        run.sync_lanes()
+
+    def lane_b_before_burst(run):
+        run.wait(run.decode_gap(1030))
+        run.reset(runs.RESET_FB, 40, "rst_fb_n alone; the next burst follows at once")
+
+    def cfg(run):
+        run.wait(4000)
+        run.reset_cfg()
+        run.axi_read(runs.ID, 0x43444543, comment="first access after the cfg reset")
+        run.axi_read(runs.CTRL, 0, comment="CTRL cleared")
+
+    def core(run):
+        run.wait(300)
+        run.reset_core()
+        run.axi_read(runs.FIB_COUNT, 0, 0xFFFF, comment="first access after the core reset")
+        run.axi_read(runs.STATUS, 0, 0x7, comment="no frame sync, no lane usable")
+        run.sync_lanes()
+        run.write_ctrl(True, True, False, SCALE)
+        run.write_entry(0, Entry(0, EEP_4A_8K, 71, 0))
+        run.commit()
+
+    options = {
+        (0, 2): dict(nowait=True, dropped=(600, None), reset_during=(True, False), after=lane_a_mid_burst),
+        (0, 3): dict(gap=0, after=lane_b_before_burst),
+        (0, 4): dict(dropped=(None, 0), after=cfg),
+        (0, 6): dict(new=True, nowait=True, after=core),
+    }
+    frames(run, 1, until=5, options=options)
+    run.idle(3000, 200000)
+    run.axi_read(runs.FRAME_COUNT, 0, 0xFFFF, source=2, comment="frames since the core reset")
+    run.end()
+    return run
+
+
+def counters(seed, table=None):
+    """Counters after drops in consecutive cycles, lost and unsynchronised symbols, and frames sent."""
+    services = [tx.Service(81, 0, EEP_4A_8K, seed)]
+    run = Run("counters", seed, services, lanes(seed), table=table)
+    start(run, [Entry(0, EEP_4A_8K, 81, 0)], fic=False, fast=True)
+    run.frame = -1
+    run.symbol_number = 74
+    options = {
+        (0, 2): dict(new=True, offset=64, late=(False, True)),
+        (0, 3): dict(new=True, offset=-64, late=(True, False)),
+        (0, 4): dict(new=True, offset=-70, late=(True, False)),
+        (0, 30): dict(new=True, offset=80, late=(False, True)),
+    }
+    frames(run, 1, until=1, options=options)
+    run.idle(3000, 200000)
+    run.axi_read(runs.LANE_A_DROP_COUNT, run.counts["drop"][0], 0xFFFF, comment="lane A drops")
+    run.axi_read(runs.LANE_B_DROP_COUNT, run.counts["drop"][1], 0xFFFF, comment="lane B drops")
+    run.axi_read(runs.OVERRUN_COUNT, 0, 0xFFFF, comment="no overrun")
+    run.axi_read(runs.BLOCK_DROP_COUNT, 0, 0xFFFF, comment="no block omitted")
+    run.axi_read(runs.FIB_COUNT, 0, 0xFFFF, comment="no FIB")
+    counter_checks(run, ("frame", "lost"))
+    run.end()
+    return run
+
+
+def review_cases(seed, table=None):
+    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, loss of sync."""
+    services = [tx.Service(61, 0, EEP_4A_8K, seed)]
+    entry = Entry(0, EEP_4A_8K, 61, 0)
+    run = Run("review_cases", seed, services, lanes(seed), table=table)
+    start(run, [entry], fic=False, fast=True)
+
+    def second_commit(run):
+        run.write_ctrl(True, True, False, SCALE)
+        run.commit()
+
+    def cfg_reset_and_uncommitted(run):
+        run.wait(3000)
+        run.reset_cfg()
+        run.write_entry(1, Entry(24, EEP_4A_8K, 62, 1152))
+        run.write_entry(0, Entry(0, EEP_3A_8K, 61, 0))
+
+    def lane_b_off(run):
+        run.write_ctrl(True, False, False, SCALE)
+        run.write_entry(0, entry)
+        run.write_entry(1, None)
+        run.commit()
+
+    def lane_a_reset(run):
+        run.wait(500)
+        run.reset(runs.RESET_FA, 200, "rst_fa_n with lane B disabled")
+        run.sync_lanes()
+
+    options = {
+        (0, 10): dict(after=second_commit),
+        (0, 23): dict(new=True, stop=(800, 800)),
+        (1, 5): dict(after=cfg_reset_and_uncommitted),
+        (4, 30): dict(after=lane_b_off),
+        (4, 42): dict(new=True, nowait=True, dropped=(500, None), reset_during=(True, False), after=lane_a_reset),
+    }
+    frames(run, 5, until=5, options=options)
+    run.idle(3000, 200000)
+    counter_checks(run, ("lost",))
+    run.end()
+    return run
+
+
+RUNS = [workload, capacity, fic_crc, subchannels, staging_pairs, lane_faults, overrun, table_change, resets,
+        counters, review_cases]
+
+
+def readme(rows, num_acs):
+    lines = [
+        "Bench cases",
+        "===========",
+        "",
+        "Every file in this folder is generated by ``python3 model/gen_cases.py``, which rebuilds the folder",
+        "exactly from fixed seeds. Do not edit the files by hand. The formats and the test plan are in",
+        "doc/verification.rst. The gaps after decoded symbols are sized for NUM_ACS = {}.".format(num_acs),
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - run",
+        "     - what it checks",
+        "     - carrier blocks",
+        "     - blocks expected (clean)",
+        "     - core cycles",
+        "     - kbyte",
+    ]
+    for name, doc, blocks, expected, clean, cycles, size in rows:
+        lines += [f"   * - ``{name}``", f"     - {doc}", f"     - {blocks}", f"     - {expected} ({clean})",
+                  f"     - {cycles:,}", f"     - {size}"]
+    total = sum(row[5] for row in rows)
+    lines += ["", f"The runs take {total:,} core cycles of bursts, gaps and register accesses together.", ""]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench's case files.")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--num-acs", type=int, default=4, choices=(2, 4, 8),
+                        help="decoder size that the gaps after decoded symbols are sized for")
+    parser.add_argument("--wrong-puncturing", type=int, metavar="PI",
+                        help="move the last kept bit of V_PI at the transmitter, to see the loopback fail")
+    args = parser.parse_args()
+
+    runs.NUM_ACS = args.num_acs
+    table = None
+    if args.wrong_puncturing:
+        table = dict(std.PUNCTURING_VECTORS)
+        bits = table[args.wrong_puncturing].replace(" ", "")
+        last = bits.rindex("1")
+        moved = bits[:last] + "0" + bits[last + 1:] if last == 31 else bits[:last] + "01" + bits[last + 2:]
+        if last == 31:
+            moved = moved[:30] + "1" + moved[31:] if moved[30] == "0" else moved[:29] + "1" + moved[30:]
+        table[args.wrong_puncturing] = moved
+
+    rows = []
+    for index, build in enumerate(RUNS):
+        if args.only and build.__name__ not in args.only:
+            continue
+        run = build(1000 + index, table)
+        folder = args.out / run.name
+        run.write(folder)
+        size = sum(path.stat().st_size for path in folder.iterdir()) // 1024
+        clean = sum(1 for block in run.expected if block["err"] == runs.ERR_LOW and not block["droppable"])
+        rows.append((run.name, build.__doc__, len(run.blocks), len(run.expected), clean, run.cycles, size))
+        print(f"{run.name:15s} blocks {len(run.blocks):4d}  expected {len(run.expected):4d}  "
+              f"cycles {run.cycles:9,d}  {size:5d} kbyte")
+
+    if not args.only:
+        names = {row[0] for row in rows}
+        for folder in args.out.iterdir():
+            if folder.is_dir() and folder.name not in names and (folder / "schedule.hex").exists():
+                for path in folder.iterdir():
+                    path.unlink()
+                folder.rmdir()
+        (args.out / "README.rst").write_text(readme(rows, args.num_acs))
+    print(f"total cycles {sum(row[5] for row in rows):,}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
