@@ -83,9 +83,10 @@ Blocks
 * The value with ``in_last`` may also be the block's last tail value, in
   which case there is no padding.
 
-The unit takes one value a cycle and sends a step as soon as its values are
-in, so it keeps ahead of the Viterbi decoder, which takes at most one step
-every 8 cycles.
+The unit takes at most one value a cycle, and only while its output
+register is empty or being emptied. A step leaves in the cycle after its
+last value, so the unit keeps ahead of the Viterbi decoder, which takes at
+most one step every 8 cycles.
 
 Special cases
 -------------

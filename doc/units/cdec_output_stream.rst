@@ -77,8 +77,10 @@ decoder to stop, the filler waits for the stream to move on.
 Events
 ------
 
+Each event is a one-cycle pulse in the cycle after the one named below.
+
 ===================  ======================================================
-event                pulses in the cycle that
+event                cause
 ===================  ======================================================
 ``ev_fib_sent``      the last word of a FIB, whole or cut, is taken on the
                      stream (``os_valid``, ``os_ready``, ``os_last``,
@@ -86,7 +88,7 @@ event                pulses in the cycle that
 ``ev_frame_sent``    the last word of an MSC frame, whole or cut, is taken
 ``ev_crc_fail``      the last word of a whole FIB that failed its CRC is
                      taken
-``ev_block_drop``    a block is omitted
+``ev_block_drop``    a block is omitted (its abort item is taken)
 ===================  ======================================================
 
 Reset

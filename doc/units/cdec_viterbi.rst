@@ -216,13 +216,19 @@ windows, which overlaps the next block. With ``NUM_ACS`` = 4 that is
 Clock gating
 ------------
 
-Two clock gates switch off the unit's bulk when it has nothing to do. One
-clocks the metric banks, the branch-metric registers and the decision
-register, and is enabled while a step is in progress or being taken. The
-other clocks the survivor store macro and the traceback's state, window
-and output-collection registers, and is enabled while the store is written
-or read and while a window is traced. Control and handshakes run on the
-free clock.
+Three clock gates switch off the bulk of the unit when it has nothing to
+do:
+
+* the metric gate clocks the two metric banks and the decision register,
+  and is enabled in the cycles of a step;
+* the branch gate clocks the branch-metric registers, and is enabled in
+  the cycles of a step and in the cycle in which one is taken;
+* the survivor gate clocks the survivor store macro, the traceback state
+  and the window register, and is enabled while the store is written or
+  read and while read data is on its way.
+
+Control, the descriptor queue and the output register run on the free
+clock.
 
 Reset
 -----
