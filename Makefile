@@ -1,0 +1,121 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/config.mk
+
+FLOW := build/flow
+SRAM_LIB := $(FLOW)/sram/$(SRAM).lib
+SRAM_LEF := $(FLOW)/sram/$(SRAM).lef
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_PARAMS := $(if $(NUM_ACS),NUM_ACS=$(NUM_ACS))
+
+LAYOUT_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+
+.PHONY: synth floorplan place equivalence early check-floorplan picture ci FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW)/synth/cdec.v
+floorplan: $(FLOW)/floorplan/cdec.odb
+place: $(FLOW)/place/cdec.def
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs or settings changes, not
+# their dates. Each stamp is rewritten only when its digest changes.
+define stamp
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXX) && { echo '$(strip $(2))'; sha256sum $(1); } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+# SRAM VIEWS
+# The flow reads copies of the SRAM views, with a slew limit that cells can
+# meet and with antenna gate areas on the inputs.
+$(FLOW)/sram/inputs.sha256: FORCE
+	$(call stamp, $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) scripts/sram_views.sh)
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(FLOW)/sram/inputs.sha256
+	scripts/sram_views.sh $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(SRAM_LIB) $(SRAM_LEF)
+
+# SYNTHESIS
+$(FLOW)/synth/inputs.sha256: FORCE | $(SRAM_LIB) $(SRAM_LEF)
+	$(call stamp, $(RTL_FILES) constraints/cdec_func.sdc tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF), $(SYNTH_PARAMS) $(RTL_FILES))
+
+$(FLOW)/synth/cdec.v: $(FLOW)/synth/inputs.sha256
+	rm -rf $(FLOW)/synth/stages
+	SYNTH_TOP=cdec SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_SDC=constraints/cdec_func.sdc \
+	SYNTH_OUT=$(FLOW)/synth LIB_SLOW=$(LIB_SLOW) SRAM_LIB=$(SRAM_LIB) DONT_USE="$(DONT_USE)" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	$(run_synthesis) > $(FLOW)/synth/log.txt 2>&1 || { tail -20 $(FLOW)/synth/log.txt; false; }
+	grep -m1 ' cells$$' $(FLOW)/synth/cells.txt
+
+# FLOORPLAN, POWER GRID AND SCAN FLOPS
+$(FLOW)/floorplan/inputs.sha256: FORCE | $(SRAM_LIB) $(SRAM_LEF)
+	$(call stamp, $(FLOW)/synth/cdec.v $(LAYOUT_SCRIPTS) constraints/cdec_func.sdc $(SRAM_LIB) $(SRAM_LEF))
+
+$(FLOW)/floorplan/cdec.odb: $(FLOW)/floorplan/inputs.sha256 $(FLOW)/synth/cdec.v
+	$(run_layout) flow/floorplan.tcl > $(FLOW)/floorplan/log.txt 2>&1 || { tail -20 $(FLOW)/floorplan/log.txt; false; }
+	! grep -E '$(layout_log_errors)' $(FLOW)/floorplan/log.txt
+
+# PLACEMENT
+$(FLOW)/place/inputs.sha256: FORCE
+	$(call stamp, $(FLOW)/floorplan/cdec.odb flow/setup.tcl flow/place.tcl constraints/cdec_func.sdc)
+
+$(FLOW)/place/cdec.def: $(FLOW)/place/inputs.sha256 $(FLOW)/floorplan/cdec.odb
+	$(run_layout) flow/place.tcl > $(FLOW)/place/log.txt 2>&1 || { tail -20 $(FLOW)/place/log.txt; false; }
+	! grep -E '$(layout_log_errors)' $(FLOW)/place/log.txt
+	grep -A12 '^TIMING SUMMARY' $(FLOW)/place/reports/timing.txt
+
+# LAYOUT PICTURE
+picture: $(FLOW)/place/cdec.png
+
+$(FLOW)/place/cdec.png: $(FLOW)/place/cdec.def flow/picture.tcl scripts/halve_png.py
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW)/place/picture.log 2>&1 || { tail $(FLOW)/place/picture.log; false; }
+	python3 scripts/halve_png.py $(FLOW)/place/cdec_full.png $@
+
+# EQUIVALENCE
+# The checker refuses paths through the build link and inputs in its own
+# folder, so it runs in the real folder with its inputs one level down.
+EQUIV := $(FLOW)/equivalence
+
+equivalence: $(EQUIV)/passed
+
+$(EQUIV)/inputs.sha256: FORCE
+	$(call stamp, $(RTL_FILES) $(FLOW)/place/cdec.def tools/equivalence.yaml)
+
+$(EQUIV)/passed: $(EQUIV)/inputs.sha256 $(FLOW)/place/cdec.def
+	rm -rf $(EQUIV)/in $@
+	mkdir -p $(EQUIV)/in
+	cp $(LIB_SLOW) $(EQUIV)/in/cells.lib
+	cp $(SRAM_LIB) $(EQUIV)/in/sram.lib
+	cp $(FLOW)/place/cdec.v $(EQUIV)/in/cdec.v
+	cp -r $(FLOW)/synth/stages $(EQUIV)/in/stages
+	$(run_reference) $(foreach p,$(SYNTH_PARAMS),-G $(p)) -o $(EQUIV)/in/ref.v $(RTL_FILES) > $(EQUIV)/reference.log 2>&1 || { tail $(EQUIV)/reference.log; false; }
+	sed 's/@THREADS@/$(THREADS)/' tools/equivalence.yaml > $(EQUIV)/job.yaml
+	cd $$(realpath $(EQUIV)) && $(run_equivalence) job.yaml > run.log 2>&1 || { tail -20 run.log; false; }
+	tail -3 $(EQUIV)/run.log
+	touch $@
+
+# SIGN-OFF CONSTRAINTS AND TAPS ON THE PLACED BLOCK
+early: $(FLOW)/place/cdec.def
+	signoff run signoff/cdec.toml -j $(THREADS) --early $(FLOW)/place/cdec.def --out build/signoff/early
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(FLOW)/place/cdec.def
+	python3 scripts/check_floorplan.py --def $(FLOW)/place/cdec.def --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	  --floorplan flow/floorplan.tcl --pdn flow/pdn.tcl --place flow/place.tcl --rtl rtl/cdec.sv
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, and the target fails if any did.
+# The flow goes first, because the sign-off configuration names the SRAM LEF
+# that it builds.
+ci:
+	status=0; \
+	$(MAKE) place || status=1; \
+	signoff run signoff/cdec.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench || status=1; \
+	$(MAKE) equivalence || status=1; \
+	$(MAKE) early || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
