@@ -1,0 +1,45 @@
+Runs
+====
+
+This folder keeps one row for each run of the flow that decided something,
+and a short record of it. Figures of the placed runs are at ss_100C_1v60 with
+5% OCV (10% on the SRAMs, whose view is typical only, so slack through them
+is an estimate), the specification's uncertainties, ideal clocks and
+global-route parasitics. Hold before the clock tree is not meaningful and is
+given only as read. No run has been routed yet, so there is no DRC count.
+
+Area is the standard-cell area with the taps, without the macros (10 x
+284,538 um2).
+
+===================================== ============ ======== ======== ======== ========== ===== ==========
+Run                                   Stage        WNS (ns) TNS (ns) Hold     Overflow   DRC   Area (um2)
+===================================== ============ ======== ======== ======== ========== ===== ==========
+``synthesis-first``                   synthesis    -0.15    n/a      n/a      n/a        n/a   393,550
+``placement-central-channel``, 60 um  global route -0.676   -0.891   +0.348   264 edges  n/a   529,503
+same, soft blockages at crossings     global route -0.655   -1.237   +0.347   404 edges  n/a   n/a
+same, 80 um central channel           global route +0.143   0.000    +0.243   0          n/a   532,204
+===================================== ============ ======== ======== ======== ========== ===== ==========
+
+WNS and TNS are those of clk_core, the clock with the least slack. Hold is
+the worst over all clocks. The synthesis figure is the synthesis estimate.
+
+Records:
+
+- ``synthesis-first.rst``: the first synthesis at full size and its cell count.
+- ``placement-central-channel.rst``: global-route overflow in the central
+  channel, a soft-blockage attempt, and the 80 um central channel.
+- ``equivalence-resets.rst``: the equivalence check of the placed netlist,
+  without and with the resets named.
+- ``checks-bad-input.rst``: the floorplan check and the flow's constraint
+  checks seen to fail on bad inputs.
+
+``placed.png`` is the placed block of the last row.
+
+Stage times
+-----------
+
+On 8 threads from an empty build folder: synthesis 18 s, floorplan with scan
+swap and power grid 2 s, placement with repair and global route 38 s,
+equivalence about 35 s, the sign-off early run about 1.5 min, the floorplan
+check 6 s and the picture 7 s. ``make ci`` took 2 min 36 s with the flow
+already built, so about 4 min from an empty build folder.

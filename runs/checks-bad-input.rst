@@ -1,0 +1,56 @@
+Flow checks seen to fail
+========================
+
+Each of the project's own checks was run once on a bad input, to see it
+fail. None of the bad inputs is kept.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` was given copies of the placed DEF with one
+fault each.
+
+``fa_d[3]`` moved to the north edge at the same x:
+
+.. code-block:: text
+
+   FAIL  every signal pin on the south edge: not fa_d[3]
+   1 check(s) failed
+
+``fa_d[3]`` and ``fa_d[4]`` swapped:
+
+.. code-block:: text
+
+   FAIL  pin order west to east follows the bus list of rtl/cdec.sv: position 9 is fa_d[3], expected fa_d[4]
+   1 check(s) failed
+
+Both exited with 1. On the unchanged DEF every check passes, and the scan
+chains are reported as not stitched yet.
+
+Constraints that match nothing
+------------------------------
+
+In a copy of the repository, a line ``set_load 0.012 [get_ports os_vald]``
+was added to the functional SDC. The router only warned that the port was
+not found and wrote its database, and the floorplan stage then failed on
+that warning and deleted the database:
+
+.. code-block:: text
+
+   make: *** [Makefile:78: build/flow/floorplan/cdec.odb] Error 1
+
+Unconstrained endpoints
+-----------------------
+
+In the same copy, the case analysis of ``scan_en`` was pointed at a port
+that does not exist. ``scan_en`` then had no value and no input delay, the
+scan-enable pins of the clock gates and flops became unconstrained
+endpoints, and the floorplan stage stopped:
+
+.. code-block:: text
+
+   floorplan: unconstrained endpoints or unclocked registers
+
+Not tried on a bad input: an overlapping or unfixed macro and an unconnected
+supply pin. Both are tested by the same procedure, but no DEF with such a
+fault was made.
