@@ -52,7 +52,7 @@ $(FLOW)/synth/cdec.v: $(FLOW)/synth/inputs.sha256
 	grep -m1 ' cells$$' $(FLOW)/synth/cells.txt
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
-$(FLOW)/floorplan/inputs.sha256: FORCE | $(SRAM_LIB) $(SRAM_LEF)
+$(FLOW)/floorplan/inputs.sha256: FORCE | $(SRAM_LIB) $(SRAM_LEF) $(FLOW)/synth/cdec.v
 	$(call stamp, $(FLOW)/synth/cdec.v $(LAYOUT_SCRIPTS) constraints/cdec_func.sdc $(SRAM_LIB) $(SRAM_LEF))
 
 $(FLOW)/floorplan/cdec.odb: $(FLOW)/floorplan/inputs.sha256 $(FLOW)/synth/cdec.v
@@ -60,7 +60,7 @@ $(FLOW)/floorplan/cdec.odb: $(FLOW)/floorplan/inputs.sha256 $(FLOW)/synth/cdec.v
 	! grep -E '$(layout_log_errors)' $(FLOW)/floorplan/log.txt
 
 # PLACEMENT
-$(FLOW)/place/inputs.sha256: FORCE
+$(FLOW)/place/inputs.sha256: FORCE | $(FLOW)/floorplan/cdec.odb
 	$(call stamp, $(FLOW)/floorplan/cdec.odb flow/setup.tcl flow/place.tcl constraints/cdec_func.sdc)
 
 $(FLOW)/place/cdec.def: $(FLOW)/place/inputs.sha256 $(FLOW)/floorplan/cdec.odb
@@ -82,7 +82,7 @@ EQUIV := $(FLOW)/equivalence
 
 equivalence: $(EQUIV)/passed
 
-$(EQUIV)/inputs.sha256: FORCE
+$(EQUIV)/inputs.sha256: FORCE | $(FLOW)/place/cdec.def
 	$(call stamp, $(RTL_FILES) $(FLOW)/place/cdec.def tools/equivalence.yaml)
 
 $(EQUIV)/passed: $(EQUIV)/inputs.sha256 $(FLOW)/place/cdec.def
@@ -119,3 +119,9 @@ ci:
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	exit $$status
+
+# SCAN CHAINS AND TEST-MODE SIMULATIONS
+-include flow/scan.mk
+
+# CLOCK TREE, ROUTING, GDS AND SIGN-OFF
+-include flow/backend.mk

@@ -1,0 +1,28 @@
+Choice of NUM_ACS
+=================
+
+The size target is about 34,000 placed cells, and ``NUM_ACS`` (2, 4 or 8
+add-compare-select units) is the parameter that should move it most. We ran
+synthesis, floorplan, placement and global route at each value on the same
+RTL (commit 6f949c1, Makefile stamps fixed later), 4 threads, and counted the
+placed cells in the DEF without taps, fill and macros.
+
+======== ================ =================== ===================== ============
+NUM_ACS  Synthesis cells  Placed logic cells  clk_core WNS (ns)     Cycles/bit
+======== ================ =================== ===================== ============
+2        33,014           42,058              -9.776                32
+4        33,440           41,816              -0.075                16
+8        33,554           42,515              -1.274                8
+======== ================ =================== ===================== ============
+
+The metric banks (1,024 flops) do not depend on the unit count, so the
+parameter moves the synthesized count by only 540 cells across its range.
+Placement repair then adds more cells to the runs that miss timing, which
+is why the two-unit run places more cells than the four-unit run. At 2 units
+the placed run misses clk_core by 9.8 ns, which we did not trace further.
+
+We keep ``NUM_ACS`` = 4, the value nearest the target. The block still
+places about 7,800 cells (23%) over the 34,000 estimate. The surplus is
+function, not padding: the two lane FIFOs of 64 x 26 flip-flops (about 6,300
+cells), the register block's three copies of the settings (about 5,000) and
+placement's repair buffers. Nothing was cut to meet the estimate.
