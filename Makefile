@@ -125,3 +125,6 @@ ci:
 
 # CLOCK TREE, ROUTING, GDS AND SIGN-OFF
 -include flow/backend.mk
+
+# CLOCK AND LANE CAPTURE REPORTS
+-include flow/clocks.mk
