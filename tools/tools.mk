@@ -22,3 +22,8 @@ run_equivalence = eqcheck --config
 
 -include tools/scan.mk
 -include tools/backend.mk
+
+# CLOCK REPORTS
+# Pre-route clock figures take the corner's RC rules, not the typical
+# per-layer values.
+CLOCK_RC_HOOK := tools/clock_rc.tcl

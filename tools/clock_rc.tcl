@@ -1,0 +1,1 @@
+set_extraction_rules_file $rc_rules
