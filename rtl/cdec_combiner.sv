@@ -64,6 +64,7 @@ module cdec_combiner (
   localparam int STALL_GAIN    = 16;
   localparam int STALL_LEVEL   = 56;
   localparam int SHORT_SYMBOL  = 16;
+  localparam int SILENT_CYCLES = 32;      // 16 carrier times at the lane rate
   localparam int SYMBOL_LIMIT  = 153600;
   localparam int NULL_LIMIT    = 307200;  // after symbol 76, covers the null symbol
   localparam int STAGES        = 11;
@@ -148,6 +149,8 @@ module cdec_combiner (
   logic [6:0]   base_b;
   logic         stall_a;
   logic         stall_b;
+  logic [5:0]   silent_a;
+  logic [5:0]   silent_b;
 
   // FRONT DECISIONS
   logic       run;
@@ -162,6 +165,8 @@ module cdec_combiner (
   logic       start_pref;
   logic       resync;
   logic       loss;
+  logic       window_a;
+  logic       window_b;
   logic       drop_a;
   logic       drop_b;
   logic       pop_run;
@@ -179,9 +184,10 @@ module cdec_combiner (
   assign marker_a = a_valid & a_sym & ~late_a;
   assign marker_b = b_valid & b_sym & ~late_b;
 
-  // A late lane's marker in the second half of a running symbol already opens
-  // the next symbol, so it is kept.
-  assign second_half = run & (carrier >= 11'(CARRIERS / 2));
+  // A late lane's marker that arrives once the symbol has reached its second
+  // half already opens the next symbol, so it is kept. The carrier count holds
+  // after a symbol that ended early, so the rule also covers the idle time.
+  assign second_half = (carrier >= 11'(CARRIERS / 2));
   assign discard_a   = a_valid & ~(run & act_a) & ((late_a & ~second_half) | ~a_sym);
   assign discard_b   = b_valid & ~(run & act_b) & ((late_b & ~second_half) | ~b_sym);
 
@@ -207,8 +213,14 @@ module cdec_combiner (
   assign start      = (start_a | start_b) & ~loss;
 
   // Drops and pops while running
-  assign drop_a = act_a & (~a_usable | (a_valid & a_sym) | (stall_a & ~a_valid) | timeout);
-  assign drop_b = act_b & (~b_usable | (b_valid & b_sym) | (stall_b & ~b_valid) | timeout);
+  // A waiting lane that holds the next symbol's marker and a full start window
+  // ends the running symbol, so that its FIFO cannot overflow behind a lane
+  // that is still delivering the old burst.
+  assign window_a = run & ~act_a & marker_a & (a_level >= 7'(START_WINDOW));
+  assign window_b = run & ~act_b & marker_b & (b_level >= 7'(START_WINDOW));
+
+  assign drop_a = act_a & (~a_usable | (a_valid & a_sym) | (stall_a & ~a_valid) | (silent_a >= 6'(SILENT_CYCLES)) | window_b | timeout);
+  assign drop_b = act_b & (~b_usable | (b_valid & b_sym) | (stall_b & ~b_valid) | (silent_b >= 6'(SILENT_CYCLES)) | window_a | timeout);
 
   assign pop_run  = run & ~drop_a & ~drop_b & (~act_a | a_valid) & (~act_b | b_valid);
   assign last_pop = pop_run & (carrier == 11'(CARRIERS - 1));
@@ -309,10 +321,10 @@ module cdec_combiner (
       if (run & drop_b) begin
         act_b <= 1'b0;
       end
-      if ((discard_a & a_sym) | last_pop) begin
+      if ((a_valid & a_sym) | last_pop) begin
         late_a <= 1'b0;
       end
-      if ((discard_b & b_sym) | last_pop) begin
+      if ((b_valid & b_sym) | last_pop) begin
         late_b <= 1'b0;
       end
     end
@@ -345,6 +357,26 @@ module cdec_combiner (
       end
       stall_a <= run & act_a & act_b & ~a_valid & ((b_level >= 7'(STALL_LEVEL)) | (b_level >= base_a + 7'(STALL_GAIN)));
       stall_b <= run & act_a & act_b & ~b_valid & ((a_level >= 7'(STALL_LEVEL)) | (a_level >= base_b + 7'(STALL_GAIN)));
+    end
+  end
+
+  // Mid-burst silence: a lane that presents nothing for SILENT_CYCLES is
+  // dropped even when no other lane runs to measure its stall against.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      silent_a <= 6'd0;
+      silent_b <= 6'd0;
+    end else begin
+      if (run & act_a & ~a_valid) begin
+        silent_a <= silent_a + 6'd1;
+      end else begin
+        silent_a <= 6'd0;
+      end
+      if (run & act_b & ~b_valid) begin
+        silent_b <= silent_b + 6'd1;
+      end else begin
+        silent_b <= 6'd0;
+      end
     end
   end
 
@@ -490,16 +522,40 @@ module cdec_combiner (
     sum_im <= (g_carrier_slot[9].value.use_a ? dm_a_im : 21'sd0) + (g_carrier_slot[9].value.use_b ? dm_b_im : 21'sd0);
   end
 
+  // STAGE 10: TABLE CANDIDATES
+  // The table is read in two halves. Stage 10 looks up the entry at
+  // carrier[6:0] in each group of 128 carriers, and stage 11 picks the group.
+  // A lookup from the whole 11-bit index in one cycle was about 24 gates deep.
+  localparam int GROUPS = CARRIERS / 128;
+
+  logic [11:0]       candidate [GROUPS];
+  logic [GROUPS-1:0] group_line;  // carrier[10:7], one-hot
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_candidate
+    always_ff @(posedge stage_clk[10]) begin
+      candidate[group] <= POSITION_TABLE[(128*group + int'(g_carrier_slot[9].value.carrier[6:0]))*12 +: 12];
+    end
+  end
+
+  always_ff @(posedge stage_clk[10]) begin
+    group_line <= GROUPS'(1) << g_carrier_slot[9].value.carrier[10:7];
+  end
+
   // STAGE 11: MAGNITUDES AND TABLE
   logic [19:0] magnitude_re;
   logic [19:0] magnitude_im;
   logic        negative_re;
   logic        negative_im;
   logic [11:0] position;
-  logic [10:0] carrier_10;
+  logic [11:0] lookup;
 
-  always_ff @(posedge stage_clk[10]) begin
-    carrier_10 <= g_carrier_slot[9].value.carrier;
+  always_comb begin
+    lookup = 12'd0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group_line[group]) begin
+        lookup = lookup | candidate[group];
+      end
+    end
   end
 
   always_ff @(posedge stage_clk[11]) begin
@@ -507,7 +563,7 @@ module cdec_combiner (
     magnitude_im <= 20'(sum_im[20] ? -sum_im : sum_im);
     negative_re  <= sum_re[20];
     negative_im  <= sum_im[20];
-    position     <= POSITION_TABLE[carrier_10*12 +: 12];
+    position     <= lookup;
   end
 
   // STAGE 12: SOFT VALUES

@@ -103,8 +103,8 @@ stage  work
 4      stored values and new carrier in the demappers' input registers
 5-8    demapper arithmetic
 9      weighted products, new stored values, carrier store write request
-10     maximum-ratio sums, (k to n) table read
-11     magnitudes of the sums, table output registered
+10     maximum-ratio sums, (k to n) table candidates of the 12 groups
+11     magnitudes of the sums, table group selected and registered
 12     soft values, staging write presented
 =====  ==============================================================
 
@@ -143,13 +143,25 @@ Run
     present. Y is not popped while X is missing, so this means that Y gained
     16 entries while X had none. The condition is registered, and X is
     dropped in the next cycle if it is still not present.
+  * X has not been present for 32 cycles in a row (16 carrier times at the
+    lane rate). This also covers a lane that runs alone and both lanes
+    stopping together, which the rule above cannot see. Without it the
+    entries that a lane writes after its clock pauses would be taken as the
+    rest of the burst.
+  * the other lane Y is not active, holds a marker and has ``Y_level`` of 48
+    or more. Y's next symbol has then passed its start window, so the
+    running symbol ends and the next one starts with Y alone. This keeps
+    Y's FIFO from filling behind a lane that still delivers the old burst
+    (for example after a burst that Y ended early).
 
   A lane that was not active at the start is late. Its entries, markers
-  included, are discarded, except that a marker reaching its head while the
-  symbol is at carrier 768 or beyond already belongs to the next symbol and
-  waits. A lane stops being late when it has discarded a marker, when the
-  symbol's carrier 1,535 is popped, or at the next start. A dropped lane's
-  entries are discarded up to its next marker, which waits.
+  included, are discarded, except that a marker reaching its head once the
+  symbol has reached carrier 768 already belongs to the next symbol and
+  waits. The carrier count is kept after a symbol that ended early, so this
+  also holds in the end, gap and idle states. A lane stops being late when a
+  marker reaches its head (discarded or kept), when the symbol's carrier
+  1,535 is popped, or at the next start. A dropped lane's entries are
+  discarded up to its next marker, which waits.
 
 End
   One cycle that puts the end token into the pipeline.
@@ -164,8 +176,12 @@ Gap
 With both lanes at the core rate, the FIFOs drain only between bursts. A lane
 that starts a symbol late by the window keeps that lag into the next symbol
 when the bursts come back to back, so bursts at the core rate need a gap of
-at least 100 carrier times to recover. At the real rate the pairing pops
-twice as fast as the lanes write and catches up within the burst.
+at least 100 carrier times to recover. Each symbol also spends 4 cycles
+without a pop (end of burst, end token, gap), so at the core rate every
+burst that follows the previous one at once leaves 4 more entries in each
+FIFO. After about 15 such bursts a FIFO fills and the lane loses the rest
+of a burst. At the real rate the pairing pops twice as fast as the lanes
+write and catches up within the burst, however short the bursts are.
 
 Every discard pulses the lane's drop event. ``ev_lane_a_drop`` is high one
 cycle after a discard of lane A by the combiner or after ``a_drop``. The two
@@ -225,9 +241,18 @@ produce staging writes and ``sym_start``/``sym_end``. The phase reference
 and every symbol out of sync still go through the pipeline and refresh the
 carrier store.
 
-A symbol is lost when it ends before carrier 1,535 or when no used lane is
-still active at its end. On the phase reference, every active lane counts as
-used.
+Lost symbols
+~~~~~~~~~~~~
+
+A symbol in sync is lost when it ends before carrier 1,535 is popped, or
+when no used lane is still active at its end. On the phase reference, every
+active lane counts as used. A symbol is thus received whole exactly when one
+lane was used from carrier 0 to 1,535. Note that a burst that a lane ends
+early without a following marker is received whole, because the lane writes
+the rest of its 1,536-carrier count. ``SYMBOL_LOST_COUNT`` counts every lost
+symbol in sync, the phase reference included, and every other symbol that
+starts out of sync. A phase reference that gains sync counts only when it is
+lost.
 
 Sum and soft values
 -------------------
@@ -254,6 +279,10 @@ c to (n div 5, n mod 5) is computed at elaboration from the standard's
 recursion (Pi(i) = 13 Pi(i-1) + 511 mod 2,048, values 256 to 1,792 except
 1,024 in order of i). For example c = 255 (k = -513) gives n = 0, and c = 754
 (k = -14) gives n = 1.
+
+The table is read in two cycles. Stage 10 registers the entry at c mod 128
+of each of the 12 groups of 128 carriers, and stage 11 selects group c div
+128. The latency of the staging write is unchanged.
 
 In stage 12 of each carrier of a staged symbol:
 
