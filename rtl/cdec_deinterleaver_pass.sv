@@ -222,6 +222,21 @@ module cdec_deinterleaver_pass (
   logic                 open_after_grant;
   logic                 item_granted;
 
+  // OWED BLOCKS
+  logic [3:0]           entry_opened;     // first value granted in this pass
+  logic [1:0]           fic_opened;
+  logic [3:0]           entry_starts;
+  logic [1:0]           fic_starts;
+  logic [3:0][3:0]      owed_entry;
+  logic [3:0]           owed_fic;
+  logic [3:0]           owed_entry_add;
+  logic [1:0]           owed_fic_add;
+  logic                 owed_valid;
+  logic                 owed_is_fic;
+  logic [1:0]           owed_pick;
+  logic                 owed_taken;
+  logic                 pass_hold;
+
   // BRANCH POINTERS
   logic [15:0][3:0]     branch_slot;
   logic [15:0][5:0]     branch_word;      // branch 15 has no storage and never moves
@@ -274,7 +289,8 @@ module cdec_deinterleaver_pass (
   // PASS CONTROL
   assign pass_busy = pass_pending | scan_active | gen_active | first_valid | second_valid;
   assign cut = pass_busy & (sym_start | sync_lost);
-  assign item_granted = offer_grant & ~abort_pending;
+  assign pass_hold = abort_pending | owed_valid;
+  assign item_granted = offer_grant & ~pass_hold;
   assign stage_move = ~second_valid | item_granted;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -294,7 +310,7 @@ module cdec_deinterleaver_pass (
     end else if (sym_end && !sym_lost && symbol_work) begin
       pass_pending <= 1'b1;
       pass_fic     <= symbol_fic;
-    end else if (!abort_pending) begin
+    end else if (!pass_hold) begin
       pass_pending <= 1'b0;
     end
   end
@@ -311,7 +327,7 @@ module cdec_deinterleaver_pass (
     end else if (cut) begin
       scan_active <= 1'b0;
       scan_phase  <= SCAN_FIND;
-    end else if (pass_pending && !abort_pending) begin
+    end else if (pass_pending && !pass_hold) begin
       scan_active   <= 1'b1;
       scan_phase    <= SCAN_FIND;
       scan_position <= '0;
@@ -545,18 +561,20 @@ module cdec_deinterleaver_pass (
   end
 
   // OFFER
-  assign offer_valid = abort_pending | second_valid;
-  assign offer_abort = abort_pending;
-  assign offer_read  = ~abort_pending & second_read;
-  assign offer_rmw   = ~abort_pending & second_rmw;
+  // The abort of the open block goes first, then one abort item with a
+  // descriptor for each owed block, then the values of the next pass.
+  assign offer_valid = pass_hold | second_valid;
+  assign offer_abort = pass_hold;
+  assign offer_read  = ~pass_hold & second_read;
+  assign offer_rmw   = ~pass_hold & second_rmw;
   assign offer_addr  = second_addr;
   assign offer_field = second_field;
   assign offer_slot  = second_slot;
   assign offer_high  = second_high;
-  assign offer_first = ~abort_pending & second_first;
-  assign offer_last  = ~abort_pending & second_last;
-  assign offer_send  = abort_pending | second_send;
-  assign offer_block = second_block;
+  assign offer_first = abort_pending ? 1'b0 : (owed_valid | second_first);
+  assign offer_last  = ~pass_hold & second_last;
+  assign offer_send  = pass_hold | second_send;
+  assign offer_block = (abort_pending | ~owed_valid) ? second_block : (owed_is_fic ? FIC_BLOCK : {1'b0, owed_pick});
 
   // OPEN BLOCK AND ABORT
   // At most one block is open: a block spans at most two symbols, and only at
@@ -590,6 +608,81 @@ module cdec_deinterleaver_pass (
         if (offer_grant && abort_pending) begin
           abort_pending <= 1'b0;
         end
+      end
+    end
+  end
+
+  // OWED BLOCKS
+  // A block whose first value falls in a cut or lost symbol is still owed to
+  // the stream. It leaves as an abort item with a descriptor, so the output
+  // stream counts it as omitted.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      entry_starts[e] = entry_in_symbol[e] && (entry_start_cu[e] >= symbol_cu_first) && (entry_start_cu[e] < symbol_cu_limit);
+    end
+  end
+
+  assign fic_starts = (symbol_fic && fic_enable) ? ((symbol_fic_position == 6'd0) ? 2'd2 : 2'd1) : 2'd0;
+
+  always_comb begin
+    owed_entry_add = '0;
+    owed_fic_add   = '0;
+    if (sym_end && sym_lost) begin
+      owed_entry_add = entry_starts;
+      owed_fic_add   = fic_starts;
+    end else if (cut) begin
+      owed_entry_add = entry_starts & ~entry_opened;
+      owed_fic_add   = fic_starts - fic_opened;
+    end
+  end
+
+  assign owed_is_fic = owed_fic != '0;
+  assign owed_valid  = owed_is_fic | (owed_entry != '0);
+
+  always_comb begin
+    owed_pick = 2'd0;
+    for (int e = 3; e >= 0; e--) begin
+      if (owed_entry[e] != '0) begin
+        owed_pick = 2'(e);
+      end
+    end
+  end
+
+  assign owed_taken = offer_grant & ~abort_pending & owed_valid;
+
+  // Each count saturates at 15, which covers an output stall of 15 CIFs.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      owed_entry <= '0;
+      owed_fic   <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (owed_entry_add[e] && owed_entry[e] != 4'd15) begin
+          owed_entry[e] <= owed_entry[e] + 4'd1 - 4'(owed_taken && !owed_is_fic && owed_pick == 2'(e));
+        end else if (owed_taken && !owed_is_fic && owed_pick == 2'(e)) begin
+          owed_entry[e] <= owed_entry[e] - 4'd1;
+        end
+      end
+      if (owed_fic > 4'd13) begin
+        owed_fic <= owed_fic - 4'(owed_taken && owed_is_fic);
+      end else begin
+        owed_fic <= owed_fic + 4'(owed_fic_add) - 4'(owed_taken && owed_is_fic);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      entry_opened <= '0;
+      fic_opened   <= '0;
+    end else if (sym_end) begin
+      entry_opened <= '0;
+      fic_opened   <= '0;
+    end else if (item_granted && second_send && !second_read && second_first) begin
+      if (second_block == FIC_BLOCK) begin
+        fic_opened <= fic_opened + 2'd1;
+      end else begin
+        entry_opened[second_block[1:0]] <= 1'b1;
       end
     end
   end

@@ -267,6 +267,19 @@ module cdec_depuncturer (
         end
 
       // Aborts
+      // An abort with in_first stands for a whole block that the time
+      // deinterleaver could not send, and it carries that block's descriptor.
+      end else if (take_abort & in_first) begin
+        phase <= IDLE;
+        out_valid <= 1'b1;
+        out_soft <= '0;
+        out_first <= 1'b1;
+        out_last <= 1'b0;
+        out_abort <= 1'b1;
+        out_fic <= in_fic;
+        out_subch <= in_subch;
+        out_err <= in_err;
+        out_words <= words_now;
       end else if (take_abort) begin
         phase <= IDLE;
         if (phase == CODED || phase == SKIP_BAD) begin

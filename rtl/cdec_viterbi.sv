@@ -34,13 +34,15 @@ module cdec_viterbi #(
   localparam int CYCLE_BITS = $clog2(STEP_CYCLES);
   localparam logic [CYCLE_BITS-1:0] LAST_CYCLE = CYCLE_BITS'(STEP_CYCLES - 1);
   localparam logic [CYCLE_BITS-1:0] MIDDLE_CYCLE = CYCLE_BITS'(STEP_CYCLES / 2);
+  localparam int BANK_COPIES = 8;
 
   // STEP CONTROL
   logic                  busy;
   logic [CYCLE_BITS-1:0] cycle;
-  logic                  bank_sel;
-  logic                  read_a;
-  logic                  read_b;
+  // The bank selects are duplicated to split their fanout over the metric banks.
+  logic [BANK_COPIES-1:0] bank_sel;      // one copy for each eight places of both banks
+  logic [NUM_ACS-1:0]    read_a;         // one copy for each unit
+  logic [NUM_ACS-1:0]    read_b;
   logic                  init_step;
   logic                  init_zero;
   logic [9:0]            next_step;       // global number of the next step to take
@@ -101,9 +103,9 @@ module cdec_viterbi #(
     if (!rst_n) begin
       busy <= 1'b0;
       cycle <= '0;
-      bank_sel <= 1'b0;
-      read_a <= 1'b0;
-      read_b <= 1'b0;
+      bank_sel <= '0;
+      read_a <= '0;
+      read_b <= '0;
       init_step <= 1'b0;
       init_zero <= 1'b0;
       next_step <= '0;
@@ -116,8 +118,8 @@ module cdec_viterbi #(
         busy <= 1'b1;
         cycle <= '0;
         bank_sel <= ~bank_sel;
-        read_a <= ~in_first & bank_sel;
-        read_b <= ~in_first & ~bank_sel;
+        read_a <= {NUM_ACS{~in_first & bank_sel[0]}};
+        read_b <= {NUM_ACS{~in_first & ~bank_sel[0]}};
         init_step <= in_first;
         init_zero <= in_first;
         next_step <= next_step + 10'd1;

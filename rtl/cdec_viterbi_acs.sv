@@ -9,9 +9,9 @@ module cdec_viterbi_acs #(
   input  logic                  take,
   input  logic [11:0]           step_values,
   input  logic [CYCLE_BITS-1:0] next_cycle,
-  input  logic                  bank_sel,     // 0: bank A is read and bank B written
-  input  logic                  read_a,
-  input  logic                  read_b,
+  input  logic [7:0]            bank_sel,     // 0: bank A is read and bank B written; copy i/8 for place i
+  input  logic [NUM_ACS-1:0]    read_a,       // copy u for unit u
+  input  logic [NUM_ACS-1:0]    read_b,
   input  logic                  init_step,
   input  logic                  init_zero,
   output logic [31:0]           decisions
@@ -94,7 +94,7 @@ module cdec_viterbi_acs #(
     for (int u = 0; u < NUM_ACS; u++) begin
       logic [7:0] init_value;
       init_value = (u == 0 && init_zero) ? 8'd0 : INIT_METRIC;
-      old_metric[u] = ({8{read_a}} & bank_a[u]) | ({8{read_b}} & bank_b[u]) | ({8{init_step}} & init_value);
+      old_metric[u] = ({8{read_a[u]}} & bank_a[u]) | ({8{read_b[u]}} & bank_b[u]) | ({8{init_step}} & init_value);
     end
   end
 
@@ -156,8 +156,8 @@ module cdec_viterbi_acs #(
 
   always_ff @(posedge metric_clk) begin
     for (int i = 0; i < 64; i++) begin
-      bank_a[i] <= next_place(~bank_sel, bank_a, i, new_low, new_high);
-      bank_b[i] <= next_place(bank_sel, bank_b, i, new_low, new_high);
+      bank_a[i] <= next_place(~bank_sel[i / 8], bank_a, i, new_low, new_high);
+      bank_b[i] <= next_place(bank_sel[i / 8], bank_b, i, new_low, new_high);
     end
   end
 

@@ -103,7 +103,11 @@ Special cases
   PIk outside 1 to 24, cannot be decoded. The block's values are dropped up
   to ``in_last`` (or ``in_abort``), and one abort item with ``out_first``
   and the descriptor is sent in its place.
-* An ``in_abort`` item while no block is open is ignored.
+* An ``in_abort`` item with ``in_first`` stands for a whole block that the
+  time deinterleaver owes but could not send. It is passed on as one abort
+  item with ``out_first`` and its own descriptor. It never comes while a
+  block is open, because the open block's abort item is sent ahead of it.
+* Any other ``in_abort`` item while no block is open is ignored.
 
 An abort item carries ``out_soft`` = 0. The output stream counts a block
 that ends this way before any of its words has been sent as omitted.

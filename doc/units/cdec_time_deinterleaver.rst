@@ -82,6 +82,7 @@ All ports are in the ``clk_core`` domain.
    * - ``item_soft[2:0]``, ``item_first``, ``item_last``, ``item_abort``
      - out
      - one soft value, first and last coded bit of a block, or an abort item
+       (with ``item_first`` for a block that is owed whole)
    * - ``item_fic``, ``item_subch[5:0]``, ``item_err``,
        ``item_l[3:0][7:0]``, ``item_pi[3:0][4:0]``
      - out
@@ -235,6 +236,9 @@ A block is sent only from its first value on. If its first value was not sent
 (its first symbol was lost or its pass was cut before the first value), its
 later values are not sent either, in this pass or the next. For an MSC block
 the delay-line read-modify-write still runs, so only the output is left out.
+Such a block is owed to the stream, and it is sent as one abort item with
+``item_first`` = 1 and its descriptor (below), so that the output stream
+omits it and counts it.
 
 Descriptor
 ~~~~~~~~~~
@@ -296,19 +300,32 @@ after its ``sym_end``) cuts the pass:
 * if a block has sent its first value and not its last, one abort item
   follows the values already issued (``item_abort`` = 1, soft value 0, no
   ``item_first`` or ``item_last``);
-* blocks that have not sent their first value are not sent at all, and their
-  values in the next symbol are not sent either;
+* each block whose first value lies in the cut symbol and was not yet sent
+  is owed. After the abort item of the open block, one abort item with
+  ``item_first`` = 1 and the block's descriptor is sent for each owed block
+  (FIC codewords first, then entries 0 to 3), and the block's values in the
+  next symbol are not sent;
 * every enabled entry whose data the pass still held gets h[0] set.
 
 A symbol that ends with ``sym_lost`` is handled as a pass cut before its
 first value, without ``ev_overrun``. A block open from the symbol before gets
-its abort item, and every enabled entry with a CU in the symbol gets h[0].
-A lost FIC symbol thus ends codeword 1 (symbol 3 lost after symbol 2) or
-codeword 2 with an abort item.
+its abort item, every block that starts in the symbol is owed, and every
+enabled entry with a CU in the symbol gets h[0]. A lost FIC symbol thus ends
+codeword 1 (symbol 3 lost after symbol 2) or codeword 2 with an abort item,
+and owes the codewords that start in it: codewords 0 and 1 in symbol 2,
+codeword 2 in symbol 3 and codeword 3 in symbol 4. An entry owes the frame
+whose start CU lies in the symbol.
+
+The owed blocks are counted per entry and for the FIC, each count saturating
+at 15, so an output stall of up to 15 CIFs loses no count. While a count is
+not zero the next pass waits, and a burst that comes first cuts it before
+its first value, which adds that symbol's blocks to the counts. The
+descriptor of an owed block is taken when its abort item is issued.
 
 ``sync_lost`` cuts a running pass like an overrun but without ``ev_overrun``,
-ends an open block with an abort item, and sets every history bit. At most
-one block is open at a time, so at most one abort item follows an event.
+ends an open block with an abort item, owes the blocks of the cut symbol in
+the same way, and sets every history bit. At most one block is open at a
+time, so at most one abort item without ``item_first`` follows an event.
 
 Branch pointers and histories move only at ``cif_boundary``. The combiner
 announces every symbol in frame sync, lost ones with ``sym_lost``, so the

@@ -118,6 +118,11 @@ level and the sign of an 8-bit sum), the select, and the chain input
 multiplexer. The branch metrics and their differences for the step are
 computed when the step is taken and held in registers.
 
+The bank select drives the shift multiplexer of all 128 places, so it is
+held in eight equal registers, one for each group of eight places in both
+banks. The two read enables are held once for each unit. Each copy then
+drives a few dozen loads instead of a buffer tree in front of the loop.
+
 Survivor store
 --------------
 
