@@ -87,8 +87,21 @@ correct. A FIB expects ``os_err``
 equal to its CRC failure. An MSC frame leaving in CIF r expects ``os_err``
 low only when CIFs r-15 to r were all received whole, in frame sync, with
 the entry active and unchanged, and without an overrun. Otherwise it expects
-``os_err`` high and its data are not compared. A block that an overrun, an
-``os_ready`` stall or a lost symbol can cut is droppable.
+``os_err`` high and its data are not compared.
+
+A frame whose first value lies in a lost symbol, or in a pass that an
+overrun cuts before the decoder has sent a word, is omitted and counted in
+BLOCK_DROP_COUNT, so the model lists no block for it and reads the count as
+a literal. Only a frame that has words on the stream when its pass is cut
+ends with a filler word, and only that block is droppable. This keeps the
+outcome of every block fixed, so that no block whose data is not compared
+can stand in for a missing one.
+
+The lane drop counts include the junk that a lane writes after its clock
+pauses in mid-burst (1,536 - N entries for a lane stopped after N
+carriers). A symbol lost because its burst was short counts only when
+another marker follows it, because a short burst that nothing ends runs on
+to its 1,536th carrier and is received whole.
 
 Case files
 ----------
@@ -161,8 +174,7 @@ opcode   name        fields
 0x07     READY       ``os_ready``: [33:32] 0 always high, 1 low at random
                      with probability [15:8]/256 a cycle, 2 held low until the
                      next READY
-0x08     LANERATE    [32] lane clocks at 24.414 ns (0) or at the core rate
-                     (1), from the next burst on
+0x08     LANERATE    [32] bursts at 24.414 ns (0) or at the core rate (1)
 0x09     DIAG        [10:0] deinterleaver word. Argument 1: [63:32] mask,
                      [31:0] expected ``DIAG_DATA``
 0x0A     IDLE        wait until the stream has had no ``os_valid`` for [31:0]
@@ -175,7 +187,13 @@ opcode   name        fields
 =======  ==========  ==========================================================
 
 A lane that stops early holds its clock low for the rest of the burst, and
-its data pins carry junk. A short symbol (bit 52) is different: each sending
+its data pins carry junk. Between bursts a lane runs its clock at 24.414 ns
+whatever the rate, from the end of a whole burst until the lane's next
+burst or a RESET, because idle lane edges at the core rate cost as much
+simulation time as the core. A lane at rest writes nothing, and its next
+burst starts at the first lane edge after it is back at the burst rate. A
+lane keeps the burst rate after a stopped or short burst, whose junk it
+still writes. A short symbol (bit 52) is different: each sending
 lane gives only its first N carriers from argument 2, its clock keeps
 running, and the next command starts at once, so the next marker ends the
 burst. A SYMBOL with bit 51 set returns as soon as both bursts have started,
@@ -226,13 +244,22 @@ markers and loses frame sync on a phase reference that comes early.
 - Every other symbol is short, with 16 carriers. The combiner ends it as a
   lost symbol, which touches no history because it holds no selected CU.
   SYMBOL_LOST_COUNT counts it, and the expected counter values include it.
-- After a symbol with decode work the bench waits 1,000 + 1.1 x 16 x S core
+- Short symbols go at the real lane rate, with a LANERATE command before
+  each stretch of them. Back to back at the core rate, every burst would
+  leave 4 more entries in each lane FIFO until one overflows.
+- The symbol before a late lane's burst is whole, so that the late burst is
+  discarded on its own and counts exactly 1,536 drops.
+- After a symbol with decode work the bench waits 1.02 x 16 x S + 400 core
   cycles, where S is the number of trellis steps that the symbol completes
-  (a share of I + 6 for each entry with CUs in it, plus 30; 1,030 for an
-  FIC symbol). This covers the pass at 16 cycles a step with NUM_ACS = 4.
+  (a share of I + 6 for each entry with CUs in it, and 1,030 for an FIC
+  symbol). The pass keeps pace with the decoder at 64 / NUM_ACS cycles a
+  step, and must be done before the next marker. Measured at the next
+  marker, the pass had ended at least 540 cycles earlier in every run.
   ``python3 model/gen_cases.py --num-acs N`` sizes the gaps for 2 or 8
   units.
-- After a whole symbol without decode work the bench waits 200 cycles, and
+- After a lane stops in mid-burst the bench waits until its junk has been
+  written, (1,536 - N) carrier times and 100 cycles.
+- After a whole symbol without decode work the bench waits 40 cycles, and
   after a short one it goes on at once.
 
 The expected blocks do not depend on the gap, except where a run overruns
@@ -241,7 +268,7 @@ on purpose with a shorter one.
 Test plan
 ---------
 
-The bench runs the eleven cases below. The cycle counts are the model's
+The bench runs the twelve cases below. The cycle counts are the model's
 estimate of bursts, gaps and register accesses at the core clock.
 
 .. list-table::
@@ -257,77 +284,89 @@ estimate of bursts, gaps and register accesses at the core clock.
        (UEP 32 kbit/s level 3 and EEP-1A 8 kbit/s, 36 CU), noise that the
        code must correct. Gives the activity for power.
      - 12
-     - 176,298
+     - 159,541
    * - ``capacity``
      - Both lanes at the core rate. Prints ``FIGURE symbol_cycles N`` after
        the third burst (goal 1,600 or less, 1,544 by the combiner's
        specification). No other run prints it.
      - 0
-     - 5,398
+     - 4,918
    * - ``fic_crc``
      - One frame of FIBs, four of them with a failing CRC (``os_err`` high,
        data compared), and CRC_FAIL_COUNT and FIB_COUNT.
      - 12
-     - 70,340
+     - 66,887
    * - ``subchannels``
      - UEP and EEP subchannels of 36 CU together, clean after the 15-CIF
        delay (CIF 15). In CIF 14 ``rst_cfg_n`` alone in mid-decode, then
        entry 1 is replaced at the CIF 16 boundary while entry 0 stays clean
        (R3). Random ``os_ready``.
      - 3
-     - 404,387
+     - 354,865
    * - ``staging_pairs``
      - Every staging word after a symbol at each lane rate, and the 18 words
        holding carriers 1 to 4 apart after offsets of 32 carriers, one lane
        alone and the lane left out after it (R1).
      - 706 words
-     - 47,864
+     - 46,584
    * - ``lane_faults``
      - Bursts 32 carriers apart in both orders, lane B absent, lane A
        stopping at carrier 700, each lane late by 64 carriers and discarded,
        a symbol lost to an absent and a stopping lane. Staging words after
-       each, the drop counts and SYMBOL_LOST_COUNT (R5).
+       each, the drop counts with the junk after each pause, and
+       SYMBOL_LOST_COUNT (R5).
      - 100 words
-     - 30,032
+     - 29,464
    * - ``overrun``
-     - A deliberate overrun (a short gap after the CIF 0 symbol), and
-       ``os_ready`` held low across the CIF 1 symbol of a 12-word frame, so a
-       started block gets its filler word. Frames of CIF 15 and 16 carry
-       ``os_err``, CIF 17 is clean. OVERRUN_COUNT is 2 and BLOCK_DROP_COUNT
-       equals the bench's count (R2, R3).
+     - An EEP 24 kbit/s entry (18 words). A gap of 1,500 cycles after the
+       CIF 0 symbol cuts the pass before the first word, so that frame is
+       omitted. ``os_ready`` held low across the CIF 1 symbol stops the pass,
+       because 582 trellis steps do not fit into the stalled decoder, and
+       the next burst cuts it with words out, so that frame ends with a
+       filler word. Frames of CIF 15 and 16 carry ``os_err``, CIF 17 is
+       clean. OVERRUN_COUNT is 2 and BLOCK_DROP_COUNT 1 (R2, R3).
      - 1
-     - 222,676
+     - 248,168
    * - ``table_change``
      - A commit in CIF 0 renumbers the entry from CIF 1 on, an uncommitted
        write never takes effect, and ``rst_cfg_n`` alone makes no commit
        (COMMIT reads 0 in the first cycle after).
      - 0
-     - 51,088
+     - 42,413
    * - ``resets``
      - ``rst_fa_n`` in mid-burst, ``rst_fb_n`` right before a burst,
        ``rst_cfg_n`` during FIC decoding (FIBs stay exact, ID read in the
        first cycle after) and ``rst_core_n`` in mid-burst (FIB_COUNT read in
        the first cycle after, new commit, first block whole) (R4, R16).
      - 12
-     - 85,714
+     - 77,354
    * - ``counters``
      - 6,144 lane drops in runs of consecutive core cycles, symbols before
-       frame sync and short symbols in SYMBOL_LOST_COUNT, frames in
-       FRAME_COUNT, and zero counts read exactly (R9).
+       frame sync and short symbols (one of 8 carriers) in
+       SYMBOL_LOST_COUNT, frames in FRAME_COUNT, and zero counts read
+       exactly (R9).
      - 0
-     - 47,094
+     - 45,754
    * - ``review_cases``
      - A symbol lost to both lanes stopping in CIF 1 flags frames up to CIF
        16 and CIF 17 is clean. A second commit, then ``rst_cfg_n`` and
        entries written without a commit, which change nothing. Lane B
        disabled and ``rst_fa_n`` in mid-burst lose frame sync, and the first
-       frame after the next phase reference carries ``os_err``.
+       frame after the next phase reference carries ``os_err``. The CIF 1
+       frame is omitted (BLOCK_DROP_COUNT 1).
      - 2
-     - 193,641
+     - 167,176
+   * - ``registers``
+     - Every setting read back after writes with each byte strobe, a commit
+       bit without its strobe, writes to read-only registers, SLVERR and
+       data 0 at unmapped addresses, and STATUS[7:4] for four tables that
+       test every rule of the entry check at its limits.
+     - 0
+     - 1,940
    * - total
      -
      -
-     - 1,334,532
+     - 1,245,064
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync (case 1) and the 16 flagged frames (case 2) in
@@ -336,6 +375,91 @@ the loss of frame sync (case 1) and the 16 flagged frames (case 2) in
 ``table_change`` and ``resets``, uncommitted entries (case 5) in
 ``table_change`` and ``review_cases``, and the filler word and omitted
 blocks (case 6) in ``overrun``.
+
+Testbench
+---------
+
+``tb/cdec_tb.sv`` runs one case for ``+test=NAME`` (``+case_dir=DIR`` reads
+the cases from another folder, ``+watchdog_cycles=N`` replaces the watchdog
+budget and ``+verbose`` prints every register read). Inputs of ``clk_cfg``
+change 1.5 ns after its rising edge. Every output is sampled at the falling
+edge of ``clk_core``, where ``os_ready`` also changes. Lane data changes a
+quarter lane period after each lane edge.
+
+Each lane driver (``tb/cdec_tb_lane.sv``) has its own phase, duty cycle
+(47% and 53%) and frequency offset (35 ppm slow and 45 ppm fast), so the
+lane clocks walk across ``clk_core``. Each lane works through its own list
+of bursts and starts the next one a single idle lane cycle after its last.
+At the core rate a lane whose last burst was whole holds its clock low
+until its next burst or a RESET, and then resumes after a random part of a
+period. This is allowed because a lane writes an entry at the rising edge
+after its last carrier and needs its clock again only for the restart
+handshake of a reset, which wakes it. At the real rate the lane clocks never
+pause.
+
+Besides the case files the bench checks on its own:
+
+- ``os_*`` held while ``os_valid`` is high and ``os_ready`` low, ``os_err``
+  low on words without ``os_last``, ``os_subch`` 0 on FIB words, and
+  ``os_fic`` and ``os_subch`` constant within a block,
+- ``os_valid`` low while ``rst_core_n`` is low and at the first two core
+  edges after it rises, and every AXI ready and valid low while
+  ``rst_cfg_n`` is low and at the first two ``clk_cfg`` edges after it,
+- BRESP and RRESP only OKAY or SLVERR, responses held until their ready,
+  ``bvalid`` only after an accepted write and ``rvalid`` only after an
+  accepted read, and OKAY on every access of a DIAG and a FIGURE,
+- no unknown control output once the first reset has ended, and at most one
+  FIGURE a run.
+
+The AXI master offers the address and data channels with a random skew of 0
+to 2 cycles and raises ``bready`` and ``rready`` 0 to 3 cycles late. The
+watchdog budget is taken from the schedule (every wait and time-out, 6,544
+cycles a whole burst, 400 a short one or a bus access, 2,000 a DIAG, plus
+50,000). Each handshake times out after 1,000 ``clk_cfg`` cycles and a DIAG
+after 100 polls. Every run prints ``FIGURE cycles N`` before its verdict,
+and each failure names the schedule command. After a mismatch the bench
+looks up to 4 blocks ahead in the stream and reports the skipped ones as
+missing.
+
+SRAM model
+~~~~~~~~~~
+
+The macros simulate with ``tb/sram_model.sv``, a zero-delay model of
+``sky130_sram_2kbyte_1rw1r_32x512_8`` with the kit's ports, which the
+sign-off configuration names for the bench, coverage, mutants and gate
+simulation alike. Inputs are registered at the rising edge, writes with
+their byte mask and reads take place at the falling edge, and the read data
+is unknown from the rising edge until the falling edge of a read, as in the
+kit's model. A port-0 write and a port-1 read of one word in one cycle fail
+an assertion. Over 221,159 random reads with masked writes its outputs at
+each rising edge equaled those of the kit's model, a copy with the byte
+mask ignored differed in 207,045 of them, and a forced conflict stopped the
+run with the assertion.
+
+Run time
+~~~~~~~~
+
+Nearly all simulation time goes to the design. The act-region evaluation of
+its 200 derived clocks (126 of them the row clock gates of the two lane
+FIFOs) costs about 14 us a core cycle when idle and twice that while the
+Viterbi decoder runs. The bench itself costs little, but every lane edge and
+every data change is a time step. We measured on this machine with the
+sign-off build, all runs one after another:
+
+=====================================================  ===========  ========
+change                                                 core cycles  seconds
+=====================================================  ===========  ========
+eleven runs as first written (kit SRAM model)           1,290,000    73 to 79
+zero-delay SRAM model                                   1,290,000    about 63
+lane clocks paused between whole bursts                 1,290,000    about 45
+gaps from the decoder pace, short symbols at the real   1,245,064    38 to 41
+rate, final IDLE of 1,000 cycles, ``registers`` added
+=====================================================  ===========  ========
+
+The times vary by 10% with the load of the machine. The kit's model costs
+about 20% through its delayed assignments, which each need a timed process
+under ``--timing``, and idle lane edges at the core rate cost more than the
+core itself.
 
 Model self-check
 ----------------
@@ -376,13 +500,18 @@ Limits
   but a decoder fault that only shows on noisy input can pass.
 - Data are compared in 36 FIBs and 6 MSC frames. Frames with an incomplete
   history are checked for ``os_err``, subchannel ID and length only.
-- Cut and omitted blocks around an overrun or a stall are droppable, so the
-  bench checks their form and count, not which ones were cut.
+- The frame cut by the stall in ``overrun`` is droppable, because the
+  format has no rule for a block that must be cut. BLOCK_DROP_COUNT and
+  OVERRUN_COUNT, read as literals, catch it being omitted or whole.
 - Short symbols are lost symbols. The runs therefore exercise the lost-symbol
   path in almost every frame, and the MSC symbols without selected CUs are
   never received whole.
-- The lane drop counts after a lane stops mid-burst and the
-  SYMBOL_LOST_COUNT after ``rst_core_n`` depend on the bench's timing and
-  are not checked.
+- The SYMBOL_LOST_COUNT after ``rst_core_n`` depends on the bench's timing
+  and is not checked.
+- The decode gaps leave a few hundred cycles of slack at NUM_ACS = 4. A
+  decoder slower than its specified pace shows as an overrun, and the cases
+  must be rebuilt with ``--num-acs`` for another size.
+- Between whole bursts the lane clocks run at the real rate, so lane edges
+  at the core rate are exercised only inside bursts and short stretches.
 - The phase reference is not the standard's table of section 1.9.3.2,
   which the receiver does not need.

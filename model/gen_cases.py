@@ -14,6 +14,7 @@ from runs import Entry, Run
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCALE = 11
 NOISE = 45
+QUIET = 1000      # cycles without os_valid before the counters are read; windows leave 227 apart
 
 
 def lanes(seed, noise=NOISE):
@@ -42,19 +43,26 @@ def frames(run, count, until=None, options=None):
     options = options or {}
     while run.frame < count or (until is not None and run.frame == count and run.symbol_number <= until):
         key = (run.frame, run.symbol_number)
-        run.symbol(**options.get(key, {}))
+        following = (run.frame, run.symbol_number + 1) if run.symbol_number < 76 else (run.frame + 1, 1)
+        arguments = dict(options.get(key, {}))
+        # A late lane after a short symbol would still deliver the old burst when the new one
+        # starts, and the combiner would count part of it, so the symbol before is whole.
+        if any(options.get(following, {}).get("late", ())):
+            arguments.setdefault("whole", True)
+        run.symbol(**arguments)
 
 
 def counter_checks(run, names):
     values = dict(crc_fail=(runs.CRC_FAIL_COUNT, "crc_fail"), fib=(runs.FIB_COUNT, "fib"),
-                  frame=(runs.FRAME_COUNT, "frame"), lost=(runs.SYMBOL_LOST_COUNT, "lost"))
+                  frame=(runs.FRAME_COUNT, "frame"), lost=(runs.SYMBOL_LOST_COUNT, "lost"),
+                  omitted=(runs.BLOCK_DROP_COUNT, "omitted"))
     for name in names:
         address, key = values[name]
         run.axi_read(address, run.counts[key] & 0xFFFF, 0xFFFF, comment=f"{name} count")
 
 
 def finish(run, names=("crc_fail", "fib")):
-    run.idle(3000, 200000)
+    run.idle(QUIET, 200000)
     counter_checks(run, names)
     run.end()
     return run
@@ -66,6 +74,7 @@ EEP_1A_8K = std.eep_a(1, 1)
 EEP_3A_8K = std.eep_a(3, 1)
 EEP_4A_8K = std.eep_a(4, 1)
 EEP_4A_16K = std.eep_a(4, 2)
+EEP_4A_24K = std.eep_a(4, 3)
 UEP_3_32K = std.uep_32k(3)
 
 
@@ -179,9 +188,11 @@ def lane_faults(seed, table=None):
 
 def overrun(seed, table=None):
     """A deliberate overrun, and os_ready held low across a selected symbol with os_err on the frames after."""
-    services = [tx.Service(41, 0, EEP_4A_16K, seed)]
+    # The frame (582 trellis steps) must not fit into the decoder while the stream is stalled, so
+    # that the stall stops the pass and the next burst cuts it after words have left.
+    services = [tx.Service(41, 0, EEP_4A_24K, seed)]
     run = Run("overrun", seed, services, lanes(seed), table=table)
-    start(run, [Entry(0, EEP_4A_16K, 41, 0)], fic=False, fast=True)
+    start(run, [Entry(0, EEP_4A_24K, 41, 0)], fic=False, fast=True)
 
     def stall(run):
         run.stall(True)
@@ -190,14 +201,14 @@ def overrun(seed, table=None):
         run.stall(False)
 
     options = {
-        (0, 5): dict(gap=1500, cut=True),
+        (0, 5): dict(gap=1500, cut="omitted"),
         (0, 22): dict(after=stall),
         (0, 24): dict(short=runs.SHORT, after=release),
     }
     frames(run, 4, until=23, options=options)
-    run.idle(3000, 200000)
+    run.idle(QUIET, 200000)
     run.axi_read(runs.OVERRUN_COUNT, 2, 0xFFFF, comment="overruns")
-    run.axi_read(runs.BLOCK_DROP_COUNT, 0, 0xFFFF, source=3, comment="blocks omitted")
+    counter_checks(run, ("omitted",))
     run.end()
     return run
 
@@ -264,7 +275,7 @@ def resets(seed, table=None):
         (0, 6): dict(new=True, nowait=True, after=core),
     }
     frames(run, 1, until=5, options=options)
-    run.idle(3000, 200000)
+    run.idle(QUIET, 200000)
     run.axi_read(runs.FRAME_COUNT, 0, 0xFFFF, source=2, comment="frames since the core reset")
     run.end()
     return run
@@ -281,10 +292,11 @@ def counters(seed, table=None):
         (0, 2): dict(new=True, offset=64, late=(False, True)),
         (0, 3): dict(new=True, offset=-64, late=(True, False)),
         (0, 4): dict(new=True, offset=-70, late=(True, False)),
+        (0, 10): dict(short=8),
         (0, 30): dict(new=True, offset=80, late=(False, True)),
     }
     frames(run, 1, until=1, options=options)
-    run.idle(3000, 200000)
+    run.idle(QUIET, 200000)
     run.axi_read(runs.LANE_A_DROP_COUNT, run.counts["drop"][0], 0xFFFF, comment="lane A drops")
     run.axi_read(runs.LANE_B_DROP_COUNT, run.counts["drop"][1], 0xFFFF, comment="lane B drops")
     run.axi_read(runs.OVERRUN_COUNT, 0, 0xFFFF, comment="no overrun")
@@ -331,14 +343,100 @@ def review_cases(seed, table=None):
         (4, 42): dict(new=True, nowait=True, dropped=(500, None), reset_during=(True, False), after=lane_a_reset),
     }
     frames(run, 5, until=5, options=options)
-    run.idle(3000, 200000)
-    counter_checks(run, ("lost",))
+    run.idle(QUIET, 200000)
+    counter_checks(run, ("lost", "omitted"))
+    run.end()
+    return run
+
+
+# REGISTER MAP
+
+ENTRY_MASKS = (0xBF3F03FF, 0x1FFF1FFF, 0x1FFF1FFF, 0x000007FF)
+UNMAPPED = (0x018, 0x01C, 0x044, 0x0FC, 0x140, 0x204, 0x800, 0xFFC)
+
+
+def rejected(entries):
+    """STATUS[7:4] for a table of (start, size, base) or None, by the entry check rules."""
+    bits = 0
+    valid = []
+    for index, entry in enumerate(entries):
+        if entry is None:
+            valid.append(None)
+            continue
+        start, size, base = entry
+        sound = size > 0 and start + size <= 864 and base + 48 * size <= 1728
+        overlap = any(other is not None and start < other[0] + other[1] and other[0] < start + size
+                      or other is not None and base < other[2] + 48 * other[1] and other[2] < base + 48 * size
+                      for other in valid)
+        if not sound or overlap:
+            bits |= 1 << index
+        valid.append(entry if sound else None)
+    return bits << 4
+
+
+def registers(seed, table=None):
+    """Read-back and byte strobes of every setting, unmapped and read-only addresses, and the entry check."""
+    run = Run("registers", seed, [], lanes(seed), table=table)
+    run.axi_read(runs.ID, 0x43444543, comment="ID")
+
+    # read-back with byte strobes
+    fields = [(runs.CTRL, 0x00001F07)] + [(0x100 + 0x10 * e + 4 * w, ENTRY_MASKS[w]) for e in (0, 3) for w in range(4)]
+    for address, mask in fields:
+        value = 0
+        run.axi_write(address, 0, comment=f"clear 0x{address:03x}")
+        for byte in range(4):
+            lane = 0xFF << (8 * byte)
+            run.axi_write(address, 0xFFFFFFFF, strobe=1 << byte, comment=f"ones in byte {byte} of 0x{address:03x}")
+            value |= lane & mask
+            run.axi_read(address, value, comment=f"0x{address:03x} reads 0x{value:08x}")
+        for byte in (2, 0):
+            run.axi_write(address, 0, strobe=1 << byte, comment=f"zeros in byte {byte} of 0x{address:03x}")
+            value &= ~(0xFF << (8 * byte))
+            run.axi_read(address, value, comment=f"0x{address:03x} reads 0x{value:08x}")
+
+    # a commit needs axi_wstrb[0]
+    run.axi_write(runs.COMMIT, 1, strobe=0xE, comment="commit bit without its byte strobe")
+    run.axi_read(runs.COMMIT, 0, comment="no commit requested")
+    run.axi_read(runs.STATUS, 0, 0x100, comment="no commit pending")
+
+    # read-only and unmapped addresses
+    for address in (runs.ID, runs.STATUS, runs.FRAME_COUNT, 0x040):
+        run.axi_write(address, 0xFFFFFFFF, comment=f"write to read-only 0x{address:03x} is ignored")
+    run.axi_read(runs.ID, 0x43444543, comment="ID unchanged")
+    run.axi_read(runs.FRAME_COUNT, 0, comment="FRAME_COUNT unchanged")
+    for address in UNMAPPED:
+        run.axi_write(address, 0xFFFFFFFF, response=2, comment=f"write to unmapped 0x{address:03x}")
+        run.axi_read(address, 0, response=2, comment=f"read of unmapped 0x{address:03x}")
+    run.axi_read(0x104, ENTRY_MASKS[1] & 0xFF00FF00, comment="entry 0 word 1 unchanged by the write to 0x204")
+
+    # entry check: CU range, CU limit, region limit, size 0, region overlap with a rejected entry
+    tables = [
+        [(0, 8, 0), (4, 8, 480), (860, 8, 960), (100, 8, 1700)],
+        [(0, 0, 0), (0, 8, 0), (8, 8, 200), (16, 8, 384)],
+        [(856, 8, 1344), None, (0, 12, 0), None],
+        [None, None, None, None],
+    ]
+    profile = EEP_4A_16K.register_fields()
+    for entries in tables:
+        for index, entry in enumerate(entries):
+            start, size, base = entry if entry is not None else (0, 0, 0)
+            words = [start | (size << 16) | (index << 24) | (int(entry is not None) << 31),
+                     profile[0] | (profile[1] << 8) | (profile[2] << 16) | (profile[3] << 24),
+                     profile[4] | (profile[5] << 8) | (profile[6] << 16) | (profile[7] << 24),
+                     base]
+            for word, data in enumerate(words):
+                run.axi_write(0x100 + 0x10 * index + 4 * word, data, comment=f"entry {index} word {word}")
+        run.axi_write(runs.COMMIT, 1, comment="commit")
+        run.wait(40)
+        run.axi_read(runs.COMMIT, 0, 1, comment="commit acknowledged")
+        bits = rejected(entries)
+        run.axi_read(runs.STATUS, bits, 0x1F1, comment=f"entries rejected 0x{bits >> 4:x}, no frame sync")
     run.end()
     return run
 
 
 RUNS = [workload, capacity, fic_crc, subchannels, staging_pairs, lane_faults, overrun, table_change, resets,
-        counters, review_cases]
+        counters, review_cases, registers]
 
 
 def readme(rows, num_acs):

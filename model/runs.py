@@ -50,7 +50,8 @@ ERR_EITHER_COMPARE_CLEAN = 3
 NUM_ACS = 4
 WHOLE = 0xFFFF
 SHORT = 16
-IDLE_GAP = 200
+IDLE_GAP = 40
+DECODE_MARGIN = 400
 CARRIER_SPACING = {False: 2, True: 1}
 
 
@@ -109,6 +110,8 @@ class Run:
         self.expected = []
         self.cycles = 20
         self.fast = False
+        self.burst_fast = False
+        self.open_short = None
 
         # transmitter position
         self.frame = 0
@@ -129,7 +132,8 @@ class Run:
         self.fic_state = {}
         self.stalled = False
         self.staging = None
-        self.counts = dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0])
+        self.counts = dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0], omitted=0)
+        self.cut_kind = [dict() for _ in range(4)]
 
     # COMMAND WRITERS
 
@@ -163,11 +167,28 @@ class Run:
         self.command([(READY << 56) | (mode << 32) | (probability << 8)], ["os_ready high", "os_ready random", "os_ready held low"][mode])
 
     def lane_rate(self, fast):
-        self.fast = fast
-        self.command([(LANERATE << 56) | (int(fast) << 32)], "lanes at the core rate" if fast else "lanes at the real rate")
+        self.burst_fast = fast
+        self.set_rate(fast)
+
+    def set_rate(self, fast):
+        if fast != self.fast:
+            self.fast = fast
+            self.command([(LANERATE << 56) | (int(fast) << 32)], "lanes at the core rate" if fast else "lanes at the real rate")
 
     def idle(self, cycles, timeout):
+        self.close_short()
         self.command([(IDLE << 56) | cycles, timeout], f"stream idle for {cycles}", cycles)
+
+    def close_short(self):
+        """A short burst with no marker after it goes on with junk to its 1,536th carrier, so the
+        combiner receives the symbol whole. Wait for that, and take back its lost count."""
+        if self.open_short is None:
+            return
+        counted = self.open_short
+        self.open_short = None
+        self.wait((std.CARRIERS - SHORT) * CARRIER_SPACING[self.fast] + 200)
+        if counted:
+            self.counts["lost"] -= 1
 
     def figure(self):
         self.command([FIGURE << 56], "print FIGURE symbol_cycles", 8)
@@ -253,7 +274,7 @@ class Run:
         _, position = self.cif_of(frame, symbol)
         steps = 0
         for _, entry, _, share in self.entries_in(position, settings):
-            steps += share * (entry.profile.info_bits + 6) + 30
+            steps += share * (entry.profile.info_bits + 6)
         return int(steps)
 
     def settings_at(self, number):
@@ -272,21 +293,27 @@ class Run:
         return "whole" if self.work_steps(frame, number + 1, self.settings_at(number + 1), sync) else "short"
 
     def decode_gap(self, steps):
-        return 1000 + int(1.1 * steps * 64 / self.num_acs) if steps else IDLE_GAP
+        # The pass keeps pace with the decoder, 64 / NUM_ACS cycles a step, and must be done
+        # before the next marker. The margin covers the pipeline between them.
+        return DECODE_MARGIN + int(1.02 * steps * 64 / self.num_acs) if steps else IDLE_GAP
 
     # SYMBOLS
 
     def symbol(self, new=None, lanes=(True, True), offset=0, stop=(WHOLE, WHOLE), gap=None, cut=False,
                diag=None, nowait=False, after=None, late=(False, False), dropped=(None, None),
-               reset_during=(False, False), short=None):
+               reset_during=(False, False), short=None, whole=False):
         """Send the next symbol of the transmission. after(run) runs between the burst and the gap.
 
         late: the lane's burst comes so late that the core discards all of it.
         dropped: the core drops the lane at about this carrier (a lane reset), whatever the bench sends.
         reset_during: the lane's reset is asserted in this symbol, so the lane is not usable at its end.
         short: each lane sends only this many carriers and the next symbol follows at once.
+        whole: never short, even without decode work (the symbol before a late lane's).
+        cut: "omitted" when the pass is cut before the decoder sends a word of its frames, "started"
+        when a frame has words on the stream and ends with a filler word.
         """
-        if short is None and new is None and diag is None and stop == (WHOLE, WHOLE) and self.z is not None:
+        auto = new is None and diag is None and stop == (WHOLE, WHOLE) and self.z is not None
+        if short is None and auto and not whole:
             short = SHORT if self.plan() == "short" else None
         if short is not None:
             stop = (short, short)
@@ -315,6 +342,12 @@ class Run:
                 self.last_samples[lane] = (i, q)
         block_a, block_b = self.last_blocks
 
+        # Back-to-back short bursts at the core rate fill the lane FIFOs, so they go at the real rate.
+        self.set_rate(self.burst_fast and short is None)
+        if self.open_short is not None and self.cycles - self.short_cycles > (std.CARRIERS - SHORT) * CARRIER_SPACING[False] // 2:
+            raise ValueError(f"{self.name} {frame}/{number}: the short symbol before may be received whole")
+        self.open_short = None
+
         header = (SYMBOL << 56) | (int(phase_reference) << 48) | (int(lanes[0]) << 49) | (int(lanes[1]) << 50)
         header |= (int(nowait) << 51) | (int(short is not None) << 52) | ((offset & 0xFFFF) << 32)
         carriers = std.CARRIERS if short is None else short + 1
@@ -324,7 +357,21 @@ class Run:
 
         # RECEIVER
         delivered = [stop[lane] if dropped[lane] is None else min(dropped[lane], stop[lane]) for lane in range(2)]
-        self.receive(frame, number, lanes, delivered, settings, cut or self.stalled, late)
+        lost_before = self.counts["lost"]
+        self.receive(frame, number, lanes, delivered, settings, cut or ("started" if self.stalled else False), late)
+        if short is not None:
+            self.open_short = self.counts["lost"] > lost_before
+            self.short_cycles = self.cycles
+
+        # A lane whose clock paused writes junk for the rest of its count once it runs again. The
+        # combiner discards and counts it, and the next marker must not cut it short.
+        paused = [lanes[lane] and short is None and dropped[lane] is None and stop[lane] != WHOLE for lane in range(2)]
+        if any(paused):
+            for lane in range(2):
+                if paused[lane] and [settings.lane_a, settings.lane_b][lane]:
+                    self.counts["drop"][lane] += std.CARRIERS - stop[lane]
+            rest = max(std.CARRIERS - stop[lane] for lane in range(2) if paused[lane])
+            self.wait(rest * CARRIER_SPACING[self.fast] + 100)
 
         if after is not None:
             after(self)
@@ -395,7 +442,7 @@ class Run:
             if settings.fic:
                 self.receive_fic(frame, number, status)
         else:
-            self.receive_msc(frame, number, status, settings)
+            self.receive_msc(frame, number, status, settings, cut)
 
     def lose_sync(self):
         self.sync = False
@@ -430,13 +477,15 @@ class Run:
                 else:
                     self.expect(True, 0, words, ERR_HIGH, False, True, tag)
 
-    def receive_msc(self, frame, number, status, settings):
+    def receive_msc(self, frame, number, status, settings, cut):
         cif, position = self.cif_of(frame, number)
         for index, entry, ends_here, _ in self.entries_in(position, settings):
             history = self.history[index]
             previous = history.get(cif, "ok")
             order = ["ok", "cut", "lost"]
             history[cif] = max(previous, status, key=order.index)
+            if status == "cut":
+                self.cut_kind[index][cif] = cut
             if ends_here:
                 self.expect_frame(index, entry, cif)
 
@@ -448,6 +497,11 @@ class Run:
             if candidate.start_cu == entry.start_cu and candidate.profile.key == entry.profile.key:
                 service = candidate
         tag = f"CIF {cif} subch {entry.subch}"
+        # A frame whose first value lies in a lost symbol, or in a pass cut before the decoder sent a
+        # word, is omitted from the stream and counted in BLOCK_DROP_COUNT.
+        if own == "lost" or (own == "cut" and self.cut_kind[index].get(cif) == "omitted"):
+            self.counts["omitted"] += 1
+            return
         length = entry.profile.info_bits // 32
         words = decoder.words(service.payload(cif - 15)) if service is not None else [0] * length
         if all(state == "ok" for state in window) and service is not None:
@@ -455,8 +509,7 @@ class Run:
             self.counts["frame"] += 1
         elif any(state in ("missing", "cut", "lost") for state in window):
             self.expect(False, entry.subch, words, ERR_HIGH, False, own != "ok", tag)
-            if own == "ok":
-                self.counts["frame"] += 1
+            self.counts["frame"] += 1
         else:
             self.expect(False, entry.subch, words, ERR_LOW, False, False, tag)
 
@@ -484,7 +537,9 @@ class Run:
         self.pending = None
         self.fic_state = {}
         self.history = [dict() for _ in range(4)]
-        self.counts = dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0])
+        self.cut_kind = [dict() for _ in range(4)]
+        self.open_short = None
+        self.counts = dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0], omitted=0)
 
     def reset_cfg(self, cycles=20):
         """rst_cfg_n alone. The registers clear, the core keeps its table."""

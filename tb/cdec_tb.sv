@@ -796,6 +796,8 @@ module cdec_tb;
   task automatic pulse_reset(input logic [3:0] pins, input int unsigned cycles);
     @(posedge clk_core);
     #(core_period_ns * real'($urandom_range(15, 85)) / 100.0);
+    lane_a.wake();
+    lane_b.wake();
     if (pins[0]) begin
       rst_core_n = 1'b0;
       fibs_seen = 0;
@@ -901,15 +903,25 @@ module cdec_tb;
     logic [71:0] request;
 
     forever begin
+      if (requests_done[lane] == requests_posted[lane]) begin
+        if (lane == 0) begin
+          lane_a.rest();
+        end
+        else begin
+          lane_b.rest();
+        end
+      end
       while (requests_done[lane] == requests_posted[lane]) begin
         @(request_posted);
       end
       request = lane_requests[lane][requests_done[lane] % REQUESTS];
       if (lane == 0) begin
+        lane_a.wake();
         repeat (request[71:56]) @(posedge clk_fa);
         lane_a.burst(request[31:0], request[32], request[33], request[51:36], request[52]);
       end
       else begin
+        lane_b.wake();
         repeat (request[71:56]) @(posedge clk_fb);
         lane_b.burst(request[31:0], request[32], request[33], request[51:36], request[52]);
       end

@@ -15,15 +15,19 @@ module cdec_tb_lane #(
   localparam int CARRIERS = 1536;
 
   real         period_ns;
+  bit          core_rate;
   bit          pending;           // a burst starts at the next falling edge
   bit          sending;           // the pins follow the burst
   bit          reference;
   bit          hold_after;        // stop the clock once the burst is written
   bit          holding;
+  bit          whole;             // the last burst had all its carriers
+  bit          resting;           // clock paused between bursts
   int unsigned count;             // carriers of the burst
   int unsigned carrier;           // carrier whose I is on the pins
   int unsigned bursts_finished;
   event burst_finished;
+  event woken;
 
   initial begin
     clk = 1'b0;
@@ -35,15 +39,39 @@ module cdec_tb_lane #(
     reference = 0;
     hold_after = 0;
     holding = 0;
+    whole = 0;
+    resting = 0;
     count = 0;
     carrier = 0;
     bursts_finished = 0;
+    core_rate = 0;
     period_ns = 24.414 * (1.0 + PPM * 1.0e-6);
   end
 
-  task automatic set_rate(input bit core_rate);
-    period_ns = (core_rate ? 12.207 : 24.414) * (1.0 + PPM * 1.0e-6);
+  task automatic set_rate(input bit fast);
+    core_rate = fast;
+    period_ns = (fast ? 12.207 : 24.414) * (1.0 + PPM * 1.0e-6);
   endtask
+
+  // PAUSE BETWEEN BURSTS
+  // Idle lane edges at the core rate cost more simulation time than the core itself, so at
+  // that rate a lane whose last burst was whole holds its clock low until its next burst or
+  // a reset. It writes nothing meanwhile, and the restart handshake of a reset needs no
+  // edges until the reset. A broken or short burst keeps the clock running, because its
+  // junk entries go on until the next marker and are counted. At the real rate the clock
+  // never pauses, as the front end's does not.
+  task automatic rest();
+    if (whole && core_rate) begin
+      resting = 1;
+    end
+  endtask
+
+  function automatic void wake();
+    if (resting) begin
+      resting = 0;
+      -> woken;
+    end
+  endfunction
 
   // CLOCK AND DATA
   // One process makes the clock and drives the pins, which keeps the simulation cheap.
@@ -104,6 +132,14 @@ module cdec_tb_lane #(
       end
       else begin
         #(period_ns * (1.0 - DUTY));
+        // The first edge after a pause comes a random part of a period later, so that the
+        // lanes keep their phase walk against clk_core and against each other.
+        if (resting) begin
+          while (resting) begin
+            @(woken);
+          end
+          #(period_ns * real'($urandom_range(1, 1000)) / 1000.0);
+        end
       end
     end
   end
@@ -122,6 +158,7 @@ module cdec_tb_lane #(
       return;
     end
     count = length;
+    whole = (count == CARRIERS) && !short;
     reference = pref;
     hold_after = (count < CARRIERS) && !short;
     index = block * CARRIERS;
