@@ -82,15 +82,15 @@ EQUIV := $(FLOW)/equivalence
 
 equivalence: $(EQUIV)/passed
 
-$(EQUIV)/inputs.sha256: FORCE | $(FLOW)/place/cdec.def
-	$(call stamp, $(RTL_FILES) $(FLOW)/place/cdec.def tools/equivalence.yaml)
+$(EQUIV)/inputs.sha256: FORCE | $(FLOW)/stitch/cdec.def
+	$(call stamp, $(RTL_FILES) $(FLOW)/stitch/cdec_functional.v tools/equivalence.yaml)
 
-$(EQUIV)/passed: $(EQUIV)/inputs.sha256 $(FLOW)/place/cdec.def
+$(EQUIV)/passed: $(EQUIV)/inputs.sha256 $(FLOW)/stitch/cdec.def
 	rm -rf $(EQUIV)/in $@
 	mkdir -p $(EQUIV)/in
 	cp $(LIB_SLOW) $(EQUIV)/in/cells.lib
 	cp $(SRAM_LIB) $(EQUIV)/in/sram.lib
-	cp $(FLOW)/place/cdec.v $(EQUIV)/in/cdec.v
+	cp $(FLOW)/stitch/cdec_functional.v $(EQUIV)/in/cdec.v
 	cp -r $(FLOW)/synth/stages $(EQUIV)/in/stages
 	$(run_reference) $(foreach p,$(SYNTH_PARAMS),-G $(p)) -o $(EQUIV)/in/ref.v $(RTL_FILES) > $(EQUIV)/reference.log 2>&1 || { tail $(EQUIV)/reference.log; false; }
 	sed 's/@THREADS@/$(THREADS)/' tools/equivalence.yaml > $(EQUIV)/job.yaml
@@ -99,12 +99,12 @@ $(EQUIV)/passed: $(EQUIV)/inputs.sha256 $(FLOW)/place/cdec.def
 	touch $@
 
 # SIGN-OFF CONSTRAINTS AND TAPS ON THE PLACED BLOCK
-early: $(FLOW)/place/cdec.def
-	signoff run signoff/cdec.toml -j $(THREADS) --early $(FLOW)/place/cdec.def --out build/signoff/early
+early: $(FLOW)/stitch/cdec.def
+	signoff run signoff/cdec.toml -j $(THREADS) --early $(FLOW)/stitch/cdec.def --out build/signoff/early
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(FLOW)/place/cdec.def
-	python3 scripts/check_floorplan.py --def $(FLOW)/place/cdec.def --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+check-floorplan: $(FLOW)/stitch/cdec.def
+	python3 scripts/check_floorplan.py --def $(FLOW)/stitch/cdec.def --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
 	  --floorplan flow/floorplan.tcl --pdn flow/pdn.tcl --place flow/place.tcl --rtl rtl/cdec.sv
 
 # CONTINUOUS INTEGRATION
@@ -114,10 +114,13 @@ check-floorplan: $(FLOW)/place/cdec.def
 ci:
 	status=0; \
 	$(MAKE) place || status=1; \
+	$(MAKE) stitch || status=1; \
 	signoff run signoff/cdec.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xprop-sim || status=1; \
 	exit $$status
 
 # SCAN CHAINS AND TEST-MODE SIMULATIONS

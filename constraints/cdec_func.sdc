@@ -87,3 +87,14 @@ foreach lane_clock {clk_fa clk_fb} {
   set_false_path -hold -from [get_clocks $lane_clock] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $lane_clock]
 }
+
+# SCAN PORTS
+# The scan ports carry nothing in functional mode, where scan_en = 0 keeps
+# scan_in from every flop. They take the output stream's budget on clk_core,
+# so that the chain ends are constrained endpoints.
+set scan_inputs [get_ports scan_in[*]]
+set scan_outputs [get_ports scan_out[*]]
+set_input_delay {*}$core_outside -max 5.5 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_output_delay {*}$core_outside -max 5.5 $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs

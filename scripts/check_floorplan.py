@@ -23,6 +23,7 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df\w+$")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df\w+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_\d+$")
 
 
 # LEF
@@ -411,9 +412,10 @@ def main():
             waiting += [(n, parity ^ flips) for n, flips in stage_output.get(current, [])]
         return {n for n, parity in found if parity == 0}
 
+    # A lockup latch between two clock trees passes the chain on from D to Q.
     def scan_readers(net):
-        return [i for n in through_buffers(net) for i, p in design["nets"].get(n, {"connections": []})["connections"]
-                if p == "SCD" and i in flops]
+        return [(i, p) for n in through_buffers(net) for i, p in design["nets"].get(n, {"connections": []})["connections"]
+                if (p == "SCD" and i in flops) or (p == "D" and LOCKUP.match(components.get(i, {}).get("master", "")))]
 
     enable_nets = through_buffers(pins.get("scan_en", {}).get("net"))
     unenabled = [n for n in flops if pin_net.get((n, "SCE")) not in enable_nets]
@@ -423,17 +425,29 @@ def main():
         report.note("scan chains are not stitched yet: no scan input reaches a scan flop")
     else:
         visited = set()
-        chains = 0
-        for readers in heads:
+        lengths = []
+        lockups = 0
+        unfinished = []
+        for index, readers in enumerate(heads):
             length = 0
-            while len(readers) == 1 and readers[0] not in visited:
-                flop = readers[0]
-                visited.add(flop)
-                length += 1
-                readers = scan_readers(pin_net.get((flop, "Q")))
-            chains += 1 if length else 0
-        missing = len(flops) - len(visited)
-        report.result(chains == 8 and missing == 0, "8 scan chains from scan_in cover every scan flop (%d chains, %d flops left out)" % (chains, missing))
+            last_net = pins.get("scan_in[%d]" % index, {}).get("net")
+            while len(readers) == 1 and readers[0][0] not in visited:
+                element, pin = readers[0]
+                visited.add(element)
+                if pin == "SCD":
+                    length += 1
+                else:
+                    lockups += 1
+                last_net = pin_net.get((element, "Q"))
+                readers = scan_readers(last_net)
+            lengths.append(length)
+            if pins.get("scan_out[%d]" % index, {}).get("net") not in through_buffers(last_net):
+                unfinished.append("scan_out[%d]" % index)
+        missing = len(set(flops) - visited)
+        chains = sum(1 for length in lengths if length)
+        report.result(chains == 8 and missing == 0, "8 scan chains from scan_in cover every scan flop (%d chains, %d flops left out, %d lockup latches)" % (chains, missing, lockups))
+        report.result(not unfinished, "every chain ends on its own scan_out%s" % (": not " + " ".join(unfinished) if unfinished else ""))
+        report.result(max(lengths) - min(lengths) <= 1, "chain lengths within one flop (%s)" % " ".join(str(length) for length in lengths))
 
     print("%d check(s) failed" % report.failures if report.failures else "floorplan and scan targets met")
     return 1 if report.failures else 0

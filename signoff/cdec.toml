@@ -99,6 +99,14 @@ sources.vssd1 = [
   ["met5", 21.04, 1449.76], ["met5", 2952.4, 1449.76],
 ]
 
+# The scan ports carry nothing in functional mode and take the output
+# stream's budget there, so that the chain ends stay constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view asks 0.04 ns of slew on its address and mask pins, which no sky130hd cell meets at ss_100C_1v60; the SDC holds them to 0.75 ns"
@@ -112,29 +120,45 @@ model = ["tb/sram_model.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the flip-flops after the floorplan; the chains, their lockup latches and the scan_out buffers are added after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, open while the launching tree's clock is low"
 
 # CROSSINGS
+# Test mode passes each reset pin straight to its domain's flops, so the
+# shift mode gets its own entry ahead of the functional reset schemes.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_cfg_n", "rst_fa_n", "rst_fb_n"]
+reason = "test mode passes each reset pin straight to its domain's flops, and shift holds all four at 1 by case analysis"
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_core_n"]
 to = ["u_reset_core.u_sync.q", "u_reset_core.u_sync.stage1"]
 reason = "the core reset pin is asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_cfg_n"]
 to = ["u_reset_cfg.u_sync.q", "u_reset_cfg.u_sync.stage1"]
 reason = "the register reset pin is asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_fa_n"]
 to = ["u_lane_a.u_lane_reset_sync.u_sync.q", "u_lane_a.u_lane_reset_sync.u_sync.stage1"]
 reason = "the lane A reset pin is asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_fb_n"]
 to = ["u_lane_b.u_lane_reset_sync.u_sync.q", "u_lane_b.u_lane_reset_sync.u_sync.stage1"]
 reason = "the lane B reset pin is asserted asynchronously and released through its own synchronizer"
