@@ -17,7 +17,7 @@ run_layout = laypnr -exit
 layout_log_errors := STA-0138|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366
 
 # EQUIVALENCE
-run_reference = gatesyn ref --top cdec --lib $(LIB_SLOW) --lib $(SRAM_LIB) --threads $(THREADS)
+run_reference = gatesyn ref --top cdec --lib $(LIB_SLOW) --lib $(SRAM_LIB) --threads $(THREADS) --remove-port scan_out
 run_equivalence = eqcheck --config
 
 -include tools/scan.mk
