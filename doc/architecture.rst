@@ -14,8 +14,8 @@ The block is one flat hardened level in sky130hd with ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 34,000 standard cells,
 closed at 81.92 MHz. The frame, coding and interleaving formats are those of
 "Sistema Eureka 147", sections 1.5 to 1.9. Ports, registers and what is seen
-at them are specified in ``interface.rst``, and each unit has its own
-specification under ``doc/units/``.
+at them are specified in the interface specification, and each unit has a
+unit specification of its own.
 
 Data flow
 ---------
@@ -95,8 +95,14 @@ except the lane capture, which runs on the lane's own forwarded clock.
        two-flop synchronizers
 
 ``NUM_ACS`` (2, 4 or 8, default 4) sets the number of add-compare-select
-units. It is the one parameter that moves the cell count much, and it is set
-at the first synthesis to come nearest 34,000 placed cells.
+units. We placed all three settings on the same RTL and kept 4, which came
+nearest the estimate of 34,000 cells: 33,440 cells at synthesis and 41,816
+placed logic cells (runs/num-acs.rst). The parameter moves the synthesized
+count by only 540 cells across its range, because the 1,024 metric flops do
+not depend on it. The placed surplus over the estimate is function, mainly
+the two lane FIFOs (about 6,300 cells), the three copies of the settings in
+the register block (about 5,000) and placement's repair buffers. Nothing was
+added or cut to meet the estimate.
 
 Frame structure
 ---------------
@@ -161,27 +167,52 @@ Lane pairing and frame sync
 
 The combiner starts a symbol by popping carrier 0 from both lanes together
 when both present their markers, and then pops both in every cycle in which
-both present a carrier. A lane is left out of a symbol, or dropped from it,
-in these cases:
+both present a carrier. A lane is left out of a symbol in these cases:
 
 - it is not usable, because it is disabled in the active settings, in reset
-  on either side of its FIFO, or restarting after a reset
+  on either side of its FIFO, or restarting after a reset. The leader then
+  starts alone
 - its marker has not reached the head of its FIFO while the leading lane
-  already holds 48 carriers of the new symbol (start window). The leader then
-  starts alone and the late lane's entries are discarded up to its next
-  marker
-- it runs empty in mid-burst while the other lane gains 16 carriers (stall
-  limit), or presents a marker before carrier 1,535 (its burst ended early).
-  It stays out for the rest of that symbol
-- it was not complete (active from carrier 0 to carrier 1,535) in the
-  symbol before. Its products would be taken against a stale carrier, so it
-  is not summed, but its carriers refresh the carrier store and restart its
-  CSI. Each lane keeps this reference-valid flag. A lane that misses part of
-  symbol l is thus left out of l and l + 1 and summed again from l + 2.
+  already holds 48 carriers of the new symbol (start window). The leader
+  starts alone, and the late lane's entries are discarded up to its next
+  marker. A late marker that arrives once the symbol has passed carrier 768
+  belongs to the next symbol and waits, even when the symbol ended early.
+
+A lane that started the symbol is dropped from it for the rest of the
+symbol when:
+
+- it stops being usable
+- it presents a marker before carrier 1,535, because its burst ended early
+- it runs empty while the other lane gains 16 carriers (stall limit), or the
+  other lane's FIFO reaches 56 entries
+- it presents nothing for 32 core cycles in a row. This also catches a lane
+  that runs alone and both lanes stopping together, which the stall limit
+  cannot see.
+
+The running symbol ends early, with every lane dropped, when a lane that is
+not in it holds the marker of the next symbol and 48 entries. The next
+symbol then starts with that lane alone. This keeps its FIFO from filling
+behind a lane that still delivers the old burst, for example the rest of a
+burst that the leader ended early.
+
+A lane whose clock pauses in mid-burst writes whatever its pins carry for
+the rest of its 1,536-carrier count once the clock runs again. The silence
+rule has dropped it by then, so the combiner discards these entries, and
+each discarded entry of an enabled lane counts in its drop counter.
+
+Each lane keeps a reference-valid flag. A lane that was not active from
+carrier 0 to carrier 1,535 of a symbol has no valid reference in the next
+one. Its products would be taken against a stale carrier, so it is not
+summed there, but its carriers refresh the carrier store and restart its
+CSI. A lane that misses part of symbol l is thus left out of l and l + 1 and
+summed again from l + 2.
 
 A symbol is lost when it ends before carrier 1,535 or when no lane that is
-summed is still active at its end. The exact pairing rules and the gaps
-between symbols are in the combiner's unit specification.
+summed is still active at its end. It is therefore received whole exactly
+when one summed lane was active from carrier 0 to carrier 1,535. A short
+burst that no marker follows is received whole, because the lane writes the
+rest of its count. The exact rules and the gaps between symbols are in the
+combiner's unit specification.
 
 The combiner counts symbols. A marker with the phase-reference flag (from
 either lane) sets the count to 1 and gains frame sync, and each later start
@@ -190,17 +221,22 @@ adds one. Frame sync is lost:
 - after a core reset, and whenever neither lane is usable
 - at a phase reference before symbol 76 (sync is regained at once with
   count 1), or at a start after symbol 76 without the flag
-- when no symbol has started for 153,600 core cycles (1.5 symbol periods),
-  or for 307,200 cycles after the start of symbol 76. The longer limit covers
-  the null symbol, because the regular gap from symbol 76 to the next symbol
-  1 is 208,320 cycles.
+- when no symbol has started for 153,600 core cycles (1.5 symbol periods)
+  within a frame, or for 307,200 cycles after the start of symbol 76. The
+  longer limit covers the null symbol, because the regular gap from symbol
+  76 to the next symbol 1 is 208,320 cycles. A single limit of that length
+  would miss one symbol lost in mid-frame, whose gap is 204,160 cycles.
 
 While frame sync is lost, symbols refresh the carrier store but are
 otherwise discarded and counted in ``SYMBOL_LOST_COUNT``, and nothing is
 staged. Sync returns with the next phase reference. Each loss of sync marks
 the whole incomplete-CIF history of every entry, because the count of the
-symbols before the loss can no longer be trusted. Only symbols 2 to 76 in
-frame sync are staged.
+symbols before the loss can no longer be trusted.
+
+Only symbols 2 to 76 in frame sync are staged. The phase reference gets no
+staging writes and no ``sym_start`` or ``sym_end``. ``SYMBOL_LOST_COUNT``
+counts every lost symbol in sync, the phase reference included, and every
+symbol that starts out of sync.
 
 Carrier store and demappers
 ---------------------------
@@ -273,10 +309,14 @@ is incomplete. These are the rules.
   ``os_ready`` low long enough has the same effect, because the pass waits
   for the decoder and the decoder for the output FIFO.
 - Cut blocks. A pass that is cut (by an overrun, a lost symbol or a loss of
-  frame sync) ends the block that it has begun, and the blocks whose first
-  value it has not yet sent are omitted. On the stream a cut block that has
-  started ends with one filler word. Every omitted block, whether or not the
-  decoder had begun it, is counted in ``BLOCK_DROP_COUNT``.
+  frame sync) ends the block that it has begun with an abort. Every block
+  whose first value lies in the cut symbol and has not been sent is owed,
+  and the deinterleaver sends one abort item with the block's descriptor for
+  it, so that the output stream omits the block and counts it in
+  ``BLOCK_DROP_COUNT``. On the stream a cut block that has started ends with
+  one filler word. The owed blocks are counted per entry and for the FIC,
+  each count saturating at 15, so an output stall of up to 15 CIFs loses no
+  count.
 - Incomplete CIFs. The delay lines work in place, so a missing or stale
   value stays in its slot for up to 15 CIFs. Each entry keeps a history of
   16 flags, one for the CIF now received and one for each of the 15 before.
@@ -300,6 +340,15 @@ All ten macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um,
 port is registered beside the macro, and the data crosses the block in the
 next cycle. A read and a write of the same word in the same cycle are never
 issued. The macros have a typical view only and are timed with a 10% derate.
+
+In simulation the macros are replaced by a zero-delay model with the kit's
+ports (``tb/sram_model.sv``), which the testbench, coverage, mutants and
+gate-level runs share. It registers its inputs at the rising edge, writes
+with the byte mask and reads at the falling edge, and its read data is
+unknown from the rising edge until then, as in the kit's model. The kit's
+model orders a write and a read of one word on the same edge arbitrarily,
+so the replacement stops the run with an assertion when port 0 writes the
+word that port 1 reads in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +583,8 @@ entries up to a marker. The lane's unit specification gives the handshake.
 asynchronously in one of them would still change flops inside the other's
 setup window. The flops that the other domain samples (the settings
 registers, the entry check results, the commit request and acknowledge, the
-diagnostic request, the counters and the rejected-entry status) therefore
+diagnostic request and address, the counters and the rejected-entry status)
+therefore
 take their own domain's reset through one more synchronizer and clear
 synchronously, two or three edges after the assertion. The core never
 copies a partly cleared table.
@@ -568,7 +618,7 @@ copies a partly cleared table.
        the other lane unusable too, frame sync is lost.
 
 The outcome of each reset at the ports, and of an access in the first cycle
-after it, is in ``interface.rst``.
+after it, is in the interface specification.
 
 Modes and scan
 --------------
@@ -584,10 +634,54 @@ chains. ``scan_en`` drives the test enable of every clock gate and the scan
 enable of every scan flop, through a buffer tree of its own.
 
 Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) run through every flop,
-the lane capture flops included. They are stitched by location after
-placement. Negative-edge flops stand at the head of their chains, and a
-lockup latch separates flops of different clock trees. In RTL ``scan_out`` is
-tied to 0 and ``scan_in`` is unused.
+the lane capture flops included. In RTL ``scan_out`` is tied to 0 and
+``scan_in`` is unused. The flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after placement, walking
+the die in vertical strips of 20 um from west to east. As built on the
+placement with ``NUM_ACS`` = 4 (runs/scan-stitch.rst):
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - chains
+     - flops each
+     - clock trees
+     - head and lockup latches
+   * - 0, 4
+     - 1,353
+     - ``clk_fa``, ``clk_fb``
+     - the 13 falling-edge capture flops of lane A (chain 0) or lane B
+       (chain 4) at the head
+   * - 1, 5
+     - 1,353
+     - lane, then ``clk_core``
+     - one lockup latch where the chain passes from the lane tree to
+       ``clk_core``
+   * - 2, 3
+     - 1,353
+     - ``clk_core``
+     -
+   * - 6
+     - 1,352
+     - ``clk_core``
+     -
+   * - 7
+     - 1,352
+     - ``clk_core``, then ``clk_cfg``
+     - one lockup latch into the register file
+
+The 10,822 scan flops thus need three lockup latches (``dlxtn``, clocked by
+the launching flop's clock). No chain ends on the first stage of a
+synchronizer, and none feeds a lockup latch from one. The scan shift
+simulation of the stitched netlist passes every chain, and its pattern runs
+through every reset synchronizer flop, which shows the bypass. The
+four-state simulation finds no unknown control output after reset.
+
+In ``func`` the scan ports carry nothing, because ``scan_en`` = 0 keeps
+``scan_in`` from every flop. They take the output stream's budget on
+``clk_core`` (0.0 to 5.5 ns), so that the chain heads and ends stay
+constrained endpoints.
 
 Timing budgets
 --------------
@@ -596,6 +690,11 @@ Setup is checked at ss_100C_1v60 with 5% OCV, hold at ss and ff. The setup
 uncertainty is 0.35 ns on ``clk_core`` and 0.49 ns on the lane, cfg and scan
 clocks, and the hold uncertainty is 0.05 ns on all. Macros carry a 10%
 derate. ``clk_scan`` takes 0.49 ns, the largest of the trees it drives.
+
+Synthesis sees no wires, so it runs with 0.6 ns more setup uncertainty on
+``clk_core`` (0.95 ns in all). Without it, late sums are built as ripple
+chains that placement then pushes past the period. Placement and every
+later stage use the figures above.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -620,7 +719,11 @@ derate. ``clk_scan`` takes 0.49 ns, the largest of the trees it drives.
    * - ``scan_in``, ``scan_out``
      - ``clk_scan``
      - input and output 0.0, 10.0 ns
-     - ``shift`` mode only
+     - ``shift`` mode
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - input and output 0.0, 5.5 ns
+     - ``func`` mode, the stream's budget
    * - reset pins
      - none
      - max delay 12.207 ns
@@ -720,11 +823,17 @@ west to east: lane A, lane B, ``clk_core`` and ``rst_core_n``, the output
 stream, AXI4-Lite and test. Signals route on met1 to met4. Met4 and met5
 carry the power grid, and met5 carries no signal.
 
-The ten macros stand in a grid of four columns and three rows, with channels
-of at least 60 um between them and a 10 um halo around each. Each channel
-thus keeps 40 um for cells: macro-edge registers, the carrier-store
-interface and the crossing pipelines. Macros sit flush with the core edge
-where no pins face them.
+The ten macros stand in a grid of four columns and three rows with a 10 um
+halo around each. The two outer channels between columns are 60 um wide and
+the central channel 80 um, and each leaves its width less 20 um for cells:
+macro-edge registers, the carrier-store interface and the crossing
+pipelines. Every wire between the carrier half and the decoder half, and the
+core clock from its pin, runs up the central channel. At 60 um it left 264
+gcell edges of the global route short of tracks, mostly where it crosses the
+channel between the middle and south rows. Soft blockages over the channel
+crossings made it worse (404 edges), because the wires, not the cells, were
+short of room. At 80 um the global route ends with no overflow
+(runs/placement-central-channel.rst).
 
 ::
 
@@ -740,8 +849,12 @@ where no pins face them.
 - The two south corner slots hold the pin-bound logic: lane capture and the
   FIFO write sides in the south-west, the output stream and the registers in
   the south-east.
-- Each macro is turned so that its busiest port faces the channel that leads
-  to its logic, and its macro-edge registers sit in that channel.
+- Each macro is turned so that port 0, which carries the most wires, faces
+  the channel that leads to its logic, and its macro-edge registers sit in
+  that channel.
+- The top edge of every macro lies 0.8 um above a multiple of 6.9 um, where
+  the macro's pins meet the routing grid cleanly. The north row is as close
+  to the core top as that grid allows and the south row to the core bottom.
 - The combiner's staging writes (about 45 bits) cross the middle with
   pipeline registers.
 - No 50 um bin exceeds about 70% density after repair. Soft blockages go over
@@ -754,26 +867,36 @@ Utilization is the standard-cell area (taps included, fill excluded) over the
 core area outside the macros' keep-out, each macro plus its 10 um halo,
 clipped to the core. The target is 45%.
 
-- The grid needs 4 x 683.1 + 3 x 60.26 = 2,913.2 um of width (the channels
-  rounded up to whole 0.46 um sites). With a margin of 20.2 um on either
-  side for the wires to the macro pins that face the die edge, the die is
-  2,953.7 um wide and, at 2:1, 1,476.8 um high. Less a margin of 21.8 um
-  at top and bottom, rounded down to whole rows, the core is 1,430.7 um high
-  (526 rows). The core is then 4.168 mm2 and the die 4.354 mm2.
-- The grid needs only 3 x 416.54 + 2 x 60 = 1,369.7 um of height, so the
-  width binds. The north row is flush with the core top and the south row
-  with the core bottom, which leaves about 87 um between rows.
-- In that core the keep-out is 3.023 mm2 (halos clipped at the core edge),
-  which leaves 1.145 mm2 for cells. The macros alone fill 68% of the core,
-  the keep-out 73%.
-- The estimate of 0.45 mm2 of cells (34,000 cells at about 13 um2, taps
-  included) gives 39% in that core. A 45% core for 0.45 mm2 would be
-  0.45 / 0.45 + 3.02 = 4.02 mm2, which at 2:1 is narrower than the grid. The
-  grid reaches 45% only from 0.515 mm2 of cells.
+The outline as built follows from the grid:
 
-The outline is fixed at RTL freeze from the measured cell area. If the grid
-cannot shrink to the 45% outline, the smallest outline that the grid allows
-is used, and the miss is recorded with its cause.
+- The grid needs 4 x 683.1 + 60.26 + 80.04 + 60.26 = 2,932.96 um of width,
+  the channels rounded up to whole 0.46 um sites. A margin of 20.24 um on
+  either side carries the wires to the macro pins that face the die edge, so
+  the die is 2,973.44 um wide and, at 2:1, 1,486.72 um high. Less a margin
+  of 21.76 um at top and bottom (8 rows), rounded down to whole rows, the
+  core is 1,441.6 um high (530 rows) and the die 1,485.12 um. The core is
+  4.228 mm2 and the die 4.416 mm2.
+- The grid needs only 3 x 416.54 + 2 x 60 = 1,369.6 um of height, so the
+  width binds. With the rows on the 6.9 um grid the channels between them
+  are 94.1 um (south to middle) and 87.2 um (middle to north).
+- The keep-out is 3.034 mm2 of that core (halos clipped at the core edge),
+  which leaves 1.194 mm2 for cells. The macros alone fill 67% of the core,
+  the keep-out 72%.
+
+With all three channels at 60 um the grid would allow a core of 2,913.2 x
+1,430.7 um (4.168 mm2) in a die of 2,953.7 x 1,474.2 um. That is the
+smallest outline that the grid allows, but its central channel does not
+route.
+
+The stitched placement of commit 194ba9e measures 542,777 um2 of cells
+(58,563 cells with taps), so the floorplan check reports 45.5% utilization
+and a densest 50 um bin of 64.8%. A core of exactly 45% for these cells
+would be 0.5428 / 0.45 + 3.034 = 4.240 mm2, which at 2:1 is a die of about
+2,976 x 1,488 um. That is one row and a few sites more than the grid's
+outline, so we keep the grid's outline. Clock trees and hold repair will add
+cells, and the outline is fixed at RTL freeze from the area measured then.
+The earlier placement of the same floorplan (runs/placement-central-channel.rst)
+measured 44.6% and 64.6% before the scan chains were stitched.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -842,8 +965,11 @@ Sizes and margins
      - 4 mW
      - 4.52 mW in the Liberty
    * - core outline
-     - 4.02 mm2 for 45% at 0.45 mm2 of cells
-     - 4.168 mm2, the smallest that the grid allows (39%)
+     - 4.240 mm2 for 45% at the measured 0.543 mm2 of cells
+     - 4.228 mm2, the grid with an 80 um central channel (45.5%)
+   * - placed logic cells, ``NUM_ACS`` = 4
+     - about 34,000
+     - 41,816 (33,440 at synthesis)
 
 The lane FIFO holds the lead between the lanes plus the entries in flight
 across the crossing. An entry reaches the read side 5 to 7 core cycles after
@@ -858,3 +984,10 @@ leaves 11 and 6 entries spare. The combiner's second stall trigger, a seen
 level of 56, is reached only with a lead beyond 40 carriers, outside the
 front ends' specification, and at the core rate it could then overflow the
 healthy lane.
+
+The combiner spends 4 cycles a symbol without a pop (end of burst, end
+token, gap). At the real rate it pops twice as fast as a lane writes and
+catches up within every burst. At the core rate a burst that follows the
+previous one at once leaves 4 more entries in each FIFO, so about 15 such
+bursts in a row fill it. Bursts at the core rate, which only the testbench
+uses, therefore need a rest of about 100 carrier times now and then.

@@ -5,8 +5,11 @@ Before design work the plan was checked against the requirements by working
 concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding was fixed in the specification unless
-the table gives a reason for none, and the last column names the testbench
-run or flow run that covers it.
+the table gives a reason for none. The last column names the testbench run
+or flow run that covers it and says whether it has passed on the design as
+it stands. Every bench run named here passes. Clock trees, routing and the
+full sign-off run are in progress, so the rows that rest on them say that
+the run is not complete yet.
 
 Findings
 --------
@@ -31,8 +34,9 @@ Findings
        bank, across symbol boundaries too, and takes the word from the
        youngest match. The pairs to distance 7 are listed in the
        architecture.
-     - staging_pairs (every listed pair at both lane rates, value by
-       value)
+     - staging_pairs (every pair to distance 4 at both lane rates, value
+       by value), passed. The SRAM simulation model stops any run that
+       reads a word on the edge that writes it.
    * - R2
      - The bench put its wide gaps before the FIC symbols, but decoding
        follows a symbol. Symbol 4 leaves about 16,600 cycles of decoding and
@@ -43,7 +47,7 @@ Findings
        symbol's decode time from the throughput table. Only the run that
        overruns on purpose shortens the gap.
      - workload (no overrun, and ``os_err`` only on each entry's first 15
-       frames), overrun
+       frames) and overrun, both passed
    * - R3
      - With ``os_ready`` low for 1 ms during a 36-CU symbol, the next burst
        cut the pass, and the next 15 frames took a sixteenth of their bits
@@ -57,8 +61,8 @@ Findings
        base word, and overlapping entries are rejected.
      - overrun (``os_ready`` low across a selected symbol, ``os_err`` on
        the cut frame and the 15 after it), subchannels (one entry replaced
-       while the other stays clean, ``rst_cfg_n`` alone in mid-decode),
-       table_change
+       while the other stays clean, ``rst_cfg_n`` alone in mid-decode) and
+       table_change, all passed
    * - R4
      - Lane B empty, both pointers at 100. ``rst_fb_n`` alone set the write
        pointer to 0, four Gray bits at once, so the core could compute 3 to
@@ -69,9 +73,10 @@ Findings
      - Either reset restarts both sides of the FIFO through a request and
        acknowledge handshake, each flop is reset only by its own domain, and
        the read side discards entries up to the next marker.
-     - resets (each lane reset and ``rst_core_n`` alone with the pointers
-       mid-range, in mid-burst, and a burst in the first cycle after the
-       release)
+     - resets (each lane reset and ``rst_core_n`` alone in mid-burst, and a
+       burst in the first cycle after the release), passed. The
+       equivalence check starts from all resets at once and does not cover
+       a reset alone.
    * - R5
      - Lane B absent for symbol 21 and back at 22 gave z22 x conj(z20), two
        DQPSK steps, summed at full weight with no ``os_err``. A lane that
@@ -79,10 +84,12 @@ Findings
        FIFO overflowed.
      - serious
      - A reference-valid flag per lane (a lane that missed part of a symbol
-       stays out of the next one), a 48-carrier start window and a
-       16-carrier stall limit.
+       stays out of the next one), a 48-carrier start window, a 16-carrier
+       stall limit and a 32-cycle silence limit. A lane 48 entries into
+       the next symbol ends the running one.
      - lane_faults (bursts 32 carriers apart in both orders, a lane absent
-       for one symbol, a lane stopping mid-burst)
+       for one symbol, a lane stopping mid-burst, late lanes discarded, the
+       drop counts), passed
    * - R6
      - The chains ran through the reset synchronizers, so each 0 shifted
        through the last ``rst_core_n`` flop reset every core flop and
@@ -90,8 +97,9 @@ Findings
      - serious
      - Each synchronizer passes its pin through when ``test_mode`` is high,
        and ``shift`` holds all four reset pins at 1 by case analysis.
-     - the scan shift simulation through every chain, sign-off timing in
-       ``shift`` mode
+     - the scan shift simulation through every chain, passed on the
+       stitched placement (runs/scan-stitch.rst). Sign-off timing in
+       ``shift`` mode is not complete yet.
    * - R7
      - A duty-cycle term of 1.22 ns (5% of 24.414 ns) as edge-to-edge
        uncertainty landed on every capture flop, since each capture is
@@ -101,21 +109,24 @@ Findings
      - No duty term in the SDC, because the 50% waveform is exact at the
        pins. The one half-cycle path inside a lane domain keeps 1.221 ns
        more slack than the SDC reports.
-     - sign-off timing, ``func`` mode, both corners (lane capture setup and
-       hold), the lane half-cycle margin in the project's timing report
+     - the lane half-cycle margin in the clock report, passed on the first
+       clock tree (5.9 ns over the 1.221 ns at ss). Sign-off timing of the
+       lane captures in ``func`` at both corners is not complete yet.
    * - R8
      - A 40 um channel with 20 um halos left no room for the macro-edge
        registers, ten sky130 SRAMs with 40 um channels had failed global
        routing, and the corner slots would have held 0.42 mm2 of cells in
        0.68 mm2.
      - serious
-     - 60 um channels with 10 um halos, macros flush with the core edge,
-       logic spread into the channels beside its macros, a 70% ceiling on
-       local density, and the outline fixed at RTL freeze from the measured
-       area (the grid needs a core of 4.168 mm2, 45% of 0.45 mm2 of cells
-       gives 4.02).
-     - the global route of the first floorplan with its congestion map, the
-       floorplan check in CI
+     - Channels of 60 um and a central channel of 80 um, 10 um halos,
+       macros on the core edge, logic spread into the channels beside its
+       macros, a 70% ceiling on local density, and the outline fixed at RTL
+       freeze from the measured area. The grid's core of 4.228 mm2 gives
+       45.5% for the cells placed now.
+     - the global route of the placement with the 80 um central channel
+       (no overflow, runs/placement-central-channel.rst) and the floorplan
+       check in CI (45.5%, densest bin 64.8%), both passed. Detailed
+       routing is not complete yet.
    * - R9
      - ``clk_cfg`` samples every other core edge, so a one-cycle core event
        on the other edge is never seen. Half of all overrun and CRC events
@@ -125,22 +136,23 @@ Findings
      - Counters live in the core domain and are read over the synchronous
        path. Commands to the core are levels or four-phase handshakes.
      - counters (events on both core phases and in consecutive cycles, read
-       back exactly)
+       back exactly), passed
    * - R10
      - The locked cell ceiling of 68,000 was read as relaxing the 34,000
        estimate.
      - raised as serious
      - Not changed. The ceiling guards against gross growth and is twice the
        estimate because synthesis settings alone move the count by half.
-       The size is set by ``NUM_ACS`` at the first synthesis and tracked
-       against 34,000.
-     - the cell counts of the first synthesis, recorded in the run table
+       ``NUM_ACS`` stays 4, the setting nearest 34,000, and the surplus of
+       the placed count is function, not padding.
+     - the cell counts at each ``NUM_ACS`` (runs/num-acs.rst): 33,440 at
+       synthesis and 41,816 placed at 4
    * - R11
      - ``clk_scan`` drives the lane and cfg trees, whose setup uncertainty
        is 0.49 ns, but carried less.
      - minor
      - 0.49 ns on ``clk_scan``.
-     - sign-off timing, ``shift`` mode
+     - sign-off timing, ``shift`` mode, not complete yet
    * - R12
      - The kit's Liberty already charges 13.81 pJ a clock edge on each port,
        4.52 mW per macro at 81.92 MHz, and a locked macro power of 4 mW
@@ -148,7 +160,8 @@ Findings
      - minor
      - No macro power in the limits. The power report shows each active
        macro at 4 mW or more.
-     - sign-off power and IR drop, from the workload's activity
+     - sign-off power and IR drop from the workload's activity, not run
+       yet
    * - R13
      - The negative-edge scan capture flop needs about 0.69 ns of setup at
        ss, which leaves about 0.32 ns at zero skew, so setup fails from
@@ -156,7 +169,9 @@ Findings
        drift about +0.24 ns from ss to ff.
      - minor
      - Aim at +0.2 ns at ss and check every capture flop at both corners.
-     - the capture-skew report, both corners
+     - the capture-skew report, both corners. On the first clock tree,
+       without data delays, it failed as expected (+2.0 ns at ss). The run
+       with the delays is not complete yet.
    * - R14
      - At 4 units a new metric is written before the old metric of the same
        state has been read, so the metrics cannot be updated in place, and a
@@ -166,8 +181,9 @@ Findings
        two chains that form the trellis shuffle, 8-bit modular metrics, and
        the compare taken from metric and branch-metric differences in
        parallel with the adds.
-     - sign-off timing, ``func`` mode at ss, with no exception on the loop,
-       and workload
+     - workload, passed, and placed timing (the decoder keeps 1.37 ns at
+       ss). Sign-off timing with no exception on the loop is not complete
+       yet.
    * - R15
      - The SRAM address and mask pins have a 0.04 ns slew limit, and the
        best buffer gives 0.05 ns into 10 fF at ss.
@@ -175,47 +191,60 @@ Findings
      - The SDC's design-wide max transition applies to those pins, and they
        are listed as macro pins with that reason in the sign-off
        configuration.
-     - sign-off electrical check
+     - sign-off electrical check, not complete yet
    * - R16
      - ``os_valid`` falls during a core reset without ``os_last``, so the
        DSP could join a cut block to the next one.
      - minor
      - The chip resets the DSP's stream input with ``rst_core_n``, and the
        first block after the reset is whole.
-     - resets (``rst_core_n`` alone mid-block)
+     - resets (``rst_core_n`` alone mid-block, first block whole), passed
 
 Second review
 -------------
 
 A later reading of the plan found six more cases. Each held for the plan as
-written, and the specification now settles it.
+written. The design now handles each of them, two of them after changes
+that the bench runs called for, and the table gives the rule and the run
+that shows it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 38 22
+   :widths: 5 33 38 24
 
    * - case
      - failing case
-     - rule now specified
-     - covered by
+     - how the design handles it
+     - shown by
    * - 1
      - Lane B disabled and ``rst_fa_n`` asserted during symbol 20. The core
        saw the markers of 19 and 21 only and counted 21 as 20, so every
        later symbol landed 48 CUs early and its frames left without
        ``os_err``. A core reset in mid-frame left the same gap.
      - Frame sync is lost after a core reset, whenever no lane is usable,
-       and after a time-out without a symbol. Symbols are then discarded
-       until the next phase reference, and every entry's whole history is
-       marked incomplete.
-     - review_cases, resets
+       and when no symbol starts for 153,600 core cycles (307,200 after
+       symbol 76). Symbols are then discarded until the next phase
+       reference, and every entry's whole history is marked incomplete.
+     - review_cases (lane B disabled and ``rst_fa_n`` in mid-burst lose
+       frame sync, and the first frame after the next phase reference
+       carries ``os_err``) and resets (``rst_core_n`` in mid-burst), both
+       passed. No run yet drives a symbol that both lanes miss while
+       usable, which only the time-out catches, because the bench sends
+       symbols far closer together than the real signal.
    * - 2
      - Both lanes stalled in the symbol that held all 36 selected CUs of CIF
        r. Frame r ended with ``os_err``, but frames r+1 to r+15, each with a
        sixteenth of its bits from CIF r, did not.
-     - A lost or partly received symbol that carries CUs of an enabled
-       entry marks its CIF incomplete for that entry, so frames r to r+15
-       all end with ``os_err``.
-     - review_cases
+     - A symbol that ends before carrier 1,535, or with no summed lane left,
+       is lost. A lane that presents nothing for 32 cycles is dropped, so a
+       symbol that both lanes pause in is lost too, and the entries they
+       write after the pause are discarded. A lost symbol that carries CUs
+       of an enabled entry marks its CIF incomplete for that entry, so the
+       frames of CIFs r to r+15 all end with ``os_err``. The frame that
+       starts in the lost symbol is omitted and counted.
+     - review_cases (both lanes pause at carrier 800 in the CIF 1 symbol,
+       frames up to CIF 16 carry ``os_err``, CIF 17 is clean and
+       ``BLOCK_DROP_COUNT`` reads 1), passed
    * - 3
      - ``rst_fa_n`` fell just before a ``clk_core`` edge in mid-burst. The
        read pointer and its synchronizers, which are core flops, changed in
@@ -226,35 +255,49 @@ written, and the specification now settles it.
        before a disturbed pointer can reach its comparison, and the read
        pointer is then cleared synchronously. Flops that the other of
        ``clk_core`` and ``clk_cfg`` samples clear synchronously as well.
-     - resets (``rst_fa_n`` alone in mid-burst), lane_faults, the sign-off
-       crossing check
+     - resets (``rst_fa_n`` alone in mid-burst, ``rst_fb_n`` just before a
+       burst) and lane_faults, both passed. A zero-delay run cannot show
+       the setup-window race itself, and the sign-off crossing check on
+       the final netlist is not complete yet.
    * - 4
      - After one commit, ``rst_cfg_n`` alone returned the commit toggle to
        0, which the core took as a new commit of the cleared table. After
        ``rst_core_n`` alone, whether the table was reloaded depended on the
        parity of the number of commits.
      - The commit is a request level held until the core acknowledges and
-       cleared by ``rst_cfg_n``. ``rst_cfg_n`` alone keeps the core's table.
-       After ``rst_core_n`` the core has no table until the next commit, and
-       a request pending at the release is served.
-     - review_cases, table_change, resets (each reset alone after an odd
-       and an even number of commits)
+       cleared by ``rst_cfg_n``, so no parity is kept. ``rst_cfg_n`` alone
+       keeps the core's table. After ``rst_core_n`` the core has no table
+       until the next commit, and a request pending at the release is
+       served.
+     - resets (``rst_cfg_n`` alone after one commit, FIBs stay exact, and
+       ``rst_core_n`` alone followed by a new commit), table_change and
+       review_cases (``rst_cfg_n`` alone after two commits changes nothing,
+       and ``COMMIT`` reads 0 in the first cycle after), all passed
    * - 5
      - The core copied the live registers at the CIF boundary, so an entry
        written but deliberately not committed went live with the wrong CUs
        or profile, and after 15 CIFs its frames left without ``os_err``.
-     - A commit copies every setting into a pending set as soon as the core
-       accepts it, while further settings writes stall, and the pending set
-       becomes active at the next CIF boundary.
-     - table_change, review_cases (entries written, not committed, across a
-       boundary)
+     - A commit copies every setting into a pending set at the first core
+       edge that sees the request, while further settings writes stall, and
+       the pending set becomes active at the next CIF boundary.
+     - table_change (an uncommitted write never takes effect) and
+       review_cases (entries written without a commit change nothing), both
+       passed. Neither run writes an entry between a commit and the
+       boundary that activates it, so that order is not in the bench yet.
    * - 6
      - The DSP held ``os_ready`` low after three words of a FIB and an
        overrun followed. Whether the FIB ended with a fourth word or was
        padded to eight was open, and a stall of a whole frame left up to 28
        blocks that each needed a word in a full FIFO.
      - A started block ends early with one filler word (data 0, ``os_last``,
-       ``os_err``), for which one FIFO place is always free. A block not
-       started is omitted and counted in ``BLOCK_DROP_COUNT``.
-     - overrun (``os_ready`` low mid-FIB, and a stall across a whole frame
-       with the count read back)
+       ``os_err``), for which one FIFO place is always free. A block that
+       has not started, including one whose first value the decoder never
+       sent, reaches the stream as an abort and is omitted and counted in
+       ``BLOCK_DROP_COUNT``. The owed blocks are counted per entry and for
+       the FIC up to 15 each, which covers a stall of 15 CIFs.
+     - overrun (``os_ready`` low across the CIF 1 symbol, so its started
+       frame ends with a filler word, and a frame cut before its first word
+       omitted, with ``BLOCK_DROP_COUNT`` 1 and ``OVERRUN_COUNT`` 2) and
+       review_cases (the frame of a lost symbol omitted and counted), both
+       passed. No run cuts a FIB in mid-block or stalls the stream for a
+       whole frame yet.

@@ -2,7 +2,8 @@ Integration notes
 =================
 
 ``cdec`` is placed at the chip's top level as one hardened macro with all
-signal pins on its south edge, in the order given in ``interface.rst``. It
+signal pins on its south edge, in the order given in the interface
+specification. It
 needs four functional clocks, four reset pins and the chip grid on its met5
 straps.
 
@@ -137,9 +138,13 @@ ends with the count of misses per lane and corner.
 Scan
 ----
 
-Eight chains run through every flop, the lane capture flops included. They
-are entered at ``scan_in[7:0]`` and leave at ``scan_out[7:0]``, with a
-negative-edge flop at the head of each chain. While ``test_mode`` is high
-every clock root takes ``clk_scan``, and the reset synchronizers pass their
-pins straight through. The chip shifts at 25 MHz with ``scan_en`` high,
-inputs and outputs with 10 ns of the period each way at our pins.
+Eight chains of 1,352 or 1,353 flops run through every flop, the lane
+capture flops included. They are entered at ``scan_in[7:0]`` and leave at
+``scan_out[7:0]``. Chains 0 and 4 start with the falling-edge capture flops
+of lane A and lane B, and three lockup latches join the clock trees inside
+chains 1, 5 and 7. While ``test_mode`` is high every clock root takes
+``clk_scan``, and the reset synchronizers pass their pins straight through.
+The chip shifts at 25 MHz with ``scan_en`` high and all four reset pins
+high, inputs and outputs with 10 ns of the period each way at our pins. In
+functional use the scan pins are timed against ``clk_core`` with the output
+stream's budget (0.0 to 5.5 ns).

@@ -254,10 +254,15 @@ ignores carriers outside a burst. A marker inside a burst ends that burst
 early and starts a new one. Nothing on a lane is ever back-pressured.
 
 The rules for a lane's use in each symbol (start window of 48 carriers,
-stall limit of 16 carriers, reference-valid flag) are in
-``architecture.rst``. ``STATUS`` shows whether each lane is usable, and every
-entry that the core discards is counted in ``LANE_A_DROP_COUNT`` or
-``LANE_B_DROP_COUNT`` while the lane is enabled.
+stall limit of 16 carriers, silence limit of 32 core cycles, reference-valid
+flag) are in the architecture specification, section "Lane pairing and
+frame sync". ``STATUS`` shows whether each lane is usable, and every entry
+that the core discards is counted in ``LANE_A_DROP_COUNT`` or
+``LANE_B_DROP_COUNT`` while the lane is enabled. A lane whose clock pauses
+in mid-burst after N carriers writes its pins for the remaining 1,536 - N
+carriers once the clock runs again, unless a marker comes first. These
+entries are discarded and counted, so the count after such a pause depends
+on when the next marker arrives.
 
 Output stream
 -------------
@@ -297,7 +302,8 @@ that word only. It is high when:
 - a FIB failed its CRC
 - an MSC frame reads a CIF marked incomplete for its entry, that is any of
   the 16 CIFs from the one in which it is received back to 15 before it
-  (the marking rules are in ``architecture.rst``)
+  (the marking rules are in the architecture specification, section
+  "Errors and incomplete data")
 - the block is cut (the filler word).
 
 Blocks leave in decoding order. The three FIBs of an FIC codeword follow
@@ -317,7 +323,10 @@ of each FIC codeword while FIC decoding is enabled and one frame per CIF for
 each enabled entry. A long stall of ``os_ready`` stops the decoder, and the
 next burst then cuts the pass as an overrun. Only the one started block
 needs a FIFO place for its filler, so every later block that cannot be sent
-is omitted and counted, however long the stall lasts. ``FIB_COUNT`` and
+is omitted. The decoder keeps count of the blocks it owes, up to 15 for each
+entry and 15 FIC codewords, so every omitted block is counted for a stall
+of up to 15 CIFs (360 ms). Blocks owed beyond that are omitted without a
+count. ``FIB_COUNT`` and
 ``FRAME_COUNT`` count every block whose last word is taken, cut blocks
 included, and ``CRC_FAIL_COUNT`` counts whole FIBs that failed their CRC.
 
@@ -398,13 +407,17 @@ Reset values are those after ``rst_cfg_n`` for the cfg registers and after
      - BLOCK_DROP_COUNT
      - RO
      - 0
-     - [15:0] blocks omitted from the stream
+     - [15:0] blocks omitted from the stream: blocks not started when the
+       decoder cut them, and blocks whose first value the decoder never
+       sent (see "Output stream")
    * - 0x034
      - SYMBOL_LOST_COUNT
      - RO
      - 0
-     - [15:0] symbols lost (no lane in the sum) or discarded out of frame
-       sync
+     - [15:0] symbols in frame sync that end before carrier 1,535 or with
+       no summed lane left (the phase reference included), and symbols that
+       start out of frame sync. A phase reference that gains sync counts
+       only when it is lost.
    * - 0x038
      - FIB_COUNT
      - RO
@@ -597,7 +610,8 @@ core is in reset.
        pending, because the core cannot acknowledge it.
      - the core has no active table and both lanes disabled. A pending
        request, or the next commit, is copied and activated at once, since
-       frame sync is lost. Decoding resumes at the next phase reference,
+       frame sync is lost. A commit that the core acknowledged before the
+       reset is lost with its pending set and must be repeated. Decoding resumes at the next phase reference,
        every entry's first 15 frames end with ``os_err``, and the first block
        on the stream is whole.
    * - ``rst_cfg_n``
