@@ -131,7 +131,11 @@ module cdec_depuncturer (
         step_soft[3*i +: 3] = values[i];
       end
     end
-    step_soft[3*gathered +: 3] = in_soft;
+    for (int i = 0; i < 4; i++) begin
+      if (2'(i) == gathered) begin
+        step_soft[3*i +: 3] = in_soft;
+      end
+    end
   end
 
   // A block whose values end before its last tail value is cut.
