@@ -78,8 +78,33 @@ foreach inst [$block getInsts] {
 close $channel
 puts "stitch: [dict size $inst_of] scan flops"
 
+# FLOORPLAN TABLE
+# The chain order keeps to the gaps between macros and starts and ends each
+# chain at its own test pins.
+proc box_line {kind name box} {
+  global dbu
+  set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {$value / double($dbu)}] }]
+  return "$kind $name [join $corners]"
+}
+
+set channel [open $out_dir/floorplan.txt w]
+puts $channel "kind name x_low y_low x_high y_high"
+puts $channel [box_line die - [$block getDieArea]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts $channel [box_line macro [string map {\\ {}} [$inst getName]] [$inst getBBox]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_*\[*\]} [$bterm getName]]} {
+    puts $channel [box_line pin [$bterm getName] [$bterm getBBox]]
+  }
+}
+close $channel
+
 # CHAIN ORDER
-puts [exec python3 scripts/scan_chains.py --flops $out_dir/flops.txt --chains $out_dir/chains.txt]
+puts [exec python3 scripts/scan_chains.py --flops $out_dir/flops.txt --floorplan $out_dir/floorplan.txt \
+  --chains $out_dir/chains.txt --threads $::env(THREADS)]
 
 set chain_elements {}
 set channel [open $out_dir/chains.txt]

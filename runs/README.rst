@@ -18,6 +18,7 @@ Run                                   Stage        WNS (ns) TNS (ns) Hold     Ov
 ``placement-central-channel``, 60 um  global route -0.676   -0.891   +0.348   264 edges  n/a   529,503
 same, soft blockages at crossings     global route -0.655   -1.237   +0.347   404 edges  n/a   n/a
 same, 80 um central channel           global route +0.143   0.000    +0.243   0          n/a   532,204
+``scan-order``, stitched tour         global route n/a      n/a      n/a      0          n/a   n/a
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. Hold is
@@ -32,8 +33,10 @@ Records:
   without and with the resets named.
 - ``checks-bad-input.rst``: the floorplan check and the flow's constraint
   checks seen to fail on bad inputs.
+- ``scan-order.rst``: the scan chains dealt by location and ordered as
+  tours, against the serpentine order, with their global routes.
 
-``placed.png`` is the placed block of the last row.
+``placed.png`` is the placed block of the 80 um central channel run.
 
 Stage times
 -----------
