@@ -90,7 +90,8 @@
       "+test=table_change",
       "+test=resets",
       "+test=counters",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=registers"
     ]
   },
   "spec": "doc/architecture.rst",

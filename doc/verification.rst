@@ -187,13 +187,9 @@ opcode   name        fields
 =======  ==========  ==========================================================
 
 A lane that stops early holds its clock low for the rest of the burst, and
-its data pins carry junk. Between bursts a lane runs its clock at 24.414 ns
-whatever the rate, from the end of a whole burst until the lane's next
-burst or a RESET, because idle lane edges at the core rate cost as much
-simulation time as the core. A lane at rest writes nothing, and its next
-burst starts at the first lane edge after it is back at the burst rate. A
-lane keeps the burst rate after a stopped or short burst, whose junk it
-still writes. A short symbol (bit 52) is different: each sending
+its data pins carry junk. At the core rate a lane also holds its clock low
+between a whole burst and its next burst or RESET (see Testbench). A short
+symbol (bit 52) is different: each sending
 lane gives only its first N carriers from argument 2, its clock keeps
 running, and the next command starts at once, so the next marker ends the
 burst. A SYMBOL with bit 51 set returns as soon as both bursts have started,
@@ -288,9 +284,10 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - ``capacity``
      - Both lanes at the core rate. Prints ``FIGURE symbol_cycles N`` after
        the third burst (goal 1,600 or less, 1,544 by the combiner's
-       specification). No other run prints it.
+       specification). No other run prints it. SYMBOL_CYCLES must lie
+       between 1,024 and 2,047.
      - 0
-     - 4,918
+     - 4,926
    * - ``fic_crc``
      - One frame of FIBs, four of them with a failing CRC (``os_err`` high,
        data compared), and CRC_FAIL_COUNT and FIB_COUNT.
@@ -312,11 +309,11 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - ``lane_faults``
      - Bursts 32 carriers apart in both orders, lane B absent, lane A
        stopping at carrier 700, each lane late by 64 carriers and discarded,
-       a symbol lost to an absent and a stopping lane. Staging words after
-       each, the drop counts with the junk after each pause, and
-       SYMBOL_LOST_COUNT (R5).
+       lane B stopping at carrier 800 while lane A runs on, a symbol lost to
+       an absent and a stopping lane. Staging words after each, the drop
+       counts with the junk after each pause, and SYMBOL_LOST_COUNT (R5).
      - 100 words
-     - 29,464
+     - 34,512
    * - ``overrun``
      - An EEP 24 kbit/s entry (18 words). A gap of 1,500 cycles after the
        CIF 0 symbol cuts the pass before the first word, so that frame is
@@ -330,9 +327,11 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - ``table_change``
      - A commit in CIF 0 renumbers the entry from CIF 1 on, an uncommitted
        write never takes effect, and ``rst_cfg_n`` alone makes no commit
-       (COMMIT reads 0 in the first cycle after).
+       (COMMIT reads 0 in the first cycle after). A second entry has a PI
+       of 25, so each of its frames is refused and counted in
+       BLOCK_DROP_COUNT.
      - 0
-     - 42,413
+     - 43,758
    * - ``resets``
      - ``rst_fa_n`` in mid-burst, ``rst_fb_n`` right before a burst,
        ``rst_cfg_n`` during FIC decoding (FIBs stay exact, ID read in the
@@ -344,29 +343,33 @@ estimate of bursts, gaps and register accesses at the core clock.
      - 6,144 lane drops in runs of consecutive core cycles, symbols before
        frame sync and short symbols (one of 8 carriers) in
        SYMBOL_LOST_COUNT, frames in FRAME_COUNT, and zero counts read
-       exactly (R9).
+       exactly (R9). Frame sync still holds 40,000 cycles after the last
+       marker.
      - 0
-     - 45,754
+     - 85,762
    * - ``review_cases``
      - A symbol lost to both lanes stopping in CIF 1 flags frames up to CIF
        16 and CIF 17 is clean. A second commit, then ``rst_cfg_n`` and
        entries written without a commit, which change nothing. Lane B
        disabled and ``rst_fa_n`` in mid-burst lose frame sync, and the first
        frame after the next phase reference carries ``os_err``. The CIF 1
-       frame is omitted (BLOCK_DROP_COUNT 1).
+       frame is omitted (BLOCK_DROP_COUNT 1). The entry takes CUs 45 to 47,
+       the last of its symbol, and its profile leaves 36 padding bits, which
+       the decoder must skip.
      - 2
-     - 167,176
+     - 146,276
    * - ``registers``
-     - Every setting read back after writes with each byte strobe, a commit
-       bit without its strobe, writes to read-only registers, SLVERR and
-       data 0 at unmapped addresses, and STATUS[7:4] for four tables that
-       test every rule of the entry check at its limits.
+     - Every setting of all four entries read back after writes with each
+       byte strobe (DIAG_ADDR after its read is done), a commit bit without its strobe,
+       writes to read-only registers, SLVERR and data 0 at unmapped
+       addresses, and STATUS[7:4] for four tables that test every rule of
+       the entry check at its limits.
      - 0
-     - 1,940
+     - 3,052
    * - total
      -
      -
-     - 1,245,064
+     - 1,271,685
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync (case 1) and the 16 flagged frames (case 2) in
@@ -439,27 +442,86 @@ run with the assertion.
 Run time
 ~~~~~~~~
 
-Nearly all simulation time goes to the design. The act-region evaluation of
-its 200 derived clocks (126 of them the row clock gates of the two lane
-FIFOs) costs about 14 us a core cycle when idle and twice that while the
-Viterbi decoder runs. The bench itself costs little, but every lane edge and
-every data change is a time step. We measured on this machine with the
-sign-off build, all runs one after another:
+Most of the simulation time goes to the design, whose 200 derived clocks
+(126 of them the row clock gates of the two lane FIFOs) are evaluated at
+every time step. A core cycle costs about 14 us with the design idle and
+about twice that while the Viterbi decoder runs. The bench itself costs
+little, but every lane edge and every lane data change is a time step. We
+measured with the sign-off build, all runs one after another (core cycles
+as the runs print them):
 
-=====================================================  ===========  ========
-change                                                 core cycles  seconds
-=====================================================  ===========  ========
-eleven runs as first written (kit SRAM model)           1,290,000    73 to 79
-zero-delay SRAM model                                   1,290,000    about 63
-lane clocks paused between whole bursts                 1,290,000    about 45
-gaps from the decoder pace, short symbols at the real   1,245,064    38 to 41
-rate, final IDLE of 1,000 cycles, ``registers`` added
-=====================================================  ===========  ========
+=================================================  =========  ===========  =======
+bench                                              cases      core cycles  seconds
+=================================================  =========  ===========  =======
+as first written, with the kit's SRAM model        first set    1,290,231     72.9
+zero-delay SRAM model                              first set    1,290,231     45.2
+lane clocks paused between whole bursts            first set    1,290,231     36.8
+the same bench                                     final set    1,228,170     43.5
+=================================================  =========  ===========  =======
 
-The times vary by 10% with the load of the machine. The kit's model costs
-about 20% through its delayed assignments, which each need a timed process
-under ``--timing``, and idle lane edges at the core rate cost more than the
-core itself.
+The final set fixes the cases (short symbols at the real rate, the wait for
+the junk of a paused lane, the larger ``overrun`` entry), takes the gaps
+from the decoder's pace, ends each run after 1,000 quiet cycles and adds
+``registers``. The times vary by 10% or more with the load of the machine,
+which was higher for the last row (a load average of 12 against 8). Nearly
+the same set, without the last four checks, took 39.5 s at the lower load.
+The kit's SRAM model costs so much because each of its delayed assignments
+needs a timed process under ``--timing``, and idle lane edges at the core
+rate cost more than the core itself.
+
+Coverage and mutants
+--------------------
+
+The twelve runs reach 98.8% of the RTL's lines (1,803 of 1,824) and 98.1% of
+its branches (655 of 668) in the sign-off's coverage check, with no
+exclusion, measured before the checks added for the mutants below. What
+they do not reach:
+
+- a block whose values end before its tail, which needs an abort in
+  mid-step, and a refused block of a single value,
+- an FIC pass cut by an overrun, so the CRC checker never sees an abort,
+- more than 13 owed FIC codewords, and the order of owed blocks behind an
+  open abort,
+- ``SYMBOL_CYCLES`` at its saturation of 65,535,
+- the ``test_mode`` paths of the reset synchronizers, which only scan
+  uses,
+- the read register of port 0 in ``cdec_sram``, because no unit reads
+  through port 0, and the branch metric of a soft value of -4, which the
+  3-bit soft values of -3 to +3 never take.
+
+The mutants check first runs the bench on the RTL as Yosys reads it. That
+reading lost the depuncturer's write to ``step_soft[3*gathered +: 3]``
+whenever ``gathered`` was 1 or 2, which the simulator kept, so three runs
+failed there until the RTL placed the value by a compare per slot.
+
+With the RTL of that fix and the runs before the last additions, the check
+caught 25 of 30 mutants over all modules (83.3%, bar 85%) and 12 of 20 in
+control logic (60%, bar 70%). Three checks were then added for survivors and
+were each seen to catch theirs with the same mutant build: all four entries
+in ``registers`` (a case match of the PROF1 write inverted for one entry),
+frame sync held 40,000 cycles in ``counters`` (bit 17 of the silence timer
+inverted) and the SYMBOL_CYCLES range in ``capacity`` (its update stuck
+off). The check then passed with 26 of 30 (86.7%) and 14 of 20 (70%), the
+control figure exactly at its bar. These survive, with the reason:
+
+- a COMMIT write no longer held off while a commit is in flight (and an ID
+  write held off instead). We expect only the handshake timing to change,
+  because no run writes COMMIT twice within one commit.
+- bit 0 of entry 0's size, and the compare with CU 47, in the pass's
+  detection of an entry's last CU. ``review_cases`` now has an entry of 3
+  CU ending at CU 47 and still passes with them, so the scan must end the
+  entry by another path as well.
+- the open-block update of the pass for a second block that starts while
+  the first is open, the Viterbi's ``init_step`` hold, its ``next_step``
+  without reset, and one bit of a deinterleaver branch field near its wrap.
+  No run shows a difference for them, and we have not analysed why. A core
+  reset in mid-decode is the likely test for ``next_step``.
+- the lane B stall drop inverted (``stall_b & ~b_valid``) and its
+  condition stuck on. A lane that misses 16 carriers is also dropped after
+  32 cycles by the absence rule, which gives the same symbol, so only the
+  cycle of the drop moves.
+- the depuncturer's word count for a refused block, which the output
+  stream drops with the block.
 
 Model self-check
 ----------------
@@ -483,8 +545,8 @@ re-encoding on all but 0.2% of its confident soft values. The ideal receiver
 checks the sign of every non-zero field of the DIAG words, and the integer
 receiver checks each word exactly.
 
-All eleven runs pass with both receivers (``capacity``, ``table_change`` and
-``counters`` have no clean block and report NONE). The check was seen to fail
+All twelve runs pass with both receivers (``capacity``, ``table_change``,
+``counters`` and ``registers`` have no clean block and report NONE). The check was seen to fail
 on wrong input. With the last kept bit of V16 moved one place at the
 transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload``,
 ``fic_crc`` and ``resets`` fail on all 12 FIBs each, although the code
@@ -511,7 +573,11 @@ Limits
 - The decode gaps leave a few hundred cycles of slack at NUM_ACS = 4. A
   decoder slower than its specified pace shows as an overrun, and the cases
   must be rebuilt with ``--num-acs`` for another size.
-- Between whole bursts the lane clocks run at the real rate, so lane edges
-  at the core rate are exercised only inside bursts and short stretches.
+- At the core rate the lane clocks pause between whole bursts, so the
+  design never sees a running lane clock without a burst at that rate. At
+  the real rate (``workload``, part of ``staging_pairs``) they run
+  throughout.
+- No run enables the FIC while ``os_ready`` is low or while an overrun
+  cuts a pass, so a FIB cut in mid-block and its filler word are untested.
 - The phase reference is not the standard's table of section 1.9.3.2,
   which the receiver does not need.

@@ -76,6 +76,8 @@ EEP_4A_8K = std.eep_a(4, 1)
 EEP_4A_16K = std.eep_a(4, 2)
 EEP_4A_24K = std.eep_a(4, 3)
 UEP_3_32K = std.uep_32k(3)
+# Not a profile of the standard's tables: 156 coded bits in 3 CU, so the decoder skips 36 padding bits.
+PADDED_3CU = std.Profile("PI 1 in 3 CU with padding", 128, [(4, 1)], 3)
 
 
 # RUNS
@@ -98,6 +100,8 @@ def capacity(seed, table=None):
     run.symbol(new=True)
     run.symbol(new=True)
     run.figure()
+    # A whole symbol at the core rate pops 1,536 carriers, one a cycle at most.
+    run.axi_read(runs.SYMBOL_CYCLES, 0x400, 0xFC00, comment="SYMBOL_CYCLES between 1,024 and 2,047")
     run.end()
     return run
 
@@ -172,6 +176,8 @@ def lane_faults(seed, table=None):
     run.symbol(diag=sample)
     run.symbol(stop=(700, runs.WHOLE), diag=sample)
     run.symbol(diag=sample)
+    run.symbol(stop=(runs.WHOLE, 800), diag=sample)
+    run.symbol(diag=sample)
     run.symbol(offset=64, late=(False, True), diag=sample)
     run.symbol(diag=sample)
     run.symbol(new=True, offset=-64, late=(True, False))
@@ -214,10 +220,11 @@ def overrun(seed, table=None):
 
 
 def table_change(seed, table=None):
-    """A commit takes effect at the next CIF boundary, uncommitted writes never do, and rst_cfg_n makes no commit."""
+    """Commits act at the next CIF boundary, uncommitted writes and rst_cfg_n never do, undecodable frames are omitted."""
     services = [tx.Service(51, 0, EEP_4A_8K, seed)]
     run = Run("table_change", seed, services, lanes(seed), table=table)
-    start(run, [Entry(0, EEP_4A_8K, 51, 0)], fic=False, fast=True)
+    # Entry 1 has a PI of 25, so each of its frames is refused whole and counted as omitted.
+    start(run, [Entry(0, EEP_4A_8K, 51, 0), Entry(8, runs.Undecodable(6, 25, 4), 50, 192)], fic=False, fast=True)
 
     def renumber(run):
         run.write_entry(0, Entry(0, EEP_4A_8K, 52, 0))
@@ -234,7 +241,7 @@ def table_change(seed, table=None):
 
     options = {(0, 10): dict(after=renumber), (0, 30): dict(after=uncommitted), (0, 45): dict(after=cfg_reset)}
     frames(run, 1, until=5, options=options)
-    return finish(run, ("frame",))
+    return finish(run, ("frame", "omitted"))
 
 
 def resets(seed, table=None):
@@ -303,14 +310,17 @@ def counters(seed, table=None):
     run.axi_read(runs.BLOCK_DROP_COUNT, 0, 0xFFFF, comment="no block omitted")
     run.axi_read(runs.FIB_COUNT, 0, 0xFFFF, comment="no FIB")
     counter_checks(run, ("frame", "lost"))
+    run.wait(40000)
+    run.axi_read(runs.STATUS, 1, 1, comment="frame sync held 40,000 cycles after the last marker")
     run.end()
     return run
 
 
 def review_cases(seed, table=None):
     """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, loss of sync."""
-    services = [tx.Service(61, 0, EEP_4A_8K, seed)]
-    entry = Entry(0, EEP_4A_8K, 61, 0)
+    # CUs 45 to 47, so that the entry ends on the last CU of its symbol.
+    services = [tx.Service(61, 45, PADDED_3CU, seed)]
+    entry = Entry(45, PADDED_3CU, 61, 0)
     run = Run("review_cases", seed, services, lanes(seed), table=table)
     start(run, [entry], fic=False, fast=True)
 
@@ -380,7 +390,7 @@ def registers(seed, table=None):
     run.axi_read(runs.ID, 0x43444543, comment="ID")
 
     # read-back with byte strobes
-    fields = [(runs.CTRL, 0x00001F07)] + [(0x100 + 0x10 * e + 4 * w, ENTRY_MASKS[w]) for e in (0, 3) for w in range(4)]
+    fields = [(runs.CTRL, 0x00001F07)] + [(0x100 + 0x10 * e + 4 * w, ENTRY_MASKS[w]) for e in range(4) for w in range(4)]
     for address, mask in fields:
         value = 0
         run.axi_write(address, 0, comment=f"clear 0x{address:03x}")
@@ -393,6 +403,19 @@ def registers(seed, table=None):
             run.axi_write(address, 0, strobe=1 << byte, comment=f"zeros in byte {byte} of 0x{address:03x}")
             value &= ~(0xFF << (8 * byte))
             run.axi_read(address, value, comment=f"0x{address:03x} reads 0x{value:08x}")
+
+    # DIAG_ADDR: the DIAG command leaves the read done, and a write while busy would be ignored
+    diag = runs.STAGING_BASE
+    run.command([(runs.DIAG << 56) | diag, 0], f"diagnostic read of word {diag}, data not compared", 40)
+    run.axi_read(runs.DIAG_ADDR, diag, comment="DIAG_ADDR reads the word")
+    run.axi_write(runs.DIAG_ADDR, 0xFFFFFFFF, strobe=0x2, comment="ones in byte 1 of DIAG_ADDR")
+    diag |= 0x700
+    run.axi_read(runs.DIAG_ADDR, diag, comment=f"DIAG_ADDR reads 0x{diag:03x}")
+    run.wait(100)
+    run.axi_write(runs.DIAG_ADDR, 0, strobe=0x1, comment="zeros in byte 0 of DIAG_ADDR")
+    diag &= 0x700
+    run.axi_read(runs.DIAG_ADDR, diag, comment=f"DIAG_ADDR reads 0x{diag:03x}")
+    run.wait(100)
 
     # a commit needs axi_wstrb[0]
     run.axi_write(runs.COMMIT, 1, strobe=0xE, comment="commit bit without its byte strobe")

@@ -32,6 +32,7 @@ ID = 0x000
 CTRL = 0x004
 COMMIT = 0x008
 STATUS = 0x00C
+DIAG_ADDR = 0x010
 OVERRUN_COUNT = 0x020
 CRC_FAIL_COUNT = 0x024
 LANE_A_DROP_COUNT = 0x028
@@ -40,6 +41,7 @@ BLOCK_DROP_COUNT = 0x030
 SYMBOL_LOST_COUNT = 0x034
 FIB_COUNT = 0x038
 FRAME_COUNT = 0x03C
+SYMBOL_CYCLES = 0x040
 STAGING_BASE = 1728
 
 # EXPECTED BLOCK FLAGS
@@ -53,6 +55,21 @@ SHORT = 16
 IDLE_GAP = 40
 DECODE_MARGIN = 400
 CARRIER_SPACING = {False: 2, True: 1}
+
+
+class Undecodable:
+    """A profile that the decoder must refuse: one part with PI outside 1 to 24."""
+
+    decodable = False
+
+    def __init__(self, count, pi, size_cu):
+        self.blocks = [(count, pi)]
+        self.info_bits = 32 * count
+        self.size_cu = size_cu
+        self.key = (tuple(self.blocks), size_cu, self.info_bits)
+
+    def register_fields(self):
+        return [self.blocks[0][0], self.blocks[0][1], 0, 0, 0, 0, 0, 0]
 
 
 class Entry:
@@ -274,7 +291,10 @@ class Run:
         _, position = self.cif_of(frame, symbol)
         steps = 0
         for _, entry, _, share in self.entries_in(position, settings):
-            steps += share * (entry.profile.info_bits + 6)
+            if getattr(entry.profile, "decodable", True):
+                steps += share * (entry.profile.info_bits + 6)
+            else:
+                steps += share * entry.size_cu * std.CU_BITS * self.num_acs / 64
         return int(steps)
 
     def settings_at(self, number):
@@ -499,7 +519,8 @@ class Run:
         tag = f"CIF {cif} subch {entry.subch}"
         # A frame whose first value lies in a lost symbol, or in a pass cut before the decoder sent a
         # word, is omitted from the stream and counted in BLOCK_DROP_COUNT.
-        if own == "lost" or (own == "cut" and self.cut_kind[index].get(cif) == "omitted"):
+        if own == "lost" or (own == "cut" and self.cut_kind[index].get(cif) == "omitted") \
+                or not getattr(entry.profile, "decodable", True):
             self.counts["omitted"] += 1
             return
         length = entry.profile.info_bits // 32
