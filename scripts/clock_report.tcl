@@ -77,7 +77,12 @@ foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
   foreach end $ends {
     set launch [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
     if {![dict exists $instance_latency $from $launch]} continue
-    set capture [get_full_name [get_cells -of_objects [[$end target_clk_path] pin]]]
+    set capture_path [$end target_clk_path]
+    if {$capture_path eq "NULL"} {
+      incr gate_count
+      continue
+    }
+    set capture [get_full_name [get_cells -of_objects [$capture_path pin]]]
     if {![dict exists $instance_latency $to $capture]} {
       incr gate_count
       continue
