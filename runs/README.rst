@@ -19,10 +19,18 @@ Run                                   Stage        WNS (ns) TNS (ns) Hold     Ov
 same, soft blockages at crossings     global route -0.655   -1.237   +0.347   404 edges  n/a   n/a
 same, 80 um central channel           global route +0.143   0.000    +0.243   0          n/a   532,204
 ``scan-order``, stitched tour         global route n/a      n/a      n/a      0          n/a   n/a
+``backend-first``, unstitched         sign-off     +0.238   0.000    +0.046   0          0     586,003
+same, leaf clusters of 40, shift ECO  sign-off     +0.278   0.000    +0.101   0          0     574,637
+stitched, after the tree              global route n/a      n/a      n/a      29 edges   n/a   n/a
+same, overflow let through            detail route +0.455   0.000    +0.097   29 edges   0     581,717
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. Hold is
 the worst over all clocks. The synthesis figure is the synthesis estimate.
+The routed rows are the router's timing on its own extraction, setup at
+ss_100C_1v60 with the maximum RC rules and hold at ff_n40C_1v95 with the
+minimum ones, with propagated clocks. Their DRC count is the router's, and
+overflow is that of the last global route.
 
 Records:
 
@@ -33,10 +41,14 @@ Records:
   without and with the resets named.
 - ``checks-bad-input.rst``: the floorplan check and the flow's constraint
   checks seen to fail on bad inputs.
+- ``backend-first.rst``: the clock-tree settings, the routing failures at the
+  central channel crossing, the post-route repair, the shift-mode ECO and the
+  first two sign-off runs.
 - ``scan-order.rst``: the scan chains dealt by location and ordered as
   tours, against the serpentine order, with their global routes.
 
-``placed.png`` is the placed block of the 80 um central channel run.
+``placed.png`` is the placed block of the 80 um central channel run, and
+``routed.png`` the routed block of the second ``backend-first`` row.
 
 Stage times
 -----------
@@ -44,5 +56,10 @@ Stage times
 On 8 threads from an empty build folder: synthesis 18 s, floorplan with scan
 swap and power grid 2 s, placement with repair and global route 38 s,
 equivalence about 35 s, the sign-off early run about 1.5 min, the floorplan
-check 6 s and the picture 7 s. ``make ci`` took 2 min 36 s with the flow
-already built, so about 4 min from an empty build folder.
+check 6 s and the picture 7 s. From the placement on, the clock trees take
+about 1.5 to 2 min, routing with its repairs 3 to 4 min (detailed routing
+itself under 1 min), the shift-mode ECO 0.5 to 2 min, and the final
+database with the GDS 25 to 40 s. Each corner's hand-off views take about
+25 s. The whole sign-off run took 41 min, 16 of them in DRC, while the
+flow ran beside it. ``make ci`` took 2 min 36 s
+with the flow already built, so about 4 min from an empty build folder.

@@ -5,6 +5,10 @@ design = "design.json"
 # and the paths between them are timed as synchronous.
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# Reading the whole RTL for the register comparison took over 15 minutes at
+# the default patience, so every time-out is doubled.
+patience = 6
+
 [files]
 synth = "build/flow/synth/cdec.v"
 def = "build/flow/finish/cdec.def"
@@ -110,6 +114,13 @@ output_ns = [0.0, 5.5]
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view asks 0.04 ns of slew on its address and mask pins, which no sky130hd cell meets at ss_100C_1v60; the SDC holds them to 0.75 ns"
+
+# The register map is word-aligned, and no register has a field at write
+# data bits 13 to 15 or 30.
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[30]"]
+reason = "the two low address bits select no register in a word-aligned map, and no register field lies at write data bits 13 to 15 or 30"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

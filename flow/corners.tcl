@@ -1,0 +1,51 @@
+# LIBRARIES
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both, so the two corners are defined before any Liberty is read.
+set_thread_count $::env(THREADS)
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_name sky130_sram_2kbyte_1rw1r_32x512_8
+
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef build/flow/sram/$sram_name.lef
+
+# The SRAM has a typical view only, so both corners read it, and the SDC
+# doubles its derate.
+define_corners ss_100C_1v60 ff_n40C_1v95
+read_liberty -corner ss_100C_1v60 $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner ss_100C_1v60 build/flow/sram/$sram_name.lib
+read_liberty -corner ff_n40C_1v95 $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner ff_n40C_1v95 build/flow/sram/$sram_name.lib
+
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# WIRES
+proc read_layout {odb} {
+  read_db $odb
+  read_sdc constraints/cdec_func.sdc
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal met1-met4 -clock met1-met4
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}
+
+# REPORTS
+# Worst slack and the sum of the failing endpoints for each corner, over all
+# path groups, recovery and removal included.
+proc write_timing_summary {file title {corners {ss_100C_1v60 ff_n40C_1v95}}} {
+  set channel [open $file w]
+  puts $channel "TIMING SUMMARY ($title)"
+  puts $channel [format "%-14s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner $corners {
+    set figures {}
+    foreach side {max min} {
+      set worst [lmap path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] { get_property $path slack }]
+      set failing [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+      set total [tcl::mathop::+ 0.0 {*}[lmap path $failing { get_property $path slack }]]
+      lappend figures [format %.3f [tcl::mathfunc::min {*}$worst]] [format %.3f $total]
+    }
+    puts $channel [format "%-14s %10s %10s %10s %10s" $corner {*}$figures]
+  }
+  close $channel
+}

@@ -1,0 +1,47 @@
+source flow/corners.tcl
+
+# SHIFT-MODE HOLD
+# The stages before this one time the functional mode only. In shift every
+# tree runs on clk_scan, so the delay that balances clk_cfg against clk_core
+# is missing there, and a few paths from the configuration registers and to
+# the AXI outputs miss hold. They get hold buffers on the routed wires, with
+# the shift constraints loaded alone. Hold buffers only lengthen short
+# paths, and the finish stage times the functional mode again. Slew is left
+# out of these rounds: with it, the repair took its rounds back and hold
+# stayed at -0.23 ns.
+read_db build/flow/route/cdec.odb
+set ::clock_tree_built 1
+read_sdc constraints/cdec_shift.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_propagated_clock [all_clocks]
+set reports build/flow/eco/reports
+file mkdir $reports
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+
+remove_fillers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_routed_timing -hold_margin 0.1 -skip_design -hold_args -hold_missed_only \
+  -extract_args [list -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.min.calibre] \
+  -route_args $route_args
+
+# DECAP AND FILL
+filler_placement {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+detailed_route {*}$route_args -output_drc $reports/drc.rpt
+check_antennas -report_file $reports/antenna.txt
+
+# RESULTS
+write_db build/flow/eco/cdec.odb
+write_def build/flow/eco/cdec.def
+
+# REPORTS
+extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.min.calibre -for_timing
+write_timing_summary $reports/timing_shift_ff.txt "shift mode after the ECO, minimum RC" ff_n40C_1v95

@@ -1,0 +1,95 @@
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+read_layout build/flow/cts/cdec.odb
+set_propagated_clock [all_clocks]
+set reports build/flow/route/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# Met1 and met2 lose the most to pin access and the rails, so the router
+# plans with a little less of them. These settings come only now, because
+# the placer would read them as congestion and spread the cells. Met3 and
+# met4 keep their full capacity, because about 600 nets cross the middle
+# row of SRAMs on them. Heavier cuts (0.45 on met1 down to 0.1 on met4)
+# left 2,136 gcell edges over the planned capacity, and the router then
+# moved upper-layer wires off the tracks, which -keep_to_tracks forbids.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.15
+global_route -keep_to_tracks -congestion_report_file $reports/congestion.rpt
+
+# TIMING REPAIR ON GLOBAL ROUTES
+# The repairs run inside an incremental session, so that only the nets they
+# touch are routed again. A fresh global route after them overflowed the
+# central channel crossing by 28 gcell edges.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_timing -setup -few_cells
+
+# Hold gets a small margin here, and ends that already meet it get no
+# padding. Without that the repair added 955 hold buffers for 59 ends, and
+# a margin of 0.12 ns over 500 more. The full margin comes on the routed
+# wires below.
+repair_timing -hold -hold_margin 0.05 -hold_missed_only
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# ANTENNAS
+# The SRAM inputs carry a gate area in the run-time LEF, so their nets are
+# protected too. The margin covers the extra metal of detailed routing.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement -verbose
+write_db build/flow/route/global.odb
+
+# DETAILED ROUTE
+set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+detailed_route {*}$route_args
+
+# REPAIR ON THE ROUTED WIRES
+# A few dozen nets at the crowded channel crossings leave the router with
+# detours of up to 2 mm, which break slew and capacitance limits that the
+# global routes did not show. They are repaired on extracted wires with the
+# slow corner's RC rules. The scan enable is held by case analysis, so its
+# buffer tree is repaired only when asked for.
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+repair_routed_timing -hold_margin 0.1 -hold_args -hold_missed_only -design_args -case_ports \
+  -extract_args [list -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre] \
+  -route_args $route_args
+
+# DECAP AND FILL
+# The rows are filled before the last routing pass, so that the router
+# checks its wires against the decap cells.
+filler_placement {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+global_connect
+
+# The padding check would flag the fill that now abuts the tie cells, so
+# the padding is dropped for the check. Plain fill has no poly, and a decap
+# cell beside a tie cell is left to DRC, which found no npc.2 marker at a
+# tie cell in the last run.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+detailed_route {*}$route_args -output_drc $reports/drc.rpt
+check_antennas -report_file $reports/antenna.txt
+
+# RESULTS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db build/flow/route/cdec.odb
+write_def build/flow/route/cdec.def
+write_verilog build/flow/route/cdec.v
+
+# REPORTS
+# The global routes are stale once the wires are drawn, so each corner is
+# timed on an extraction with its own RC rules.
+extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre -for_timing
+write_timing_summary $reports/timing_ss.txt "routed, maximum RC" ss_100C_1v60
+report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 3 -format end -digits 3 >> $reports/timing_ss.txt
+extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.min.calibre -for_timing
+write_timing_summary $reports/timing_ff.txt "routed, minimum RC" ff_n40C_1v95
+report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 3 -format end -digits 3 >> $reports/timing_ff.txt
