@@ -115,7 +115,7 @@ ci:
 	status=0; \
 	$(MAKE) place || status=1; \
 	$(MAKE) stitch || status=1; \
-	signoff run signoff/cdec.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench || status=1; \
+	signoff run signoff/cdec.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \

@@ -1,0 +1,39 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``7c78236``, the last commit that touched
+``rtl/``. From here on every RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI with the bench and the
+mutants.
+
+At the freeze all twelve bench runs pass, coverage is 98.8% of lines and
+98.1% of branches with no exclusion, and the mutants check catches 26 of 30
+drawn over all modules and 14 of 20 in control logic (verification run of
+commit ``027e676``, bench and RTL as frozen).
+
+Outline
+-------
+
+The figures come from the stitched placement of commit ``9419dc2``
+(``make stitch``, the floorplan check's own count).
+
+========================================================== ==============
+Figure                                                     Value
+========================================================== ==============
+Standard-cell area, taps included, fill excluded           542,777 um2
+Keep-out (each SRAM with its 10 um halo, inside the core)  3.034 mm2
+Core outside the keep-outs                                 1.194 mm2
+Utilization by the plan's definition                       45.5%
+Core that 45% gives (keep-out + cells / 0.45)              4.240 mm2
+2:1 outline of that core                                   2,912 x 1,456 um
+Smallest grid with 60 um channels (4 x 683.1 + 3 x 60)     2,912.4 um wide
+Its 2:1 core                                               2,912.4 x 1,456.2 um
+Core as built, 80 um central channel                       2,932.96 x 1,441.6 um
+Die as built, with the 20 um wiring margin                 2,973.44 x 1,485.12 um
+========================================================== ==============
+
+The 45% outline and the smallest 2:1 outline of the grid with 60 um
+channels come out the same, so the macro grid binds. The central channel is
+80 um wide because 60 um overflowed global routing there
+(``placement-central-channel.rst``), which costs 20 um of width, and the
+core keeps the grid's height, so the core is 2.03:1 and the die 2.002:1.
