@@ -16,7 +16,11 @@ file mkdir $reports
 # moved upper-layer wires off the tracks, which -keep_to_tracks forbids.
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.15
-global_route -keep_to_tracks -congestion_report_file $reports/congestion.rpt
+# The stitched block leaves a few dozen gcell edges short at the central
+# channel crossing after the tree, which detailed routing has cleared, so
+# the global route goes on with them and the detailed route's markers
+# decide.
+global_route -keep_to_tracks -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # The repairs run inside an incremental session, so that only the nets they
@@ -34,7 +38,7 @@ repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 0.05 -hold_missed_only
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # ANTENNAS
 # The SRAM inputs carry a gate area in the run-time LEF, so their nets are

@@ -23,6 +23,8 @@ same, 80 um central channel           global route +0.143   0.000    +0.243   0 
 same, leaf clusters of 40, shift ECO  sign-off     +0.278   0.000    +0.101   0          0     574,637
 stitched, after the tree              global route n/a      n/a      n/a      29 edges   n/a   n/a
 same, overflow let through            detail route +0.455   0.000    +0.097   29 edges   0     581,717
+``pin-strips``, rows beside all pins  global route -0.262   -0.483   +0.369   0          n/a   545,190
+same, stitched, -keep_to_tracks       global route n/a      n/a      n/a      159 edges  n/a   545,508
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. Hold is
@@ -46,6 +48,9 @@ Records:
   first two sign-off runs.
 - ``scan-order.rst``: the scan chains dealt by location and ordered as
   tours, against the serpentine order, with their global routes.
+- ``pin-strips.rst``: strips of rows between the macro grid and the core
+  edge for the SRAM pins that face out, and the scan chains ending on core
+  flops.
 
 ``placed.png`` is the placed block of the 80 um central channel run, and
 ``routed.png`` the routed block of the second ``backend-first`` row.

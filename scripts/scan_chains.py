@@ -7,8 +7,13 @@ import numpy
 
 CHAINS = 8
 LANE_CHAINS = {"clk_fa": (0, 1), "clk_fb": (4, 5)}
-CORE_CHAINS = (1, 5, 2, 3, 6, 7)
+CORE_CHAINS = (0, 4, 1, 5, 2, 3, 6, 7)
 REGISTER_CHAIN = 7
+
+# The scan outputs are timed on clk_core, so every chain ends on core flops.
+# Chains 0 and 4 end on a few core flops next to the lanes.
+LANE_HEAD_TAIL = 8
+TREE_RANK = {"clk_fa": 0, "clk_fb": 0, "clk_cfg": 0, "clk_core": 1}
 
 # A class change inside a chain costs more than any wire on the die, so the
 # tour keeps each class together and changes class only where it must.
@@ -95,8 +100,9 @@ def distances(x, y, rows):
 
 
 # GROUPS
-# Lane A fills chain 0 and lane B chain 4, each with its falling-edge flops
-# first, and their rest goes to chains 1 and 5. The core flops are laid out
+# Lane A fills chain 0 and lane B chain 4 up to their core tails, each with
+# its falling-edge flops first, and their rest goes to chains 1 and 5. The
+# register file's flops head chain 7. The core flops are laid out
 # from the lanes' corner to the register file's corner by the difference of
 # their straight distances to the two, which cuts the channels across, and
 # are dealt to the chains in that order. The lanes' rest is the part nearest
@@ -121,7 +127,7 @@ def plan(flops):
     lengths = [total // CHAINS + (1 if index < total % CHAINS else 0) for index in range(CHAINS)]
     groups = [[] for _ in range(CHAINS)]
     for tree, (head, rest) in LANE_CHAINS.items():
-        if not lengths[head] <= len(trees[tree]) <= lengths[head] + lengths[rest]:
+        if not lengths[head] - LANE_HEAD_TAIL <= len(trees[tree]) <= lengths[head] + lengths[rest] - LANE_HEAD_TAIL - 1:
             raise SystemExit(f"{tree} ({len(trees[tree])} flops) does not fit chains {head} and {rest}")
     if len(trees["clk_cfg"]) > lengths[REGISTER_CHAIN]:
         raise SystemExit(f"clk_cfg ({len(trees['clk_cfg'])} flops) does not fit chain {REGISTER_CHAIN}")
@@ -131,7 +137,8 @@ def plan(flops):
     for chain in CORE_CHAINS:
         quotas[chain] = lengths[chain] - len(groups[chain])
     for tree, (head, rest) in LANE_CHAINS.items():
-        quotas[rest] -= len(trees[tree]) - lengths[head]
+        quotas[head] = LANE_HEAD_TAIL
+        quotas[rest] -= len(trees[tree]) - (lengths[head] - LANE_HEAD_TAIL)
     if sum(quotas.values()) != len(trees["clk_core"]):
         raise SystemExit("core flops do not fill the chains")
 
@@ -148,7 +155,7 @@ def plan(flops):
         rising = [flop for flop in trees[tree] if flop["edge"] == "rise"]
         target = centroid(groups[rest])
         rising.sort(key=lambda flop: (straight(flop, target), flop["name"]))
-        spill = len(trees[tree]) - lengths[head]
+        spill = len(trees[tree]) - (lengths[head] - LANE_HEAD_TAIL)
         groups[rest] += rising[:spill]
         groups[head] += falling + rising[spill:]
     return groups
@@ -159,7 +166,14 @@ def plan(flops):
 # test pins, built nearest neighbour first and then shortened by 2-opt and
 # by moving runs of up to three flops. A class is a clock tree and edge, so
 # a tree change costs one lockup latch and the falling-edge flops stay
-# together.
+# together. Classes are ranked from the lane falling edge to the core, and a
+# change costs the penalty once for each rank it skips. A middle class next
+# to the test pins costs it too, so the only cheapest tour passes the
+# classes in rank order.
+def class_key(flop):
+    return (TREE_RANK[flop["tree"]], flop["edge"] != "fall", flop["tree"])
+
+
 def nearest_neighbour(matrix):
     count = len(matrix)
     tour = [0]
@@ -232,11 +246,14 @@ def order(group, pins, rows):
     scan_in, scan_out = pins
     x = numpy.array([(scan_in[0] + scan_out[0]) / 2] + [flop["x"] for flop in group])
     y = numpy.array([(scan_in[1] + scan_out[1]) / 2] + [flop["y"] for flop in group])
-    classes = sorted({(flop["tree"], flop["edge"]) for flop in group})
-    label = numpy.array([-1] + [classes.index((flop["tree"], flop["edge"])) for flop in group])
+    classes = sorted({class_key(flop) for flop in group})
+    rank = numpy.array([-1] + [classes.index(class_key(flop)) for flop in group])
     matrix = distances(x, y, rows)
-    changes = (label[:, None] != label[None, :]) & (label[:, None] >= 0) & (label[None, :] >= 0)
-    matrix += numpy.where(changes, CLASS_PENALTY_UM, 0.0)
+    flops = (rank[:, None] >= 0) & (rank[None, :] >= 0)
+    matrix += numpy.where(flops, numpy.abs(rank[:, None] - rank[None, :]) * CLASS_PENALTY_UM, 0.0)
+    middle = (rank > 0) & (rank < len(classes) - 1)
+    matrix[0, middle] += CLASS_PENALTY_UM
+    matrix[middle, 0] += CLASS_PENALTY_UM
 
     tour = nearest_neighbour(matrix)
     for _ in range(3):
@@ -247,13 +264,13 @@ def order(group, pins, rows):
             break
     chain = [group[index - 1] for index in tour[1:]]
 
-    # Falling-edge flops go first. Otherwise the direction is the one with
-    # the shorter wires to the two pins.
+    # The lowest class goes first. A chain of one class takes the direction
+    # with the shorter wires to the two pins.
     def pin_wire(sequence):
         return (abs(sequence[0]["x"] - scan_in[0]) + abs(sequence[0]["y"] - scan_in[1])
                 + abs(sequence[-1]["x"] - scan_out[0]) + abs(sequence[-1]["y"] - scan_out[1]))
-    if any(flop["edge"] == "fall" for flop in chain):
-        if chain[0]["edge"] != "fall":
+    if len(classes) > 1:
+        if class_key(chain[0]) != classes[0]:
             chain.reverse()
     elif pin_wire(chain[::-1]) < pin_wire(chain):
         chain.reverse()
@@ -275,13 +292,15 @@ def move_first_stages(chain):
         chain[index - 1], chain[index] = flop, before
 
 
-def check_edges(chain):
+def check_ends(chain):
     rising_seen = False
     for flop in chain:
         if flop["edge"] == "rise":
             rising_seen = True
         elif rising_seen:
             raise SystemExit(f"falling-edge flop {flop['name']} is not at the head of its chain")
+    if chain[-1]["tree"] != "clk_core":
+        raise SystemExit(f"chain ends on {chain[-1]['name']} ({chain[-1]['tree']}), not on a clk_core flop")
 
 
 # OUTPUT
@@ -347,7 +366,7 @@ def main():
         chains = pool.starmap(order, [(groups[number], pins[number], rows) for number in range(CHAINS)])
     for chain in chains:
         move_first_stages(chain)
-        check_edges(chain)
+        check_ends(chain)
     write_chains(args.chains, chains)
     print(summary(chains, pins, rows))
 

@@ -139,13 +139,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next, open while the launching tree's clock is low"
 
 # CROSSINGS
-# Test mode passes each reset pin straight to its domain's flops, so the
-# shift mode gets its own entry ahead of the functional reset schemes.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_core_n", "rst_cfg_n", "rst_fa_n", "rst_fb_n"]
-reason = "test mode passes each reset pin straight to its domain's flops, and shift holds all four at 1 by case analysis"
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
