@@ -325,11 +325,13 @@ estimate of bursts, gaps and register accesses at the core clock.
      - 1
      - 248,168
    * - ``table_change``
-     - A commit in CIF 0 renumbers the entry from CIF 1 on, an uncommitted
-       write never takes effect, and ``rst_cfg_n`` alone makes no commit
-       (COMMIT reads 0 in the first cycle after). A second entry has a PI
-       of 25, so each of its frames is refused and counted in
-       BLOCK_DROP_COUNT.
+     - A commit in CIF 0 renumbers entry 0 from CIF 1 on. Right after the
+       acknowledge, before the CIF 1 boundary, entry 0 is written again and
+       entry 1 is given a decodable profile without a commit. Only the
+       committed table may act at that boundary, and the later writes never
+       take effect. ``rst_cfg_n`` alone makes no commit (COMMIT reads 0 in
+       the first cycle after). Entry 1 as committed has a PI of 25, so each
+       of its frames is refused and counted in BLOCK_DROP_COUNT.
      - 0
      - 43,758
    * - ``resets``

@@ -220,17 +220,17 @@ def overrun(seed, table=None):
 
 
 def table_change(seed, table=None):
-    """Commits act at the next CIF boundary, uncommitted writes and rst_cfg_n never do, undecodable frames are omitted."""
+    """Commits act at the next CIF boundary, writes made after the commit and rst_cfg_n never do, undecodable frames are omitted."""
     services = [tx.Service(51, 0, EEP_4A_8K, seed)]
     run = Run("table_change", seed, services, lanes(seed), table=table)
     # Entry 1 has a PI of 25, so each of its frames is refused whole and counted as omitted.
     start(run, [Entry(0, EEP_4A_8K, 51, 0), Entry(8, runs.Undecodable(6, 25, 4), 50, 192)], fic=False, fast=True)
 
-    def renumber(run):
+    # The uncommitted writes follow the acknowledge, before the boundary at symbol 23 that activates
+    # the commit. That boundary must take the table as it stood at the commit, not the live registers.
+    def renumber_then_write(run):
         run.write_entry(0, Entry(0, EEP_4A_8K, 52, 0))
         run.commit()
-
-    def uncommitted(run):
         run.write_entry(0, Entry(0, EEP_4A_8K, 53, 0))
         run.write_entry(1, Entry(8, EEP_4A_8K, 54, 192))
 
@@ -239,7 +239,7 @@ def table_change(seed, table=None):
         run.reset_cfg()
         run.axi_read(runs.COMMIT, 0, comment="first access after the cfg reset: no commit pending")
 
-    options = {(0, 10): dict(after=renumber), (0, 30): dict(after=uncommitted), (0, 45): dict(after=cfg_reset)}
+    options = {(0, 10): dict(after=renumber_then_write), (0, 45): dict(after=cfg_reset)}
     frames(run, 1, until=5, options=options)
     return finish(run, ("frame", "omitted"))
 
