@@ -3,3 +3,4 @@
 # clock gates and muxes none, so that a gated or muxed clock never races the
 # data it clocks. Timing checks are off.
 run_gate_sim = poppy sim --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1
+gate_sim_errors := ERROR|FATAL|error

@@ -1,1 +1,0 @@
-set_extraction_rules_file $rc_rules

@@ -1,0 +1,60 @@
+# REPAIR
+# laypnr's repair_design leaves the nets of ports under set_case_analysis
+# alone unless it gets -case_ports, and scan_en is such a port in both modes.
+proc repair_design_with_held_ports {args} {
+  repair_design {*}$args -case_ports
+}
+
+proc repair_setup_on_failing_paths {} {
+  repair_timing -setup -few_cells
+}
+
+# Without -hold_missed_only, laypnr also pads ends that already meet the
+# margin.
+proc repair_missed_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# CLOCK TREES
+proc build_clock_trees_without_gate_copies {max_skew args} {
+  clock_tree_synthesis -max_skew $max_skew {*}$args -no_gate_clones
+}
+
+# GLOBAL ROUTE
+# -keep_to_tracks forbids the closer upper-layer tracks that laypnr falls
+# back on when the die is overfull.
+proc global_route_on_tracks {args} {
+  global_route -keep_to_tracks {*}$args
+}
+
+# REPAIR ON ROUTED WIRES
+# repair_routed_timing extracts, repairs and routes the changed nets in one
+# call.
+proc repair_routed_hold_and_design {hold_margin rc_rules route_args} {
+  repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only -design_args -case_ports \
+    -extract_args [list -ext_model_file $rc_rules] \
+    -route_args $route_args
+}
+
+proc repair_routed_hold {hold_margin rc_rules route_args} {
+  repair_routed_timing -hold_margin $hold_margin -skip_design -hold_args -hold_missed_only \
+    -extract_args [list -ext_model_file $rc_rules] \
+    -route_args $route_args
+}
+
+# EXTRACTION
+# -for_timing hands the parasitics to the timer without a SPEF round trip.
+proc extract_for_timing {rc_rules} {
+  extract_parasitics -ext_model_file $rc_rules -for_timing
+}
+
+# Estimates before routing follow the given extraction rules.
+proc estimate_with_extraction_rules {rc_rules} {
+  set_extraction_rules_file $rc_rules
+}
+
+# CHECKS
+# Opens, dead ends, rings and joints in the routed metal.
+proc count_wiring_faults {} {
+  check_wiring
+}
