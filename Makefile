@@ -12,7 +12,7 @@ SRAM_LEF := $(FLOW)/sram/$(SRAM).lef
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_PARAMS := $(if $(NUM_ACS),NUM_ACS=$(NUM_ACS))
 
-LAYOUT_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+LAYOUT_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan place equivalence early check-floorplan picture ci FORCE
 .DELETE_ON_ERROR:
@@ -49,7 +49,7 @@ $(FLOW)/synth/cdec.v: $(FLOW)/synth/inputs.sha256
 	SYNTH_OUT=$(FLOW)/synth LIB_SLOW=$(LIB_SLOW) SRAM_LIB=$(SRAM_LIB) DONT_USE="$(DONT_USE)" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	$(run_synthesis) > $(FLOW)/synth/log.txt 2>&1 || { tail -20 $(FLOW)/synth/log.txt; false; }
-	grep -m1 ' cells$$' $(FLOW)/synth/cells.txt
+	$(synth_cell_total) $(FLOW)/synth/cells.txt
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 $(FLOW)/floorplan/inputs.sha256: FORCE | $(SRAM_LIB) $(SRAM_LEF) $(FLOW)/synth/cdec.v
@@ -61,7 +61,7 @@ $(FLOW)/floorplan/cdec.odb: $(FLOW)/floorplan/inputs.sha256 $(FLOW)/synth/cdec.v
 
 # PLACEMENT
 $(FLOW)/place/inputs.sha256: FORCE | $(FLOW)/floorplan/cdec.odb
-	$(call stamp, $(FLOW)/floorplan/cdec.odb flow/setup.tcl flow/place.tcl constraints/cdec_func.sdc)
+	$(call stamp, $(FLOW)/floorplan/cdec.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl constraints/cdec_func.sdc)
 
 $(FLOW)/place/cdec.def: $(FLOW)/place/inputs.sha256 $(FLOW)/floorplan/cdec.odb
 	$(run_layout) flow/place.tcl > $(FLOW)/place/log.txt 2>&1 || { tail -20 $(FLOW)/place/log.txt; false; }

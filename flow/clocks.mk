@@ -6,7 +6,6 @@
 CLOCK_STAGE ?= route
 CLOCK_DESIGN ?= $(FLOW)/$(CLOCK_STAGE)/cdec.odb
 CLOCK_SPEF ?=
-CLOCK_RC_HOOK ?=
 CLOCK_OUT := build/clocks/$(CLOCK_STAGE)
 CLOCK_CORNERS := slow fast
 
@@ -16,7 +15,7 @@ define clock_run
 	@mkdir -p $(CLOCK_OUT)
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_RC_HOOK=$(CLOCK_RC_HOOK) \
+	  CLOCK_CORNER=$$corner CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_SPEF=$(CLOCK_SPEF) \
 	  CLOCK_REPORT=$(CLOCK_OUT)/$(1)_$$corner.$(2) \
 	  $(run_layout) scripts/$(1).tcl > $(CLOCK_OUT)/$(1)_$$corner.log 2>&1 & \
 	done; \

@@ -21,6 +21,11 @@ read_liberty -corner ff_n40C_1v95 build/flow/sram/$sram_name.lib
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
+# ROUTER HOOKS
+# Commands and options that the router has beyond OpenROAD's are wrapped in
+# the procedures of the file that LAYOUT_HOOKS names.
+source $::env(LAYOUT_HOOKS)
+
 # WIRES
 proc read_layout {odb} {
   read_db $odb
@@ -40,8 +45,8 @@ proc write_timing_summary {file title {corners {ss_100C_1v60 ff_n40C_1v95}}} {
   foreach corner $corners {
     set figures {}
     foreach side {max min} {
-      set worst [lmap path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] { get_property $path slack }]
-      set failing [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+      set worst [lmap path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] { get_property $path slack }]
+      set failing [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
       set total [tcl::mathop::+ 0.0 {*}[lmap path $failing { get_property $path slack }]]
       lappend figures [format %.3f [tcl::mathfunc::min {*}$worst]] [format %.3f $total]
     }

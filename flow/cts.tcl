@@ -23,8 +23,8 @@ set clock_cells {
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
-clock_tree_synthesis -max_skew 0.45 -sink_clustering_size 40 -sink_clustering_max_diameter 90 \
-  -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16 -no_gate_clones
+build_clock_trees_without_gate_copies 0.45 -sink_clustering_size 40 -sink_clustering_max_diameter 90 \
+  -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree, so the constraints
@@ -34,8 +34,8 @@ read_sdc constraints/cdec_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_latency -corner ss_100C_1v60 -digits 3 > $reports/tree_ss.txt
-report_clock_latency -corner ff_n40C_1v95 -digits 3 > $reports/tree_ff.txt
+report_clock_latency -scenes ss_100C_1v60 -digits 3 > $reports/tree_ss.txt
+report_clock_latency -scenes ff_n40C_1v95 -digits 3 > $reports/tree_ff.txt
 
 # PROCS
 set slow ss_100C_1v60
@@ -52,7 +52,7 @@ proc mean {values} {
 # Mean capture latency of the registers of one clock that the other clock
 # launches into.
 proc crossing_latency {from to {corner ss_100C_1v60}} {
-  set paths [find_timing_paths -path_delay max -corner $corner -from [get_clocks $from] -to [get_clocks $to] -group_path_count 10000 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -scenes $corner -from [get_clocks $from] -to [get_clocks $to] -group_path_count 10000 -endpoint_path_count 1]
   mean [lmap path $paths { clock_latency $path }]
 }
 
@@ -61,7 +61,7 @@ proc crossing_latency {from to {corner ss_100C_1v60}} {
 # arrivals, which the setup and hold paths carry.
 proc capture_skew {pin} {
   foreach side {max min} {
-    set path [lindex [find_timing_paths -path_delay $side -corner $::slow -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $side -scenes $::slow -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
     set points [get_property $path points]
     lappend data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
     lappend clock [clock_latency $path]
@@ -132,8 +132,8 @@ for {set round 0} {$round < 8} {incr round} {
 # buffered paths that met as well, 1,308 buffers for one failing endpoint,
 # and those crowded the channel crossings. Hold is repaired at both corners,
 # with a margin for routing, on the ends that miss it.
-repair_timing -setup -few_cells
-repair_timing -hold -hold_margin 0.1 -hold_missed_only
+repair_setup_on_failing_paths
+repair_missed_hold 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -146,10 +146,10 @@ foreach pin $capture_pins {
   puts $channel [format "%-40s %+.3f" [get_full_name $pin] [capture_skew $pin]]
 }
 close $channel
-report_clock_latency -corner ss_100C_1v60 -digits 3 >> $reports/tree_ss.txt
-report_clock_latency -corner ff_n40C_1v95 -digits 3 >> $reports/tree_ff.txt
-report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 3 -digits 3 >> $reports/timing.txt
-report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 3 -digits 3 >> $reports/timing.txt
+report_clock_latency -scenes ss_100C_1v60 -digits 3 >> $reports/tree_ss.txt
+report_clock_latency -scenes ff_n40C_1v95 -digits 3 >> $reports/tree_ff.txt
+report_checks -path_delay max -scenes ss_100C_1v60 -group_path_count 3 -digits 3 >> $reports/timing.txt
+report_checks -path_delay min -scenes ff_n40C_1v95 -group_path_count 3 -digits 3 >> $reports/timing.txt
 report_design_area >> $reports/timing.txt
 
 # RESULTS

@@ -22,9 +22,7 @@ set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_routed_timing -hold_margin 0.1 -skip_design -hold_args -hold_missed_only \
-  -extract_args [list -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.min.calibre] \
-  -route_args $route_args
+repair_routed_hold 0.1 $rc_rules_dir/rules.openrcx.sky130A.min.calibre $route_args
 
 # DECAP AND FILL
 filler_placement {
@@ -43,5 +41,5 @@ write_db build/flow/eco/cdec.odb
 write_def build/flow/eco/cdec.def
 
 # REPORTS
-extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.min.calibre -for_timing
+extract_for_timing $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 write_timing_summary $reports/timing_shift_ff.txt "shift mode after the ECO, minimum RC" ff_n40C_1v95

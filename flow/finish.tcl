@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 global_connect
 check_placement -verbose
-set faults [check_wiring]
+set faults [count_wiring_faults]
 if {$faults} {
   error "finish: $faults wiring faults"
 }
@@ -26,8 +26,8 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sk
 set reports build/flow/finish/reports
 file mkdir $reports
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre -for_timing
+extract_for_timing $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 write_timing_summary $reports/timing_ss.txt "final, maximum RC" ss_100C_1v60
-report_check_types -max_slew -max_capacitance -violators -corner ss_100C_1v60 >> $reports/timing_ss.txt
-extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.min.calibre -for_timing
+report_check_types -max_slew -max_capacitance -violators -scenes ss_100C_1v60 >> $reports/timing_ss.txt
+extract_for_timing $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 write_timing_summary $reports/timing_ff.txt "final, minimum RC" ff_n40C_1v95

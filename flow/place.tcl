@@ -11,10 +11,10 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 global_placement -timing_driven -density 0.6
 
 # REPAIR AND LEGALIZATION
-# The scan enable is held by case analysis in both modes, and -case_ports
+# The scan enable is held by case analysis in both modes, and the repair
 # still gives it a buffer tree to its thousands of scan flops.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_with_held_ports -slew_margin 10 -cap_margin 10
 
 # A tie cell that abuts some cells breaks the kit's npc.2 spacing rule, so it
 # keeps one site free on each side.

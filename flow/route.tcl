@@ -13,14 +13,14 @@ file mkdir $reports
 # met4 keep their full capacity, because about 600 nets cross the middle
 # row of SRAMs on them. Heavier cuts (0.45 on met1 down to 0.1 on met4)
 # left 2,136 gcell edges over the planned capacity, and the router then
-# moved upper-layer wires off the tracks, which -keep_to_tracks forbids.
+# moved upper-layer wires off the tracks, which this route forbids.
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.15
 # The stitched block leaves a few dozen gcell edges short at the central
 # channel crossing after the tree, which detailed routing has cleared, so
 # the global route goes on with them and the detailed route's markers
 # decide.
-global_route -keep_to_tracks -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route_on_tracks -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # The repairs run inside an incremental session, so that only the nets they
@@ -28,14 +28,14 @@ global_route -keep_to_tracks -allow_congestion -congestion_report_file $reports/
 # central channel crossing by 28 gcell edges.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
-repair_timing -setup -few_cells
+repair_design_with_held_ports -slew_margin 10 -cap_margin 10
+repair_setup_on_failing_paths
 
 # Hold gets a small margin here, and ends that already meet it get no
 # padding. Without that the repair added 955 hold buffers for 59 ends, and
 # a margin of 0.12 ns over 500 more. The full margin comes on the routed
 # wires below.
-repair_timing -hold -hold_margin 0.05 -hold_missed_only
+repair_missed_hold 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
@@ -58,9 +58,7 @@ detailed_route {*}$route_args
 # slow corner's RC rules. The scan enable is held by case analysis, so its
 # buffer tree is repaired only when asked for.
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-repair_routed_timing -hold_margin 0.1 -hold_args -hold_missed_only -design_args -case_ports \
-  -extract_args [list -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre] \
-  -route_args $route_args
+repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.max.calibre $route_args
 
 # DECAP AND FILL
 # The rows are filled before the last routing pass, so that the router
@@ -91,9 +89,9 @@ write_verilog build/flow/route/cdec.v
 # REPORTS
 # The global routes are stale once the wires are drawn, so each corner is
 # timed on an extraction with its own RC rules.
-extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.max.calibre -for_timing
+extract_for_timing $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 write_timing_summary $reports/timing_ss.txt "routed, maximum RC" ss_100C_1v60
-report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 3 -format end -digits 3 >> $reports/timing_ss.txt
-extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.min.calibre -for_timing
+report_checks -path_delay max -scenes ss_100C_1v60 -group_path_count 3 -format end -digits 3 >> $reports/timing_ss.txt
+extract_for_timing $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 write_timing_summary $reports/timing_ff.txt "routed, minimum RC" ff_n40C_1v95
-report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 3 -format end -digits 3 >> $reports/timing_ff.txt
+report_checks -path_delay min -scenes ff_n40C_1v95 -group_path_count 3 -format end -digits 3 >> $reports/timing_ff.txt

@@ -10,7 +10,7 @@ stitch: $(STITCH)/cdec.def
 # STITCHING
 # Chains are ordered by the placed locations, so the stage follows placement.
 $(STITCH)/inputs.sha256: FORCE | $(FLOW)/place/cdec.def
-	$(call stamp, $(FLOW)/place/cdec.odb flow/setup.tcl flow/stitch.tcl scripts/scan_chains.py constraints/cdec_func.sdc)
+	$(call stamp, $(FLOW)/place/cdec.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/stitch.tcl scripts/scan_chains.py constraints/cdec_func.sdc)
 
 $(STITCH)/cdec.def: $(STITCH)/inputs.sha256 $(FLOW)/place/cdec.def
 	$(run_layout) flow/stitch.tcl > $(STITCH)/log.txt 2>&1 || { tail -20 $(STITCH)/log.txt; false; }
@@ -26,7 +26,7 @@ $(SCAN)/shift/passed: $(STITCH)/cdec.def scripts/scan_sim.py tb/scan/scan_shift_
 	mkdir -p $(@D)
 	python3 scripts/scan_sim.py --chains $(STITCH)/chains.txt --flops $(STITCH)/flops.txt --out $(@D)/delays.f
 	$(run_gate_sim) --top scan_shift_tb $(GATE_MODELS) $(STITCH)/cdec.v tb/scan/scan_shift_tb.sv -f $(@D)/delays.f \
-	  > $(@D)/sim.log 2>&1 || { grep -E 'ERROR|FATAL|error' $(@D)/sim.log | head -20; false; }
+	  > $(@D)/sim.log 2>&1 || { grep -E '$(gate_sim_errors)' $(@D)/sim.log | head -20; false; }
 	grep -E '^chain [0-7]:' $(@D)/sim.log
 	grep -q '^SCAN SHIFT PASSED' $(@D)/sim.log
 	touch $@
@@ -38,7 +38,7 @@ $(SCAN)/xprop/passed: $(STITCH)/cdec.def tb/scan/xprop_tb.sv
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(run_gate_sim) --top xprop_tb $(GATE_MODELS) $(STITCH)/cdec.v tb/scan/xprop_tb.sv \
-	  > $(@D)/sim.log 2>&1 || { grep -E 'ERROR|FATAL|error' $(@D)/sim.log | head -20; false; }
+	  > $(@D)/sim.log 2>&1 || { grep -E '$(gate_sim_errors)' $(@D)/sim.log | head -20; false; }
 	grep -E 'edges checked' $(@D)/sim.log
 	grep -q '^FOUR-STATE CHECK PASSED' $(@D)/sim.log
 	touch $@

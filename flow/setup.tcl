@@ -15,6 +15,11 @@ read_liberty build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
+# ROUTER HOOKS
+# Commands and options that the router has beyond OpenROAD's are wrapped in
+# the procedures of the file that LAYOUT_HOOKS names.
+source $::env(LAYOUT_HOOKS)
+
 # PROCS
 # Stops the run on an unconstrained endpoint, an unplaced or overlapping
 # macro, or a supply net that does not reach every cell.

@@ -200,7 +200,7 @@ global_connect
 # The scan ports sit at the south-east test group while chain ends lie
 # anywhere on the die, so their long nets get buffers here.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design_with_held_ports -slew_margin 10 -cap_margin 10
 global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -24,7 +24,7 @@ same, leaf clusters of 40, shift ECO  sign-off     +0.278   0.000    +0.101   0 
 stitched, after the tree              global route n/a      n/a      n/a      29 edges   n/a   n/a
 same, overflow let through            detail route +0.455   0.000    +0.097   29 edges   0     581,717
 ``pin-strips``, rows beside all pins  global route -0.262   -0.483   +0.369   0          n/a   545,190
-same, stitched, -keep_to_tracks       global route n/a      n/a      n/a      159 edges  n/a   545,508
+same, stitched, wires on tracks       global route n/a      n/a      n/a      159 edges  n/a   545,508
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. Hold is

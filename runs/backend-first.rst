@@ -99,7 +99,7 @@ Routing
 The layer cuts from the machine notes (0.45, 0.35, 0.15 and 0.1 on met1 to
 met4) left 2,136 gcell edges over the planned capacity, and the router then
 drew upper-layer wires off the tracks. With 0.2 on met1, 0.15 on met2 and
-``-keep_to_tracks`` the first global route is clean. Three failures
+the on-track global route the first global route is clean. Three failures
 followed, all at the second global route after the timing repairs, at the
 central channel crossing near (1518, 911) um:
 
@@ -109,7 +109,7 @@ central channel crossing near (1518, 911) um:
 - a hold margin of 0.05 ns: still 955 hold buffers for 59 endpoints, because
   the repair also pads endpoints that already meet the margin.
 
-Hold repair now pads only the endpoints that miss (``-hold_missed_only``),
+Hold repair now pads only the endpoints that miss (the hold repair hook),
 65 buffers in place of 955, and the repairs run inside an incremental
 global route, which ended clean. Detailed routing takes 47 s and ends with
 no violations.
@@ -118,7 +118,7 @@ The first sign-off run showed 380 pins over the 0.75 ns slew limit at the
 slow corner. Extraction found 38 nets with detours of over 300 um, up to
 2.3 mm, all in the west and central channels between y = 500 and 1,120 um
 (``_16044_``: 353 um of bounding box, 2,323 um of wire). The route stage now
-ends with ``repair_routed_timing`` on extracted wires, which took slew
+ends with the router's repair on extracted wires, which took slew
 misses from 46 to 3.
 
 187 SRAM output pins stay over their 27.56 fF limit (up to 103 fF). They are

@@ -79,7 +79,7 @@ Largest dout1 load                  127.8 fF     23.2 fF
 Capacitance violations, all pins    191          7
 clk_core WNS, placed (ns)           +0.236       -0.262
 Overflow, place-stage global route  0            0
-Overflow, -keep_to_tracks           7 edges      159 edges
+Overflow, wires on tracks           7 edges      159 edges
 Overflow, route-stage adjustments   n/a          642 edges
 =================================== ============ ============
 
@@ -90,7 +90,7 @@ the demapper's q_sq_5 registers.
 
 The new floorplan does not yet route on the tracks. The place-stage global
 route ends with no overflow only by moving upper-layer wires off the
-tracks. With -keep_to_tracks, 159 gcell edges are short, most of them
+tracks. With wires kept on tracks, 159 gcell edges are short, most of them
 vertical in the west channel beside the middle row (x 700 to 760 um,
 y 500 to 960 um) and a few in the east channel at (2200, 1000). With the
 routing stage's met1 and met2 adjustments it is 642 edges. The cause is not
@@ -103,7 +103,7 @@ Decision
 
 We did not take the strips into the flow for the final run. On the stitched
 placement they cured the dout1 loads, but global route with the routing
-stage's ``-keep_to_tracks`` went from 7 to 159 gcell edges short (642 with
+stage's on-track global route went from 7 to 159 gcell edges short (642 with
 the stage's layer adjustments), mostly vertical demand in the west channel
 beside the middle row, and clk_core setup after placement fell from +0.236
 to -0.262 ns on the demapper. We found no cause in the time we had, so the

@@ -37,7 +37,7 @@ Results
 Both orders were stitched on the same placement (``NUM_ACS`` = 4, 10,822
 scan flops) and routed globally in a session of their own, first with the
 place stage's command (``global_route -allow_congestion``) and then with the
-tracks kept and no layer adjustment (``global_route -keep_to_tracks``), as
+tracks kept and no layer adjustment (the on-track global route), as
 the routing stage will.
 
 ============================================ ============== ==============

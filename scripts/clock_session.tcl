@@ -56,11 +56,10 @@ read_sdc constraints/cdec_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
-# Estimates can follow the corner's extraction rules where the router offers
-# a command for it. That command lives with the tool setup.
-if {[info exists ::env(CLOCK_RC_HOOK)] && $::env(CLOCK_RC_HOOK) ne ""} {
-  source $::env(CLOCK_RC_HOOK)
-}
+# Estimates follow the corner's extraction rules, through a procedure from
+# the file that LAYOUT_HOOKS names.
+source $::env(LAYOUT_HOOKS)
+estimate_with_extraction_rules $rc_rules
 
 # PARASITICS
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
