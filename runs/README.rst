@@ -25,6 +25,7 @@ stitched, after the tree              global route n/a      n/a      n/a      29
 same, overflow let through            detail route +0.455   0.000    +0.097   29 edges   0     581,717
 ``pin-strips``, rows beside all pins  global route -0.262   -0.483   +0.369   0          n/a   545,190
 same, stitched, wires on tracks       global route n/a      n/a      n/a      159 edges  n/a   545,508
+``eco-electrical``, not taken         sign-off     -0.229   -0.267   +0.025   n/a        n/a   n/a
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. Hold is
@@ -51,6 +52,8 @@ Records:
 - ``pin-strips.rst``: strips of rows between the macro grid and the core
   edge for the SRAM pins that face out, and the scan chains ending on core
   flops.
+- ``eco-electrical.rst``: a functional-mode slew, capacitance and setup
+  repair on the routed block, tried and not taken.
 
 ``placed.png`` is the placed block of the 80 um central channel run, and
 ``routed.png`` the routed block of the second ``backend-first`` row.
