@@ -26,9 +26,12 @@ same, overflow let through            detail route +0.455   0.000    +0.097   29
 ``pin-strips``, rows beside all pins  global route -0.262   -0.483   +0.369   0          n/a   545,190
 same, stitched, wires on tracks       global route n/a      n/a      n/a      159 edges  n/a   545,508
 ``eco-electrical``, not taken         sign-off     -0.229   -0.267   +0.025   n/a        n/a   n/a
+``final-signoff``, clean make signoff sign-off     -0.182   -0.206   +0.026   0          2     556,865
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
-WNS and TNS are those of clk_core, the clock with the least slack. Hold is
+WNS and TNS are those of clk_core, the clock with the least slack. In the
+``eco-electrical`` and ``final-signoff`` rows they are the sign-off's worst
+setup, from ``scan_in[5]`` to the head of scan chain 5. Hold is
 the worst over all clocks. The synthesis figure is the synthesis estimate.
 The routed rows are the router's timing on its own extraction, setup at
 ss_100C_1v60 with the maximum RC rules and hold at ff_n40C_1v95 with the
@@ -54,6 +57,10 @@ Records:
   flops.
 - ``eco-electrical.rst``: a functional-mode slew, capacitance and setup
   repair on the routed block, tried and not taken.
+- ``final-signoff.rst``: ``make signoff`` from a clean checkout, its
+  verdict and every miss.
+- ``rtl-freeze.rst``: the RTL freeze and the outline figures.
+- ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
 ``placed.png`` is the placed block of the 80 um central channel run, and
 ``routed.png`` the routed block of the second ``backend-first`` row.
