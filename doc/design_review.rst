@@ -7,9 +7,8 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding was fixed in the specification unless
 the table gives a reason for none. The last column names the testbench run
 or flow run that covers it and says whether it has passed on the design as
-it stands. Every bench run named here passes. Clock trees, routing and the
-full sign-off run are in progress, so the rows that rest on them say that
-the run is not complete yet.
+it stands. Every bench run named here passes. The sign-off runs named here
+are those of the whole run of commit 99e39dd (runs/final-signoff.rst).
 
 Findings
 --------
@@ -98,8 +97,8 @@ Findings
      - Each synchronizer passes its pin through when ``test_mode`` is high,
        and ``shift`` holds all four reset pins at 1 by case analysis.
      - the scan shift simulation through every chain, passed on the
-       stitched placement (runs/scan-stitch.rst). Sign-off timing in
-       ``shift`` mode is not complete yet.
+       stitched placement (runs/scan-stitch.rst), and sign-off timing in
+       ``shift`` mode at every corner, both passed.
    * - R7
      - A duty-cycle term of 1.22 ns (5% of 24.414 ns) as edge-to-edge
        uncertainty landed on every capture flop, since each capture is
@@ -110,8 +109,10 @@ Findings
        pins. The one half-cycle path inside a lane domain keeps 1.221 ns
        more slack than the SDC reports.
      - the lane half-cycle margin in the clock report, passed on the first
-       clock tree (5.9 ns over the 1.221 ns at ss). Sign-off timing of the
-       lane captures in ``func`` at both corners is not complete yet.
+       clock tree and on the final block (5.43 and 5.84 ns beyond the
+       1.221 ns at ss), passed. Sign-off setup of the lane captures passes
+       at every corner; the only func setup miss is the scan input of
+       chain 5 (signoff/pending).
    * - R8
      - A 40 um channel with 20 um halos left no room for the macro-edge
        registers, ten sky130 SRAMs with 40 um channels had failed global
@@ -125,8 +126,10 @@ Findings
        45.5% for the cells placed now.
      - the global route of the placement with the 80 um central channel
        (no overflow, runs/placement-central-channel.rst) and the floorplan
-       check in CI (45.5%, densest bin 64.8%), both passed. Detailed
-       routing is not complete yet.
+       check in CI (45.5%, densest bin 64.8%), both passed, and detailed
+       routing with no router violation in sign-off. The SRAM pin edges
+       that face the die edge have no rows beside them, so 182 dout1 loads
+       miss their limit (signoff/pending).
    * - R9
      - ``clk_cfg`` samples every other core edge, so a one-cycle core event
        on the other edge is never seen. Half of all overrun and CRC events
@@ -152,7 +155,7 @@ Findings
        is 0.49 ns, but carried less.
      - minor
      - 0.49 ns on ``clk_scan``.
-     - sign-off timing, ``shift`` mode, not complete yet
+     - sign-off timing, ``shift`` mode, passed at every corner
    * - R12
      - The kit's Liberty already charges 13.81 pJ a clock edge on each port,
        4.52 mW per macro at 81.92 MHz, and a locked macro power of 4 mW
@@ -160,8 +163,8 @@ Findings
      - minor
      - No macro power in the limits. The power report shows each active
        macro at 4 mW or more.
-     - sign-off power and IR drop from the workload's activity, not run
-       yet
+     - sign-off power and IR drop from the workload's activity, passed:
+       26.2 mW for the ten SRAMs, 0.19% of drop
    * - R13
      - The negative-edge scan capture flop needs about 0.69 ns of setup at
        ss, which leaves about 0.32 ns at zero skew, so setup fails from
@@ -170,8 +173,9 @@ Findings
      - minor
      - Aim at +0.2 ns at ss and check every capture flop at both corners.
      - the capture-skew report, both corners. On the first clock tree,
-       without data delays, it failed as expected (+2.0 ns at ss). The run
-       with the delays is not complete yet.
+       without data delays, it failed as expected (+2.0 ns at ss). On the
+       final block every capture flop lies within +/-0.6 ns at ss and ff,
+       passed.
    * - R14
      - At 4 units a new metric is written before the old metric of the same
        state has been read, so the metrics cannot be updated in place, and a
@@ -181,9 +185,8 @@ Findings
        two chains that form the trellis shuffle, 8-bit modular metrics, and
        the compare taken from metric and branch-metric differences in
        parallel with the adds.
-     - workload, passed, and placed timing (the decoder keeps 1.37 ns at
-       ss). Sign-off timing with no exception on the loop is not complete
-       yet.
+     - workload, passed, and sign-off setup at ss with no exception on the
+       loop, passed (the func miss lies on a scan input).
    * - R15
      - The SRAM address and mask pins have a 0.04 ns slew limit, and the
        best buffer gives 0.05 ns into 10 fF at ss.
@@ -191,7 +194,9 @@ Findings
      - The SDC's design-wide max transition applies to those pins, and they
        are listed as macro pins with that reason in the sign-off
        configuration.
-     - sign-off electrical check, not complete yet
+     - sign-off electrical check: the listed pins are held to the SDC's
+       0.75 ns; the check still fails on other slew and on the dout1 loads
+       (signoff/pending)
    * - R16
      - ``os_valid`` falls during a core reset without ``os_last``, so the
        DSP could join a cut block to the next one.
@@ -257,8 +262,8 @@ that shows it.
        ``clk_core`` and ``clk_cfg`` samples clear synchronously as well.
      - resets (``rst_fa_n`` alone in mid-burst, ``rst_fb_n`` just before a
        burst) and lane_faults, both passed. A zero-delay run cannot show
-       the setup-window race itself, and the sign-off crossing check on
-       the final netlist is not complete yet.
+       the setup-window race itself; the sign-off crossing check on the
+       final netlist passed.
    * - 4
      - After one commit, ``rst_cfg_n`` alone returned the commit toggle to
        0, which the core took as a new commit of the cleared table. After
