@@ -60,6 +60,10 @@ Records:
 - ``final-signoff.rst``: ``make signoff`` from a clean checkout, its
   verdict and every miss.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
+- ``signoff.csv``: the main figures that the sign-off's record check
+  compares with, written by ``signoff run signoff/cdec.toml --record``
+  (with ``--only size,placement,routing,slack,electrical``) on the layout
+  of the ``final-signoff`` run.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
 ``placed.png`` is the placed block of the 80 um central channel run, and

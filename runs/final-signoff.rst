@@ -11,7 +11,10 @@ and the sign-off 47 (DRC 16 of them, on a loaded machine). The verdict was::
   open: rtl, drc, record; not applicable: lock, frozen, rebuilt, levels, faults
 
 (``lock`` is not applicable only because the clone had no specification
-folder beside it; CI has one.) Two pending rows of earlier runs no longer
+folder beside it; CI has one. ``record`` was open because no figures had
+been recorded; ``runs/signoff.csv`` was then written from this layout by a
+``--record`` run of the figure-giving checks, so the next whole run
+compares with it.) Two pending rows of earlier runs no longer
 had anything under them (port buffers and shift-mode hold), which is part
 of the two failures; ``signoff/pending`` now lists exactly what failed.
 
