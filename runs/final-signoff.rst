@@ -79,5 +79,7 @@ run again by hand, grew to 14.5 GB in 18.5 minutes and was killed by the
 kernel for want of memory. We have not found which construct makes it so
 large; the Yosys read that the mutants check makes finishes.
 
-Not run: the views for tt and ff and ``make views`` (only the ss view was
-written once, by hand, in an earlier run).
+``make views`` ran afterwards on the same layout and wrote the hand-off
+views: LEF, netlist, DEF, GDS, the SDC, and Liberty and SPEF for ss, tt and
+ff, each corner in a session of its own. Nothing reads them back yet: the
+Liberty is not compared with the layout's own timing.
