@@ -54,7 +54,11 @@ The project's own checks after it:
   (limit 3.5), skew 0.491 ns (limit 0.7); clk_fa 2.107 to 2.402 ns and
   clk_fb 2.185 to 2.401 ns (limit 3.0); the lane half-cycle path keeps
   5.43 and 5.84 ns beyond the 1.22 ns reserve; every target met at ff.
-  The crossing check failed on the lockup latch (``signoff/pending``).
+  The crossing check first failed at -6.418 ns because it counted the
+  clk_cfg lockup latch as a crossing register (10.7 ns through its open
+  phase). The report now leaves lockup latches out, and on the same block
+  the worst crossing path reads -0.435 ns (limit 0.7) with the clk_cfg
+  mean +0.327 ns from clk_core's at the crossings.
 - capture skew: every capture flop of both lanes within +/-0.6 ns at ss and
   ff.
 - scan shift simulation: all eight chains, 0 errors; four-state

@@ -70,6 +70,7 @@ foreach {clock_name sinks} [list clk_core $core_sinks clk_cfg $cfg_sinks] {
 set crossing_sinks {clk_core {} clk_cfg {}}
 set crossing_count 0
 set gate_count 0
+set lockup_count 0
 set worst_crossing {0.0 "" ""}
 foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
   set ends [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
@@ -77,6 +78,13 @@ foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
   foreach end $ends {
     set launch [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
     if {![dict exists $instance_latency $from $launch]} continue
+
+    # Lockup latches carry only scan data, which shift mode times, and a
+    # latch's open phase would read as half a period of skew.
+    if {[string match scan_lockup_* $launch]} {
+      incr lockup_count
+      continue
+    }
     set capture_path [$end target_clk_path]
     if {$capture_path eq "NULL"} {
       incr gate_count
@@ -109,7 +117,7 @@ if {!$crossing_count} {
   lassign [statistics [dict values [dict get $crossing_sinks clk_core]]] core_count core_min core_mean core_max
   lassign [statistics [dict values [dict get $crossing_sinks clk_cfg]]] cfg_count cfg_min cfg_mean cfg_max
   lassign $worst_crossing crossing_skew launch capture
-  line "%-12s %d (and %d to clock gates, left out)" paths $crossing_count $gate_count
+  line "%-12s %d (and %d to clock gates and %d from lockup latches, left out)" paths $crossing_count $gate_count $lockup_count
   line "%-12s %4d registers  min %.3f  mean %.3f  max %.3f ns" clk_core $core_count $core_min $core_mean $core_max
   line "%-12s %4d registers  min %.3f  mean %.3f  max %.3f ns" clk_cfg $cfg_count $cfg_min $cfg_mean $cfg_max
   line "%-12s %+.3f ns (clk_cfg mean minus clk_core mean)" offset [expr {$cfg_mean - $core_mean}]
