@@ -531,9 +531,25 @@ module cdec_combiner (
   logic [11:0]       candidate [GROUPS];
   logic [GROUPS-1:0] group_line;  // carrier[10:7], one-hot
 
+  // Each group reads its own 128-entry part of the table by the 7-bit index
+  // alone. A part-select of the whole 24,576-bit table by a 32-bit offset
+  // reads as a shifter of that width to tools that keep it before
+  // optimization.
+  typedef logic [11:0] group_table_t [128];
+
+  function automatic group_table_t group_table(input int group);
+    group_table_t entries;
+    for (int entry = 0; entry < 128; entry++) begin
+      entries[entry] = POSITION_TABLE[(128*group + entry)*12 +: 12];
+    end
+    return entries;
+  endfunction
+
   for (genvar group = 0; group < GROUPS; group++) begin : g_candidate
+    localparam group_table_t GROUP_TABLE = group_table(group);
+
     always_ff @(posedge stage_clk[10]) begin
-      candidate[group] <= POSITION_TABLE[(128*group + int'(g_carrier_slot[9].value.carrier[6:0]))*12 +: 12];
+      candidate[group] <= GROUP_TABLE[g_carrier_slot[9].value.carrier[6:0]];
     end
   end
 

@@ -87,6 +87,27 @@ module cdec_deinterleaver_pass (
     return 4'((4 * branch_first_slot(branch)) % 10);
   endfunction
 
+  // The reset values of all branches are evaluated once, at elaboration, so
+  // that no reader of the RTL builds a divider for them.
+  function automatic logic [16*6-1:0] branch_word_table();
+    logic [16*6-1:0] table_bits;
+    for (int branch = 0; branch < 16; branch++) begin
+      table_bits[branch*6 +: 6] = branch_word_reset(branch);
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [16*4-1:0] branch_field_table();
+    logic [16*4-1:0] table_bits;
+    for (int branch = 0; branch < 16; branch++) begin
+      table_bits[branch*4 +: 4] = branch_field_reset(branch);
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [16*6-1:0] BRANCH_WORD_RESET = branch_word_table();
+  localparam logic [16*4-1:0] BRANCH_FIELD_RESET = branch_field_table();
+
   // SYMBOL TABLES
   // First CU of an MSC symbol, plus a count of CUs (0 or 48) to give the
   // limit straight from the table instead of through an adder.
@@ -703,15 +724,15 @@ module cdec_deinterleaver_pass (
     if (!rst_core_n) begin
       for (int p = 0; p < 16; p++) begin
         branch_slot[p]  <= '0;
-        branch_word[p]  <= branch_word_reset(p);
-        branch_field[p] <= branch_field_reset(p);
+        branch_word[p]  <= BRANCH_WORD_RESET[p*6 +: 6];
+        branch_field[p] <= BRANCH_FIELD_RESET[p*4 +: 4];
       end
     end else if (cif_boundary) begin
       for (int p = 0; p < 15; p++) begin
         if (branch_slot[p] == 4'(branch_delay(p) - 1)) begin
           branch_slot[p]  <= '0;
-          branch_word[p]  <= branch_word_reset(p);
-          branch_field[p] <= branch_field_reset(p);
+          branch_word[p]  <= BRANCH_WORD_RESET[p*6 +: 6];
+          branch_field[p] <= BRANCH_FIELD_RESET[p*4 +: 4];
         end else if (branch_field[p] >= 4'd6) begin
           branch_slot[p]  <= branch_slot[p] + 4'd1;
           branch_word[p]  <= branch_word[p] + 6'd1;
