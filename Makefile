@@ -41,7 +41,7 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(FLOW)/sram/inputs.sha256
 
 # SYNTHESIS
 $(FLOW)/synth/inputs.sha256: FORCE | $(SRAM_LIB) $(SRAM_LEF)
-	$(call stamp, $(RTL_FILES) constraints/cdec_func.sdc tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF), $(SYNTH_PARAMS) $(RTL_FILES))
+	$(call stamp, $(RTL_FILES) constraints/cdec_func.sdc tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF), $(SYNTH_PARAMS) $(RTL_FILES) $(DONT_USE))
 
 $(FLOW)/synth/cdec.v: $(FLOW)/synth/inputs.sha256
 	rm -rf $(FLOW)/synth/stages
