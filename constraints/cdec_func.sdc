@@ -90,11 +90,19 @@ foreach lane_clock {clk_fa clk_fb} {
 
 # SCAN PORTS
 # The scan ports carry nothing in functional mode, where scan_en = 0 keeps
-# scan_in from every flop. They take the output stream's budget on clk_core,
-# so that the chain ends are constrained endpoints.
-set scan_inputs [get_ports scan_in[*]]
+# scan_in from every flop. They take the output stream's budget so that the
+# chain ends are constrained endpoints. Each scan input counts from the clock
+# of the flop that heads its chain, which the chain ordering fixes and checks:
+# chains 0 and 1 start in lane A, 4 and 5 in lane B, 7 at the register flops
+# and the others on clk_core. A chain head on another clock would otherwise
+# make the input a crossing, counted from the core tree's mean arrival. Every
+# chain ends on a clk_core flop, so the scan outputs count from clk_core.
+foreach {clock chains} {clk_fa {0 1} clk_fb {4 5} clk_cfg {7} clk_core {2 3 6}} {
+  set head_outside [at_mean_arrival $clock]
+  set heads [get_ports [lmap chain $chains { string cat "scan_in\[" $chain "\]" }]]
+  set_input_delay {*}$head_outside -max 5.5 $heads
+  set_input_delay {*}$head_outside -min 0.0 $heads
+}
 set scan_outputs [get_ports scan_out[*]]
-set_input_delay {*}$core_outside -max 5.5 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 5.5 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs

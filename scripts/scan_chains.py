@@ -15,6 +15,10 @@ REGISTER_CHAIN = 7
 LANE_HEAD_TAIL = 8
 TREE_RANK = {"clk_fa": 0, "clk_fb": 0, "clk_cfg": 0, "clk_core": 1}
 
+# The functional-mode constraints count each scan input from the clock of
+# the flop that heads its chain, and name these trees chain by chain.
+HEAD_TREES = ("clk_fa", "clk_fa", "clk_core", "clk_core", "clk_fb", "clk_fb", "clk_core", "clk_cfg")
+
 # A class change inside a chain costs more than any wire on the die, so the
 # tour keeps each class together and changes class only where it must.
 CLASS_PENALTY_UM = 1.0e6
@@ -292,7 +296,9 @@ def move_first_stages(chain):
         chain[index - 1], chain[index] = flop, before
 
 
-def check_ends(chain):
+def check_ends(number, chain):
+    if chain[0]["tree"] != HEAD_TREES[number]:
+        raise SystemExit(f"chain {number} starts on {chain[0]['name']} ({chain[0]['tree']}), not on a {HEAD_TREES[number]} flop")
     rising_seen = False
     for flop in chain:
         if flop["edge"] == "rise":
@@ -364,9 +370,9 @@ def main():
     groups = plan(read_flops(args.flops))
     with multiprocessing.Pool(args.threads) as pool:
         chains = pool.starmap(order, [(groups[number], pins[number], rows) for number in range(CHAINS)])
-    for chain in chains:
+    for number, chain in enumerate(chains):
         move_first_stages(chain)
-        check_ends(chain)
+        check_ends(number, chain)
     write_chains(args.chains, chains)
     print(summary(chains, pins, rows))
 
