@@ -12,7 +12,7 @@ SRAM_LEF := $(FLOW)/sram/$(SRAM).lef
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_PARAMS := $(if $(NUM_ACS),NUM_ACS=$(NUM_ACS))
 
-LAYOUT_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(LAYOUT_HOOKS)
+LAYOUT_SCRIPTS := flow/setup.tcl flow/test_controls.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan place equivalence early check-floorplan picture ci FORCE
 .DELETE_ON_ERROR:
@@ -61,7 +61,7 @@ $(FLOW)/floorplan/cdec.odb: $(FLOW)/floorplan/inputs.sha256 $(FLOW)/synth/cdec.v
 
 # PLACEMENT
 $(FLOW)/place/inputs.sha256: FORCE | $(FLOW)/floorplan/cdec.odb
-	$(call stamp, $(FLOW)/floorplan/cdec.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl constraints/cdec_func.sdc)
+	$(call stamp, $(FLOW)/floorplan/cdec.odb flow/setup.tcl flow/test_controls.tcl $(LAYOUT_HOOKS) flow/place.tcl constraints/cdec_func.sdc)
 
 $(FLOW)/place/cdec.def: $(FLOW)/place/inputs.sha256 $(FLOW)/floorplan/cdec.odb
 	$(run_layout) flow/place.tcl > $(FLOW)/place/log.txt 2>&1 || { tail -20 $(FLOW)/place/log.txt; false; }

@@ -11,10 +11,13 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 global_placement -timing_driven -density 0.6
 
 # REPAIR AND LEGALIZATION
-# The scan enable is held by case analysis in both modes, and the repair
-# still gives it a buffer tree to its thousands of scan flops.
+# The scan enable is held by case analysis in both modes. The repair is run
+# with it free, so that it gets a buffer tree to its thousands of scan flops
+# that meets the slew limit.
 estimate_parasitics -placement
-repair_design_with_held_ports -slew_margin 10 -cap_margin 10
+with_test_controls_free {
+  repair_design_with_held_ports -slew_margin 10 -cap_margin 10
+}
 
 # A tie cell that abuts some cells breaks the kit's npc.2 spacing rule, so it
 # keeps one site free on each side.

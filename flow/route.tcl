@@ -28,7 +28,9 @@ global_route_on_tracks -allow_congestion -congestion_report_file $reports/conges
 # central channel crossing by 28 gcell edges.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_with_held_ports -slew_margin 10 -cap_margin 10
+with_test_controls_free {
+  repair_design_with_held_ports -slew_margin 10 -cap_margin 10
+}
 repair_setup_on_failing_paths
 
 # Hold gets a small margin here, and ends that already meet it get no
@@ -55,10 +57,11 @@ detailed_route {*}$route_args
 # A few dozen nets at the crowded channel crossings leave the router with
 # detours of up to 2 mm, which break slew and capacitance limits that the
 # global routes did not show. They are repaired on extracted wires with the
-# slow corner's RC rules. The scan enable is held by case analysis, so its
-# buffer tree is repaired only when asked for.
+# slow corner's RC rules, with the test controls free as above.
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.max.calibre $route_args
+with_test_controls_free {
+  repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.max.calibre $route_args
+}
 
 # DECAP AND FILL
 # The rows are filled before the last routing pass, so that the router

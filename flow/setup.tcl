@@ -20,6 +20,7 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 # Commands and options that the router has beyond OpenROAD's are wrapped in
 # the procedures of the file that LAYOUT_HOOKS names.
 source $::env(LAYOUT_HOOKS)
+source flow/test_controls.tcl
 
 # PROCS
 # Stops the run on an unconstrained endpoint, an unplaced or overlapping
