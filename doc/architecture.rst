@@ -849,9 +849,14 @@ short of room. At 80 um the global route ends with no overflow
 - The two south corner slots hold the pin-bound logic: lane capture and the
   FIFO write sides in the south-west, the output stream and the registers in
   the south-east.
-- Each macro is turned so that port 0, which carries the most wires, faces
-  the channel that leads to its logic, and its macro-edge registers sit in
-  that channel.
+- Each macro is turned so that its read data pins (port 1, on the north
+  edge at R0) face a channel with rows, and the read registers sit beside
+  them. Those pins may drive only 27.56 fF, which a wire around the macro
+  exceeds. The north row is mirrored (MX) and the middle and south rows
+  stand at R0, so both channels between the rows hold read pins, and the
+  write pins of the outer rows (port 0, all inputs driven by cells) take
+  the die edge. In the west column the west edge, with port 0's address
+  and controls, faces the channel beside it.
 - The top edge of every macro lies 0.8 um above a multiple of 6.9 um, where
   the macro's pins meet the routing grid cleanly. The north row is as close
   to the core top as that grid allows and the south row to the core bottom.

@@ -39,21 +39,25 @@ source $platform_dir/make_tracks.tcl
 # MACRO GRID
 # Four columns and three rows, the carrier store in the west half and the
 # decoder's memories in the east half. The south corner slots stay free for
-# the logic that the pins pull to the south edge. Port 0 (read-write, pins on
-# the south and west edges at R0) carries the most wires, so each macro is
-# turned so that port 0 faces the channel that holds its logic.
+# the logic that the pins pull to the south edge. At R0, port 0 (write only
+# here) has its pins on the south and west edges and port 1 (read) its data
+# outputs on the north edge. The read data pins may drive only 27.56 fF, too
+# little for a wire around the macro, so the north and south rows turn their
+# north edge to the middle channels; the write pins, which cells drive, take
+# the die edge. The west column turns its west edge, with the write address
+# and controls, to the channel beside it.
 #   slot row column orientation instance
 set macro_slots {
-  CS0 0 0 MY u_carrier_store.g_iq_bank?0?.*
-  CS1 0 1 R0 u_carrier_store.g_iq_bank?1?.*
-  DI0 0 2 R0 u_deinterleaver.g_bank?0?.*
-  DI1 0 3 R0 u_deinterleaver.g_bank?1?.*
-  CS2 1 0 MY u_carrier_store.g_iq_bank?2?.*
-  CS3 1 1 R0 u_carrier_store.g_csi_bank?0?.*
-  DI2 1 2 R0 u_deinterleaver.g_bank?2?.*
-  DI3 1 3 R0 u_deinterleaver.g_bank?3?.*
-  CS4 2 1 MX u_carrier_store.g_csi_bank?1?.*
-  SV  2 2 MX u_viterbi.u_survivor.*
+  CS0 0 0 R180 u_carrier_store.g_iq_bank?0?.*
+  CS1 0 1 MX   u_carrier_store.g_iq_bank?1?.*
+  DI0 0 2 MX   u_deinterleaver.g_bank?0?.*
+  DI1 0 3 MX   u_deinterleaver.g_bank?1?.*
+  CS2 1 0 MY   u_carrier_store.g_iq_bank?2?.*
+  CS3 1 1 R0   u_carrier_store.g_csi_bank?0?.*
+  DI2 1 2 R0   u_deinterleaver.g_bank?2?.*
+  DI3 1 3 R0   u_deinterleaver.g_bank?3?.*
+  CS4 2 1 R0   u_carrier_store.g_csi_bank?1?.*
+  SV  2 2 R0   u_viterbi.u_survivor.*
 }
 
 # The top edge of each macro sits 0.8 um above a multiple of 6.9 um, where
