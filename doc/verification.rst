@@ -97,6 +97,12 @@ ends with a filler word, and only that block is droppable. This keeps the
 outcome of every block fixed, so that no block whose data is not compared
 can stand in for a missing one.
 
+The model ends frame sync at a core reset, when no lane is usable, and when
+no symbol has started for 153,600 core cycles (307,200 after the start of
+symbol 76). It measures the silence with its own cycle counts, which are
+estimates, so it refuses a schedule that comes within 2,000 cycles of
+either limit.
+
 The lane drop counts include the junk that a lane writes after its clock
 pauses in mid-burst (1,536 - N entries for a lane stopped after N
 carriers). A symbol lost because its burst was short counts only when
@@ -230,7 +236,9 @@ Schedule timing
 
 Bench time is short, so symbols that carry nothing to decode cost as little as
 possible. Every symbol of a frame is still sent, because the combiner counts
-markers and loses frame sync on a phase reference that comes early.
+markers and loses frame sync on a phase reference that comes early. The one
+exception is symbol 43 of frame 4 in ``review_cases``, which is left out on
+purpose to reach the time-out.
 
 - A symbol with decode work is a new, whole burst. Decode work means symbols
   2 to 4 while FIC decoding is on, or an MSC symbol that holds a CU of an
@@ -257,6 +265,9 @@ markers and loses frame sync on a phase reference that comes early.
   written, (1,536 - N) carrier times and 100 cycles.
 - After a whole symbol without decode work the bench waits 40 cycles, and
   after a short one it goes on at once.
+- The silence in ``review_cases`` follows a whole burst at the real rate, so
+  the lane clocks keep running through it. It lasts 155,700 cycles from the
+  last start, 2,100 over the limit, which is as short as the model allows.
 
 The expected blocks do not depend on the gap, except where a run overruns
 on purpose with a shorter one.
@@ -351,15 +362,24 @@ estimate of bursts, gaps and register accesses at the core clock.
      - 85,762
    * - ``review_cases``
      - A symbol lost to both lanes stopping in CIF 1 flags frames up to CIF
-       16 and CIF 17 is clean. A second commit, then ``rst_cfg_n`` and
-       entries written without a commit, which change nothing. Lane B
-       disabled and ``rst_fa_n`` in mid-burst lose frame sync, and the first
-       frame after the next phase reference carries ``os_err``. The CIF 1
-       frame is omitted (BLOCK_DROP_COUNT 1). The entry takes CUs 45 to 47,
-       the last of its symbol, and its profile leaves 36 padding bits, which
-       the decoder must skip.
-     - 2
-     - 146,276
+       16, and CIFs 17 and 18 are clean. A second commit, then ``rst_cfg_n``
+       and entries written without a commit, which change nothing. In CIF
+       18, symbol 43 of frame 4 reaches neither lane while both stay enabled
+       with their clocks running. ``STATUS`` shows frame sync 150,000 cycles
+       after the last start and none at 155,700, with both lanes usable.
+       The lanes resume with symbol 44, and the 33 symbols up to the next
+       phase reference are discarded and counted in SYMBOL_LOST_COUNT. One
+       of them is a whole new burst with the entry's CUs of CIF 19, which
+       must leave no frame. The frames of CIFs 20 to 34 carry ``os_err``.
+       CIF 35, decoded with lane A alone after a commit that disables lane
+       B, is clean. Then ``rst_fa_n`` in mid-burst loses frame sync, and CIF
+       36, the first frame after the next phase reference, carries
+       ``os_err``. The CIF 1 frame is omitted
+       (BLOCK_DROP_COUNT 1). The entry takes CUs 45 to 47, the last of its
+       symbol, and its profile leaves 36 padding bits, which the decoder
+       must skip.
+     - 3
+     - 413,042
    * - ``registers``
      - Every setting of all four entries read back after writes with each
        byte strobe (DIAG_ADDR after its read is done), a commit bit without its strobe,
@@ -371,15 +391,20 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 1,271,685
+     - 1,538,451
 
 The cases of the second review map onto these runs: the lost-symbol gap and
-the loss of frame sync (case 1) and the 16 flagged frames (case 2) in
-``review_cases``, the lane reset against running core logic (case 3) in
-``resets`` and ``lane_faults``, commit parity (case 4) in ``review_cases``,
+the loss of frame sync, both to a lane reset and to the time-out (case 1),
+and the 16 flagged frames (case 2) in ``review_cases``, the lane reset
+against running core logic (case 3) in ``resets`` and ``lane_faults``, commit parity (case 4) in ``review_cases``,
 ``table_change`` and ``resets``, uncommitted entries (case 5) in
 ``table_change`` and ``review_cases``, and the filler word and omitted
 blocks (case 6) in ``overrun``.
+
+The time-out checks were seen to fail on wrong expectations. With the
+frames of CIFs 20 to 34 expected without ``os_err``, ``review_cases`` failed
+on all 15 of them, and with ``STATUS`` expected to keep frame sync at
+155,700 cycles it failed on that read.
 
 Testbench
 ---------
@@ -459,6 +484,8 @@ as first written, with the kit's SRAM model        first set    1,290,231     72
 zero-delay SRAM model                              first set    1,290,231     45.2
 lane clocks paused between whole bursts            first set    1,290,231     36.8
 the same bench                                     final set    1,228,170     43.5
+the same bench, measured again                     final set    1,228,178     46.1
+time-out case in ``review_cases``                  final set    1,486,002     51.4
 =================================================  =========  ===========  =======
 
 The final set fixes the cases (short symbols at the real rate, the wait for
@@ -470,6 +497,13 @@ the same set, without the last four checks, took 39.5 s at the lower load.
 The kit's SRAM model costs so much because each of its delayed assignments
 needs a timed process under ``--timing``, and idle lane edges at the core
 rate cost more than the core itself.
+
+The time-out case raised ``review_cases`` from 5.2 s to 13.7 s. About 3.7 s
+of that is the silence and the symbols up to the next phase reference, and
+about 4.5 s the 16 CIFs that must pass before a frame is clean again. The
+other runs took 3 s less than in the row before, which lies within the
+variation between measurements, so the total grew by less than the case
+costs.
 
 Coverage and mutants
 --------------------
@@ -583,3 +617,6 @@ Limits
   cuts a pass, so a FIB cut in mid-block and its filler word are untested.
 - The phase reference is not the standard's table of section 1.9.3.2,
   which the receiver does not need.
+- No run leaves a gap after symbol 76 long enough for the longer time-out
+  of 307,200 cycles, and the in-frame time-out is bracketed only by the two
+  ``STATUS`` reads, 3,600 cycles below it and 2,100 above.

@@ -317,7 +317,7 @@ def counters(seed, table=None):
 
 
 def review_cases(seed, table=None):
-    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, loss of sync."""
+    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, sync lost to a silence and a lane reset."""
     # CUs 45 to 47, so that the entry ends on the last CU of its symbol.
     services = [tx.Service(61, 45, PADDED_3CU, seed)]
     entry = Entry(45, PADDED_3CU, 61, 0)
@@ -334,6 +334,22 @@ def review_cases(seed, table=None):
         run.write_entry(1, Entry(24, EEP_4A_8K, 62, 1152))
         run.write_entry(0, Entry(0, EEP_3A_8K, 61, 0))
 
+    def real_rate(run):
+        run.lane_rate(False)
+
+    # Symbol 43 reaches neither lane. Both lanes stay enabled, and symbol 42 goes at the real rate
+    # so that their clocks keep running, which leaves the time-out as the only way to lose sync.
+    def silence(run):
+        run.wait_quiet(runs.SYMBOL_LIMIT - 3600)
+        run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync still held before the time-out")
+        run.wait_quiet(runs.SYMBOL_LIMIT + 2100)
+        run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync lost to the time-out, both lanes usable")
+        run.burst_fast = True  # later whole bursts at the core rate again
+
+    def lost_so_far(run):
+        run.wait(100)
+        counter_checks(run, ("lost",))
+
     def lane_b_off(run):
         run.write_ctrl(True, False, False, SCALE)
         run.write_entry(0, entry)
@@ -349,10 +365,15 @@ def review_cases(seed, table=None):
         (0, 10): dict(after=second_commit),
         (0, 23): dict(new=True, stop=(800, 800)),
         (1, 5): dict(after=cfg_reset_and_uncommitted),
-        (4, 30): dict(after=lane_b_off),
-        (4, 42): dict(new=True, nowait=True, dropped=(500, None), reset_during=(True, False), after=lane_a_reset),
+        (4, 41): dict(after=real_rate),
+        (4, 42): dict(whole=True, gap=0, after=silence),
+        (4, 43): dict(missed=True),
+        # out of sync, so the entry's CUs in this symbol must not reach the decoder
+        (4, 59): dict(new=True, after=lost_so_far),
+        (8, 45): dict(after=lane_b_off),
+        (8, 60): dict(new=True, nowait=True, dropped=(500, None), reset_during=(True, False), after=lane_a_reset),
     }
-    frames(run, 5, until=5, options=options)
+    frames(run, 9, until=5, options=options)
     run.idle(QUIET, 200000)
     counter_checks(run, ("lost", "omitted"))
     run.end()

@@ -56,6 +56,12 @@ IDLE_GAP = 40
 DECODE_MARGIN = 400
 CARRIER_SPACING = {False: 2, True: 1}
 
+# FRAME SYNC TIME-OUT
+SYMBOL_LIMIT = 153600   # core cycles without a symbol start, within a frame
+NULL_LIMIT = 307200     # the same after the start of symbol 76
+# The schedule's cycle counts are estimates, so a silence must clear its limit by this much.
+TIMEOUT_GUARD = 2000
+
 
 class Undecodable:
     """A profile that the decoder must refuse: one part with PI outside 1 to 24."""
@@ -145,6 +151,8 @@ class Run:
         self.active = Settings()
         self.epoch = 0
         self.sync = False
+        self.last_start = None
+        self.last_number = None
         self.history = [dict() for _ in range(4)]
         self.fic_state = {}
         self.stalled = False
@@ -160,6 +168,13 @@ class Run:
 
     def wait(self, cycles):
         self.command([(WAIT << 56) | cycles], f"wait {cycles}", cycles)
+
+    def wait_quiet(self, cycles):
+        """Wait until this many core cycles have passed since the last symbol started."""
+        rest = cycles - (self.cycles - self.last_start)
+        if rest <= 0:
+            raise ValueError(f"{self.name}: {cycles} cycles since the last start have already passed")
+        self.wait(rest)
 
     def axi_write(self, address, data, strobe=0xF, response=0, comment=None):
         header = (AXI_WR << 56) | (response << 48) | (strobe << 44) | (address << 32) | data
@@ -321,7 +336,7 @@ class Run:
 
     def symbol(self, new=None, lanes=(True, True), offset=0, stop=(WHOLE, WHOLE), gap=None, cut=False,
                diag=None, nowait=False, after=None, late=(False, False), dropped=(None, None),
-               reset_during=(False, False), short=None, whole=False):
+               reset_during=(False, False), short=None, whole=False, missed=False):
         """Send the next symbol of the transmission. after(run) runs between the burst and the gap.
 
         late: the lane's burst comes so late that the core discards all of it.
@@ -329,9 +344,14 @@ class Run:
         reset_during: the lane's reset is asserted in this symbol, so the lane is not usable at its end.
         short: each lane sends only this many carriers and the next symbol follows at once.
         whole: never short, even without decode work (the symbol before a late lane's).
+        missed: the symbol reaches neither lane, so no marker and no carrier arrive for it.
         cut: "omitted" when the pass is cut before the decoder sends a word of its frames, "started"
         when a frame has words on the stream and ends with a filler word.
         """
+        if missed:
+            self.advance()
+            return
+        self.check_timeout()
         auto = new is None and diag is None and stop == (WHOLE, WHOLE) and self.z is not None
         if short is None and auto and not whole:
             short = SHORT if self.plan() == "short" else None
@@ -372,6 +392,8 @@ class Run:
         header |= (int(nowait) << 51) | (int(short is not None) << 52) | ((offset & 0xFFFF) << 32)
         carriers = std.CARRIERS if short is None else short + 1
         burst = (carriers + abs(offset)) * CARRIER_SPACING[self.fast] + 30
+        self.last_start = self.cycles
+        self.last_number = number
         self.command([header, (block_a << 32) | block_b, (stop[0] << 16) | stop[1]],
                      f"{label} {'new' if new else 'repeat'}{' short' if short is not None else ''}", burst)
 
@@ -408,11 +430,30 @@ class Run:
             gap = 0 if short is not None else self.decode_gap(steps)
         if gap:
             self.wait(gap)
+        self.advance()
 
+    def advance(self):
         self.symbol_number += 1
         if self.symbol_number > std.SYMBOLS_PER_FRAME:
             self.symbol_number = 1
             self.frame += 1
+
+    def check_timeout(self):
+        """Frame sync ends when no symbol has started for the limit, the longer one after symbol 76."""
+        if not self.sync or self.last_start is None:
+            return
+        limit = NULL_LIMIT if self.last_number == std.SYMBOLS_PER_FRAME else SYMBOL_LIMIT
+        quiet = self.cycles - self.last_start
+        if abs(quiet - limit) < TIMEOUT_GUARD:
+            raise ValueError(f"{self.name}: {quiet} cycles without a symbol start lie too close to the limit of {limit}")
+        if quiet > limit:
+            self.lose_sync()
+
+    def status(self):
+        """STATUS[2:0] as the model sees it: frame sync and each lane enabled. Not valid while a lane
+        is in reset or restarting."""
+        self.check_timeout()
+        return int(self.sync) | (int(self.active.lane_a) << 1) | (int(self.active.lane_b) << 2)
 
     def receive(self, frame, number, lanes, stop, settings, cut, late):
         phase_reference = number == 1
