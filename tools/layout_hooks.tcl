@@ -42,6 +42,12 @@ proc repair_routed_hold {hold_margin rc_rules route_args} {
     -route_args $route_args
 }
 
+proc repair_routed_limits {slew_margin rc_rules route_args} {
+  repair_routed_timing -skip_hold -design_args [list -case_ports -slew_margin $slew_margin] \
+    -extract_args [list -ext_model_file $rc_rules] \
+    -route_args $route_args
+}
+
 # EXTRACTION
 # -for_timing hands the parasitics to the timer without a SPEF round trip.
 proc extract_for_timing {rc_rules} {
