@@ -6,9 +6,9 @@ source flow/corners.tcl
 # is missing there, and a few paths from the configuration registers and to
 # the AXI outputs miss hold. They get hold buffers on the routed wires, with
 # the shift constraints loaded alone. Hold buffers only lengthen short
-# paths, and the finish stage times the functional mode again. Slew is left
-# out of these rounds: with it, the repair took its rounds back and hold
-# stayed at -0.23 ns.
+# paths. Slew and capacitance are repaired in the same rounds, because some
+# hold cells land on long crossing wires (the lane FIFO pointers into their
+# synchronizers) and then drive the rest of the wire past the slew limit.
 read_db build/flow/route/cdec.odb
 set ::clock_tree_built 1
 read_sdc constraints/cdec_shift.sdc
@@ -22,24 +22,12 @@ set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_routed_hold 0.1 $rc_rules_dir/rules.openrcx.sky130A.min.calibre $route_args
-
-# DECAP AND FILL
-filler_placement {
-  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-detailed_route {*}$route_args -output_drc $reports/drc.rpt
-check_antennas -report_file $reports/antenna.txt
+repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.min.calibre $route_args
 
 # RESULTS
-write_db build/flow/eco/cdec.odb
-write_def build/flow/eco/cdec.def
+# The database goes on without fill to the repair of the functional limits.
+write_db build/flow/eco/hold.odb
 
 # REPORTS
 extract_for_timing $rc_rules_dir/rules.openrcx.sky130A.min.calibre
-write_timing_summary $reports/timing_shift_ff.txt "shift mode after the ECO, minimum RC" ff_n40C_1v95
+write_timing_summary $reports/timing_shift_ff.txt "shift mode after the hold repair, minimum RC" ff_n40C_1v95
