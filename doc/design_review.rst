@@ -127,9 +127,10 @@ Findings
      - the global route of the placement with the 80 um central channel
        (no overflow, runs/placement-central-channel.rst) and the floorplan
        check in CI (45.5%, densest bin 64.8%), both passed, and detailed
-       routing with no router violation in sign-off. The SRAM pin edges
-       that face the die edge have no rows beside them, so 182 dout1 loads
-       miss their limit (signoff/pending).
+       routing with no router violation in sign-off. The read data pins
+       of the outer macro rows face the middle channels, where their
+       registers sit, and their loads pass sign-off
+       (runs/misses-closed.rst).
    * - R9
      - ``clk_cfg`` samples every other core edge, so a one-cycle core event
        on the other edge is never seen. Half of all overrun and CRC events
@@ -195,8 +196,7 @@ Findings
        are listed as macro pins with that reason in the sign-off
        configuration.
      - sign-off electrical check: the listed pins are held to the SDC's
-       0.75 ns; the check still fails on other slew and on the dout1 loads
-       (signoff/pending)
+       0.75 ns, and the check passes (runs/misses-closed.rst)
    * - R16
      - ``os_valid`` falls during a core reset without ``os_last``, so the
        DSP could join a cut block to the next one.
@@ -233,9 +233,13 @@ that shows it.
      - review_cases (lane B disabled and ``rst_fa_n`` in mid-burst lose
        frame sync, and the first frame after the next phase reference
        carries ``os_err``) and resets (``rst_core_n`` in mid-burst), both
-       passed. No run yet drives a symbol that both lanes miss while
-       usable, which only the time-out catches, because the bench sends
-       symbols far closer together than the real signal.
+       passed. review_cases also drives the time-out: symbol 43 of frame
+       4 reaches neither lane while both stay enabled with their clocks
+       running, ``STATUS`` shows frame sync 150,000 cycles after the last
+       start and none at 155,700, the 33 symbols up to the next phase
+       reference are discarded and counted, the frames of CIFs 20 to 34
+       carry ``os_err`` and CIF 35 is clean, all passed. No run reaches the
+       longer limit after symbol 76.
    * - 2
      - Both lanes stalled in the symbol that held all 36 selected CUs of CIF
        r. Frame r ended with ``os_err``, but frames r+1 to r+15, each with a

@@ -37,3 +37,14 @@ channels come out the same, so the macro grid binds. The central channel is
 80 um wide because 60 um overflowed global routing there
 (``placement-central-channel.rst``), which costs 20 um of width, and the
 core keeps the grid's height, so the core is 2.03:1 and the die 2.002:1.
+
+Changes after the freeze
+------------------------
+
+One change, commit ``f2bd23d``, for a report: the sign-off register
+comparison could not read the RTL (its read grew past 14 GB and was
+killed). The combiner's table lookups became per-group tables read by the
+7-bit index, and the deinterleaver's branch reset values became tables
+evaluated at elaboration. The function is unchanged: the twelve bench runs
+pass, the flow's equivalence check proves the new netlist equal to the
+RTL, and the register comparison now runs (``misses-closed.rst``).
