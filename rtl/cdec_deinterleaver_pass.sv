@@ -259,9 +259,11 @@ module cdec_deinterleaver_pass (
   logic                 pass_hold;
 
   // BRANCH POINTERS
-  logic [15:0][3:0]     branch_slot;
-  logic [15:0][5:0]     branch_word;      // branch 15 has no storage and never moves
-  logic [15:0][3:0]     branch_field;
+  logic [14:0][3:0]     branch_slot;
+  logic [14:0][5:0]     branch_word;
+  logic [14:0][3:0]     branch_field;
+  logic [15:0][5:0]     word_of_branch;   // branch 15 has no delay and no storage
+  logic [15:0][3:0]     field_of_branch;
 
   // HISTORY
   logic [3:0][15:0]     history;
@@ -446,7 +448,7 @@ module cdec_deinterleaver_pass (
   // VALUE GENERATOR
   assign gen_emit = gen_active & stage_move;
   assign gen_branch = gen_bit[3:0];
-  assign gen_field_sum = {1'b0, branch_field[gen_branch]} + {3'd0, gen_bit[5:4]};
+  assign gen_field_sum = {1'b0, field_of_branch[gen_branch]} + {3'd0, gen_bit[5:4]};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -538,7 +540,7 @@ module cdec_deinterleaver_pass (
         first_read        <= 1'b0;
         first_rmw         <= !gen_fic && (gen_branch != 4'd15);
         first_addr        <= gen_cu_word;
-        first_word_offset <= branch_word[gen_branch];
+        first_word_offset <= word_of_branch[gen_branch];
         first_carry       <= gen_field_sum >= 5'd10;
         first_field       <= (gen_field_sum >= 5'd10) ? 4'(gen_field_sum - 5'd10) : gen_field_sum[3:0];
         first_first       <= gen_first && (gen_bit == 6'd0);
@@ -720,9 +722,12 @@ module cdec_deinterleaver_pass (
   end
 
   // BRANCH POINTERS
+  assign word_of_branch  = {BRANCH_WORD_RESET[15*6 +: 6], branch_word};
+  assign field_of_branch = {BRANCH_FIELD_RESET[15*4 +: 4], branch_field};
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      for (int p = 0; p < 16; p++) begin
+      for (int p = 0; p < 15; p++) begin
         branch_slot[p]  <= '0;
         branch_word[p]  <= BRANCH_WORD_RESET[p*6 +: 6];
         branch_field[p] <= BRANCH_FIELD_RESET[p*4 +: 4];
