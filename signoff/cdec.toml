@@ -123,15 +123,6 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[30]"]
 reason = "the two low address bits select no register in a word-aligned map, and no register field lies at write data bits 13 to 15 or 30"
 
-# Synthesis folds the reset value of the last branch's word pointer, which
-# never moves, into the next state of this register, so its top two bits no
-# longer follow the RTL's next-state function for every register state. The
-# flow's equivalence check proves every output of the stitched netlist equal
-# to the RTL's from reset.
-[[retimed]]
-registers = ["u_deinterleaver.u_pass.first_word_offset*"]
-reason = "synthesis folds the constant word pointer of branch 15 into this register's next state; the outputs are proved equal to the RTL's from reset by the flow's equivalence check"
-
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
