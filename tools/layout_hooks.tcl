@@ -36,12 +36,6 @@ proc repair_routed_hold_and_design {hold_margin rc_rules route_args} {
     -route_args $route_args
 }
 
-proc repair_routed_hold {hold_margin rc_rules route_args} {
-  repair_routed_timing -hold_margin $hold_margin -skip_design -hold_args -hold_missed_only \
-    -extract_args [list -ext_model_file $rc_rules] \
-    -route_args $route_args
-}
-
 proc repair_routed_limits {slew_margin rc_rules route_args} {
   repair_routed_timing -skip_hold -design_args [list -case_ports -slew_margin $slew_margin] \
     -extract_args [list -ext_model_file $rc_rules] \
