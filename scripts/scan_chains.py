@@ -283,17 +283,25 @@ def order(group, pins, rows):
 
 # A synchronizer's first stage must feed its second stage and nothing else in
 # functional mode, so it never drives scan_out or a lockup latch. It trades
-# places with the flop before it.
+# places with the nearest rising-edge flop before it on the same tree that is
+# no first stage, since the first stages of one pointer often lie in a row.
 def move_first_stages(chain):
     for index in range(len(chain) - 1, 0, -1):
         flop = chain[index]
         at_end = index == len(chain) - 1 or chain[index + 1]["tree"] != flop["tree"]
         if not (flop["first_stage"] and at_end):
             continue
-        before = chain[index - 1]
-        if before["tree"] != flop["tree"] or before["first_stage"] or before["edge"] == "fall":
+        partner = None
+        for before in range(index - 1, -1, -1):
+            other = chain[before]
+            if other["tree"] != flop["tree"]:
+                break
+            if not other["first_stage"] and other["edge"] != "fall":
+                partner = before
+                break
+        if partner is None:
             raise SystemExit(f"no flop to trade places with {flop['name']}")
-        chain[index - 1], chain[index] = flop, before
+        chain[partner], chain[index] = flop, chain[partner]
 
 
 def check_ends(number, chain):
