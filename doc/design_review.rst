@@ -8,7 +8,8 @@ design's own hazards. Each finding was fixed in the specification unless
 the table gives a reason for none. The last column names the testbench run
 or flow run that covers it and says whether it has passed on the design as
 it stands. Every bench run named here passes. The sign-off runs named here
-are those of the whole run of commit 99e39dd (runs/final-signoff.rst).
+are those of the whole run of the layout of commit 402de7d
+(runs/final-signoff.rst).
 
 Findings
 --------
@@ -109,10 +110,9 @@ Findings
        pins. The one half-cycle path inside a lane domain keeps 1.221 ns
        more slack than the SDC reports.
      - the lane half-cycle margin in the clock report, passed on the first
-       clock tree and on the final block (5.43 and 5.84 ns beyond the
-       1.221 ns at ss), passed. Sign-off setup of the lane captures passes
-       at every corner; the only func setup miss is the scan input of
-       chain 5 (signoff/pending).
+       clock tree and on the final block (5.78 and 6.88 ns beyond the
+       1.221 ns at ss), passed. Sign-off setup passes in both modes at
+       every corner.
    * - R8
      - A 40 um channel with 20 um halos left no room for the macro-edge
        registers, ten sky130 SRAMs with 40 um channels had failed global
@@ -165,7 +165,7 @@ Findings
      - No macro power in the limits. The power report shows each active
        macro at 4 mW or more.
      - sign-off power and IR drop from the workload's activity, passed:
-       26.2 mW for the ten SRAMs, 0.19% of drop
+       26.1 mW for the ten SRAMs, 0.20% of drop
    * - R13
      - The negative-edge scan capture flop needs about 0.69 ns of setup at
        ss, which leaves about 0.32 ns at zero skew, so setup fails from
@@ -187,7 +187,7 @@ Findings
        the compare taken from metric and branch-metric differences in
        parallel with the adds.
      - workload, passed, and sign-off setup at ss with no exception on the
-       loop, passed (the func miss lies on a scan input).
+       loop, passed.
    * - R15
      - The SRAM address and mask pins have a 0.04 ns slew limit, and the
        best buffer gives 0.05 ns into 10 fF at ss.
@@ -196,7 +196,8 @@ Findings
        are listed as macro pins with that reason in the sign-off
        configuration.
      - sign-off electrical check: the listed pins are held to the SDC's
-       0.75 ns, and the check passes (runs/misses-closed.rst)
+       0.75 ns and none of them fails. The check still fails on 10 other
+       pins of the final layout (signoff/pending).
    * - R16
      - ``os_valid`` falls during a core reset without ``os_last``, so the
        DSP could join a cut block to the next one.

@@ -6,7 +6,7 @@ and a short record of it. Figures of the placed runs are at ss_100C_1v60 with
 5% OCV (10% on the SRAMs, whose view is typical only, so slack through them
 is an estimate), the specification's uncertainties, ideal clocks and
 global-route parasitics. Hold before the clock tree is not meaningful and is
-given only as read. No run has been routed yet, so there is no DRC count.
+given only as read.
 
 Area is the standard-cell area with the taps, without the macros (10 x
 284,538 um2).
@@ -26,17 +26,23 @@ same, overflow let through            detail route +0.455   0.000    +0.097   29
 ``pin-strips``, rows beside all pins  global route -0.262   -0.483   +0.369   0          n/a   545,190
 same, stitched, wires on tracks       global route n/a      n/a      n/a      159 edges  n/a   545,508
 ``eco-electrical``, not taken         sign-off     -0.229   -0.267   +0.025   n/a        n/a   n/a
-``final-signoff``, clean make signoff sign-off     -0.182   -0.206   +0.026   0          2     556,865
+``first-signoff``, clean make signoff sign-off     -0.182   -0.206   +0.026   0          2     556,865
+``misses-closed``, second whole run   sign-off     +0.208   0.000    +0.024   2,082 trk  0     552,328
+same, third run, ECO limits step      sign-off     +0.211   0.000    +0.024   2,082 trk  0     552,476
+``final-signoff``, whole run          sign-off     +0.436   0.000    +0.013   1,673 trk  0     560,616
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
-``eco-electrical`` and ``final-signoff`` rows they are the sign-off's worst
-setup, from ``scan_in[5]`` to the head of scan chain 5. Hold is
-the worst over all clocks. The synthesis figure is the synthesis estimate.
+``eco-electrical``, ``first-signoff``, ``misses-closed`` and
+``final-signoff`` rows they are the sign-off's worst setup over both modes
+and all corners (in the first two from ``scan_in[5]`` to the head of scan
+chain 5), and hold is its worst hold. Elsewhere hold is the worst over all
+clocks. The synthesis figure is the synthesis estimate.
 The routed rows are the router's timing on its own extraction, setup at
 ss_100C_1v60 with the maximum RC rules and hold at ff_n40C_1v95 with the
 minimum ones, with propagated clocks. Their DRC count is the router's, and
-overflow is that of the last global route.
+overflow is that of the last global route, in gcell edges or, where marked
+trk, in tracks as the router gave it after its incremental repair.
 
 Records:
 
@@ -57,17 +63,23 @@ Records:
   flops.
 - ``eco-electrical.rst``: a functional-mode slew, capacitance and setup
   repair on the routed block, tried and not taken.
-- ``final-signoff.rst``: ``make signoff`` from a clean checkout, its
-  verdict and every miss.
+- ``first-signoff.rst``: the first ``make signoff`` from a clean
+  checkout, its verdict and every miss.
+- ``misses-closed.rst``: the causes of those misses, the changes that
+  closed them, the second whole run and the ECO variants for the last slew
+  faults.
+- ``final-signoff.rst``: the whole sign-off of the mended layout, its
+  verdict and what stays open.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
 - ``signoff.csv``: the main figures that the sign-off's record check
   compares with, written by ``signoff run signoff/cdec.toml --record``
-  (with ``--only size,placement,routing,slack,electrical``) on the layout
-  of the ``final-signoff`` run.
+  (with ``--only size,placement,routing,slack,electrical,bench,sdc,``
+  ``exceptions,constrained,crossings,clocks,corners,parasitics``) on the
+  layout of commit ``11a16e4``, which the ``final-signoff`` run judged.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
-``placed.png`` is the placed block of the 80 um central channel run, and
-``routed.png`` the routed block of the second ``backend-first`` row.
+``placed.png`` and ``routed.png`` are the placed and the final block of
+commit ``11a16e4`` (``make picture picture-routed``).
 
 Stage times
 -----------
@@ -80,5 +92,7 @@ about 1.5 to 2 min, routing with its repairs 3 to 4 min (detailed routing
 itself under 1 min), the shift-mode ECO 0.5 to 2 min, and the final
 database with the GDS 25 to 40 s. Each corner's hand-off views take about
 25 s. The whole sign-off run took 41 min, 16 of them in DRC, while the
-flow ran beside it. ``make ci`` took 2 min 36 s
-with the flow already built, so about 4 min from an empty build folder.
+flow ran beside it; the last ones took about 50 min, the register
+comparison and DRC the longest at about 40 min each. ``.ci/run`` took
+13 min from a clean clone (commit ``8b8615b``), 10 of them in the
+mutants.

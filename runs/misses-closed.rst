@@ -64,8 +64,8 @@ The two registers take the word pointer of branch 15, which never leaves
 its reset value. Its six flops hold their own output and drive nothing in
 the synthesized netlist, because synthesis folded the constant into the
 next state of ``first_word_offset``. The flow's equivalence check proves
-every output of the stitched netlist equal to the RTL's from reset, so the
-register is listed under ``[[retimed]]``.
+every output of the stitched netlist equal to the RTL's from reset. We
+first listed the register under ``[[retimed]]`` (see the third run below).
 
 ================================== ================ ================
 Figure                             First run        Second run
@@ -124,9 +124,32 @@ rules with the test controls free and a 10% slew margin. Its slack and
 electrical checks passed in both modes at every corner, with shift hold at
 +0.023 ns in the router's last hold round.
 
+The third whole run
+-------------------
+
+With the ECO's limits step and the pending list cut to the clk_core
+insertion, the figures were recorded (``--record`` with the checks that
+give them) and the whole sign-off ran again on the layout of commit
+``11a16e4``::
+
+  SIGNOFF FAIL cdec (not signed off): 28 passed; failed: rtl, record;
+  not applicable: frozen, rebuilt, levels, faults
+
+  error run: nothing behind [[retimed]] changed in the random cycles
+        (u_deinterleaver.u_pass.second_addr[10], ...); check the design's
+        clocks and each reset's level
+  fail listed: 1 figures are not in runs/signoff.csv (--record writes
+        them): power_mw
+
+Slack, electrical and DRC passed, with setup at +0.211 ns (func, ss) and
+hold at +0.024 ns (shift, ff). A retimed register is judged by random runs
+of the whole block, which never move the deinterleaver's addresses. The
+cause was in the RTL, so it was mended there: branch 15's slot, word and
+field pointers are now constants, with registers for branches 0 to 14
+only, and the ``[[retimed]]`` entry is gone. The record was written again
+with the power check included.
+
 Open after these runs
 ---------------------
 
 - clk_core insertion, 3.758 ns against 3.5 ns (the project's own target).
-- The record check needs figures of the final layout in
-  ``runs/signoff.csv``.

@@ -41,10 +41,17 @@ core keeps the grid's height, so the core is 2.03:1 and the die 2.002:1.
 Changes after the freeze
 ------------------------
 
-One change, commit ``f2bd23d``, for a report: the sign-off register
-comparison could not read the RTL (its read grew past 14 GB and was
-killed). The combiner's table lookups became per-group tables read by the
-7-bit index, and the deinterleaver's branch reset values became tables
-evaluated at elaboration. The function is unchanged: the twelve bench runs
-pass, the flow's equivalence check proves the new netlist equal to the
-RTL, and the register comparison now runs (``misses-closed.rst``).
+Two changes, both for a report of the sign-off register comparison
+(``misses-closed.rst``):
+
+- Commit ``f2bd23d``: the comparison could not read the RTL (its read grew
+  past 14 GB and was killed). The combiner's table lookups became
+  per-group tables read by the 7-bit index, and the deinterleaver's branch
+  reset values became tables evaluated at elaboration.
+- Commit ``a201ae7``: the next state of two bits of ``first_word_offset``
+  differed from the RTL's, because synthesis had folded branch 15's
+  never-moving word pointer into it. Branch 15's pointers are now
+  constants in the RTL.
+
+The function is unchanged by either: the twelve bench runs pass and the
+flow's equivalence check proves the new netlist equal to the RTL.
