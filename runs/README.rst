@@ -79,7 +79,8 @@ Records:
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
 ``placed.png`` and ``routed.png`` are the placed and the final block of
-commit ``11a16e4`` (``make picture picture-routed``).
+commit ``402de7d``, drawn by the scripts of ``make picture`` and
+``make picture-routed``.
 
 Stage times
 -----------
