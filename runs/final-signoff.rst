@@ -59,6 +59,11 @@ The project's own checks after it:
 - floorplan check: every target met, utilization 45.3% by the plan's
   definition, densest 50 um bin 64.5%, five lockup latches.
 
+The scan simulations and the floorplan check ran on a rebuild of the
+placement and the stitched netlist with 4 threads, which make started
+because a router option had changed. A later rebuild with 8 threads gave
+the same placement and stitched DEF, byte for byte.
+
 What stays open
 ---------------
 
