@@ -60,3 +60,22 @@ proc estimate_with_extraction_rules {rc_rules} {
 proc count_wiring_faults {} {
   check_wiring
 }
+
+# EDITS ON THE ROUTED DESIGN
+# follow_edits opens a session of edits; called again with -detailed after
+# them it places the changed cells, routes the changed nets in detail and
+# extracts; global_route -end_incremental closes the session.
+proc open_routed_edits {} {
+  follow_edits
+}
+
+proc route_routed_edits {rc_rules route_args} {
+  set result [follow_edits -detailed -route_args $route_args -extract_args [list -ext_model_file $rc_rules]]
+  global_route -end_incremental
+  return $result
+}
+
+# Routing layers for one net, which the global and detailed router keep to.
+proc keep_net_on_layers {net layers} {
+  set_net_routing -layers $layers $net
+}
