@@ -20,7 +20,8 @@ read_liberty -corner ff_n40C_1v95 $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.li
 read_liberty -corner ff_n40C_1v95 build/flow/sram/$sram_name.lib
 
 # and2_0 is left out for the kit's npc.2 rule (see flow/config.mk).
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
+set ::dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
+set_dont_use $::dont_use_cells
 
 # ROUTER HOOKS
 # Commands and options that the router has beyond OpenROAD's are wrapped in

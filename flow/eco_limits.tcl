@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/slew_repair.tcl
 
 # FUNCTIONAL LIMITS
 # The hold rounds run under the shift constraints on the minimum RC rules,
@@ -18,6 +19,22 @@ set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 with_test_controls_free {
   repair_routed_limits 10 $rc_rules_dir/rules.openrcx.sky130A.max.calibre $route_args
 }
+write_db build/flow/eco/limits.odb
+
+# NET BY NET
+# The limits repair takes back a round that makes its totals worse, and the
+# last whole sign-off still found 10 pins over the slew limit on six nets
+# that it left: long wires on met1 and met2 behind buf_2 and buf_4 cells, a
+# weak o221ai_1, a nor4_4 and a clock net whose leaves lie on both sides of
+# a macro. Those nets are mended one by one, aiming at 0.70 ns against the
+# limit of 0.75 ns, with the test controls free as above. Vias count from
+# here on, as they do in sign-off's extraction.
+set_cut_resistances
+with_test_controls_free {
+  set left [repair_slew_by_net ss_100C_1v60 0.70 3 $rc_rules_dir/rules.openrcx.sky130A.max.calibre \
+    $route_args $reports/slew_repair.txt]
+}
+puts "slew repair: $left net(s) left over 0.70 ns"
 
 # DECAP AND FILL
 filler_placement {

@@ -1,0 +1,198 @@
+# TARGETED SLEW REPAIR ON THE ROUTED DESIGN
+# The general limits repair works on all nets at once and takes back a round
+# whose setup or slew total gets worse, so a few nets can stay over the slew
+# limit. These procedures mend such nets one by one on the routed design:
+#   - a net whose wire is longer than long_wire_um is rerouted on met3 and
+#     met4, whose resistance per micron is about a sixth of met1's and
+#     met2's at their widths;
+#   - a driver that has a stronger size of the same function grows to about
+#     twice its drive;
+#   - a data net whose driver is already the strongest size gets a buffer,
+#     beside its driver if the net is short, else half-way to its loads
+#     once it lies on the upper layers.
+# A clock net never gets a buffer, which would shift its leaves' latency.
+# The nets are found on the maximum RC extraction at the slow corner, with a
+# margin below the limit for the difference between this extraction and
+# sign-off's.
+
+# SkyWater's published resistance of one cut, in ohms. The technology LEF
+# has none, so without them the extraction leaves the vias out.
+proc set_cut_resistances {} {
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+# Nets with a pin over the given slew at the corner, macro pins left out,
+# since the SRAM pins are held to their own limit. The report lists the
+# worst pins whether or not they meet the limit, so that the aim can lie
+# below it. Returns the timer's nets.
+proc nets_over_slew {corner slew report} {
+  report_check_types -max_slew -max_count 5000 -digits 3 -corner $corner > $report
+  set nets {}
+  set rows 0
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 2]]} {
+      continue
+    }
+    incr rows
+    if {[lindex $line 2] <= $slew} {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "the slew report names a pin that is not found: $line"
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set net [$pin net]
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  close $channel
+  if {$rows == 0} {
+    error "the slew report $report has no rows"
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The size of the same function with about twice the drive, or the
+# strongest one below that; empty if the cell is the strongest already.
+proc stronger_size {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> family size]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+    set name [get_name $lib_cell]
+    if {[regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> other]
+        && $other > $size && [[ord::get_db] findMaster $name] ne "NULL"
+        && ![is_dont_use_name $name]} {
+      lappend sizes $other
+    }
+  }
+  if {$sizes eq {}} {
+    return ""
+  }
+  set sizes [lsort -integer $sizes]
+  set chosen [lindex $sizes 0]
+  foreach other $sizes {
+    if {$other <= 2 * $size} {
+      set chosen $other
+    }
+  }
+  return ${family}_$chosen
+}
+
+proc is_dont_use_name {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc wire_length_um {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  return [expr {[$wire getLength] / 1000.0}]
+}
+
+# Edits one net and returns a line that says what was done. A long net
+# whose driver is the strongest size and which is on the upper layers
+# already gets a buffer half-way between its driver and its loads' centre.
+set ::slew_upper_nets {}
+
+proc mend_slew_net {sta_net long_wire_um buffer_cell} {
+  set net [sta::sta_to_db_net $sta_net]
+  set name [get_full_name $sta_net]
+  set length [wire_length_um $net]
+  set long [expr {$length > $long_wire_um}]
+  set upper [expr {[lsearch -exact $::slew_upper_nets $name] >= 0}]
+  set driver [net_driver $net]
+  set done {}
+  if {$long && !$upper} {
+    keep_net_on_layers $sta_net met3-met4
+    odb::dbWire_destroy [$net getWire]
+    lappend ::slew_upper_nets $name
+    lappend done "upper layers"
+  }
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      set x [expr {$x + [lindex $location 0] / 1000.0}]
+      set y [expr {$y + [lindex $location 1] / 1000.0}]
+    }
+  }
+  if {$driver eq "NULL"} {
+    lappend done "driven by a port"
+    return "$name ([format %.0f $length] um): [join $done {, }]"
+  }
+  set master [[$driver getMaster] getName]
+  set stronger [stronger_size $master]
+  set location [$driver getLocation]
+  set driver_x [expr {[lindex $location 0] / 1000.0}]
+  set driver_y [expr {[lindex $location 1] / 1000.0}]
+  if {$stronger ne ""} {
+    replace_cell [$driver getName] $stronger
+    lappend done "[$driver getName] $master to $stronger"
+  } elseif {[$net getSigType] eq "CLOCK" || $loads eq {}} {
+  } elseif {!$long} {
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $driver_x $driver_y] \
+      -buffer_name slew_buffer -net_name slew_net
+    lappend done "$buffer_cell beside [$driver getName] ($master)"
+  } elseif {$upper} {
+    set count [llength $loads]
+    set middle [list [expr {($driver_x + $x / $count) / 2}] [expr {($driver_y + $y / $count) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $middle \
+      -buffer_name slew_buffer -net_name slew_net
+    lappend done "$buffer_cell half-way from [$driver getName] ($master)"
+  }
+  if {$done eq {}} {
+    lappend done "nothing that this repair can do"
+  }
+  return "$name ([format %.0f $length] um): [join $done {, }]"
+}
+
+# Rounds of edits, each routed and extracted again, until no net is over the
+# aim or the rounds are spent. Writes what each round did to the log file and
+# returns the number of nets still over the aim.
+proc repair_slew_by_net {corner aim rounds rc_rules route_args log} {
+  set channel [open $log w]
+  set left 0
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    extract_for_timing $rc_rules
+    set nets [nets_over_slew $corner $aim [file rootname $log]_$round.txt]
+    set left [llength $nets]
+    puts $channel "round $round: [llength $nets] net(s) over $aim ns at $corner"
+    if {$left == 0 || $round > $rounds} {
+      break
+    }
+    open_routed_edits
+    foreach net $nets {
+      puts $channel "  [mend_slew_net $net 300 sky130_fd_sc_hd__buf_4]"
+    }
+    route_routed_edits $rc_rules $route_args
+  }
+  close $channel
+  return $left
+}
