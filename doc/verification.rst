@@ -165,8 +165,9 @@ opcode   name        fields
                      and [15:0] the number of carriers after which lane A and
                      lane B stop (0xFFFF for the whole burst).
 0x02     WAIT        [31:0] core cycles
-0x03     AXI_WR      [49:48] expected BRESP, [47:44] WSTRB, [43:32] address,
-                     [31:0] data
+0x03     AXI_WR      [51] accepted only after ``rst_core_n`` rose, [50]
+                     accepted while it is low, [49:48] expected BRESP,
+                     [47:44] WSTRB, [43:32] address, [31:0] data
 0x04     AXI_RD      [55:52] source of the expected value (0 the literal in
                      argument 1, 1 FIBs seen, 2 MSC frames seen, 3 blocks
                      omitted, each counted by the bench since the last core
@@ -175,7 +176,8 @@ opcode   name        fields
 0x05     RESET       [35:32] pins asserted together (bit 0 ``rst_core_n``,
                      1 ``rst_cfg_n``, 2 ``rst_fa_n``, 3 ``rst_fb_n``),
                      [31:0] core cycles held low. The next command starts in
-                     the first cycle of its own clock after the release.
+                     the first cycle of its own clock after the release, or
+                     at once with [36] set, while the pins are held.
 0x06     SYNC        wait until both lane drivers have finished their burst
 0x07     READY       ``os_ready``: [33:32] 0 always high, 1 low at random
                      with probability [15:8]/256 a cycle, 2 held low until the
@@ -321,20 +323,25 @@ estimate of bursts, gaps and register accesses at the core clock.
      - Bursts 32 carriers apart in both orders, lane B absent, lane A
        stopping at carrier 700, each lane late by 64 carriers and discarded,
        lane B stopping at carrier 800 while lane A runs on, a symbol lost to
-       an absent and a stopping lane. Staging words after each, the drop
-       counts with the junk after each pause, and SYMBOL_LOST_COUNT (R5).
+       an absent and a stopping lane, and lane B stopping at carrier 800
+       with lane A 32 carriers ahead at the core rate, so that only the
+       16-entry stall rule keeps lane A's FIFO from overflowing. Staging
+       words after each, the drop counts with the junk after each pause,
+       and SYMBOL_LOST_COUNT (R5).
      - 100 words
-     - 34,512
+     - 39,592
    * - ``overrun``
-     - An EEP 24 kbit/s entry (18 words). A gap of 1,500 cycles after the
-       CIF 0 symbol cuts the pass before the first word, so that frame is
-       omitted. ``os_ready`` held low across the CIF 1 symbol stops the pass,
-       because 582 trellis steps do not fit into the stalled decoder, and
-       the next burst cuts it with words out, so that frame ends with a
-       filler word. Frames of CIF 15 and 16 carry ``os_err``, CIF 17 is
-       clean. OVERRUN_COUNT is 2 and BLOCK_DROP_COUNT 1 (R2, R3).
-     - 1
-     - 248,168
+     - An EEP 24 kbit/s entry (18 words) behind a one-CU entry 0, which the
+       pass has issued whole before each cut. A gap of 1,500 cycles after
+       the CIF 0 symbol cuts the pass before the first word, so that frame
+       is omitted. ``os_ready`` held low across the CIF 1 symbol stops the
+       pass, because 582 trellis steps do not fit into the stalled decoder,
+       and the next burst cuts it with words out, so that frame ends with a
+       filler word. Frames of CIF 15 and 16 of the EEP entry carry
+       ``os_err``, its CIF 17 frame and entry 0's frames of CIFs 15 to 17
+       are clean. OVERRUN_COUNT is 2 and BLOCK_DROP_COUNT 1 (R2, R3).
+     - 4
+     - 258,740
    * - ``table_change``
      - A commit in CIF 0 renumbers entry 0 from CIF 1 on. Right after the
        acknowledge, before the CIF 1 boundary, entry 0 is written again and
@@ -346,12 +353,14 @@ estimate of bursts, gaps and register accesses at the core clock.
      - 0
      - 43,758
    * - ``resets``
-     - ``rst_fa_n`` in mid-burst, ``rst_fb_n`` right before a burst,
-       ``rst_cfg_n`` during FIC decoding (FIBs stay exact, ID read in the
-       first cycle after) and ``rst_core_n`` in mid-burst (FIB_COUNT read in
-       the first cycle after, new commit, first block whole) (R4, R16).
-     - 12
-     - 77,354
+     - One decoded MSC frame of 582 trellis steps, then ``rst_core_n`` in
+       mid-burst (FIB_COUNT read in the first cycle after, new commit that
+       enables the FIC, first block whole), ``rst_fa_n`` in mid-burst,
+       ``rst_fb_n`` right before a burst and ``rst_cfg_n`` during FIC
+       decoding (FIBs stay exact, ID read in the first cycle after) (R4,
+       R16).
+     - 14
+     - 90,328
    * - ``counters``
      - 6,144 lane drops in runs of consecutive core cycles, symbols before
        frame sync and short symbols (one of 8 carriers) in
@@ -385,13 +394,17 @@ estimate of bursts, gaps and register accesses at the core clock.
        byte strobe (DIAG_ADDR after its read is done), a commit bit without its strobe,
        writes to read-only registers, SLVERR and data 0 at unmapped
        addresses, and STATUS[7:4] for four tables that test every rule of
-       the entry check at its limits.
+       the entry check at its limits. Then ``rst_core_n`` is held for 400
+       cycles. COMMIT and ID written during it are accepted at once, COMMIT
+       reads pending, and a second COMMIT is held back until the core
+       acknowledges the first after the release. COMMIT then reads 0 and
+       ID is unchanged.
      - 0
-     - 3,052
+     - 3,148
    * - total
      -
      -
-     - 1,538,451
+     - 1,567,173
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync, both to a lane reset and to the time-out (case 1),
@@ -538,26 +551,79 @@ in ``registers`` (a case match of the PROF1 write inverted for one entry),
 frame sync held 40,000 cycles in ``counters`` (bit 17 of the silence timer
 inverted) and the SYMBOL_CYCLES range in ``capacity`` (its update stuck
 off). The check then passed with 26 of 30 (86.7%) and 14 of 20 (70%), the
-control figure exactly at its bar. These survive, with the reason:
+control figure exactly at its bar.
 
-- a COMMIT write no longer held off while a commit is in flight (and an ID
-  write held off instead). We expect only the handshake timing to change,
-  because no run writes COMMIT twice within one commit.
-- bit 0 of entry 0's size, and the compare with CU 47, in the pass's
-  detection of an entry's last CU. ``review_cases`` now has an entry of 3
-  CU ending at CU 47 and still passes with them, so the scan must end the
-  entry by another path as well.
-- the open-block update of the pass for a second block that starts while
-  the first is open, the Viterbi's ``init_step`` hold, its ``next_step``
-  without reset, and one bit of a deinterleaver branch field near its wrap.
-  No run shows a difference for them, and we have not analysed why. A core
-  reset in mid-decode is the likely test for ``next_step``.
-- the lane B stall drop inverted (``stall_b & ~b_valid``) and its
-  condition stuck on. A lane that misses 16 carriers is also dropped after
-  32 cycles by the absence rule, which gives the same symbol, so only the
-  cycle of the drop moves.
-- the depuncturer's word count for a refused block, which the output
-  stream drops with the block.
+The last whole sign-off run of that RTL (26 of 30, 15 of 20 in control logic)
+left nine survivors. Four of them now fail a directed check. Each was made
+by hand in a copy of the RTL and run on the bench, where it failed the named
+run, while the RTL passed all twelve runs:
+
+- A COMMIT write no longer held off while a commit is in flight, and an ID
+  write held off instead (a constant bit of the COMMIT compare). At its end
+  ``registers`` holds ``rst_core_n`` low for 400 cycles, so that the core
+  cannot acknowledge, and writes COMMIT, writes ID and writes COMMIT again.
+  The bench checks on which side of the release each write is accepted. With
+  the mutant the ID write waited for the release, and COMMIT read 0 where the
+  request must still be pending.
+- Bit 0 of entry 0's size stuck at 0 in the pass's detection of an entry's
+  last CU. In ``overrun`` entry 0 now holds one CU ahead of the EEP entry.
+  The pass has issued all of it before either cut, so the cuts leave its
+  history clean and its frames of CIFs 15 to 17 are compared. The mutant
+  never finds the end of a one-CU entry, so both cuts mark it, and its frames
+  of CIFs 15 and 16 came out with ``os_err``.
+- The Viterbi's ``next_step`` without reset. In ``resets`` the core reset
+  now follows one decoded MSC frame of 582 trellis steps, and FIC decoding
+  is enabled only in the commit after it, so the first block after the
+  reset is a compared FIB. With a step count of 513 to 800 kept through the
+  reset, the cleared count of written steps looks more than 223 steps ahead
+  of the first window, so the traceback starts that window before its steps
+  exist. With the mutant no block came after the reset.
+- The lane B stall drop inverted (``stall_b & b_valid``). In
+  ``lane_faults`` lane A now leads by 32 carriers when lane B stops at
+  carrier 800, at the core rate. Lane A's FIFO then overflows unless lane B
+  is dropped by the 16-entry stall rule, well before the 32-cycle silence
+  rule. With the mutant the staging words of that symbol were wrong.
+
+Five still survive. Three of them change nothing at the ports:
+
+- The open-block update stuck on (``open_block`` takes the block of the
+  item in stage 2 in every cycle). ``open_block`` is read only when a job is
+  taken, and decides only for a job that is not the first of its block. A
+  block stays open only from its first symbol into the next, where it owns
+  CU 47 of the first, and every cut or lost symbol closes it. Entries own
+  contiguous CUs, so a job taken while a block is open, and not the first
+  of its own block, always belongs to the open block, and stage 2 then
+  holds an item of the job before it, which belongs to the same block.
+- The compare with CU 47 stuck at 0 in the same detection. It only marks an
+  entry done when the pass issues the last value of CU 47, which is the
+  pass's last value. The pass is idle from the next cycle, so no cut can
+  read the flag before ``sym_end`` clears it.
+- The depuncturer's word count held on the branches after the padding
+  branch. Those branches send only abort items, and the Viterbi reads the
+  word count only for the windows of a block that it traces, never for a
+  block pushed with an abort.
+
+Two change the ports but no run reaches them:
+
+- The Viterbi's ``init_step`` cleared after the first cycle of a block's
+  first step, so states 4 to 63 start at metric 0 instead of 48. The bits
+  of the first six steps follow from the state after step 6 alone, so the
+  start metrics matter only where the first coded bits of a block, received
+  with full confidence, fit a start in one of those states better than the
+  true start. That needs chosen sign errors at a block start, which no run
+  has yet.
+- ``run & act_a`` stuck at 1 in lane B's stall flag. It differs only when
+  lane A is not active but holds its next marker, and lane B pauses for 17
+  to 31 cycles in mid-burst and then resumes: lane B is then dropped where
+  the silence rule keeps it. The bench's lane driver cannot pause a burst
+  and resume it.
+
+With these checks the sign-off run of lock, design, bench, coverage and
+mutants gave SIGNOFF PARTIAL with all five checks passed. The mutants check
+caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), and the
+survivors were the five above. The twelve runs took 54 s in its bench check,
+against 53 s before, and reached 98.8% of lines (1,793 of 1,814) and 98.2%
+of branches (656 of 668).
 
 Model self-check
 ----------------

@@ -78,6 +78,8 @@ EEP_4A_24K = std.eep_a(4, 3)
 UEP_3_32K = std.uep_32k(3)
 # Not a profile of the standard's tables: 156 coded bits in 3 CU, so the decoder skips 36 padding bits.
 PADDED_3CU = std.Profile("PI 1 in 3 CU with padding", 128, [(4, 1)], 3)
+# Not in the tables either: one block of 32 bits at PI 5 fills a single CU.
+ONE_CU = std.Profile("PI 5 in 1 CU", 32, [(1, 5)], 1)
 
 
 # RUNS
@@ -184,6 +186,10 @@ def lane_faults(seed, table=None):
     run.symbol(new=True, lanes=(False, True), stop=(runs.WHOLE, 900))
     run.symbol(new=True)
     run.symbol(diag=sample)
+    # Lane A leads by 32 carriers when lane B stops, so lane A's FIFO overflows unless lane B is
+    # dropped by the 16-entry stall rule, well before the 32-cycle silence.
+    run.symbol(offset=32, stop=(runs.WHOLE, 800), diag=sample)
+    run.symbol(diag=sample)
     run.sync_lanes()
     run.axi_read(runs.LANE_A_DROP_COUNT, run.counts["drop"][0], 0xFFFF, comment="lane A drops")
     run.axi_read(runs.LANE_B_DROP_COUNT, run.counts["drop"][1], 0xFFFF, comment="lane B drops")
@@ -196,9 +202,11 @@ def overrun(seed, table=None):
     """A deliberate overrun, and os_ready held low across a selected symbol with os_err on the frames after."""
     # The frame (582 trellis steps) must not fit into the decoder while the stream is stalled, so
     # that the stall stops the pass and the next burst cuts it after words have left.
-    services = [tx.Service(41, 0, EEP_4A_24K, seed)]
+    # Entry 0 holds one CU ahead of entry 1, so the pass has issued all of it before either cut,
+    # and its frames must come out clean from CIF 15 on.
+    services = [tx.Service(42, 0, ONE_CU, seed), tx.Service(41, 1, EEP_4A_24K, seed)]
     run = Run("overrun", seed, services, lanes(seed), table=table)
-    start(run, [Entry(0, EEP_4A_24K, 41, 0)], fic=False, fast=True)
+    start(run, [Entry(0, ONE_CU, 42, 0), Entry(1, EEP_4A_24K, 41, 48)], fic=False, fast=True)
 
     def stall(run):
         run.stall(True)
@@ -207,8 +215,9 @@ def overrun(seed, table=None):
         run.stall(False)
 
     options = {
-        (0, 5): dict(gap=1500, cut="omitted"),
+        (0, 5): dict(gap=1500, cut="omitted", done=(0,)),
         (0, 22): dict(after=stall),
+        (0, 23): dict(done=(0,)),
         (0, 24): dict(short=runs.SHORT, after=release),
     }
     frames(run, 4, until=23, options=options)
@@ -248,7 +257,9 @@ def resets(seed, table=None):
     """Each lane reset, rst_cfg_n and rst_core_n alone in mid-traffic, each followed at once by an access."""
     services = [tx.Service(71, 0, EEP_4A_8K, seed)]
     run = Run("resets", seed, services, lanes(seed), table=table)
-    start(run, fic=True, fast=True)
+    # The 582 trellis steps of this frame leave the decoder's step count inside the range in which
+    # a count kept through the core reset would start the first FIC traceback before its steps exist.
+    start(run, [Entry(0, EEP_4A_24K, 35, 0)], fic=False, fast=True)
 
     def lane_a_mid_burst(run):
         run.wait(600)
@@ -271,15 +282,15 @@ def resets(seed, table=None):
         run.axi_read(runs.FIB_COUNT, 0, 0xFFFF, comment="first access after the core reset")
         run.axi_read(runs.STATUS, 0, 0x7, comment="no frame sync, no lane usable")
         run.sync_lanes()
-        run.write_ctrl(True, True, False, SCALE)
+        run.write_ctrl(True, True, True, SCALE)
         run.write_entry(0, Entry(0, EEP_4A_8K, 71, 0))
         run.commit()
 
     options = {
-        (0, 2): dict(nowait=True, dropped=(600, None), reset_during=(True, False), after=lane_a_mid_burst),
-        (0, 3): dict(gap=0, after=lane_b_before_burst),
-        (0, 4): dict(dropped=(None, 0), after=cfg),
         (0, 6): dict(new=True, nowait=True, after=core),
+        (1, 2): dict(nowait=True, dropped=(600, None), reset_during=(True, False), after=lane_a_mid_burst),
+        (1, 3): dict(gap=0, after=lane_b_before_burst),
+        (1, 4): dict(dropped=(None, 0), after=cfg),
     }
     frames(run, 1, until=5, options=options)
     run.idle(QUIET, 200000)
@@ -475,6 +486,18 @@ def registers(seed, table=None):
         run.axi_read(runs.COMMIT, 0, 1, comment="commit acknowledged")
         bits = rejected(entries)
         run.axi_read(runs.STATUS, bits, 0x1F1, comment=f"entries rejected 0x{bits >> 4:x}, no frame sync")
+
+    # A commit request that the core cannot acknowledge during its reset holds back the next
+    # COMMIT write, but not a write to a read-only register.
+    run.reset(runs.RESET_CORE, 400, "rst_core_n held while the writes below run", background=True)
+    run.wait(8)
+    run.axi_write(runs.COMMIT, 1, comment="commit requested during the core reset", core_reset=True)
+    run.axi_write(runs.ID, 0xFFFFFFFF, comment="write to ID not held back by the pending commit", core_reset=True)
+    run.axi_read(runs.COMMIT, 1, comment="commit still pending")
+    run.axi_write(runs.COMMIT, 1, comment="second commit held back until the first is acknowledged", core_reset=False)
+    run.wait(40)
+    run.axi_read(runs.COMMIT, 0, comment="second commit acknowledged")
+    run.axi_read(runs.ID, 0x43444543, comment="ID unchanged")
     run.end()
     return run
 

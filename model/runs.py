@@ -159,6 +159,7 @@ class Run:
         self.staging = None
         self.counts = dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0], omitted=0)
         self.cut_kind = [dict() for _ in range(4)]
+        self.cut_done = ()
 
     # COMMAND WRITERS
 
@@ -176,16 +177,21 @@ class Run:
             raise ValueError(f"{self.name}: {cycles} cycles since the last start have already passed")
         self.wait(rest)
 
-    def axi_write(self, address, data, strobe=0xF, response=0, comment=None):
+    def axi_write(self, address, data, strobe=0xF, response=0, comment=None, core_reset=None):
+        """core_reset True: accepted while rst_core_n is low, False: only after it rose."""
         header = (AXI_WR << 56) | (response << 48) | (strobe << 44) | (address << 32) | data
+        if core_reset is not None:
+            header |= 1 << (50 if core_reset else 51)
         self.command([header], comment or f"write 0x{address:03x} = 0x{data:08x}", 8)
 
     def axi_read(self, address, expected=0, mask=0xFFFFFFFF, response=0, source=0, comment=None):
         header = (AXI_RD << 56) | (source << 52) | (response << 48) | (address << 32)
         self.command([header, (mask << 32) | expected], comment or f"read 0x{address:03x}", 8)
 
-    def reset(self, pins, cycles, comment=None):
-        self.command([(RESET << 56) | (pins << 32) | cycles], comment or f"reset pins 0x{pins:x} for {cycles}", cycles)
+    def reset(self, pins, cycles, comment=None, background=False):
+        """With background, the next commands run while the pins are held for the cycles."""
+        header = (RESET << 56) | (int(background) << 36) | (pins << 32) | cycles
+        self.command([header], comment or f"reset pins 0x{pins:x} for {cycles}", 0 if background else cycles)
 
     def sync_lanes(self):
         self.command([SYNC << 56], "wait for the bursts to end")
@@ -336,7 +342,7 @@ class Run:
 
     def symbol(self, new=None, lanes=(True, True), offset=0, stop=(WHOLE, WHOLE), gap=None, cut=False,
                diag=None, nowait=False, after=None, late=(False, False), dropped=(None, None),
-               reset_during=(False, False), short=None, whole=False, missed=False):
+               reset_during=(False, False), short=None, whole=False, missed=False, done=()):
         """Send the next symbol of the transmission. after(run) runs between the burst and the gap.
 
         late: the lane's burst comes so late that the core discards all of it.
@@ -347,6 +353,8 @@ class Run:
         missed: the symbol reaches neither lane, so no marker and no carrier arrive for it.
         cut: "omitted" when the pass is cut before the decoder sends a word of its frames, "started"
         when a frame has words on the stream and ends with a filler word.
+        done: entries whose values in this symbol the pass has all issued before the cut, which
+        therefore keep their history clean.
         """
         if missed:
             self.advance()
@@ -400,6 +408,7 @@ class Run:
         # RECEIVER
         delivered = [stop[lane] if dropped[lane] is None else min(dropped[lane], stop[lane]) for lane in range(2)]
         lost_before = self.counts["lost"]
+        self.cut_done = done
         self.receive(frame, number, lanes, delivered, settings, cut or ("started" if self.stalled else False), late)
         if short is not None:
             self.open_short = self.counts["lost"] > lost_before
@@ -544,7 +553,8 @@ class Run:
             history = self.history[index]
             previous = history.get(cif, "ok")
             order = ["ok", "cut", "lost"]
-            history[cif] = max(previous, status, key=order.index)
+            own = "ok" if status == "cut" and index in self.cut_done else status
+            history[cif] = max(previous, own, key=order.index)
             if status == "cut":
                 self.cut_kind[index][cif] = cut
             if ends_here:

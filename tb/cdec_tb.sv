@@ -649,6 +649,8 @@ module cdec_tb;
   // see random ready delays, so that the slave must hold its responses.
   localparam int AXI_TIMEOUT = 1000;   // clk_cfg cycles for one handshake
 
+  logic write_in_core_reset;           // rst_core_n was low when the last write was accepted
+
   task automatic cfg_step();
     @(posedge clk_cfg);
     #(DRIVE_NS);
@@ -687,6 +689,9 @@ module cdec_tb;
       end
       if (axi_wvalid && axi_wready === 1'b1) begin
         data_done = 1;
+      end
+      if (address_done && data_done) begin
+        write_in_core_reset = (rst_core_n !== 1'b1);
       end
       cfg_step();
       cycles++;
@@ -779,6 +784,7 @@ module cdec_tb;
     axi_araddr = '0;
     axi_arvalid = 1'b0;
     axi_rready = 1'b0;
+    write_in_core_reset = 1'b0;
   end
 
   // RESETS
@@ -794,6 +800,11 @@ module cdec_tb;
   // clock when a lane reset is among them (the next burst's marker then meets the first
   // rising edge), else clk_cfg.
   task automatic pulse_reset(input logic [3:0] pins, input int unsigned cycles);
+    assert_reset(pins);
+    release_reset(pins, cycles);
+  endtask
+
+  task automatic assert_reset(input logic [3:0] pins);
     @(posedge clk_core);
     #(core_period_ns * real'($urandom_range(15, 85)) / 100.0);
     lane_a.wake();
@@ -813,6 +824,9 @@ module cdec_tb;
     if (pins[3]) begin
       rst_fb_n = 1'b0;
     end
+  endtask
+
+  task automatic release_reset(input logic [3:0] pins, input int unsigned cycles);
     repeat (cycles) @(posedge clk_core);
     if (pins[2]) begin
       @(posedge clk_fa);
@@ -1148,12 +1162,30 @@ module cdec_tb;
             fail($sformatf("write to %h: bresp %b, expected %b", command[43:32], response,
                            command[49:48]));
           end
+          // Bit 50 asks for the write to be accepted while rst_core_n is low, bit 51 after it rose.
+          if (command[50] && !write_in_core_reset) begin
+            fail($sformatf("write to %h accepted only after the core reset", command[43:32]));
+          end
+          if (command[51] && write_in_core_reset) begin
+            fail($sformatf("write to %h accepted during the core reset", command[43:32]));
+          end
         end
         OP_AXI_READ: begin
           check_read(command, argument);
         end
         OP_RESET: begin
-          pulse_reset(command[35:32], command[31:0]);
+          // Bit 36 releases the pins in the background, so the next commands run during the reset.
+          if (command[36]) begin
+            assert_reset(command[35:32]);
+            fork
+              automatic logic [3:0] held_pins = command[35:32];
+              automatic int unsigned held_cycles = command[31:0];
+              release_reset(held_pins, held_cycles);
+            join_none
+          end
+          else begin
+            pulse_reset(command[35:32], command[31:0]);
+          end
         end
         OP_SYNC: begin
           wait_lanes();
