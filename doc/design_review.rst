@@ -8,8 +8,8 @@ design's own hazards. Each finding was fixed in the specification unless
 the table gives a reason for none. The last column names the testbench run
 or flow run that covers it and says whether it has passed on the design as
 it stands. Every bench run named here passes. The sign-off runs named here
-are those of the whole run of the layout of commit 402de7d
-(runs/final-signoff.rst).
+are those of the whole run from a clean checkout
+(runs/clean-signoff.rst).
 
 Findings
 --------
@@ -196,8 +196,7 @@ Findings
        are listed as macro pins with that reason in the sign-off
        configuration.
      - sign-off electrical check: the listed pins are held to the SDC's
-       0.75 ns and none of them fails. The check still fails on 10 other
-       pins of the final layout (signoff/pending).
+       0.75 ns and none of them fails, passed.
    * - R16
      - ``os_valid`` falls during a core reset without ``os_last``, so the
        DSP could join a cut block to the next one.

@@ -518,6 +518,25 @@ other runs took 3 s less than in the row before, which lies within the
 variation between measurements, so the total grew by less than the case
 costs.
 
+With the checks added for the mutant survivors the runs take 1,567,173 core
+cycles, and the sign-off bench check gave 49 s for their sum in the whole
+run of ``runs/clean-signoff.rst``, and 45 s and 56 s in two other runs of
+the same bench at other loads of the machine, over the about 40 s that the
+specification asks. A profile of the Verilator build
+(instruction counts over all twelve runs) put about 815,000 of the core
+cycles in the waits while the decoder runs, whose length follows from the
+decoder's pace, and about 20 s in bursts at the core rate, where each core
+cycle holds two core edges, four lane edges and four lane data changes. A
+bench that changes the lane pins at the edge itself, with a nonblocking
+assignment, and lets the lanes rest through a ``rst_cfg_n`` cut the
+instruction count by 13.6% and the summed time from 51.6 s to 46.5 s (means
+of four back-to-back pairs). We did not take it. It still misses 40 s, and
+pins that change at the capturing edge lean on the order of evaluation
+inside one time step, which the gate-level runs were not checked against.
+The rest of the time is the design itself, so the runs would have to get
+shorter, and each of them holds a scenario or a figure that the
+specification fixes.
+
 Coverage and mutants
 --------------------
 

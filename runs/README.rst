@@ -30,11 +30,13 @@ same, stitched, wires on tracks       global route n/a      n/a      n/a      15
 ``misses-closed``, second whole run   sign-off     +0.208   0.000    +0.024   2,082 trk  0     552,328
 same, third run, ECO limits step      sign-off     +0.211   0.000    +0.024   2,082 trk  0     552,476
 ``final-signoff``, whole run          sign-off     +0.436   0.000    +0.013   1,673 trk  0     560,616
+``slew-eco``, whole run               sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
+``clean-signoff``, clean make signoff sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
-``eco-electrical``, ``first-signoff``, ``misses-closed`` and
-``final-signoff`` rows they are the sign-off's worst setup over both modes
+``eco-electrical``, ``first-signoff``, ``misses-closed``,
+``final-signoff``, ``slew-eco`` and ``clean-signoff`` rows they are the sign-off's worst setup over both modes
 and all corners (in the first two from ``scan_in[5]`` to the head of scan
 chain 5), and hold is its worst hold. Elsewhere hold is the worst over all
 clocks. The synthesis figure is the synthesis estimate.
@@ -70,16 +72,24 @@ Records:
   faults.
 - ``final-signoff.rst``: the whole sign-off of the mended layout, its
   verdict and what stays open.
+- ``slew-eco.rst``: the net-by-net slew repair of the ECO, which closed
+  the last 10 slew pins, and the whole run of its layout.
+- ``clock-insertion.rst``: tree-builder settings tried on the final
+  placement for the clk_core insertion, and why none reaches 3.5 ns.
+- ``clean-signoff.rst``: ``make signoff`` from a clean checkout of the
+  final commit, its verdict and what stays open.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
 - ``signoff.csv``: the main figures that the sign-off's record check
   compares with, written by ``signoff run signoff/cdec.toml --record``
   (with ``--only size,placement,routing,slack,electrical,bench,sdc,``
-  ``exceptions,constrained,crossings,clocks,corners,parasitics``) on the
-  layout of commit ``11a16e4``, which the ``final-signoff`` run judged.
+  ``exceptions,constrained,crossings,clocks,corners,parasitics,power``) on
+  the layout of commit ``d59ceb8``, which the ``slew-eco`` and
+  ``clean-signoff`` runs judged.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
-``placed.png`` and ``routed.png`` are the placed and the final block of
-commit ``402de7d``, drawn by the scripts of ``make picture`` and
+``placed.png`` is the placed block of commit ``d59ceb8`` (its drawing is
+the same file, byte for byte, as that of ``402de7d``) and ``routed.png``
+the final block of the same commit, drawn by the scripts of ``make picture`` and
 ``make picture-routed``.
 
 Stage times
@@ -94,6 +104,9 @@ itself under 1 min), the shift-mode ECO 0.5 to 2 min, and the final
 database with the GDS 25 to 40 s. Each corner's hand-off views take about
 25 s. The whole sign-off run took 41 min, 16 of them in DRC, while the
 flow ran beside it; the last ones took about 50 min, the register
-comparison and DRC the longest at about 40 min each. ``.ci/run`` took
+comparison and DRC the longest at about 40 min each. ``make signoff`` from
+a clean checkout (``clean-signoff``) took 47 min: 11 min to the GDS, 34 min
+for the sign-off command, in which DRC ran 33 min, and 2 min for the
+project's checks. ``.ci/run`` took
 13 min from a clean clone (commit ``8b8615b``), 10 of them in the
 mutants.

@@ -1,0 +1,65 @@
+Whole sign-off from a clean checkout
+====================================
+
+``make signoff THREADS=8`` ran in a fresh clone of commit ``98dd378``
+with an empty build folder. It rebuilt the block from the RTL to the GDS,
+ran ``signoff run signoff/cdec.toml -j 8`` with every check in both modes
+at the three corners, and then the project's own clock, capture-skew, scan
+and floorplan checks. The layout is the same, byte for byte in its DEF, as
+the one of ``slew-eco.rst``. The verdict was::
+
+  SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the sign-off command passed, and ``signoff/pending`` holds
+no row for it. ``make signoff`` still ends with an error, because the
+project's clock report fails the clk_core insertion target (below).
+
+================================== ================== =====================
+Figure                             Value              Limit
+================================== ================== =====================
+Setup, func, ss_100C_1v60          +0.417 ns          0
+Setup, func, tt / ff               +1.049 / +1.180 ns 0
+Setup, shift, ss                   +5.085 ns          0
+Hold, func, ff / ss                +0.084 / +0.352 ns 0
+Hold, shift, ff                    +0.013 ns          0
+Pins over the slew limit           0                  0
+Power, workload run                54.0 mW            none
+SRAM power (all ten)               26.1 mW            4 mW each when active
+Static IR drop                     0.20% (3.5 mV)     3%
+Router violations                  0                  0
+DRC markers                        0                  0
+Synthesized cells                  34,377             68,000 ceiling
+Placed cells (no fill, decap, tap) 46,358             about 34,000 estimate
+Wire length                        2,550 mm           none
+Coverage, lines / branches         98.8% / 98.2%      90% / 90%
+Mutants, all / control             28/30 / 17/20      85% / 70%
+Bench, sum of the twelve runs      49 s               about 40 s
+================================== ================== =====================
+
+The mutant survivors are the five that ``doc/verification.rst`` lists with
+their reasons.
+
+The project's own checks after it:
+
+- clock report at ss, maximum RC: clk_core insertion 3.609 to 3.972 ns
+  (mean 3.757, limit 3.5), skew 0.362 ns (limit 0.7); clk_fa 2.296 to
+  2.477 ns and clk_fb 2.168 to 2.360 ns (limit 3.0); the clk_cfg mean
+  +0.113 ns from clk_core's at the crossings, worst crossing path skew
+  -0.286 ns (limit 0.7); the lane half-cycle path keeps 5.78 and 6.88 ns
+  beyond the 1.22 ns reserve. At ff every clock target is met (clk_core
+  1.294 to 1.436 ns).
+- capture skew: every capture flop of both lanes within +/-0.6 ns at ss and
+  ff.
+- scan shift simulation: all eight chains, 0 errors; four-state
+  simulation: 643 edges, no unknown control output.
+- floorplan check: every target met, utilization 45.3% by the plan's
+  definition, densest 50 um bin 64.5%, five lockup latches.
+
+What stays open
+---------------
+
+- clk_core insertion, 3.972 ns against the specification's 3.5 ns at ss
+  (``clock-insertion.rst``). It stands in ``signoff/pending`` as the
+  project's own item.
+- The twelve bench runs took 49 s together in this run, against the
+  about 40 s that the specification asks.
