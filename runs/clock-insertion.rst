@@ -23,6 +23,7 @@ clock gates copied near their registers (467)    3.64 to 3.97 339      n/a
 gates and buffers left out of the balance        3.23 to 5.18 1,954    17
 clock mux sized to mux2_8                        3.63 to 3.90 264      n/a
 clock inverters only                             3.76 to 3.89 134      n/a
+wide gates split by region, 107 own copies       4.32 to 4.60 281      n/a
 ================================================ ============ ======== =====
 
 We also routed the whole flow again with every clock net longer than a
@@ -54,7 +55,10 @@ own trees then need three to five levels.
 
 Copies of the gates near their registers did not help, because the builder
 copied mostly small gates and left the wide ones, such as the demapper stage
-gates, with their deep trees.
+gates, with their deep trees. Splitting the wide gates by region ourselves,
+with each copy placed at its registers' centre, made the top of the tree
+deeper still: the builder then took each copy as a leaf of its top tree,
+ten levels down.
 
 What would close it
 -------------------
