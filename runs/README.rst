@@ -108,5 +108,5 @@ comparison and DRC the longest at about 40 min each. ``make signoff`` from
 a clean checkout (``clean-signoff``) took 47 min: 11 min to the GDS, 34 min
 for the sign-off command, in which DRC ran 33 min, and 2 min for the
 project's checks. ``.ci/run`` took
-13 min from a clean clone (commit ``8b8615b``), 10 of them in the
+10.5 min from a clean clone (commit ``80c23da``), 7 of them in the
 mutants.
