@@ -24,8 +24,8 @@ gates and buffers left out of the balance        3.23 to 5.18 1,954    17
 clock mux sized to mux2_8                        3.63 to 3.90 264      n/a
 clock inverters only                             3.76 to 3.89 134      n/a
 wide gates split by region, 107 own copies       4.32 to 4.60 281      n/a
-leaf clusters of 40 sinks over 150 um             4.14 to 4.32 180      n/a
-leaf clusters of 50 sinks over 120 um             3.67 to 3.88 218      n/a
+leaf clusters of 40 sinks over 150 um            4.14 to 4.32 180      n/a
+leaf clusters of 50 sinks over 120 um            3.67 to 3.88 218      n/a
 ================================================ ============ ======== =====
 
 We also routed the whole flow again with every clock net longer than a
