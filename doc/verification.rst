@@ -303,7 +303,8 @@ estimate of bursts, gaps and register accesses at the core clock.
      - 4,926
    * - ``fic_crc``
      - One frame of FIBs, four of them with a failing CRC (``os_err`` high,
-       data compared), and CRC_FAIL_COUNT and FIB_COUNT.
+       data compared), and CRC_FAIL_COUNT and FIB_COUNT. Four chosen sign
+       errors at the start of the first codeword (see Coverage and mutants).
      - 12
      - 66,887
    * - ``subchannels``
@@ -603,7 +604,7 @@ run, while the RTL passed all twelve runs:
   is dropped by the 16-entry stall rule, well before the 32-cycle silence
   rule. With the mutant the staging words of that symbol were wrong.
 
-Five still survive. Three of them change nothing at the ports:
+Of the other five, three change nothing at the ports:
 
 - The open-block update stuck on (``open_block`` takes the block of the
   item in stage 2 in every cycle). ``open_block`` is read only when a job is
@@ -622,15 +623,29 @@ Five still survive. Three of them change nothing at the ports:
   word count only for the windows of a block that it traces, never for a
   block pushed with an abort.
 
-Two change the ports but no run reaches them:
+One of the two that change the ports now fails a directed check:
 
 - The Viterbi's ``init_step`` cleared after the first cycle of a block's
   first step, so states 4 to 63 start at metric 0 instead of 48. The bits
   of the first six steps follow from the state after step 6 alone, so the
-  start metrics matter only where the first coded bits of a block, received
-  with full confidence, fit a start in one of those states better than the
-  true start. That needs chosen sign errors at a block start, which no run
-  has yet.
+  start metrics matter only where the first coded bits of a block fit a
+  start in one of those states as well as the true start. In ``fic_crc``
+  the transmitter now inverts four coded bits at the start of the first
+  FIC codeword. The generator finds the path from a start in states 4 to
+  63 that differs in the first decoded bit and rejoins the true path with
+  the fewest kept coded bits against it (start state 20, eight bits within
+  seven steps) and inverts the first four of them. With start metrics of 48
+  the true path wins by 48, and FIB 0 is decoded clean. With start metrics
+  of 0 the two paths tie, and the decoder takes the even predecessor,
+  which is the wrong path because the first bit of that codeword after
+  scrambling is 1. With the mutant FIB 0 came out with ``os_err`` and
+  CRC_FAIL_COUNT read 5 instead of 4, while the case as it was before
+  passed on the mutant. The generator lists the four positions in
+  ``sign_errors.txt`` beside the case, and the model self-check leaves them
+  out of its count.
+
+One still changes the ports without a run that reaches it:
+
 - ``run & act_a`` stuck at 1 in lane B's stall flag. It differs only when
   lane A is not active but holds its next marker, and lane B pauses for 17
   to 31 cycles in mid-burst and then resumes: lane B is then dropped where
@@ -643,6 +658,9 @@ caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), and the
 survivors were the five above. The twelve runs took 54 s in its bench check,
 against 53 s before, and reached 98.8% of lines (1,793 of 1,814) and 98.2%
 of branches (656 of 668).
+These figures predate the sign errors in ``fic_crc``, and the mutants check
+has not been run since. With them the bench check on the RTL passed all
+twelve runs in 44 s, and ``fic_crc`` costs no more cycles than before.
 
 Model self-check
 ----------------
@@ -662,7 +680,8 @@ decoder's own rule (start metrics 0 and 48, the even predecessor on a tie,
 32-bit windows traced from min(32w + 223, I + 5)). Each run passes when
 every clean block of ``expected.hex`` is found, in order, among the decoded
 blocks of its stream, and when each decoded block agrees with its own
-re-encoding on all but 0.2% of its confident soft values. The ideal receiver
+re-encoding on all but 0.2% of its confident soft values, sign errors put
+in on purpose left out. The ideal receiver
 checks the sign of every non-zero field of the DIAG words, and the integer
 receiver checks each word exactly.
 

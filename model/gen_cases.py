@@ -5,6 +5,7 @@ import sys
 
 import numpy as np
 
+import decoder
 import receiver
 import runs
 import standard as std
@@ -108,10 +109,37 @@ def capacity(seed, table=None):
     return run
 
 
+def start_errors(profile, table=None, steps=10):
+    """Coded positions of half the sign differences between the start in state 0 and the nearest
+    path from a start in states 4 to 63 whose decoded bits differ and which rejoins within steps."""
+    keep = profile.mask(table).astype(bool)
+    coded_index = np.cumsum(keep) - 1
+    keep = keep.reshape(-1, 4)[:steps]
+    nearest = None
+    for start_state in range(4, 64):
+        for pattern in range(1 << steps):
+            inputs = [(pattern >> (steps - 1 - step)) & 1 for step in range(steps)]
+            state = start_state
+            differences = []
+            for step, bit in enumerate(inputs):
+                following = (bit << 5) | (state >> 1)
+                if step == 6 and state == 0:
+                    break
+                for branch in range(4):
+                    if keep[step, branch] and decoder.SIGNS[following, state & 1, branch] < 0:
+                        differences.append(4 * step + branch)
+                state = following
+            else:
+                if state == 0 and (nearest is None or len(differences) < len(nearest)):
+                    nearest = differences
+    return sorted(coded_index[nearest[:len(nearest) // 2]])
+
+
 def fic_crc(seed, table=None):
-    """FIBs that pass and fail their CRC in one frame."""
+    """FIBs that pass and fail their CRC in one frame, and chosen sign errors at the start of the first codeword."""
     pattern = lambda frame, index: index not in (1, 5, 6, 11)
     run = Run("fic_crc", seed, [], lanes(seed), pattern, table=table)
+    run.transmitter.fic_errors[(0, 0)] = start_errors(std.FIC_PROFILE, table)
     start(run, fic=True, fast=True)
     frames(run, 1)
     return finish(run)

@@ -53,7 +53,8 @@ def disagreements(soft, bits):
 
 # A decoded block must agree with its own re-encoding on all but this share of its confident soft
 # values. The noise of the cases leaves under 0.1%, and one misplaced puncturing bit in the blocks
-# of one PI gives 0.3% or more.
+# of one PI gives 0.3% or more. Sign errors that a case puts in on purpose (sign_errors.txt) are
+# left out of the count.
 MAX_DISAGREEMENT = 0.002
 
 
@@ -65,6 +66,12 @@ class Replay:
         carriers = np.array(read_hex(folder / "carriers.hex"), dtype=np.int64).reshape(-1, std.CARRIERS)
         self.i = np.array([[signed(int(value) >> 12, 12) for value in block] for block in carriers])
         self.q = np.array([[signed(int(value) & 0xFFF, 12) for value in block] for block in carriers])
+        self.sign_errors = {}
+        if (folder / "sign_errors.txt").exists():
+            for line in (folder / "sign_errors.txt").read_text().splitlines():
+                if line.strip() and not line.startswith("#"):
+                    frame, codeword, *positions = (int(field) for field in line.split())
+                    self.sign_errors[(frame, codeword)] = positions
         self.registers = {}
         self.entries = set()
         self.symbols = []
@@ -200,7 +207,9 @@ class Replay:
                     part = vector[2304 * codeword:2304 * codeword + 2304]
                     fibs = decoder.decode_fic(part, table, integer)
                     recoded = std.encode(np.concatenate(fibs) ^ std.prbs(std.FIC_INFO_BITS), std.FIC_PROFILE, table)
-                    wrong = disagreements(part, recoded)
+                    counted = np.ones(len(part), dtype=bool)
+                    counted[self.sign_errors.get((frame, codeword), [])] = False
+                    wrong = disagreements(part[counted], recoded[counted])
                     for fib in fibs:
                         streams.setdefault("fic", []).append((decoder.words(fib), wrong))
         cifs = {}

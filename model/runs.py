@@ -644,3 +644,10 @@ class Run:
                 for word in block["words"]:
                     out.write(f"{word:08x}\n")
             out.write("e0000000\n")
+        errors = self.transmitter.fic_errors
+        if errors:
+            with open(folder / "sign_errors.txt", "w") as out:
+                out.write(GENERATED.replace("//", "#") + "\n")
+                out.write("# frame codeword coded positions inverted on purpose\n")
+                for (frame, codeword), positions in sorted(errors.items()):
+                    out.write(f"{frame} {codeword} {' '.join(str(int(position)) for position in positions)}\n")

@@ -57,6 +57,7 @@ class Transmitter:
         self.services = services
         self.fib_crc_pattern = fib_crc_pattern or (lambda frame, index: True)
         self.table = table
+        self.fic_errors = {}
         self._fibs = {}
 
     # FIC
@@ -75,7 +76,9 @@ class Transmitter:
     def fic_codeword(self, frame, index):
         fibs = [fib for fib, _ in self.fibs(frame)[3 * index:3 * index + 3]]
         vector = np.concatenate(fibs) ^ std.prbs(std.FIC_INFO_BITS)
-        return std.encode(vector, std.FIC_PROFILE, self.table)
+        coded = std.encode(vector, std.FIC_PROFILE, self.table)
+        coded[np.array(self.fic_errors.get((frame, index), []), dtype=np.int64)] ^= 1
+        return coded
 
     def fic_bits(self, frame):
         return np.concatenate([self.fic_codeword(frame, index) for index in range(4)])
