@@ -652,15 +652,15 @@ One still changes the ports without a run that reaches it:
   the silence rule keeps it. The bench's lane driver cannot pause a burst
   and resume it.
 
-With these checks the sign-off run of lock, design, bench, coverage and
-mutants gave SIGNOFF PARTIAL with all five checks passed. The mutants check
-caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), and the
-survivors were the five above. The twelve runs took 54 s in its bench check,
-against 53 s before, and reached 98.8% of lines (1,793 of 1,814) and 98.2%
-of branches (656 of 668).
-These figures predate the sign errors in ``fic_crc``, and the mutants check
-has not been run since. With them the bench check on the RTL passed all
-twelve runs in 44 s, and ``fic_crc`` costs no more cycles than before.
+Without the sign errors in ``fic_crc`` the sign-off run of lock, design,
+bench, coverage and mutants caught 28 of 30 mutants (93.3%) and 17 of 20 in
+control logic (85%). With them, the sign-off run of commit ``e215bd1`` (lock,
+design, bench, coverage, mutants, gate simulation, power, IR drop and
+record, on the layout of ``runs/clean-signoff.rst``) passed all nine checks.
+Its mutants check caught 29 of 30 (96.7%) and 17 of 20 in control logic
+(85%), and the survivors were the four above that are still listed. The
+twelve runs took 54 s in its bench check and reached 98.8% of lines (1,793
+of 1,814) and 98.2% of branches (656 of 668).
 
 Model self-check
 ----------------

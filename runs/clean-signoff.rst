@@ -55,11 +55,24 @@ The project's own checks after it:
 - floorplan check: every target met, utilization 45.3% by the plan's
   definition, densest 50 um bin 64.5%, five lockup latches.
 
+After the run
+-------------
+
+Commit ``e215bd1`` adds chosen sign errors to the ``fic_crc`` case, for the
+start-metric mutant. Nothing that the layout reads changed, so the checks
+that read the bench ran again in the same clone on the same build::
+
+  signoff run signoff/cdec.toml --only lock,design,bench,coverage,mutants,gatesim,power,ir,record -j 8
+
+All nine passed (SIGNOFF PARTIAL, 9 passed). Mutants rose to 29 of 30
+(96.7%) and stayed at 17 of 20 in control logic; coverage, power (54.0 mW)
+and IR drop (0.20%) did not move, and the bench took 54 s.
+
 What stays open
 ---------------
 
 - clk_core insertion, 3.972 ns against the specification's 3.5 ns at ss
   (``clock-insertion.rst``). It stands in ``signoff/pending`` as the
   project's own item.
-- The twelve bench runs took 49 s together in this run, against the
-  about 40 s that the specification asks.
+- The twelve bench runs took 49 s together in this run, and 54 s after
+  ``e215bd1``, against the about 40 s that the specification asks.
