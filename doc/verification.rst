@@ -76,7 +76,11 @@ valid, the weighting with the stored CSI, the sum of the used lanes and the
 absent, late (its marker 48 or more carriers after the other lane's), stopped
 or in reset: such a lane writes the carrier store for the carriers it
 delivered, is left out of that symbol and the next one, and rejoins two
-symbols later.
+symbols later. A lane whose clock pauses in mid-burst and then goes on stays
+in its symbol, because the model accepts a pause only when it ends at least
+6 core cycles short of the 32-cycle silence limit and the other lane has
+left the symbol at least 6 carriers before it, so that no stall can be
+seen.
 
 The expected data of a block is the transmitted payload, never a decoder's
 output. The cases keep the channel good enough that the decoder must return
@@ -160,10 +164,13 @@ opcode   name        fields
                      the falling edge of the first carrier), [49] lane A
                      sends, [50] lane B sends, [51] do not wait for the burst
                      to end, [52] short symbol, [47:32] signed lane B start
-                     minus lane A start in carriers. Argument 1: [63:32]
-                     lane A block, [31:0] lane B block. Argument 2: [31:16]
-                     and [15:0] the number of carriers after which lane A and
-                     lane B stop (0xFFFF for the whole burst).
+                     minus lane A start in carriers, [15:8] and [7:0] the
+                     number of its own clock periods for which lane A and
+                     lane B pause in mid-burst (0 for none). Argument 1:
+                     [63:32] lane A block, [31:0] lane B block. Argument 2:
+                     [31:16] and [15:0] the number of carriers after which
+                     lane A and lane B stop (0xFFFF for the whole burst),
+                     [63:48] and [47:32] the number after which they pause.
 0x02     WAIT        [31:0] core cycles
 0x03     AXI_WR      [51] accepted only after ``rst_core_n`` rose, [50]
                      accepted while it is low, [49:48] expected BRESP,
@@ -195,13 +202,16 @@ opcode   name        fields
 =======  ==========  ==========================================================
 
 A lane that stops early holds its clock low for the rest of the burst, and
-its data pins carry junk. At the core rate a lane also holds its clock low
-between a whole burst and its next burst or RESET (see Testbench). A short
-symbol (bit 52) is different: each sending
-lane gives only its first N carriers from argument 2, its clock keeps
-running, and the next command starts at once, so the next marker ends the
-burst. A SYMBOL with bit 51 set returns as soon as both bursts have started,
-so a WAIT and a RESET can land in mid-burst, and a SYNC then waits for the
+its data pins carry junk. A lane that pauses holds its clock low for the
+given number of periods once it has written the given number of carriers,
+and then goes on with the rest of its burst. At the core rate a lane also
+holds its clock low between a whole burst and its next burst or RESET (see
+Testbench). A short symbol (bit 52) is different: each sending lane gives
+only its first N carriers from argument 2, its clock keeps running, and the
+next command starts at once, so the next marker ends the burst. A lane with
+0xFFFF sends its whole burst, and its next burst follows it at once. A
+SYMBOL with bit 51 set returns as soon as both bursts have started, so a
+WAIT and a RESET can land in mid-burst, and a SYNC then waits for the
 bursts to end. A DIAG follows a WAIT of 100 core cycles after the burst, so
 that the last staging writes have left the combiner.
 
@@ -326,11 +336,14 @@ estimate of bursts, gaps and register accesses at the core clock.
        lane B stopping at carrier 800 while lane A runs on, a symbol lost to
        an absent and a stopping lane, and lane B stopping at carrier 800
        with lane A 32 carriers ahead at the core rate, so that only the
-       16-entry stall rule keeps lane A's FIFO from overflowing. Staging
-       words after each, the drop counts with the junk after each pause,
-       and SYMBOL_LOST_COUNT (R5).
-     - 100 words
-     - 39,592
+       16-entry stall rule keeps lane A's FIFO from overflowing. Then lane A
+       ends its burst after 300 carriers, and lane B pauses for 24 periods
+       after carrier 312 and goes on. Only the silence rule applies to lane
+       B then, so the symbol is received whole. Staging words after each
+       (after the next symbol for the pause), the drop counts with the junk
+       after each stop, and SYMBOL_LOST_COUNT (R5).
+     - 150 words
+     - 44,884
    * - ``overrun``
      - An EEP 24 kbit/s entry (18 words) behind a one-CU entry 0, which the
        pass has issued whole before each cut. A gap of 1,500 cycles after
@@ -405,7 +418,7 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 1,567,173
+     - 1,572,465
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync, both to a lane reset and to the time-out (case 1),
@@ -439,7 +452,13 @@ until its next burst or a RESET, and then resumes after a random part of a
 period. This is allowed because a lane writes an entry at the rising edge
 after its last carrier and needs its clock again only for the restart
 handshake of a reset, which wakes it. At the real rate the lane clocks never
-pause.
+pause between bursts.
+
+A pause in mid-burst also holds the clock low, from the falling edge after
+the rising edge that writes the last carrier before the pause, and the
+burst goes on with the next carrier at the first rising edge after it. The
+lane interface has no data-valid signal, so a lane whose clock kept running
+would write an entry in every period.
 
 Besides the case files the bench checks on its own:
 
@@ -458,10 +477,11 @@ Besides the case files the bench checks on its own:
 The AXI master offers the address and data channels with a random skew of 0
 to 2 cycles and raises ``bready`` and ``rready`` 0 to 3 cycles late. The
 watchdog budget is taken from the schedule (every wait and time-out, 6,544
-cycles a whole burst, 400 a short one or a bus access, 2,000 a DIAG, plus
-50,000). Each handshake times out after 1,000 ``clk_cfg`` cycles and a DIAG
-after 100 polls. Every run prints ``FIGURE cycles N`` before its verdict,
-and each failure names the schedule command. After a mismatch the bench
+cycles a whole burst, 400 a short one or a bus access, two for each period
+of a pause, 2,000 a DIAG, plus 50,000). Each handshake times out after
+1,000 ``clk_cfg`` cycles and a DIAG after 100 polls. Every run prints
+``FIGURE cycles N`` before its verdict, and each failure names the schedule
+command. After a mismatch the bench
 looks up to 4 blocks ahead in the stream and reports the skipped ones as
 missing.
 
@@ -537,6 +557,13 @@ inside one time step, which the gate-level runs were not checked against.
 The rest of the time is the design itself, so the runs would have to get
 shorter, and each of them holds a scenario or a figure that the
 specification fixes.
+
+The pause case in ``lane_faults`` adds 5,222 core cycles to that run (5,292
+by the model's estimate) and 10.7% to its instruction count under callgrind,
+about 0.2 s. The sign-off bench check gave 41 s for the twelve runs just
+before it and 45 s to 47 s in three checks after it, with ``lane_faults`` at
+1.6 s before and 1.6 s to 2.0 s after, so the load of the machine moved
+the sum more than the case did.
 
 Coverage and mutants
 --------------------
@@ -623,7 +650,7 @@ Of the other five, three change nothing at the ports:
   word count only for the windows of a block that it traces, never for a
   block pushed with an abort.
 
-One of the two that change the ports now fails a directed check:
+Both that change the ports now fail a directed check:
 
 - The Viterbi's ``init_step`` cleared after the first cycle of a block's
   first step, so states 4 to 63 start at metric 0 instead of 48. The bits
@@ -643,14 +670,23 @@ One of the two that change the ports now fails a directed check:
   passed on the mutant. The generator lists the four positions in
   ``sign_errors.txt`` beside the case, and the model self-check leaves them
   out of its count.
-
-One still changes the ports without a run that reaches it:
-
-- ``run & act_a`` stuck at 1 in lane B's stall flag. It differs only when
-  lane A is not active but holds its next marker, and lane B pauses for 17
-  to 31 cycles in mid-burst and then resumes: lane B is then dropped where
-  the silence rule keeps it. The bench's lane driver cannot pause a burst
-  and resume it.
+- ``run & act_a`` stuck at 1 in lane B's stall flag, so that lane B can be
+  dropped for a stall while lane A is not in the symbol. The lane driver can
+  now pause a burst and resume it. In ``lane_faults`` lane A ends a burst
+  after 300 carriers, leaves the symbol at its next marker and stops 40
+  carriers into that next burst, short of the 48 that would end the
+  symbol. Lane B sends its whole burst with a pause of 24 periods after
+  carrier 312, while lane A's FIFO gains 16 entries behind the waiting
+  marker. Only the 32-cycle silence rule applies to lane B, so it stays in
+  the symbol, which is received whole, and lane B alone is summed in the
+  next symbol, whose staging words are read. The mutant was made by hand in
+  a copy of the RTL and failed ``lane_faults``: lane B was dropped during
+  the pause, all ten staging words read 0, LANE_B_DROP_COUNT read 4,868
+  instead of 3,644 (the 1,224 carriers after the pause) and
+  SYMBOL_LOST_COUNT 4 instead of 2. The RTL passed all twelve runs. With
+  pauses of 18 to 32 periods the mutant failed and the RTL passed, with 17
+  or fewer the mutant passed as well, and with 34 the RTL failed too,
+  because the silence rule then drops lane B.
 
 Without the sign errors in ``fic_crc`` the sign-off run of lock, design,
 bench, coverage and mutants caught 28 of 30 mutants (93.3%) and 17 of 20 in
@@ -658,7 +694,8 @@ control logic (85%). With them, the sign-off run of commit ``e215bd1`` (lock,
 design, bench, coverage, mutants, gate simulation, power, IR drop and
 record, on the layout of ``runs/clean-signoff.rst``) passed all nine checks.
 Its mutants check caught 29 of 30 (96.7%) and 17 of 20 in control logic
-(85%), and the survivors were the four above that are still listed. The
+(85%), and the survivors were the three above that change nothing at the
+ports and the stall flag mutant, which that bench did not reach. The
 twelve runs took 54 s in its bench check and reached 98.8% of lines (1,793
 of 1,814) and 98.2% of branches (656 of 668).
 

@@ -194,7 +194,7 @@ def staging_pairs(seed, table=None):
 
 
 def lane_faults(seed, table=None):
-    """Bursts 32 carriers apart in both orders, a lane absent, a lane stopping, a late lane discarded."""
+    """Bursts 32 carriers apart in both orders, a lane absent, a lane stopping, a late lane discarded, a lane pausing."""
     run = Run("lane_faults", seed, [], lanes(seed), table=table)
     start(run, fic=False, fast=True)
     sample = [16, 24, 41, 92, 142, 155, 175, 196, 258, 307]
@@ -218,6 +218,12 @@ def lane_faults(seed, table=None):
     # dropped by the 16-entry stall rule, well before the 32-cycle silence.
     run.symbol(offset=32, stop=(runs.WHOLE, 800), diag=sample)
     run.symbol(diag=sample)
+    # Lane A ends its burst after 300 carriers, so it has left the symbol and holds its next marker
+    # when lane B pauses for 24 cycles and goes on. Lane B stays in the symbol, which is received
+    # whole, because only the 32-cycle silence rule applies to it. Lane A stops 40 carriers into
+    # its next burst, short of the 48 that would end lane B's symbol.
+    run.symbol(new=True, short=(300, runs.WHOLE), pause=(None, (312, 24)))
+    run.symbol(new=True, stop=(40, runs.WHOLE), diag=sample)
     run.sync_lanes()
     run.axi_read(runs.LANE_A_DROP_COUNT, run.counts["drop"][0], 0xFFFF, comment="lane A drops")
     run.axi_read(runs.LANE_B_DROP_COUNT, run.counts["drop"][1], 0xFFFF, comment="lane B drops")

@@ -56,6 +56,12 @@ IDLE_GAP = 40
 DECODE_MARGIN = 400
 CARRIER_SPACING = {False: 2, True: 1}
 
+# LANE SILENCE
+SILENT_CYCLES = 32      # core cycles without an entry that drop a lane from its symbol
+# A pause must clear the silence limit by this much, and the other lane must have left the
+# symbol this many carriers before it.
+PAUSE_GUARD = 6
+
 # FRAME SYNC TIME-OUT
 SYMBOL_LIMIT = 153600   # core cycles without a symbol start, within a frame
 NULL_LIMIT = 307200     # the same after the start of symbol 76
@@ -342,19 +348,23 @@ class Run:
 
     def symbol(self, new=None, lanes=(True, True), offset=0, stop=(WHOLE, WHOLE), gap=None, cut=False,
                diag=None, nowait=False, after=None, late=(False, False), dropped=(None, None),
-               reset_during=(False, False), short=None, whole=False, missed=False, done=()):
+               reset_during=(False, False), short=None, whole=False, missed=False, done=(),
+               pause=(None, None)):
         """Send the next symbol of the transmission. after(run) runs between the burst and the gap.
 
         late: the lane's burst comes so late that the core discards all of it.
         dropped: the core drops the lane at about this carrier (a lane reset), whatever the bench sends.
         reset_during: the lane's reset is asserted in this symbol, so the lane is not usable at its end.
-        short: each lane sends only this many carriers and the next symbol follows at once.
+        short: each lane sends only this many carriers and the next symbol follows at once. A pair
+        gives each lane its own count, WHOLE for a lane that sends its whole burst.
         whole: never short, even without decode work (the symbol before a late lane's).
         missed: the symbol reaches neither lane, so no marker and no carrier arrive for it.
         cut: "omitted" when the pass is cut before the decoder sends a word of its frames, "started"
         when a frame has words on the stream and ends with a filler word.
         done: entries whose values in this symbol the pass has all issued before the cut, which
         therefore keep their history clean.
+        pause: (carriers, periods) for a lane whose clock stops for that many of its periods after
+        that many carriers, after which the burst goes on. The combiner keeps such a lane.
         """
         if missed:
             self.advance()
@@ -364,7 +374,7 @@ class Run:
         if short is None and auto and not whole:
             short = SHORT if self.plan() == "short" else None
         if short is not None:
-            stop = (short, short)
+            stop = short if isinstance(short, tuple) else (short, short)
         frame, number = self.frame, self.symbol_number
         phase_reference = number == 1
 
@@ -390,20 +400,27 @@ class Run:
                 self.last_samples[lane] = (i, q)
         block_a, block_b = self.last_blocks
 
-        # Back-to-back short bursts at the core rate fill the lane FIFOs, so they go at the real rate.
-        self.set_rate(self.burst_fast and short is None)
+        # Back-to-back short bursts at the core rate fill the lane FIFOs, so they go at the real
+        # rate, unless one lane sends its whole burst.
+        self.set_rate(self.burst_fast and (short is None or WHOLE in stop))
+        self.check_pause(pause, lanes, stop, late)
         if self.open_short is not None and self.cycles - self.short_cycles > (std.CARRIERS - SHORT) * CARRIER_SPACING[False] // 2:
             raise ValueError(f"{self.name} {frame}/{number}: the short symbol before may be received whole")
         self.open_short = None
 
         header = (SYMBOL << 56) | (int(phase_reference) << 48) | (int(lanes[0]) << 49) | (int(lanes[1]) << 50)
         header |= (int(nowait) << 51) | (int(short is not None) << 52) | ((offset & 0xFFFF) << 32)
-        carriers = std.CARRIERS if short is None else short + 1
+        carriers = std.CARRIERS if short is None else max(std.CARRIERS if count == WHOLE else count + 1 for count in stop)
+        carriers += sum(hold[1] for hold in pause if hold is not None)
         burst = (carriers + abs(offset)) * CARRIER_SPACING[self.fast] + 30
+        pause_words = [(0, 0) if hold is None else hold for hold in pause]
+        header |= (pause_words[0][1] << 8) | pause_words[1][1]
         self.last_start = self.cycles
         self.last_number = number
-        self.command([header, (block_a << 32) | block_b, (stop[0] << 16) | stop[1]],
-                     f"{label} {'new' if new else 'repeat'}{' short' if short is not None else ''}", burst)
+        stops = (pause_words[0][0] << 48) | (pause_words[1][0] << 32) | (stop[0] << 16) | stop[1]
+        self.command([header, (block_a << 32) | block_b, stops],
+                     f"{label} {'new' if new else 'repeat'}{' short' if short is not None else ''}"
+                     f"{' pause' if any(pause) else ''}", burst)
 
         # RECEIVER
         delivered = [stop[lane] if dropped[lane] is None else min(dropped[lane], stop[lane]) for lane in range(2)]
@@ -440,6 +457,21 @@ class Run:
         if gap:
             self.wait(gap)
         self.advance()
+
+    def check_pause(self, pause, lanes, stop, late):
+        """A paused lane stays in its symbol only while it is silent for fewer than SILENT_CYCLES and
+        the other lane is not in the symbol to gain 16 entries meanwhile."""
+        for lane, hold in enumerate(pause):
+            if hold is None:
+                continue
+            carriers, periods = hold
+            other = 1 - lane
+            if not 0 < carriers < min(stop[lane], std.CARRIERS) or not 0 < periods < 256:
+                raise ValueError(f"{self.name}: pause {hold} of lane {'AB'[lane]} lies outside its burst")
+            if (periods + 1) * CARRIER_SPACING[self.fast] > SILENT_CYCLES - PAUSE_GUARD:
+                raise ValueError(f"{self.name}: a pause of {periods} periods comes too close to the silence limit")
+            if lanes[other] and not late[other] and stop[other] + 1 + PAUSE_GUARD > carriers:
+                raise ValueError(f"{self.name}: lane {'AB'[other]} is still in the symbol at the pause")
 
     def advance(self):
         self.symbol_number += 1

@@ -857,7 +857,8 @@ module cdec_tb;
     while (position < SCHEDULE_WORDS) begin
       command = schedule_mem[position];
       case (command[63:56])
-        OP_SYMBOL: budget += command[52] ? 400 : 2 * CARRIERS * 2 + 400;
+        OP_SYMBOL: budget += (command[52] ? 400 : 2 * CARRIERS * 2 + 400) +
+                             2 * (command[15:8] + command[7:0]);
         OP_WAIT: budget += command[31:0];
         OP_AXI_WRITE, OP_AXI_READ: budget += 400;
         OP_RESET: budget += command[31:0] + 100;
@@ -894,7 +895,7 @@ module cdec_tb;
   // short bursts, whose idle carriers fall inside the broken burst and are counted.
   localparam int REQUESTS = 16;
 
-  logic [71:0] lane_requests [2][REQUESTS];  // {delay, short, stop, reference, present, block}
+  logic [95:0] lane_requests [2][REQUESTS];  // {pause, pause carriers, delay, short, stop, reference, present, block}
   int unsigned requests_posted [2];
   int unsigned requests_done [2];
   bit chain_open;                             // short bursts posted and not yet waited for
@@ -907,14 +908,16 @@ module cdec_tb;
     chain_open = 0;
   end
 
-  function automatic logic [71:0] lane_request(input int unsigned block, input bit present,
+  function automatic logic [95:0] lane_request(input int unsigned block, input bit present,
                                                input bit reference, input logic [15:0] stop,
-                                               input bit short, input int unsigned delay);
-    return {delay[15:0], 3'b0, short, stop, 2'b0, reference, present, block};
+                                               input bit short, input int unsigned delay,
+                                               input logic [15:0] pause_carriers,
+                                               input logic [7:0] pause_length);
+    return {pause_length, pause_carriers, delay[15:0], 3'b0, short, stop, 2'b0, reference, present, block};
   endfunction
 
   task automatic lane_worker(input int lane);
-    logic [71:0] request;
+    logic [95:0] request;
 
     forever begin
       if (requests_done[lane] == requests_posted[lane]) begin
@@ -932,12 +935,14 @@ module cdec_tb;
       if (lane == 0) begin
         lane_a.wake();
         repeat (request[71:56]) @(posedge clk_fa);
-        lane_a.burst(request[31:0], request[32], request[33], request[51:36], request[52]);
+        lane_a.burst(request[31:0], request[32], request[33], request[51:36], request[52],
+                     request[87:72], request[95:88]);
       end
       else begin
         lane_b.wake();
         repeat (request[71:56]) @(posedge clk_fb);
-        lane_b.burst(request[31:0], request[32], request[33], request[51:36], request[52]);
+        lane_b.burst(request[31:0], request[32], request[33], request[51:36], request[52],
+                     request[87:72], request[95:88]);
       end
       requests_done[lane]++;
       -> request_done;
@@ -973,10 +978,10 @@ module cdec_tb;
     end
     lane_requests[0][requests_posted[0] % REQUESTS] =
       lane_request(blocks[63:32], command[49], command[48], stops[31:16], command[52],
-                   (offset < 0) ? -offset : 0);
+                   (offset < 0) ? -offset : 0, stops[63:48], command[15:8]);
     lane_requests[1][requests_posted[1] % REQUESTS] =
       lane_request(blocks[31:0], command[50], command[48], stops[15:0], command[52],
-                   (offset > 0) ? offset : 0);
+                   (offset > 0) ? offset : 0, stops[47:32], command[7:0]);
     requests_posted[0]++;
     requests_posted[1]++;
     -> request_posted;

@@ -24,6 +24,8 @@ module cdec_tb_lane #(
   bit          whole;             // the last burst had all its carriers
   bit          resting;           // clock paused between bursts
   int unsigned count;             // carriers of the burst
+  int unsigned pause_after;       // carriers written before a pause in mid-burst
+  int unsigned pause_periods;     // clock periods of that pause, 0 for none
   int unsigned carrier;           // carrier whose I is on the pins
   int unsigned bursts_finished;
   event burst_finished;
@@ -42,6 +44,8 @@ module cdec_tb_lane #(
     whole = 0;
     resting = 0;
     count = 0;
+    pause_after = 0;
+    pause_periods = 0;
     carrier = 0;
     bursts_finished = 0;
     core_rate = 0;
@@ -120,6 +124,11 @@ module cdec_tb_lane #(
           end
         end
         #(period_ns * (0.75 - DUTY));
+        // A pause holds the clock low after the rising edge that writes the last carrier before
+        // it, as a stop does. The burst then goes on with the next carrier.
+        if (sending && pause_periods != 0 && carrier == pause_after + 1) begin
+          #(period_ns * pause_periods);
+        end
       end
       else if (holding) begin
         // A lane that stops early still gives the rising edge that writes its last carrier,
@@ -148,7 +157,8 @@ module cdec_tb_lane #(
   // A short burst ends with its carriers and the clock running, and the next marker ends
   // it in the lane.
   task automatic burst(input int unsigned block, input bit present, input bit pref,
-                       input int unsigned stop_after, input bit short);
+                       input int unsigned stop_after, input bit short,
+                       input int unsigned pause_carriers, input int unsigned pause_length);
     int unsigned target;
     int unsigned length;
 
@@ -161,6 +171,8 @@ module cdec_tb_lane #(
     whole = (count == CARRIERS) && !short;
     reference = pref;
     hold_after = (count < CARRIERS) && !short;
+    pause_after = pause_carriers;
+    pause_periods = pause_length;
     index = block * CARRIERS;
     target = bursts_finished + 1;
     pending = 1;
