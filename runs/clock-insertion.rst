@@ -62,12 +62,73 @@ with each copy placed at its registers' centre, made the top of the tree
 deeper still: the builder then took each copy as a leaf of its top tree,
 ten levels down.
 
+Hand-built trees and gate copies at the registers
+-------------------------------------------------
+
+We then built the clk_core tree ourselves on the stitched placement of
+commit ``98dd378``, with the other clocks left to the builder as in the
+flow. Every figure below comes from that placement with placement
+parasitics and 4 threads. The builder rows give its own figure, and the
+hand-built rows the latest arrival in the timing report at ss_100C_1v60.
+
+================================================ ============ ======== =======
+Tree                                             Insertion    Skew     Gates
+                                                 (ns)         (ps)     added
+================================================ ============ ======== =======
+hand-built, bottom up: leaves of 32 sinks,       3.44 to 5.54 2,093    89
+gates copied per 8 leaves, levels of 6
+hand-built, top down: 3 loads at the root, 4     2.94 to 5.37 2,429    82
+below, leaves of 40 sinks
+builder over gate copies of 40 sinks in 200 um   3.35 to 3.66 318      415
+builder over gate copies of 16 sinks in 140 um   3.18 to 3.54 358      636
+the same with the clock mux on its pin           3.46 to 3.70 246      636
+builder over gate copies of 8 sinks in 100 um    3.19 to 3.49 303      971
+================================================ ============ ======== =======
+
+The hand-built trees were far worse, and their paths show why. At ss a
+``clkbuf_16`` costs about 0.28 ns with no load, 1.25 ns for each pF that it
+drives and half of any input slew above 0.23 ns, and the placement
+estimate prices a clock wire at about 0.2 fF/um. Wire resistance hardly
+counts, so every net of the upper levels, which spans hundreds of microns
+between its loads, pays for all of its own wire. These lines are from the
+bottom-up tree:
+
+.. code-block:: text
+
+   Fanout   Cap    Slew   Delay   Time
+        1  0.128  0.581  0.708  0.969  u_mux_core.u_mux/X (mux2_4)
+        3  0.388  0.591  0.907  1.875  core_tree_801/X (clkbuf_16)
+        4  0.303  0.468  0.831  2.706  core_tree_798/X (clkbuf_16)
+        4  0.137  0.232  0.570  3.276  core_tree_790/X (clkbuf_16)
+        6  0.141  0.235  0.456  3.732  core_tree_761/X (clkbuf_16)
+
+A clock gate is a weaker driver still. An ``sdlclkp_4`` with 0.088 pF took
+0.61 ns, so a gate must drive its registers or one buffer, never a branch.
+
+Copies of each gate at its registers remove the trees below the gates,
+which were 0.92 ns of the flow's latest path, and the builder then spends
+that time again reaching the 400 to 1,000 copies. Its best figure, 3.49 ns,
+would still miss 3.5 ns once routed, because routing added up to 0.1 ns to
+every tree so far. It would also put 971 more clock gates on the enable
+nets. We did not take any of these trees into the flow.
+
+The floorplan sets the floor. The farthest clock pin, the SRAM of the
+north-west corner, lies 2,475 um from the clock mux at the mouth of the
+central channel, and 1,936 of the 6,857 clock pins lie more than 1,500 um
+away. Reaching them needs about five levels of 0.35 to 0.5 ns, after 0.58
+ns in the port buffer and the mux and about 0.4 ns in the last gate or
+buffer. We estimate 3.2 to 3.4 ns for the latest register with the best tree
+in this outline at ss with maximum RC, before routing, against the
+builder's 3.49 ns with gate copies and 3.90 ns without.
+
 What would close it
 -------------------
 
-A hand-built top of the tree with fewer and wider levels (a trunk from the
-central channel and one branch driver per macro channel), with the clock
-gates cloned per region under it, so that each gated branch needs one or
-two levels. This was not tried, because it needs its own placement of the
-tree cells and a new hold and skew balance, which did not fit this pass.
-The miss stays in ``signoff/pending`` as the project's own item.
+Three different approaches have now missed the target: the builder's
+settings, copies of the clock gates (the builder's, our regional ones and
+ours at the registers) and trees built by hand. The best of them comes
+within 0.1 ns of the limit on placement parasitics, and the estimate above
+leaves at most 0.3 ns for routing even with an ideal tree. Closing with
+margin needs a clock entry nearer the middle of the die or a smaller
+outline, and the floorplan fixes both. The miss stays in
+``signoff/pending`` with the flow's tree, 3.972 ns on the final block.
