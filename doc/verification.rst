@@ -565,6 +565,22 @@ before it and 45 s to 47 s in three checks after it, with ``lane_faults`` at
 1.6 s before and 1.6 s to 2.0 s after, so the load of the machine moved
 the sum more than the case did.
 
+The sign-off bench check runs the twelve runs side by side and sums their
+times, so the figure depends on what else the machine is doing. In the
+whole sign-off runs the other checks run beside it, and it read 45 s to
+54 s. On the bench of commit ``ba222e3`` we ran only the design and bench
+checks, five times one after another on an otherwise idle machine:
+
+======== ======== ======== ======== ======== ========
+Check    1        2        3        4        5
+======== ======== ======== ======== ======== ========
+Sum (s)  49.5     30.4     39.0     38.2     32.2
+======== ======== ======== ======== ======== ========
+
+The median is 38.2 s, under the about 40 s that the specification asks.
+The first check came right after a whole run of the mutants and gate
+simulation checks had ended. We did not find why it took longer.
+
 Coverage and mutants
 --------------------
 
@@ -698,6 +714,14 @@ Its mutants check caught 29 of 30 (96.7%) and 17 of 20 in control logic
 ports and the stall flag mutant, which that bench did not reach. The
 twelve runs took 54 s in its bench check and reached 98.8% of lines (1,793
 of 1,814) and 98.2% of branches (656 of 668).
+
+With the pause case, the sign-off run of commit ``ba222e3`` (lock, design,
+bench, coverage, mutants and gate simulation, on the same layout) passed
+all six checks. Its mutants check caught 29 of 30 (96.7%) and 18 of 20 in
+control logic (90%). The survivors were the open-block update, the compare
+with CU 47 and the depuncturer's word count, three of the five that change
+nothing at the ports. Coverage stayed at 98.8% of lines and 98.2% of
+branches.
 
 Model self-check
 ----------------

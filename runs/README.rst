@@ -74,8 +74,9 @@ Records:
   verdict and what stays open.
 - ``slew-eco.rst``: the net-by-net slew repair of the ECO, which closed
   the last 10 slew pins, and the whole run of its layout.
-- ``clock-insertion.rst``: tree-builder settings tried on the final
-  placement for the clk_core insertion, and why none reaches 3.5 ns.
+- ``clock-insertion.rst``: tree-builder settings, copies of the clock
+  gates and trees built by hand, tried on the final placement for the
+  clk_core insertion, and why none reaches 3.5 ns.
 - ``clean-signoff.rst``: ``make signoff`` from a clean checkout of the
   final commit, its verdict and what stays open.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.

@@ -68,11 +68,30 @@ All nine passed (SIGNOFF PARTIAL, 9 passed). Mutants rose to 29 of 30
 (96.7%) and stayed at 17 of 20 in control logic; coverage, power (54.0 mW)
 and IR drop (0.20%) did not move, and the bench took 54 s.
 
+Commit ``ba222e3`` adds a lane pause in mid-burst to ``lane_faults``, for
+the stall-flag mutant. The checks that read it ran again in the same clone::
+
+  signoff run signoff/cdec.toml --only lock,design,bench,coverage,mutants,gatesim -j 8
+
+All six passed (SIGNOFF PARTIAL, 6 passed). Mutants rose to 18 of 20 in
+control logic (90%) and stayed at 29 of 30 (96.7%), coverage stayed at
+98.8% of lines and 98.2% of branches, and gate simulation passed all 24
+runs. The bench check read 46 s with the other checks beside it, and a
+median of 38.2 s in five checks of design and bench alone on the idle
+machine (``doc/verification.rst``).
+
+``make views THREADS=8`` then built the hand-off views in the same clone at
+commit ``5fce4e7`` from this layout: the GDS, the LEF abstract, the routed
+netlist and DEF, the constraints, and the SPEF and Liberty view at each of
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each corner in a session of
+its own. The clock-to-output of ``os_valid`` reads 5.09, 2.71 and 1.78 ns
+in the three views at the smallest load, so no view took another
+corner's delays.
+
 What stays open
 ---------------
 
 - clk_core insertion, 3.972 ns against the specification's 3.5 ns at ss
-  (``clock-insertion.rst``). It stands in ``signoff/pending`` as the
-  project's own item.
-- The twelve bench runs took 49 s together in this run, and 54 s after
-  ``e215bd1``, against the about 40 s that the specification asks.
+  (``clock-insertion.rst``). Three different approaches missed it, so it
+  stays in ``signoff/pending`` with this figure as the project's own item,
+  and the block is not signed off. Hand-off goes on from this layout.
