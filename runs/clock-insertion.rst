@@ -112,23 +112,48 @@ would still miss 3.5 ns once routed, because routing added up to 0.1 ns to
 every tree so far. It would also put 971 more clock gates on the enable
 nets. We did not take any of these trees into the flow.
 
+An inverter stage at ss costs far less than a buffer with no load (0.10
+against 0.26 ns for ``clkinv_16`` and ``clkbuf_16`` in the kit's tables),
+so we last built trees of inverters over the gate copies of 16 sinks: an
+even number of inverter levels, each level splitting its loads into groups
+of equal count by median cuts, with a driver at each group's centre. For
+these rows we used the project's own clock measure (the midpoint of the
+early and late arrival at every register and macro clock pin, from the
+port) with global-route estimates, the way the clock report reads a placed
+stage. The flow's tree reads 3.48 to 3.85 ns there, and 3.61 to 3.97 ns
+once routed.
+
+================================================ ============ ======== =======
+Inverter tree (levels below the mux)             Insertion    Skew     Inverters
+                                                 (ns)         (ps)
+================================================ ============ ======== =======
+6, four loads a level                            2.68 to 3.49 809      482
+6, two and three loads at the top                2.73 to 3.58 855      406
+6, a lighter first inverter, two loads at the    2.70 to 3.52 819      463
+top, five levels of splits
+================================================ ============ ======== =======
+
+Every stage of these trees still cost 0.38 to 0.52 ns, because each net of
+the upper levels carries 0.2 to 0.45 pF of wire and inverter pins, and a
+tree with lighter nets needs more stages. The best is 0.36 ns earlier than
+the flow's tree at the same stage. With the rise that routing gave the
+flow's tree, it would read about 3.6 ns routed, and its skew would first
+have to be balanced down from 0.81 ns.
+
 The floorplan sets the floor. The farthest clock pin, the SRAM of the
 north-west corner, lies 2,475 um from the clock mux at the mouth of the
 central channel, and 1,936 of the 6,857 clock pins lie more than 1,500 um
-away. Reaching them needs about five levels of 0.35 to 0.5 ns, after 0.58
-ns in the port buffer and the mux and about 0.4 ns in the last gate or
-buffer. We estimate 3.2 to 3.4 ns for the latest register with the best tree
-in this outline at ss with maximum RC, before routing, against the
-builder's 3.49 ns with gate copies and 3.90 ns without.
+away. Whatever the cells, about six stages of 0.4 to 0.5 ns lie between
+the mux and the registers, after 0.6 ns in the port buffer and the mux.
 
 What would close it
 -------------------
 
 Three different approaches have now missed the target: the builder's
 settings, copies of the clock gates (the builder's, our regional ones and
-ours at the registers) and trees built by hand. The best of them comes
-within 0.1 ns of the limit on placement parasitics, and the estimate above
-leaves at most 0.3 ns for routing even with an ideal tree. Closing with
-margin needs a clock entry nearer the middle of the die or a smaller
-outline, and the floorplan fixes both. The miss stays in
+ours at the registers) and trees built by hand, of buffers and of
+inverters. The best of them would read about 3.6 ns once routed, and needs
+600 to 1,000 more clock gates. Closing with margin needs a clock entry
+nearer the middle of the die or a smaller outline, and the floorplan fixes
+both. The miss stays in
 ``signoff/pending`` with the flow's tree, 3.972 ns on the final block.
