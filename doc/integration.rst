@@ -87,7 +87,8 @@ report, which the hand-off includes.
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout. Figures that rest on
+The Makefile builds every view from a clean checkout, and ``make views``
+puts them in ``build/flow/views``. Figures that rest on
 the macros' typical-only model are estimates and are marked so.
 
 .. list-table::
@@ -103,14 +104,17 @@ the macros' typical-only model are estimates and are marked so.
      - the abstract: outline, pins in the south-edge order, obstructions on
        met1 to met4, and the met5 straps as power pins
    * - Liberty
-     - timing views at ss_100C_1v60 and ff_n40C_1v95, each written in a
-       run of its own, with the port budgets above as the block's timing
+     - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+       written in a run of its own, with the port budgets above as the
+       block's timing
    * - netlist
      - the routed netlist with the scan chains stitched
    * - SPEF
-     - extracted parasitics of the routed block
+     - extracted parasitics of the routed block, with the maximum, nominal
+       and minimum RC rules for the three corners
    * - SDC
-     - one set per mode, ``func`` and ``shift``
+     - one set per mode, ``cdec_func.sdc`` and ``cdec_shift.sdc``, and
+       ``cdec.sdc``, the ``func`` set as the timer writes it back
    * - capture-skew report
      - see below
    * - power report

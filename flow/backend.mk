@@ -78,11 +78,11 @@ $(VIEWS)/cdec_views.sdc: constraints/cdec_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/done: $(FINISH)/cdec.gds $(VIEWS)/cdec_views.sdc flow/views.tcl
+$(VIEWS)/done: $(FINISH)/cdec.gds $(VIEWS)/cdec_views.sdc flow/views.tcl constraints/cdec_func.sdc constraints/cdec_shift.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(run_backend) flow/views.tcl > $(VIEWS)/log_$$corner.txt 2>&1 || { tail -20 $(VIEWS)/log_$$corner.txt; exit 1; }; \
 	done
-	cp $(FINISH)/cdec.gds $(FINISH)/cdec.v $(FINISH)/cdec.def $(VIEWS)/
+	cp $(FINISH)/cdec.gds $(FINISH)/cdec.v $(FINISH)/cdec.def constraints/cdec_func.sdc constraints/cdec_shift.sdc $(VIEWS)/
 	ls $(VIEWS)
 	touch $@
 
