@@ -32,6 +32,7 @@ same, third run, ECO limits step      sign-off     +0.211   0.000    +0.024   2,
 ``final-signoff``, whole run          sign-off     +0.436   0.000    +0.013   1,673 trk  0     560,616
 ``slew-eco``, whole run               sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
 ``clean-signoff``, clean make signoff sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
+same, at ``a60d205``                  sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
@@ -78,7 +79,8 @@ Records:
   gates and trees built by hand, tried on the final placement for the
   clk_core insertion, and why none reaches 3.5 ns.
 - ``clean-signoff.rst``: ``make signoff`` from a clean checkout of the
-  final commit, its verdict and what stays open.
+  final layout (commits ``98dd378`` and ``a60d205``), its verdict, the
+  bench checks and hand-off views in between, and what stays open.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
 - ``signoff.csv``: the main figures that the sign-off's record check
   compares with, written by ``signoff run signoff/cdec.toml --record``
@@ -106,8 +108,9 @@ database with the GDS 25 to 40 s. Each corner's hand-off views take about
 25 s. The whole sign-off run took 41 min, 16 of them in DRC, while the
 flow ran beside it; the last ones took about 50 min, the register
 comparison and DRC the longest at about 40 min each. ``make signoff`` from
-a clean checkout (``clean-signoff``) took 47 min: 11 min to the GDS, 34 min
-for the sign-off command, in which DRC ran 33 min, and 2 min for the
-project's checks. ``.ci/run`` took
-10.5 min from a clean clone (commit ``80c23da``), 7 of them in the
-mutants.
+a clean checkout (``clean-signoff``, commit ``98dd378``) took 47 min: 11
+min to the GDS, 34 min for the sign-off command, in which DRC ran 33 min,
+and 2 min for the project's checks. The one of commit ``a60d205`` took 50
+min. ``.ci/run`` took 8.4 min from a clean clone (commit ``09e0b6b``),
+with one 4-thread layout job beside it, and 10.5 min earlier (``80c23da``),
+7 of them in the mutants.

@@ -1,12 +1,14 @@
 Whole sign-off from a clean checkout
 ====================================
 
-``make signoff THREADS=8`` ran in a fresh clone of commit ``98dd378``
-with an empty build folder. It rebuilt the block from the RTL to the GDS,
-ran ``signoff run signoff/cdec.toml -j 8`` with every check in both modes
-at the three corners, and then the project's own clock, capture-skew, scan
-and floorplan checks. The layout is the same, byte for byte in its DEF, as
-the one of ``slew-eco.rst``. The verdict was::
+``make signoff THREADS=8`` ran in a fresh clone of commit ``a60d205``
+with an empty build folder, beside the shared lock so that the lock check
+applies. It rebuilt the block from the RTL to the GDS, ran
+``signoff run signoff/cdec.toml -j 8`` with every check in both modes at
+the three corners, and then the project's own clock, capture-skew, scan
+and floorplan checks. It took 50 min. The DEF is the same, byte for byte,
+as that of the earlier whole run of commit ``98dd378`` below and of
+``slew-eco.rst``, so the layout has not changed since. The verdict was::
 
   SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -32,12 +34,14 @@ Synthesized cells                  34,377             68,000 ceiling
 Placed cells (no fill, decap, tap) 46,358             about 34,000 estimate
 Wire length                        2,550 mm           none
 Coverage, lines / branches         98.8% / 98.2%      90% / 90%
-Mutants, all / control             28/30 / 17/20      85% / 70%
-Bench, sum of the twelve runs      49 s               about 40 s
+Mutants, all / control             29/30 / 18/20      85% / 70%
+Bench, sum of the twelve runs      48 s (38.2 s idle) about 40 s
 ================================== ================== =====================
 
-The mutant survivors are the five that ``doc/verification.rst`` lists with
-their reasons.
+The mutant survivors are three of the five that ``doc/verification.rst``
+lists as changing nothing at the ports. The bench check sums the twelve
+runs while the other checks run beside it. Alone on the idle machine it
+gave a median of 38.2 s over five checks (``doc/verification.rst``).
 
 The project's own checks after it:
 
@@ -55,11 +59,13 @@ The project's own checks after it:
 - floorplan check: every target met, utilization 45.3% by the plan's
   definition, densest 50 um bin 64.5%, five lockup latches.
 
-After the run
--------------
+Earlier runs of the same layout
+-------------------------------
 
-Commit ``e215bd1`` adds chosen sign errors to the ``fic_crc`` case, for the
-start-metric mutant. Nothing that the layout reads changed, so the checks
+The whole run of commit ``98dd378`` gave the same verdict and the same
+figures, with 28 of 30 mutants and 17 of 20 in control logic and 49 s for
+the bench. Commit ``e215bd1`` adds chosen sign errors to the ``fic_crc``
+case, for the start-metric mutant. Nothing that the layout reads changed, so the checks
 that read the bench ran again in the same clone on the same build::
 
   signoff run signoff/cdec.toml --only lock,design,bench,coverage,mutants,gatesim,power,ir,record -j 8
@@ -80,8 +86,9 @@ runs. The bench check read 46 s with the other checks beside it, and a
 median of 38.2 s in five checks of design and bench alone on the idle
 machine (``doc/verification.rst``).
 
-``make views THREADS=8`` then built the hand-off views in the same clone at
-commit ``5fce4e7`` from this layout: the GDS, the LEF abstract, the routed
+``make views`` then built the hand-off views from this layout, in the
+clone of the ``98dd378`` run at commit ``5fce4e7``, and again at ``debcf3f``,
+which adds both modes' constraints: the GDS, the LEF abstract, the routed
 netlist and DEF, the constraints, and the SPEF and Liberty view at each of
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each corner in a session of
 its own. The clock-to-output of ``os_valid`` reads 5.09, 2.71 and 1.78 ns
