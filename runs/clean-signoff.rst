@@ -43,6 +43,54 @@ lists as changing nothing at the ports. The bench check sums the twelve
 runs while the other checks run beside it. Alone on the idle machine it
 gave a median of 38.2 s over five checks (``doc/verification.rst``).
 
+The checks of the sign-off command, from its log::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 6 s
+  PASS  size         2 of 2 items passed, 17 s
+  PASS  structure    7 of 7 items passed, 55 s
+  PASS  bench        18 of 18 items passed, 116 s
+  PASS  equiv        6 of 6 items passed, 172 s
+  PASS  crossings    9 of 9 items passed, 176 s
+  PASS  grid         7 of 7 items passed, 216 s
+  PASS  placement    4 of 4 items passed, 221 s
+  PASS  parasitics   3 of 3 items passed, 252 s
+  PASS  electrical   19 of 19 items passed, 254 s
+  PASS  slack        42 of 42 items passed, 264 s
+  PASS  antenna      1 of 1 items passed, 274 s
+  PASS  corners      12 of 12 items passed, 280 s
+  PASS  coverage     3 of 3 items passed, 304 s
+  PASS  macros       7 of 7 items passed, 337 s
+  PASS  exceptions   3 of 3 items passed, 496 s
+  PASS  constrained  19 of 19 items passed, 498 s
+  PASS  clocks       19 of 19 items passed, 499 s
+  PASS  sdc          25 of 25 items passed, 502 s
+  PASS  routing      6 of 6 items passed, 692 s
+  PASS  power        6 of 6 items passed, 773 s
+  PASS  ir           2 of 2 items passed, 1052 s
+  PASS  rtl          6 of 6 items passed, 1098 s
+  PASS  gatesim      24 of 24 items passed, 1123 s
+  PASS  lvs          10 of 10 items passed, 1274 s
+  PASS  mutants      2 of 2 items passed, 1361 s
+  PASS  drc          3 of 3 items passed, 1963 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The clock report at ss, from ``build/clocks/finish/clock_report_slow.txt``::
+
+  CLK_CORE TREE
+
+  sinks        6857 (6837 register, 20 macro clock pins)
+  insertion    min 3.609  mean 3.757  max 3.972 ns  (limit 3.50)
+  skew         0.362 ns  (limit 0.70)
+  earliest     3.609 u_carrier_store.g_iq_bank[1].u_sram.u_macro/clk1
+  latest       3.972 u_demapper_a.i_ip_6[6]$_DFF_P_/CLK
+
 The project's own checks after it:
 
 - clock report at ss, maximum RC: clk_core insertion 3.609 to 3.972 ns
