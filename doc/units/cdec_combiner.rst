@@ -264,7 +264,7 @@ carrier::
     s_im = u_A * wim_A + u_B * wim_B
     soft(s) = sign(s) * min(3, |s| >> scale)
 
-|s| never exceeds 1,044,480, so the 21-bit sums cannot overflow. ``scale`` is
+The magnitude of s never exceeds 1,044,480, so the 21-bit sums cannot overflow. ``scale`` is
 read in stage 11, so a new setting applies from the first carrier whose
 stage 11 follows the change. A soft value is -3 to +3 in two's complement,
 positive for a transmitted 0, and 0 carries no information. A carrier with no

@@ -80,7 +80,7 @@ weighted product   wre = (re * C) >>> 8, wim = (im * C) >>> 8, 21 bits signed
 
 The weighting uses the stored CSI C, not the new one. The values at the
 outputs are exactly these results, with no further rounding or saturation.
-|re| never exceeds 2^19 and |wre| never exceeds 522,240.
+The magnitude of re never exceeds 2^19, and that of wre never exceeds 522,240.
 
 The combiner raises ``in_csi_reset`` on the phase reference symbol and
 whenever the lane's reference is not valid (the lane missed part of the

@@ -132,13 +132,13 @@ Eureka 147", section 1.7 (Table 20), the transmitter delays branch p by d(p)
 CIFs. The receiver delays it by D(p) = 15 - d(p) CIFs, so every branch leaves
 the deinterleaver 15 CIFs after it entered the transmitter's interleaver:
 
-====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ===
-p     0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
-====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ===
-d(p)  0   8   4   12  2   10  6   14  1   9   5   13  3   11  7   15
-D(p)  15  7   11  3   13  5   9   1   14  6   10  2   12  4   8   0
-C(p)  0   15  22  33  36  49  54  63  64  78  84  94  96  108 112 120
-====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ===
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+p     0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+d(p)  0    8    4    12   2    10   6    14   1    9    5    13   3    11   7    15
+D(p)  15   7    11   3    13   5    9    1    14   6    10   2    12   4    8    0
+C(p)  0    15   22   33   36   49   54   63   64   78   84   94   96   108  112  120
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 C(p) is the sum of D over the branches below p. Each CU has 4 bits in every
 branch and D(p) slots for each of them, 480 fields in all, which are exactly
