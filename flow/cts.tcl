@@ -25,6 +25,19 @@ set clock_cells {
 }
 build_clock_trees_without_gate_copies 0.45 -sink_clustering_size 40 -sink_clustering_max_diameter 90 \
   -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16
+
+# CLK_CORE ROOT
+# The builder also gives the clk_core pin a root buffer of its own, a few
+# microns from the clock mux that is its only load. It added 0.2 ns to every
+# sink, so the pin drives the mux directly. The mux is then sized up, which
+# takes another 0.1 ns off. Both stay as the tree was balanced, because
+# every sink of the tree lies behind them.
+set core_root [get_cells -of_objects [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
+if {[llength $core_root] != 1 || [get_property $core_root ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} {
+  error "clk_core pin drives [get_full_name $core_root], not one root buffer"
+}
+remove_buffers $core_root
+replace_cell [get_cells u_mux_core.u_mux] sky130_fd_sc_hd__mux2_8
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree, so the constraints
