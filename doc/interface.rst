@@ -512,7 +512,13 @@ turn, and ``COMMIT[0]`` reads 0 again within a few ``clk_cfg`` cycles.
 The pending set becomes active in the core cycle after the next CIF
 boundary (the start of symbols 5, 23, 41 and 59), or in the cycle after the
 copy while frame sync is lost. The entries take effect from the CIF that
-starts at that boundary, so a logical frame never mixes two tables. The new
+starts at that boundary, so a logical frame never mixes two tables. A pass
+that the burst of the boundary symbol cuts belongs to the symbol before, so
+the blocks it owes and the CIF it marks incomplete follow the table that was
+active for that symbol. An FIC codeword that starts in symbol 4 is thus
+owed and counted when FIC decoding is turned off at symbol 5, and so is the
+frame of an entry that starts in the last symbol of a CIF when the entry is
+changed or disabled at the next boundary. The new
 ``scale`` applies to the whole of the boundary symbol. A lane enable changes
 while the boundary symbol is already running. A lane disabled there is
 dropped from that symbol after its first carriers (about a dozen at the core

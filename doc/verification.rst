@@ -99,7 +99,22 @@ BLOCK_DROP_COUNT, so the model lists no block for it and reads the count as
 a literal. Only a frame that has words on the stream when its pass is cut
 ends with a filler word, and only that block is droppable. This keeps the
 outcome of every block fixed, so that no block whose data is not compared
-can stand in for a missing one.
+can stand in for a missing one. The model takes the blocks that a cut pass
+owes from the settings of the cut symbol, also when the burst that cuts it
+starts a CIF with a new table (doc/interface.rst, section "Commit").
+
+The cases cut FIC passes only while ``os_ready`` is held low, and the model
+refuses any other FIC cut, because which FIB is open at an overrun then
+depends on the decoder's timing. Behind a held stream the decoder stops
+long before the 774 steps of a codeword, so no codeword that a cut pass has
+begun is finished. The first codeword that starts in the cut symbol puts its
+first FIB on the stream, where the output FIFO takes 3 words and keeps its
+fourth place for the filler. That FIB is expected as droppable with its data
+compared, so its words before the filler are checked. Its two other FIBs,
+and every FIB of a later codeword that starts in a cut symbol before the
+release, are omitted and counted. The gap after the first cut symbol must
+give the decoder the 288 trellis steps (window 2 is traced from step 287)
+that fill those 3 places, and the model refuses a shorter one.
 
 The model ends frame sync at a core reset, when no lane is usable, and when
 no symbol has started for 153,600 core cycles (307,200 after the start of
@@ -198,6 +213,8 @@ opcode   name        fields
                      ``FIGURE symbol_cycles N``
 0x0C     EPOCH       the expected blocks of the previous epoch are abandoned
                      (follows a reset that includes ``rst_core_n``)
+0x0D     CUTS        [31:16] FIBs and [15:0] MSC frames accepted with a filler
+                     word, each counted by the bench since the last core reset
 0xFF     END         every block that may not be dropped must have been seen
 =======  ==========  ==========================================================
 
@@ -345,7 +362,14 @@ estimate of bursts, gaps and register accesses at the core clock.
      - 150 words
      - 44,884
    * - ``overrun``
-     - An EEP 24 kbit/s entry (18 words) behind a one-CU entry 0, which the
+     - FIC decoding in frame 0, with ``os_ready`` held low from the
+       phase reference to the end of the burst of symbol 4. The burst of
+       symbol 3 cuts FIB 0 after the 3 words that the output FIFO holds,
+       which are compared, and it ends with the filler word. FIBs 1 to 5
+       start in the cut symbol and are omitted, and so are FIBs 6 to 8,
+       whose pass the burst of symbol 4 cuts while the filler still holds
+       the stream. Codeword 3 (FIBs 9 to 11) is clean. Then
+       an EEP 24 kbit/s entry (18 words) behind a one-CU entry 0, which the
        pass has issued whole before each cut. A gap of 1,500 cycles after
        the CIF 0 symbol cuts the pass before the first word, so that frame
        is omitted. ``os_ready`` held low across the CIF 1 symbol stops the
@@ -353,9 +377,21 @@ estimate of bursts, gaps and register accesses at the core clock.
        and the next burst cuts it with words out, so that frame ends with a
        filler word. Frames of CIF 15 and 16 of the EEP entry carry
        ``os_err``, its CIF 17 frame and entry 0's frames of CIFs 15 to 17
-       are clean. OVERRUN_COUNT is 2 and BLOCK_DROP_COUNT 1 (R2, R3).
-     - 4
-     - 258,740
+       are clean. A commit at the CIF 3 boundary turns FIC decoding on for
+       frame 1, which repeats the stall of frame 0 but holds ``os_ready``
+       low across the burst of symbol 5. That burst cuts the pass of symbol
+       4 and starts CIF 4, for which a commit turns FIC decoding off, and
+       the 3 FIBs of codeword 3 are still owed. After symbol 6
+       OVERRUN_COUNT is 7, BLOCK_DROP_COUNT 20 and FIB_COUNT 5. Entry 2
+       then holds CU 863 in CIF 5 only. The burst of symbol 41 follows that
+       of symbol 40 without a gap, so it cuts that pass before entry 2's
+       frame has started, and it starts the CIF for which a commit clears
+       entry 2. That frame is owed as well. At the end OVERRUN_COUNT is 8,
+       BLOCK_DROP_COUNT 21, FIB_COUNT 5 and CRC_FAIL_COUNT 0, and the bench
+       must have seen exactly two FIBs and one frame end with a filler word
+       (R2, R3).
+     - 7
+     - 295,649
    * - ``table_change``
      - A commit in CIF 0 renumbers entry 0 from CIF 1 on. Right after the
        acknowledge, before the CIF 1 boundary, entry 0 is written again and
@@ -418,7 +454,7 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 1,572,465
+     - 1,609,374
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync, both to a lane reset and to the time-out (case 1),
@@ -565,6 +601,49 @@ before it and 45 s to 47 s in three checks after it, with ``lane_faults`` at
 1.6 s before and 1.6 s to 2.0 s after, so the load of the machine moved
 the sum more than the case did.
 
+The FIB cut in ``overrun`` adds 25,400 core cycles to that run and 8.1% to
+its instruction count under callgrind. Both benches were built alike and
+run in turn, ``overrun`` alone six times each, and the sign-off bench check
+twice each:
+
+=========================================  ==============  ==============
+figure                                     before          after
+=========================================  ==============  ==============
+core cycles, as the bench prints them      249,479         274,879
+core cycles, the model's estimate          258,740         284,133
+instructions under callgrind               17.82 billion   19.26 billion
+``overrun`` alone, mean of six (s)         5.14            5.37
+``overrun`` in the bench check (s)         5.0, 4.7        6.2, 6.2
+sum of the twelve runs (s)                 33.3, 32.1      32.7, 33.9
+=========================================  ==============  ==============
+
+The sums moved with the load of the machine more than with the case.
+
+The cuts at a CIF boundary add 11,570 core cycles to ``overrun`` (11,516
+by the model's estimate) and 6.2% to its instruction count under callgrind.
+Most of the cycles are the gap that lets FIB 0 of frame 1 reach the stream
+and the four whole bursts before it. Both cases ran in turn on one
+Verilator build, ``overrun`` alone four times each and the twelve runs four
+at a time four times each. That build prints 16 cycles fewer for the old
+case than the one above.
+
+===========================================  ==============  ==============
+figure                                       before          after
+===========================================  ==============  ==============
+core cycles, as the bench prints them        274,863         286,433
+core cycles, the model's estimate            284,133         295,649
+instructions under callgrind                 19.26 billion   20.46 billion
+``overrun`` alone, mean of four (s)          5.84            5.76
+``overrun`` among the twelve, mean (s)       5.30            5.99
+sum of the twelve runs, four at a time (s)   31.9 to 37.3    34.4 to 41.2
+===========================================  ==============  ==============
+
+Other jobs shared the machine, and the sums moved with their load more
+than with the case. The sign-off check of lock, design and bench, run
+twice after the change with 4 threads, summed 29.4 s and 34.2 s for the
+twelve runs, with ``overrun`` at 6.0 s and 5.8 s, and failed on
+``overrun`` both times (see Limits).
+
 The sign-off bench check runs the twelve runs side by side and sums their
 times, so the figure depends on what else the machine is doing. In the
 whole sign-off runs the other checks run beside it, and it read 45 s to
@@ -591,9 +670,7 @@ they do not reach:
 
 - a block whose values end before its tail, which needs an abort in
   mid-step, and a refused block of a single value,
-- an FIC pass cut by an overrun, so the CRC checker never sees an abort,
-- more than 13 owed FIC codewords, and the order of owed blocks behind an
-  open abort,
+- more than 13 owed FIC codewords,
 - ``SYMBOL_CYCLES`` at its saturation of 65,535,
 - the ``test_mode`` paths of the reset synchronizers, which only scan
   uses,
@@ -723,6 +800,14 @@ with CU 47 and the depuncturer's word count, three of the five that change
 nothing at the ports. Coverage stayed at 98.8% of lines and 98.2% of
 branches.
 
+With the FIB cut in ``overrun``, the sign-off run of lock, design, bench,
+coverage and mutants passed all five checks. Coverage rose to 99.0% of
+lines (1,796 of 1,814) and 98.5% of branches (658 of 668), because the CRC
+checker now takes an abort in an FIC codeword and the pass sends the
+descriptor of an owed FIC codeword. The mutants check again caught 29 of
+30 and 18 of 20 in control logic, with the same three survivors. Its bench
+check summed 30.1 s for the twelve runs, with ``overrun`` at 4.5 s.
+
 Model self-check
 ----------------
 
@@ -750,8 +835,9 @@ All twelve runs pass with both receivers (``capacity``, ``table_change``,
 ``counters`` and ``registers`` have no clean block and report NONE). The check was seen to fail
 on wrong input. With the last kept bit of V16 moved one place at the
 transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload``,
-``fic_crc`` and ``resets`` fail on all 12 FIBs each, although the code
-corrects most of the misplaced bits, because the re-encoding disagrees. V16
+``fic_crc`` and ``resets`` fail on all 12 FIBs each and ``overrun`` on its
+3 clean FIBs, although the code corrects most of the misplaced bits,
+because the re-encoding disagrees. V16
 is only used by the FIC, so the MSC runs pass. With V8 moved
 (``--wrong-puncturing 8``), ``subchannels`` fails on its two UEP frames.
 
@@ -761,11 +847,14 @@ Limits
 - The expected blocks assume that the decoder returns the payload. This
   holds for a correct decoder, because the soft values carry few sign errors,
   but a decoder fault that only shows on noisy input can pass.
-- Data are compared in 36 FIBs and 6 MSC frames. Frames with an incomplete
-  history are checked for ``os_err``, subchannel ID and length only.
-- The frame cut by the stall in ``overrun`` is droppable, because the
-  format has no rule for a block that must be cut. BLOCK_DROP_COUNT and
-  OVERRUN_COUNT, read as literals, catch it being omitted or whole.
+- Data are compared in 39 FIBs, the 3 words of each of two cut FIBs and 6
+  MSC frames. Frames with an incomplete history are checked for
+  ``os_err``, subchannel ID and length only.
+- The FIB and the frame cut in ``overrun`` are droppable in the expected
+  file, because its format has no rule for a block that must be cut. The
+  CUTS command fails the run unless exactly two FIBs and one frame ended
+  with a filler word, and BLOCK_DROP_COUNT, FIB_COUNT and OVERRUN_COUNT,
+  read as literals, catch a block that is omitted or sent whole instead.
 - Short symbols are lost symbols. The runs therefore exercise the lost-symbol
   path in almost every frame, and the MSC symbols without selected CUs are
   never received whole.
@@ -778,8 +867,26 @@ Limits
   design never sees a running lane clock without a burst at that rate. At
   the real rate (``workload``, part of ``staging_pairs``) they run
   throughout.
-- No run enables the FIC while ``os_ready`` is low or while an overrun
-  cuts a pass, so a FIB cut in mid-block and its filler word are untested.
+- FIC passes are cut only behind a held ``os_ready``, in ``overrun``. No
+  run cuts one while the stream moves, where the open FIB and the number
+  of its words follow from the decoder's timing, and no run loses an FIC
+  symbol.
+- The run ``overrun`` fails on the RTL as it stands, on the two passes
+  cut by the burst that starts a CIF with a new table. The pass reads FIC
+  decoding and the entries from the table that is already active, so it
+  owes nothing for codeword 3 of frame 1, where FIC decoding was on for
+  symbol 4, nor for entry 2 in CIF 5, which the commit has cleared.
+  BLOCK_DROP_COUNT reads 17 where the specification gives 20 after symbol
+  6 of frame 1, and 17 where it gives 21 at the end. Every other check of
+  the run passes, and the other eleven runs pass. The sign-off bench
+  check reports::
+
+    BENCH FAIL at 1203789.7 ns, schedule command 141 (0400003000000000): read of 030: 00000011, expected 00000014 under mask 0000ffff
+    BENCH FAIL at 3496647.4 ns, schedule command 455 (0400003000000000): read of 030: 00000011, expected 00000015 under mask 0000ffff
+
+- The CIF that such a cut marks incomplete is not seen at the ports,
+  because an entry that a commit changes has its 15 CIFs before the
+  boundary marked anyway, and a disabled entry sends no frame.
 - The phase reference is not the standard's table of section 1.9.3.2,
   which the receiver does not need.
 - No run leaves a gap after symbol 76 long enough for the longer time-out

@@ -56,7 +56,7 @@ def frames(run, count, until=None, options=None):
 def counter_checks(run, names):
     values = dict(crc_fail=(runs.CRC_FAIL_COUNT, "crc_fail"), fib=(runs.FIB_COUNT, "fib"),
                   frame=(runs.FRAME_COUNT, "frame"), lost=(runs.SYMBOL_LOST_COUNT, "lost"),
-                  omitted=(runs.BLOCK_DROP_COUNT, "omitted"))
+                  omitted=(runs.BLOCK_DROP_COUNT, "omitted"), overrun=(runs.OVERRUN_COUNT, "overrun"))
     for name in names:
         address, key = values[name]
         run.axi_read(address, run.counts[key] & 0xFFFF, 0xFFFF, comment=f"{name} count")
@@ -233,14 +233,14 @@ def lane_faults(seed, table=None):
 
 
 def overrun(seed, table=None):
-    """A deliberate overrun, and os_ready held low across a selected symbol with os_err on the frames after."""
+    """FIB and MSC passes cut by the next burst, also where it starts a new table, os_ready held low across selected symbols, and os_err on the frames after."""
     # The frame (582 trellis steps) must not fit into the decoder while the stream is stalled, so
     # that the stall stops the pass and the next burst cuts it after words have left.
     # Entry 0 holds one CU ahead of entry 1, so the pass has issued all of it before either cut,
     # and its frames must come out clean from CIF 15 on.
     services = [tx.Service(42, 0, ONE_CU, seed), tx.Service(41, 1, EEP_4A_24K, seed)]
     run = Run("overrun", seed, services, lanes(seed), table=table)
-    start(run, [Entry(0, ONE_CU, 42, 0), Entry(1, EEP_4A_24K, 41, 48)], fic=False, fast=True)
+    start(run, [Entry(0, ONE_CU, 42, 0), Entry(1, EEP_4A_24K, 41, 48)], fic=True, fast=True)
 
     def stall(run):
         run.stall(True)
@@ -248,16 +248,61 @@ def overrun(seed, table=None):
     def release(run):
         run.stall(False)
 
+    def fic(on):
+        def write(run):
+            run.write_ctrl(True, True, on, SCALE)
+            run.commit()
+        return write
+
+    def fic_counts(run):
+        counter_checks(run, ("overrun", "omitted", "fib"))
+
+    # Entry 2 holds only the last CU of a CIF, which the pass scans last, for one CIF. The commit
+    # that clears it acts at the boundary whose burst, sent without a gap, cuts that pass before
+    # it reaches the CU.
+    late_entry = Entry(863, ONE_CU, 43, 624)
+
+    def add_late_entry(run):
+        run.write_entry(2, late_entry)
+        run.commit()
+
+    def clear_late_entry(run):
+        run.write_entry(2, None)
+        run.commit()
+
+    # os_ready is held low from symbol 2 to the end of the burst of symbol 4. The burst of symbol 3
+    # cuts FIB 0 after its first words, and that of symbol 4 cuts a pass whose blocks cannot start.
+    # FIC decoding is turned off at symbol 5 of frame 0 and on again at symbol 59.
     options = {
+        (0, 1): dict(after=stall),
+        (0, 2): dict(gap=run.decode_gap(runs.STREAM_FULL_STEPS)),
+        (0, 3): dict(gap=runs.IDLE_GAP),
+        (0, 4): dict(release=True, after=fic(False)),
         (0, 5): dict(gap=1500, cut="omitted", done=(0,)),
         (0, 22): dict(after=stall),
         (0, 23): dict(done=(0,)),
         (0, 24): dict(short=runs.SHORT, after=release),
+        (0, 45): dict(after=fic(True)),
     }
+
+    # Frame 1 repeats the FIC stall, but os_ready stays low across the burst of symbol 5, which cuts
+    # the pass of symbol 4 and starts the CIF at which FIC decoding is turned off. Codeword 3 started
+    # under FIC decoding, so its FIBs are owed.
+    options.update({
+        (1, 1): dict(after=stall),
+        (1, 2): dict(gap=run.decode_gap(runs.STREAM_FULL_STEPS)),
+        (1, 3): dict(gap=runs.IDLE_GAP),
+        (1, 4): dict(gap=runs.IDLE_GAP, after=fic(False)),
+        (1, 5): dict(release=True),
+        (1, 6): dict(after=fic_counts),
+        (1, 7): dict(after=add_late_entry),
+        (1, 24): dict(after=clear_late_entry),
+        (1, 40): dict(gap=0, cut="omitted"),
+    })
     frames(run, 4, until=23, options=options)
     run.idle(QUIET, 200000)
-    run.axi_read(runs.OVERRUN_COUNT, 2, 0xFFFF, comment="overruns")
-    counter_checks(run, ("omitted",))
+    counter_checks(run, ("overrun", "omitted", "fib", "crc_fail"))
+    run.cuts()
     run.end()
     return run
 

@@ -20,6 +20,7 @@ DIAG = 0x09
 IDLE = 0x0A
 FIGURE = 0x0B
 EPOCH = 0x0C
+CUTS = 0x0D
 END = 0xFF
 
 RESET_CORE = 1
@@ -62,11 +63,21 @@ SILENT_CYCLES = 32      # core cycles without an entry that drop a lane from its
 # symbol this many carriers before it.
 PAUSE_GUARD = 6
 
+# OUTPUT STREAM
+STREAM_WORDS = 3        # data words that the output FIFO takes with os_ready low, one place kept for the filler
+TRACEBACK_STEPS = 223   # window w of a block is traced back from step 32 w + 223
+STREAM_FULL_STEPS = 32 * (STREAM_WORDS - 1) + TRACEBACK_STEPS + 1    # trellis steps that fill those places
+FIC_SPANS = {0: [2], 1: [2, 3], 2: [3, 4], 3: [4]}     # symbols that carry each FIC codeword
+
 # FRAME SYNC TIME-OUT
 SYMBOL_LIMIT = 153600   # core cycles without a symbol start, within a frame
 NULL_LIMIT = 307200     # the same after the start of symbol 76
 # The schedule's cycle counts are estimates, so a silence must clear its limit by this much.
 TIMEOUT_GUARD = 2000
+
+
+def fresh_counts():
+    return dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0], omitted=0, overrun=0, fib_cut=0, frame_cut=0)
 
 
 class Undecodable:
@@ -163,9 +174,11 @@ class Run:
         self.fic_state = {}
         self.stalled = False
         self.staging = None
-        self.counts = dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0], omitted=0)
+        self.counts = fresh_counts()
         self.cut_kind = [dict() for _ in range(4)]
         self.cut_done = ()
+        self.stream_taken = False
+        self.fic_settled = set()
 
     # COMMAND WRITERS
 
@@ -205,6 +218,7 @@ class Run:
     def stall(self, on):
         """os_ready held low from here. Every symbol with decode work before the release is cut."""
         self.stalled = on
+        self.stream_taken = False
         self.ready(2 if on else 0)
 
     def ready(self, mode, probability=0):
@@ -236,6 +250,11 @@ class Run:
 
     def figure(self):
         self.command([FIGURE << 56], "print FIGURE symbol_cycles", 8)
+
+    def cuts(self):
+        """Blocks that ended with a filler word since the last core reset, as the bench counts them."""
+        fibs, frames = self.counts["fib_cut"], self.counts["frame_cut"]
+        self.command([(CUTS << 56) | (fibs << 16) | frames], f"filler words: FIBs {fibs}, frames {frames}")
 
     def end(self):
         self.command([END << 56], "end")
@@ -349,7 +368,7 @@ class Run:
     def symbol(self, new=None, lanes=(True, True), offset=0, stop=(WHOLE, WHOLE), gap=None, cut=False,
                diag=None, nowait=False, after=None, late=(False, False), dropped=(None, None),
                reset_during=(False, False), short=None, whole=False, missed=False, done=(),
-               pause=(None, None)):
+               pause=(None, None), release=False):
         """Send the next symbol of the transmission. after(run) runs between the burst and the gap.
 
         late: the lane's burst comes so late that the core discards all of it.
@@ -365,6 +384,8 @@ class Run:
         therefore keep their history clean.
         pause: (carriers, periods) for a lane whose clock stops for that many of its periods after
         that many carriers, after which the burst goes on. The combiner keeps such a lane.
+        release: os_ready rises once the burst has ended. The burst has cut the pass before it, and
+        the pass of this symbol runs with the stream moving.
         """
         if missed:
             self.advance()
@@ -422,11 +443,17 @@ class Run:
                      f"{label} {'new' if new else 'repeat'}{' short' if short is not None else ''}"
                      f"{' pause' if any(pause) else ''}", burst)
 
+        if release:
+            self.stall(False)
+
         # RECEIVER
         delivered = [stop[lane] if dropped[lane] is None else min(dropped[lane], stop[lane]) for lane in range(2)]
         lost_before = self.counts["lost"]
         self.cut_done = done
-        self.receive(frame, number, lanes, delivered, settings, cut or ("started" if self.stalled else False), late)
+        stream_free = self.stalled and not self.stream_taken
+        status = self.receive(frame, number, lanes, delivered, settings, cut or ("started" if self.stalled else False), late)
+        if status == "cut" and steps:
+            self.counts["overrun"] += 1
         if short is not None:
             self.open_short = self.counts["lost"] > lost_before
             self.short_cycles = self.cycles
@@ -454,6 +481,10 @@ class Run:
 
         if gap is None:
             gap = 0 if short is not None else self.decode_gap(steps)
+        if status == "cut" and stream_free and number < std.FIRST_MSC_SYMBOL:
+            # The first FIB must have words on the stream when the next burst cuts the pass.
+            if gap < self.decode_gap(STREAM_FULL_STEPS):
+                raise ValueError(f"{self.name} {frame}/{number}: a gap of {gap} leaves the first FIB off the stream")
         if gap:
             self.wait(gap)
         self.advance()
@@ -520,17 +551,17 @@ class Run:
         if not any(usable):
             if self.sync:
                 self.lose_sync()
-            return
+            return None
         if phase_reference:
             if any(counts):
                 self.sync = True
                 self.fic_state = {}
             if not uses[0].all() and not uses[1].all():
                 self.counts["lost"] += 1
-            return
+            return None
         if not self.sync:
             self.counts["lost"] += 1
-            return
+            return None
 
         covered = uses[0] | uses[1]
         lost = not covered.all()
@@ -542,9 +573,10 @@ class Run:
         status = "lost" if lost else ("cut" if cut else "ok")
         if number < std.FIRST_MSC_SYMBOL:
             if settings.fic:
-                self.receive_fic(frame, number, status)
+                self.receive_fic(frame, number, status, cut)
         else:
             self.receive_msc(frame, number, status, settings, cut)
+        return status
 
     def lose_sync(self):
         self.sync = False
@@ -558,12 +590,15 @@ class Run:
         self.expected.append(dict(fic=fic, subch=subch, words=data_words, err=err, compare=compare,
                                   droppable=droppable, epoch=self.epoch, tag=tag))
 
-    def receive_fic(self, frame, number, status):
+    def receive_fic(self, frame, number, status, cut):
         self.fic_state[number] = status
+        if status == "cut":
+            self.cut_fic(frame, number, cut)
         codewords = {2: [0], 3: [1], 4: [2, 3]}[number]
-        spans = {0: [2], 1: [2, 3], 2: [3, 4], 3: [4]}
         for codeword in codewords:
-            states = [self.fic_state.get(symbol, "missing") for symbol in spans[codeword]]
+            if (frame, codeword) in self.fic_settled:
+                continue
+            states = [self.fic_state.get(symbol, "missing") for symbol in FIC_SPANS[codeword]]
             fibs = self.transmitter.fibs(frame)[3 * codeword:3 * codeword + 3]
             for offset, (fib, crc_ok) in enumerate(fibs):
                 tag = f"frame {frame} FIB {3 * codeword + offset}"
@@ -578,6 +613,29 @@ class Run:
                     self.expect(True, 0, words, ERR_EITHER_COMPARE_CLEAN, True, True, tag)
                 else:
                     self.expect(True, 0, words, ERR_HIGH, False, True, tag)
+
+    def cut_fic(self, frame, number, cut):
+        """An FIC pass cut while os_ready is held low. The decoder holds far fewer than the 774 steps of a
+        codeword behind a held stream, so no codeword that the pass has begun can end before the cut.
+        The first codeword that starts in the symbol puts its first FIB on a free stream, which is then
+        cut with a filler word. Every other FIB whose codeword starts here is omitted."""
+        if cut != "started":
+            raise ValueError(f"{self.name}: an FIC pass cut without a held stream is not modelled")
+        for codeword, span in FIC_SPANS.items():
+            if span[0] < number <= span[-1] and (frame, codeword) not in self.fic_settled:
+                raise ValueError(f"{self.name}: codeword {codeword} is open when the pass of symbol {number} is cut")
+        fibs = self.transmitter.fibs(frame)
+        for codeword in [codeword for codeword, span in FIC_SPANS.items() if span[0] == number]:
+            self.fic_settled.add((frame, codeword))
+            first = 3 * codeword
+            omitted = 3
+            if not self.stream_taken:
+                self.stream_taken = True
+                omitted = 2
+                self.expect(True, 0, decoder.words(fibs[first][0]), ERR_HIGH, True, True, f"frame {frame} FIB {first} cut")
+                self.counts["fib"] += 1
+                self.counts["fib_cut"] += 1
+            self.counts["omitted"] += omitted
 
     def receive_msc(self, frame, number, status, settings, cut):
         cif, position = self.cif_of(frame, number)
@@ -614,6 +672,8 @@ class Run:
         elif any(state in ("missing", "cut", "lost") for state in window):
             self.expect(False, entry.subch, words, ERR_HIGH, False, own != "ok", tag)
             self.counts["frame"] += 1
+            if own == "cut" and self.cut_kind[index].get(cif) == "started":
+                self.counts["frame_cut"] += 1
         else:
             self.expect(False, entry.subch, words, ERR_LOW, False, False, tag)
 
@@ -643,7 +703,7 @@ class Run:
         self.history = [dict() for _ in range(4)]
         self.cut_kind = [dict() for _ in range(4)]
         self.open_short = None
-        self.counts = dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0], omitted=0)
+        self.counts = fresh_counts()
 
     def reset_cfg(self, cycles=20):
         """rst_cfg_n alone. The registers clear, the core keeps its table."""

@@ -33,6 +33,7 @@ module cdec_tb;
   localparam logic [7:0] OP_IDLE = 8'h0A;
   localparam logic [7:0] OP_FIGURE = 8'h0B;
   localparam logic [7:0] OP_EPOCH = 8'h0C;
+  localparam logic [7:0] OP_CUTS = 8'h0D;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // DUT PORTS
@@ -339,6 +340,8 @@ module cdec_tb;
   int unsigned fibs_seen;
   int unsigned frames_seen;
   int unsigned blocks_omitted;
+  int unsigned fibs_cut;          // blocks accepted with a filler word, since the last core reset
+  int unsigned frames_cut;
   int unsigned blocks_checked;
   int unsigned words_checked;
 
@@ -347,6 +350,8 @@ module cdec_tb;
     fibs_seen = 0;
     frames_seen = 0;
     blocks_omitted = 0;
+    fibs_cut = 0;
+    frames_cut = 0;
     blocks_checked = 0;
     words_checked = 0;
     block_length = 0;
@@ -412,6 +417,19 @@ module cdec_tb;
     return 1;
   endfunction
 
+  task automatic accept_block(input int unsigned position);
+    blocks_checked++;
+    words_checked += block_length;
+    if (block_length < expected_mem[position][11:0]) begin
+      if (block_fic) begin
+        fibs_cut++;
+      end
+      else begin
+        frames_cut++;
+      end
+    end
+  endtask
+
   // After a mismatch the bench looks a few blocks ahead in the same stream. When the block
   // matches one of those exactly, the blocks before it are reported missing and the stream
   // goes on from there, so that one lost block does not show as a run of mismatches.
@@ -427,8 +445,7 @@ module cdec_tb;
         fail($sformatf("stream %0d: that block is the one at expected word %0d, so %0d blocks from word %0d were skipped",
                        stream, candidate, step, position));
         stream_head[stream] = next_of_stream(candidate);
-        blocks_checked++;
-        words_checked += block_length;
+        accept_block(candidate);
         return;
       end
       candidate = next_of_stream(candidate);
@@ -463,8 +480,7 @@ module cdec_tb;
                          position, expected_mem[position][23:20], epoch));
         end
         if (block_matches(position, err, reason)) begin
-          blocks_checked++;
-          words_checked += block_length;
+          accept_block(position);
           done = 1;
         end
         else if (expected_mem[position][24]) begin
@@ -814,6 +830,8 @@ module cdec_tb;
       fibs_seen = 0;
       frames_seen = 0;
       blocks_omitted = 0;
+      fibs_cut = 0;
+      frames_cut = 0;
     end
     if (pins[1]) begin
       rst_cfg_n = 1'b0;
@@ -1101,8 +1119,8 @@ module cdec_tb;
     if (missing > 5) begin
       fail($sformatf("%0d expected blocks never came", missing));
     end
-    $display("blocks checked %0d, words checked %0d, blocks omitted %0d, FIBs %0d, frames %0d",
-             blocks_checked, words_checked, blocks_omitted, fibs_seen, frames_seen);
+    $display("blocks checked %0d, words checked %0d, blocks omitted %0d, FIBs %0d, frames %0d, cut FIBs %0d, cut frames %0d",
+             blocks_checked, words_checked, blocks_omitted, fibs_seen, frames_seen, fibs_cut, frames_cut);
     $display("FIGURE cycles %0d", core_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1230,6 +1248,12 @@ module cdec_tb;
             end
           end
           epoch++;
+        end
+        OP_CUTS: begin
+          if (fibs_cut != command[31:16] || frames_cut != command[15:0]) begin
+            fail($sformatf("blocks ended by a filler word: FIBs %0d, frames %0d, expected FIBs %0d, frames %0d",
+                           fibs_cut, frames_cut, command[31:16], command[15:0]));
+          end
         end
         OP_END: begin
           running = 0;
