@@ -308,5 +308,9 @@ that shows it.
        frame ends with a filler word, and a frame cut before its first word
        omitted, with ``BLOCK_DROP_COUNT`` 1 and ``OVERRUN_COUNT`` 2) and
        review_cases (the frame of a lost symbol omitted and counted), both
-       passed. No run cuts a FIB in mid-block or stalls the stream for a
-       whole frame yet.
+       passed. overrun also cuts FIB 0 after the three words that the FIFO
+       takes, with its filler word and the CUTS count, and cuts two passes
+       at a CIF boundary where a commit turns FIC decoding off or clears an
+       entry. Those two failed on the counts until the pass kept the cut
+       symbol's table, and now pass. No run stalls the stream for a whole
+       frame.

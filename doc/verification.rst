@@ -806,7 +806,11 @@ lines (1,796 of 1,814) and 98.5% of branches (658 of 668), because the CRC
 checker now takes an abort in an FIC codeword and the pass sends the
 descriptor of an owed FIC codeword. The mutants check again caught 29 of
 30 and 18 of 20 in control logic, with the same three survivors. Its bench
-check summed 30.1 s for the twelve runs, with ``overrun`` at 4.5 s.
+check summed 30.1 s for the twelve runs, with ``overrun`` at 4.5 s. With
+the cuts at a CIF boundary and the pass corrected for them, the same run
+again passed all five checks, at 99.0% of lines and 98.5% of branches and
+with the same mutant results and survivors, and its bench check summed
+36.1 s beside the mutants.
 
 Model self-check
 ----------------
@@ -871,19 +875,11 @@ Limits
   run cuts one while the stream moves, where the open FIB and the number
   of its words follow from the decoder's timing, and no run loses an FIC
   symbol.
-- The run ``overrun`` fails on the RTL as it stands, on the two passes
-  cut by the burst that starts a CIF with a new table. The pass reads FIC
-  decoding and the entries from the table that is already active, so it
-  owes nothing for codeword 3 of frame 1, where FIC decoding was on for
-  symbol 4, nor for entry 2 in CIF 5, which the commit has cleared.
-  BLOCK_DROP_COUNT reads 17 where the specification gives 20 after symbol
-  6 of frame 1, and 17 where it gives 21 at the end. Every other check of
-  the run passes, and the other eleven runs pass. The sign-off bench
-  check reports::
-
-    BENCH FAIL at 1203789.7 ns, schedule command 141 (0400003000000000): read of 030: 00000011, expected 00000014 under mask 0000ffff
-    BENCH FAIL at 3496647.4 ns, schedule command 455 (0400003000000000): read of 030: 00000011, expected 00000015 under mask 0000ffff
-
+- The two cuts at a CIF boundary in ``overrun`` failed on the RTL of
+  commit ``88b23cb``, where BLOCK_DROP_COUNT read 17 instead of 20 and 21,
+  and pass since the pass keeps the cut symbol's table (``rtl-freeze.rst``
+  in ``runs/``). The entry case shows the fault only because the pass had
+  not reached CU 863 when it was cut, so a faster scan would hide it.
 - The CIF that such a cut marks incomplete is not seen at the ports,
   because an entry that a commit changes has its 15 CIFs before the
   boundary marked anyway, and a disabled entry sends no frame.

@@ -247,6 +247,9 @@ module cdec_deinterleaver_pass (
   logic [3:0]           entry_opened;     // first value granted in this pass
   logic [1:0]           fic_opened;
   logic [3:0]           entry_starts;
+  logic [3:0]           pass_entry_in_symbol; // as the cut symbol ended
+  logic [3:0]           pass_entry_starts;
+  logic [1:0]           pass_fic_starts;
   logic [1:0]           fic_starts;
   logic [3:0][3:0]      owed_entry;
   logic [3:0]           owed_fic;
@@ -647,6 +650,22 @@ module cdec_deinterleaver_pass (
 
   assign fic_starts = (symbol_fic && fic_enable) ? ((symbol_fic_position == 6'd0) ? 2'd2 : 2'd1) : 2'd0;
 
+  // A cut comes with the next symbol's start, which can be the CIF boundary
+  // at which a commit has just replaced the table. The blocks owed and the
+  // history marks of a cut therefore come from the table as it stood when
+  // the cut symbol ended.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pass_entry_in_symbol <= '0;
+      pass_entry_starts    <= '0;
+      pass_fic_starts      <= '0;
+    end else if (sym_end) begin
+      pass_entry_in_symbol <= entry_in_symbol;
+      pass_entry_starts    <= entry_starts;
+      pass_fic_starts      <= fic_starts;
+    end
+  end
+
   always_comb begin
     owed_entry_add = '0;
     owed_fic_add   = '0;
@@ -654,8 +673,8 @@ module cdec_deinterleaver_pass (
       owed_entry_add = entry_starts;
       owed_fic_add   = fic_starts;
     end else if (cut) begin
-      owed_entry_add = entry_starts & ~entry_opened;
-      owed_fic_add   = fic_starts - fic_opened;
+      owed_entry_add = pass_entry_starts & ~entry_opened;
+      owed_fic_add   = pass_fic_starts - fic_opened;
     end
   end
 
@@ -751,7 +770,7 @@ module cdec_deinterleaver_pass (
   end
 
   // INCOMPLETE HISTORY
-  assign mark = (cut ? entry_in_symbol & ~entry_done : 4'd0) | ((sym_end && sym_lost) ? entry_in_symbol : 4'd0);
+  assign mark = (cut ? pass_entry_in_symbol & ~entry_done : 4'd0) | ((sym_end && sym_lost) ? entry_in_symbol : 4'd0);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -41,8 +41,8 @@ core keeps the grid's height, so the core is 2.03:1 and the die 2.002:1.
 Changes after the freeze
 ------------------------
 
-Two changes, both for a report of the sign-off register comparison
-(``misses-closed.rst``):
+Three changes. The first two came from a report of the sign-off register
+comparison (``misses-closed.rst``):
 
 - Commit ``f2bd23d``: the comparison could not read the RTL (its read grew
   past 14 GB and was killed). The combiner's table lookups became
@@ -55,3 +55,14 @@ Two changes, both for a report of the sign-off register comparison
 
 The function is unchanged by either: the twelve bench runs pass and the
 flow's equivalence check proves the new netlist equal to the RTL.
+
+The third came from a failing test. The run ``overrun`` cuts two passes
+with the burst that starts a CIF at which a commit turns FIC decoding off
+or clears an entry, and BLOCK_DROP_COUNT read 17 where the specification
+gives 20 and 21. The symbol pass of the time deinterleaver took the blocks
+it owed, and the entries it marked, from the table that the boundary had
+just activated. It now keeps the cut symbol's owed blocks and entries from
+that symbol's end (10 more flops), and ``overrun`` passes with the other
+eleven runs. Coverage reads 99.0% of lines and 98.5% of branches, and the
+mutants 29 of 30 and 18 of 20, with the same three survivors. This change
+moves the placement, and with it the clock tree (``clock-insertion.rst``).

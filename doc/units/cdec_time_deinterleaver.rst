@@ -307,6 +307,11 @@ after its ``sym_end``) cuts the pass:
   next symbol are not sent;
 * every enabled entry whose data the pass still held gets h[0] set.
 
+The owed blocks and the entries marked follow the table as it stood at the
+cut symbol's ``sym_end``. The ``sym_start`` that cuts a pass can open a CIF
+at whose boundary a commit has just replaced the table, and the blocks of
+the cut symbol were set up under the old one.
+
 A symbol that ends with ``sym_lost`` is handled as a pass cut before its
 first value, without ``ev_overrun``. A block open from the symbol before gets
 its abort item, every block that starts in the symbol is owed, and every
