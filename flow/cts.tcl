@@ -10,6 +10,14 @@ file mkdir $reports
 # from it.
 buffer_ports
 
+# CLOCK ROOTS
+# The builder moves a clock mux towards the middle of its tree. It took
+# clk_core's 500 um up the central channel, where the pin then drove the
+# wire to it. The trees start at the pins, so the muxes are held there.
+foreach mux {u_mux_core.u_mux u_mux_cfg.u_mux u_mux_fa.u_mux u_mux_fb.u_mux} {
+  [[ord::get_db_block] findInst $mux] setPlacementStatus FIRM
+}
+
 # CLOCK TREES
 # The tree builder trades skew for slack unless it is bounded. 0.45 ns leaves
 # room inside the 0.7 ns limit for routing and the fast corner. Strong clock
