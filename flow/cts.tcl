@@ -46,6 +46,12 @@ if {[llength $core_root] != 1 || [get_property $core_root ref_name] ne "sky130_f
 }
 remove_buffers $core_root
 replace_cell [get_cells u_mux_core.u_mux] sky130_fd_sc_hd__mux2_8
+
+# The larger mux may overlap a tap, so the muxes are let go for
+# legalization, which moves them only a few microns.
+foreach mux {u_mux_core.u_mux u_mux_cfg.u_mux u_mux_fa.u_mux u_mux_fb.u_mux} {
+  [[ord::get_db_block] findInst $mux] setPlacementStatus PLACED
+}
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree, so the constraints
