@@ -10,14 +10,6 @@ file mkdir $reports
 # from it.
 buffer_ports
 
-# CLOCK ROOTS
-# The builder moves a clock mux towards the middle of its tree. It took
-# clk_core's 500 um up the central channel, where the pin then drove the
-# wire to it. The trees start at the pins, so the muxes are held there.
-foreach mux {u_mux_core.u_mux u_mux_cfg.u_mux u_mux_fa.u_mux u_mux_fb.u_mux} {
-  [[ord::get_db_block] findInst $mux] setPlacementStatus FIRM
-}
-
 # CLOCK TREES
 # The tree builder trades skew for slack unless it is bounded. 0.45 ns leaves
 # room inside the 0.7 ns limit for routing and the fast corner. Strong clock
@@ -46,12 +38,6 @@ if {[llength $core_root] != 1 || [get_property $core_root ref_name] ne "sky130_f
 }
 remove_buffers $core_root
 replace_cell [get_cells u_mux_core.u_mux] sky130_fd_sc_hd__mux2_8
-
-# The larger mux may overlap a tap, so the muxes are let go for
-# legalization, which moves them only a few microns.
-foreach mux {u_mux_core.u_mux u_mux_cfg.u_mux u_mux_fa.u_mux u_mux_fb.u_mux} {
-  [[ord::get_db_block] findInst $mux] setPlacementStatus PLACED
-}
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree, so the constraints
