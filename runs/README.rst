@@ -33,14 +33,22 @@ same, third run, ECO limits step      sign-off     +0.211   0.000    +0.024   2,
 ``slew-eco``, whole run               sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
 ``clean-signoff``, clean make signoff sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
 same, at ``a60d205``                  sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
+same, at ``77b4c56``, new machine     sign-off     +0.417   0.000    +0.013   1,142 trk  0     560,698
+``clock-insertion``, root change      detail route n/a      n/a      n/a      n/a        n/a   n/a
+``clean-signoff``, at ``4adaa62``     sign-off     +0.562   0.000    +0.022   1,197 trk  0     554,629
+same, muxes held (``a613644``)        sign-off     +0.434   0.000    -0.001   1,150 trk  0     556,638
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
 ``eco-electrical``, ``first-signoff``, ``misses-closed``,
-``final-signoff``, ``slew-eco`` and ``clean-signoff`` rows they are the sign-off's worst setup over both modes
+``final-signoff``, ``slew-eco`` and ``clean-signoff`` rows and the rows
+below them they are the sign-off's worst setup over both modes
 and all corners (in the first two from ``scan_in[5]`` to the head of scan
 chain 5), and hold is its worst hold. Elsewhere hold is the worst over all
-clocks. The synthesis figure is the synthesis estimate.
+clocks. The synthesis figure is the synthesis estimate. The
+``clock-insertion`` row is the root change of ``21ec805`` on the placement
+of ``77b4c56``, routed to the end of the flow, and was judged by the clock
+report alone (clk_core 3.275 to 3.628 ns).
 The routed rows are the router's timing on its own extraction, setup at
 ss_100C_1v60 with the maximum RC rules and hold at ff_n40C_1v95 with the
 minimum ones, with propagated clocks. Their DRC count is the router's, and
@@ -76,11 +84,13 @@ Records:
 - ``slew-eco.rst``: the net-by-net slew repair of the ECO, which closed
   the last 10 slew pins, and the whole run of its layout.
 - ``clock-insertion.rst``: tree-builder settings, copies of the clock
-  gates and trees built by hand, tried on the final placement for the
-  clk_core insertion, and why none reaches 3.5 ns.
+  gates and trees built by hand, the root change, and the tree of the last
+  placement, for the clk_core insertion, and why none reaches 3.5 ns.
 - ``clean-signoff.rst``: ``make signoff`` from a clean checkout of the
-  final layout (commits ``98dd378`` and ``a60d205``), its verdict, the
-  bench checks and hand-off views in between, and what stays open.
+  final layout (commit ``4adaa62``), its verdict and hand-off views, the
+  run with the clock muxes held that was taken back, the runs of the
+  previous layout (``98dd378``, ``a60d205`` and ``77b4c56``), and what
+  stays open.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
 - ``signoff.csv``: the main figures that the sign-off's record check
   compares with, written by ``signoff run signoff/cdec.toml --record``
@@ -90,9 +100,9 @@ Records:
   ``clean-signoff`` runs judged.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
-``placed.png`` is the placed block of commit ``d59ceb8`` (its drawing is
-the same file, byte for byte, as that of ``402de7d``) and ``routed.png``
-the final block of the same commit, drawn by the scripts of ``make picture`` and
+``placed.png`` is the placed block of commit ``4adaa62`` and
+``routed.png`` the final block of the same commit, drawn in the clone of
+its whole run by the scripts of ``make picture`` and
 ``make picture-routed``.
 
 Stage times
@@ -113,4 +123,7 @@ min to the GDS, 34 min for the sign-off command, in which DRC ran 33 min,
 and 2 min for the project's checks. The one of commit ``a60d205`` took 50
 min. ``.ci/run`` took 8.4 min from a clean clone (commit ``09e0b6b``),
 with one 4-thread layout job beside it, and 10.5 min earlier (``80c23da``),
-7 of them in the mutants.
+7 of them in the mutants. The machine that replaced the one of those runs
+is faster: ``make signoff`` from a clean clone took 27.5 min for
+``77b4c56`` and 25 min for ``4adaa62``, DRC 20 to 22 min of it, and
+``make views`` with both pictures 34 s.

@@ -1,11 +1,16 @@
-clk_core insertion: tree-builder settings on the final placement
-=================================================================
+clk_core insertion
+==================
 
-The clk_core insertion of the final layout, 3.609 to 3.972 ns, misses the
-specification's 3.5 ns at ss_100C_1v60 (clock report on the routed block,
-maximum RC). We
-took the stitched placement of commit ``d59ceb8`` and rebuilt only the clock
-tree, once per setting, with ``flow/cts.tcl``'s port buffers, cells and
+The clk_core insertion of the final layout, 3.807 to 4.174 ns, misses the
+specification's 3.5 ns at ss_100C_1v60 (clock report on the routed block of
+commit ``4adaa62``, maximum RC). The sections below follow the work in
+order, most of it on the previous layout, which read 3.609 to 3.972 ns.
+
+Tree-builder settings
+---------------------
+
+We took the stitched placement of commit ``d59ceb8`` and rebuilt only the
+clock tree, once per setting, with ``flow/cts.tcl``'s port buffers, cells and
 leaf clusters. Each row is the tree builder's own figure for clk_core, on
 placement parasitics, with 3 threads. On the routed block the same tree
 reads up to 0.1 ns later at its latest sink.
@@ -146,14 +151,128 @@ central channel, and 1,936 of the 6,857 clock pins lie more than 1,500 um
 away. Whatever the cells, about six stages of 0.4 to 0.5 ns lie between
 the mux and the registers, after 0.6 ns in the port buffer and the mux.
 
+The root of the tree
+--------------------
+
+On a new machine, ``make signoff`` from a clean checkout of commit
+``77b4c56`` gave the same figures as the run of ``a60d205``, 3.609 to
+3.972 ns. We then traced its latest sink back to the pin on the extracted
+block. Every path began with a ``clkbuf_16`` that the builder had put
+between the clk_core pin and the clock mux, 3 um apart, and with the mux,
+a ``mux2_4``. The buffer cost 0.2 ns and drove nothing but the mux. Since
+commit ``21ec805`` the flow removes that buffer after the tree is built and
+sizes the mux to ``mux2_8``. Every sink lies behind both, so the balance of
+the tree stays as built. The other clocks keep their root buffers.
+
+=============================== ================= ================= ========
+Routed block, ss_100C_1v60      Insertion (ns)    Mean (ns)         Skew
+=============================== ================= ================= ========
+``77b4c56``, as before          3.609 to 3.972    3.757             0.362
+root buffer removed             3.422 to 3.769    3.563             0.348
+and the mux sized to mux2_8     3.275 to 3.628    3.447             0.352
+=============================== ================= ================= ========
+
+The mean now lies below 3.5 ns, but the latest sinks still miss by
+0.13 ns. The latest path of the last row, from the pin, costs as follows
+(stage delay in ns, with the fanout and the wire the stage drives):
+
+.. code-block:: text
+
+   mux2_8                       0.342
+   clkinv_16   fanout 1  0.101 pF  0.193
+   clkinv_16   fanout 2  0.108 pF  0.220
+   clkinv_8    fanout 2  0.091 pF  0.274
+   clkinv_16   fanout 3  0.081 pF  0.227
+   clkbuf_16   fanout 3  0.152 pF  0.421
+   clkbuf_8    fanout 2  0.019 pF  0.369   (leaf, drives the gate)
+   sdlclkp_4   fanout 1            0.317   (u_demapper_a stage gate 6)
+   clkbuf_16   fanout 3  0.044 pF  0.332
+   clkinv_8    fanout 1  0.095 pF  0.272
+   clkinv_16   fanout 5  0.170 pF  0.285
+   clkbuf_4    fanout 7  0.009 pF  0.368   (leaf)
+
+The upper nets already carry the builder's spacing rule, and coupling is
+still 26 to 31% of their wire capacitance (14 to 51% on the path in all),
+so wider spacing would gain little. The 1,973 registers behind no gate
+reach 3.609 to 3.934 ns on the block of ``77b4c56``, through 9 to 11 tree
+cells, because the balance holds them within 0.45 ns of the gated
+branches.
+
+We tried three more changes on the placement, each judged by the latest
+late arrival at ss with placement parasitics (3.755 ns for the flow of
+``21ec805``). None was taken:
+
+- Removing the leaf buffer in front of each clock gate that drives at most
+  2, 4 or 40 loads (24 to 105 gates) lowered the earliest sinks to 2.82 ns
+  but left the latest at 3.75 to 3.79 ns, because the latest sinks of the
+  balanced tree then lie behind no gate.
+- Sizing every tree cell on the paths to sinks later than 3.4 or 3.6 ns up
+  to its 16-drive version made the latest sink later, 3.92 and 3.97 ns,
+  because the larger inputs slow the cells above them.
+- Leaf clusters of 45, 50 and 55 sinks (40 in the flow) gave 4.10, 3.55
+  and 4.21 ns, and leaf clusters of 30 gave 4.72 ns. The builder's result
+  is not smooth in this setting, and we found no cause for the best point,
+  so we did not take it. A slew aim of 0.25 or 0.4 ns, buffers at most 400
+  or 600 um apart, strong cells only and a skew limit of 0.6 ns were also
+  no better than 3.71 ns.
+
+The tree after the last RTL change
+----------------------------------
+
+Commit ``4adaa62`` added 10 flops to the time deinterleaver's pass
+(``rtl-freeze.rst``). Synthesis and placement moved every cell a little,
+and the same flow then built a tree 0.55 ns later. Its routed clock report
+at ss_100C_1v60 reads 3.807 to 4.174 ns (mean 3.960, skew 0.367 ns) on the
+block of the whole run (``clean-signoff.rst``). On placement parasitics
+the latest path of that tree climbs the central channel, goes 520 um west to a level-2 buffer and back east, and
+runs through buffers only on its upper levels. The builder had also moved
+the clock mux from its pin to 519 um up the channel, so the pin drove
+500 um of wire to it.
+
+We probed this placement as we did the last one, with the flow's root
+change and the latest late arrival on placement parasitics (4.411 ns as
+the flow stands):
+
+====================================== =====================
+Setting                                Latest arrival (ns)
+====================================== =====================
+as in the flow, leaf clusters of 40    4.411
+clock muxes held at their pins         4.398
+leaf clusters of 35                    4.292
+leaf clusters of 45                    4.168
+leaf clusters of 50                    4.132
+leaf clusters of 55                    4.286
+leaf clusters of 60                    3.599
+====================================== =====================
+
+Holding the muxes at their pins made the tree of the previous placement
+later (4.092 against 3.755 ns) and gained 0.013 ns here. We still took it
+into the flow for a whole run (commits ``5526d81`` and ``a613644``),
+because the plan starts the trees at the pins. The routed block read 3.910
+to 4.480 ns with 0.570 ns of skew, and shift-mode hold at ff_n40C_1v95
+missed by 0.001 ns, so the sign-off failed on slack. Commit ``ac4c79c``
+took it back, and the flow is again that of ``4adaa62``. The best
+cluster size differs between the two placements (50 there, 60 here), and
+its neighbours lie up to 0.7 ns later. We took no setting from these probes:
+the builder's result is not smooth in them, and a value that is best for
+one placement by chance gives no margin for the next change.
+
 What would close it
 -------------------
 
-Three different approaches have now missed the target: the builder's
-settings, copies of the clock gates (the builder's, our regional ones and
-ours at the registers) and trees built by hand, of buffers and of
-inverters. The best of them would read about 3.6 ns once routed, and needs
-600 to 1,000 more clock gates. Closing with margin needs a clock entry
-nearer the middle of the die or a smaller outline, and the floorplan fixes
-both. The miss stays in
-``signoff/pending`` with the flow's tree, 3.972 ns on the final block.
+Three different approaches missed the target: the builder's settings,
+copies of the clock gates (the builder's, our regional ones and ours at the
+registers) and trees built by hand, of buffers and of inverters. The root
+change of commit ``21ec805`` then brought the flow's tree to 3.628 ns
+routed, 0.13 ns over, and the RTL change of ``4adaa62`` put it back at
+4.174 ns with nothing changed in the flow. The inverter trees over gate copies were 0.36 ns
+earlier than the builder's tree at global route, but they were built on the
+old root, need 400 to 1,000 more clock gates and were never routed, and we
+have not built one on the new root. Closing with margin needs a tree that
+is shallower everywhere, or a clock entry nearer the middle of the die or a
+smaller outline, and the floorplan fixes both. The miss stays in
+``signoff/pending`` with the flow's tree.
+
+The probes of this record ran as scripts of their own on copies of the
+databases named above. They are not part of the flow, which holds only the
+root change.
