@@ -125,5 +125,6 @@ min. ``.ci/run`` took 8.4 min from a clean clone (commit ``09e0b6b``),
 with one 4-thread layout job beside it, and 10.5 min earlier (``80c23da``),
 7 of them in the mutants. The machine that replaced the one of those runs
 is faster: ``make signoff`` from a clean clone took 27.5 min for
-``77b4c56`` and 25 min for ``4adaa62``, DRC 20 to 22 min of it, and
-``make views`` with both pictures 34 s.
+``77b4c56`` and 25 min for ``4adaa62``, DRC 20 to 22 min of it,
+``make views`` with both pictures 34 s, and ``.ci/run`` from a clean
+clone 5.8 min (commit ``e5b6488``), 3.9 min of it in the mutants.
