@@ -20,6 +20,12 @@ proc build_clock_trees_without_gate_copies {max_skew args} {
   clock_tree_synthesis -max_skew $max_skew {*}$args -no_gate_clones
 }
 
+# laypnr's clock_tree_synthesis builds nothing on, or behind, the nets that
+# set_cts_config -skip_nets names.
+proc leave_clock_nets_unbuilt {nets} {
+  set_cts_config -skip_nets $nets
+}
+
 # GLOBAL ROUTE
 # -keep_to_tracks forbids the closer upper-layer tracks that laypnr falls
 # back on when the die is overfull.
