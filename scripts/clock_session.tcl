@@ -119,6 +119,19 @@ proc fail {text} {
   lappend ::failures $text
 }
 
+# Adds to the caller's port_times the arrival of the clock port's edge on
+# each path, within one period and less the edge's own time, by edge.
+proc port_times_of {ends falling period waveform} {
+  upvar port_times port_times
+  foreach end $ends {
+    set clock_path [$end target_clk_path]
+    if {$clock_path eq "NULL" || [$clock_path start_path] eq "NULL"} continue
+    set fall [dict exists $falling [get_full_name [$clock_path pin]]]
+    set start [sta::time_sta_ui [[$clock_path start_path] arrival]]
+    dict lappend port_times $fall [expr {fmod($start, $period) - [lindex $waveform $fall]}]
+  }
+}
+
 # {clock pin latency} for every register and macro clock pin of a clock:
 # the latency of the active edge from the clock's own edge, midway between
 # the early and the late arrival. The SRAM latches its inputs on the rising
@@ -135,14 +148,20 @@ proc clock_sinks {clock_name} {
 
   # The clock port's own arrival holds the outside driver's delay, which is
   # taken off so that every latency counts from the port.
+  # The worst 200 paths to the clock may all end on rising-edge registers:
+  # on one layout every one of them did, and clk_cfg's only falling-edge
+  # register is a scan lockup latch. The falling edge then takes the paths
+  # that the clock launches into the inputs of its falling-edge registers.
   set port_times {}
   foreach side {max min} {
-    foreach end [find_timing_paths -path_delay $side -to $clock -group_path_count 200 -endpoint_path_count 1] {
-      set clock_path [$end target_clk_path]
-      if {$clock_path eq "NULL" || [$clock_path start_path] eq "NULL"} continue
-      set fall [dict exists $falling [get_full_name [$clock_path pin]]]
-      set start [sta::time_sta_ui [[$clock_path start_path] arrival]]
-      dict lappend port_times $fall [expr {fmod($start, $period) - [lindex $waveform $fall]}]
+    port_times_of [find_timing_paths -path_delay $side -to $clock -group_path_count 200 -endpoint_path_count 1] \
+      $falling $period $waveform
+  }
+  if {[dict size $falling] && ![dict exists $port_times 1]} {
+    set falling_inputs [get_pins -of_objects [get_cells -of_objects [get_pins [dict keys $falling]]] -filter "direction == input"]
+    foreach side {max min} {
+      port_times_of [find_timing_paths -path_delay $side -from $clock -to $falling_inputs -group_path_count 200 -endpoint_path_count 1] \
+        $falling $period $waveform
     }
   }
   set port_offset {}
