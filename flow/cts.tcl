@@ -10,6 +10,116 @@ file mkdir $reports
 # from it.
 buffer_ports
 
+# CLOCK ROOTS
+# The builder moves a clock mux towards the middle of its tree. It took
+# clk_core's 500 um up the central channel, where the pin's 4x driver then
+# drove the wire to it: the mux output came 0.7 ns after the pin, against
+# 0.32 ns with the mux at the pin. The trees start at the pins, so the muxes
+# are held there while the trees are built.
+set block [ord::get_db_block]
+set clock_muxes {u_mux_core.u_mux u_mux_cfg.u_mux u_mux_fa.u_mux u_mux_fb.u_mux}
+foreach mux $clock_muxes {
+  [$block findInst $mux] setPlacementStatus FIRM
+}
+
+# CLOCK GATE COPIES
+# Synthesis gives each enable one clock gate, and some gates of clk_core
+# drive hundreds of registers across the die (the Viterbi metric gate 1,056
+# over 1,076 by 267 um). The builder grew three to five levels of tree behind
+# such a gate, and balanced every other branch to that depth. Each gate of
+# clk_core and clk_cfg is therefore copied once for every group of at most
+# 10 of its registers within 70 um, found by halving the registers along the
+# longer side of their box. The copy stands at the centre of its group and
+# drives it directly, so that a gate is the last cell before its registers,
+# as a leaf buffer is. The group size keeps the gate's load near 40 fF and
+# its edge at the registers under the 150 ps that sign-off allows at the
+# typical corner: groups of 16 within 100 um gave 211 ps. The copies share
+# the gate's enable and test enable, so they open and close together.
+proc pin_centre {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc register_groups {items size span} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && max($width, $height) <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [register_groups [lrange $sorted $half end] $size $span]
+}
+
+proc group_centre {items} {
+  set count [llength $items]
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double($count))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / double($count))}]
+  list $x $y
+}
+
+set group_size 10
+set group_span [expr {70 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gated_nets {}
+set gate_count 0
+set copy_count 0
+foreach mux {u_mux_core.u_mux u_mux_cfg.u_mux} {
+  foreach iterm [[[[$block findInst $mux] findITerm X] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match *sdlclkp* [[$gate getMaster] getName]]} continue
+    incr gate_count
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set registers {}
+    foreach load [$gated_net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend registers [pin_centre $load]
+      }
+    }
+    set groups [register_groups $registers $group_size $group_span]
+    lassign [group_centre [lindex $groups 0]] x y
+    $gate setLocation $x $y
+    lappend gated_nets [$gated_net getName]
+    foreach group [lrange $groups 1 end] {
+      incr copy_count
+      set copy [odb::dbInst_create $block $gate_master clock_gate_copy_$copy_count]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block clock_gate_copy_net_$copy_count]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach item $group {
+        set load [lindex $item 0]
+        $load disconnect
+        $load connect $copy_net
+      }
+      lassign [group_centre $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      lappend gated_nets [$copy_net getName]
+    }
+  }
+}
+puts "clock gates: $gate_count on clk_core and clk_cfg, $copy_count copies added"
+
+# The enables and the test enable now reach the copies too, so their nets
+# are repaired as after placement, with the test controls free.
+estimate_parasitics -placement
+with_test_controls_free {
+  repair_design_with_held_ports -slew_margin 10 -cap_margin 10
+}
+detailed_placement
+
 # CLOCK TREES
 # The tree builder trades skew for slack unless it is bounded. 0.45 ns leaves
 # room inside the 0.7 ns limit for routing and the fast corner. Strong clock
@@ -17,12 +127,15 @@ buffer_ports
 # buffers that the builder picks by itself added 0.6 ns over the die, and
 # clusters of 24 another 0.2 ns. Clusters of 64 gave 0.3 ns of slew at the
 # registers. The builder also copied the clock muxes, which put a buffer
-# tree between the clock pin and the copies, so it makes no copies.
+# tree between the clock pin and the copies, so it makes no copies. It
+# builds nothing behind the clock gates of clk_core and clk_cfg, whose
+# copies drive their registers directly.
 estimate_parasitics -placement
 set clock_cells {
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
+leave_clock_nets_unbuilt $gated_nets
 build_clock_trees_without_gate_copies 0.45 -sink_clustering_size 40 -sink_clustering_max_diameter 90 \
   -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16
 
@@ -38,6 +151,12 @@ if {[llength $core_root] != 1 || [get_property $core_root ref_name] ne "sky130_f
 }
 remove_buffers $core_root
 replace_cell [get_cells u_mux_core.u_mux] sky130_fd_sc_hd__mux2_8
+
+# The larger mux may overlap a tap, so the muxes are let go for
+# legalization, which moves them only a few microns.
+foreach mux $clock_muxes {
+  [$block findInst $mux] setPlacementStatus PLACED
+}
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree, so the constraints
@@ -139,6 +258,107 @@ for {set round 0} {$round < 8} {incr round} {
   if {!$added} break
   estimate_parasitics -placement
 }
+
+# CONSTANT INPUTS
+# Synthesis gives one tie cell to several constant inputs, which may lie
+# hundreds of microns apart, and repair then buffered some of those nets.
+# The router's timer leaves a constant net's slew ideal, but sign-off times
+# it: one tie net of 180 fF behind a buf_4 read 0.815 ns against the limit
+# of 0.75 ns. Every constant input more than 20 um from its tie cell
+# therefore gets a tie cell of its own beside it, and the buffers that are
+# left without loads go.
+proc constant_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *__buf_* $master] || [string match *__clkbuf_* $master]} {
+      lappend ::constant_buffers $inst
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads {*}[constant_loads [$output getNet]]
+      }
+      continue
+    }
+    if {[string match *__inv* $master] || [string match *__clkinv* $master]} {
+      error "the constant net [$net getName] reaches the inverter [$inst getName]"
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# An output net is loaded if it reaches another pin or a port.
+proc loaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Removes the given cells once nothing is left on their outputs, the last
+# of a chain first.
+proc remove_unloaded {cells} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    set kept {}
+    foreach inst $cells {
+      if {[loaded $inst]} {
+        lappend kept $inst
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          odb::dbNet_destroy [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+    set cells $kept
+  }
+  return $removed
+}
+
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set tie_reach [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tie_master} { lappend ties $inst }
+}
+set tie_count 0
+set ::constant_buffers {}
+foreach tie $ties {
+  lassign [$tie getLocation] tx ty
+  foreach pin {HI LO} {
+    set net [[$tie findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach load [constant_loads $net] {
+      set box [$load getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $tx) + abs($y - $ty) <= $tie_reach} continue
+      incr tie_count
+      set local [odb::dbInst_create $block $tie_master constant_tie_$tie_count]
+      set local_net [odb::dbNet_create $block constant_tie_net_$tie_count]
+      [$local findITerm $pin] connect $local_net
+      $load disconnect
+      $load connect $local_net
+      $local setLocation $x $y
+      $local setPlacementStatus PLACED
+    }
+  }
+}
+set removed [remove_unloaded [concat [lsort -unique $::constant_buffers] $ties]]
+puts "constant inputs: $tie_count tie cells added, $removed buffers and tie cells removed"
 
 # TIMING REPAIR
 # Setup repair touches only the failing paths. Left to itself it resized and
