@@ -926,7 +926,14 @@ Clock trees
 
 - ``clk_core`` enters at the mouth of the central channel and spans the die.
   Insertion is at most 3.5 ns and skew at most 0.7 ns at registers and macro
-  clock pins, at both corners.
+  clock pins, at both corners. The clock muxes stay at their pins.
+- Synthesis gives each enable one clock gate, which may drive registers
+  across the die. The layout copies each gate of ``clk_core`` and
+  ``clk_cfg`` once for every group of at most 10 of its registers within
+  70 um, and each copy drives its group directly, from the group's centre.
+  A gate is then the last cell before its registers, as a leaf buffer is,
+  so gated and free registers lie the same number of levels from the root.
+  The copies share their gate's enable and test enable.
 - ``clk_cfg`` is built to the insertion that ``clk_core`` has at the
   crossing registers.
 - The lane trees stay in the south-west slot. Insertion is at most 3.0 ns,

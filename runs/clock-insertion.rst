@@ -1,10 +1,12 @@
 clk_core insertion
 ==================
 
-The clk_core insertion of the final layout, 3.807 to 4.174 ns, misses the
-specification's 3.5 ns at ss_100C_1v60 (clock report on the routed block of
-commit ``4adaa62``, maximum RC). The sections below follow the work in
-order, most of it on the previous layout, which read 3.609 to 3.972 ns.
+The clk_core insertion of the final layout is 2.822 to 3.210 ns at
+ss_100C_1v60 with maximum RC (mean 2.975, skew 0.389 ns), within the
+specification's 3.5 ns (clock report on the routed block of the run in the
+last section). The sections below follow the work in order: the misses on
+the previous layout, which read 3.609 to 3.972 ns, the miss of the layout of
+commit ``4adaa62`` at 3.807 to 4.174 ns, and the change that closed it.
 
 Tree-builder settings
 ---------------------
@@ -257,8 +259,8 @@ its neighbours lie up to 0.7 ns later. We took no setting from these probes:
 the builder's result is not smooth in them, and a value that is best for
 one placement by chance gives no margin for the next change.
 
-What would close it
--------------------
+Where the work stood before the last change
+-------------------------------------------
 
 Three different approaches missed the target: the builder's settings,
 copies of the clock gates (the builder's, our regional ones and ours at the
@@ -274,5 +276,100 @@ smaller outline, and the floorplan fixes both. The miss stays in
 ``signoff/pending`` with the flow's tree.
 
 The probes of this record ran as scripts of their own on copies of the
-databases named above. They are not part of the flow, which holds only the
-root change.
+databases named above. They are not part of the flow, which at that point
+held only the root change.
+
+Gate copies that drive their registers
+--------------------------------------
+
+We traced the latest sinks of the tree of ``4adaa62`` on its placement
+again, with the root change. Three causes stood out:
+
+- The builder had moved the clock mux 500 um up the central channel, so the
+  port's 4x driver (``set_driving_cell``) drove that wire: the mux output
+  came 0.70 ns after the pin, against 0.32 ns with the mux at its pin.
+- The builder builds a tree behind each clock gate and balances every other
+  branch to the deepest one. The Viterbi metric gate drives 1,056 registers
+  over 1,076 by 267 um, and the latest paths ran through a gate and three to
+  four levels behind it, with the other branches padded to that depth by
+  buffers of fanout 1 (the median sink was 4.27 ns, the latest 4.41 ns).
+- Behind a copy of a gate that the builder made, it still put a leaf buffer,
+  so a gated register sat one level deeper than a free one.
+
+So the flow now copies each gate of clk_core and clk_cfg once for every
+small group of its registers, places the copy at the group's centre, lets
+it drive the group directly, and has the builder build nothing behind the
+gates (``flow/cts.tcl``). A gate is then the last cell before its
+registers, as a leaf buffer is, and the builder reaches gates and leaf
+buffers over the same levels. The clock muxes are held at their pins while
+the trees are built.
+
+Each row below is a tree built on the stitched placement of ``4adaa62``
+by a probe script, with the flow's root change, judged by the latest late
+arrival at ss_100C_1v60 on placement parasitics (4.411 ns for the flow of
+``4adaa62``, which its routed block read as 4.174 ns by the clock report).
+Groups are at most N registers within D um, found by halving the group
+along the longer side of its box.
+
+============================================== ========== ==========
+Tree                                           Copies     Latest (ns)
+============================================== ========== ==========
+flow of ``4adaa62``                            0          4.411
+copies, builder behind them, mux free, 8/100   938        4.225
+same, 16/140                                   555        4.394
+same, 32/200                                   351        3.827
+same, 64/250                                   229        4.359
+copies, builder behind them, mux held, 24/150  427        3.702
+same, 32/200                                   351        3.736
+same, 48/250                                   242        3.863
+same, 64/300                                   199        3.876
+copies drive registers, mux free, 16/100       626        3.733
+same, 24/120                                   482        3.947
+same, 32/150                                   399        3.998
+copies drive registers, mux held, 8/60         1,039      3.751
+same, 10/70                                    897        3.824
+same, 12/80                                    781        4.049
+same, 16/100                                   626        3.385
+same, 20/110                                   540        3.766
+same, 24/120                                   482        3.449
+same, 32/150                                   399        3.869
+same, 16/100, clock cells of drive 8 and 16    626        4.143
+same, 20/110, clock cells of drive 8 and 16    540        3.611
+same, 24/120, clock cells of drive 8 and 16    482        3.861
+============================================== ========== ==========
+
+The builder's result still moves by up to 0.7 ns between neighbouring
+settings, but every tree whose copies drive their registers with the mux
+held is earlier than the flow of ``4adaa62``, by 0.68 ns on average. Two other
+probes failed: a clk_core tree built wholly by script over the gate copies
+and leaf buffers, with median cuts from the pin, reached 5.22 ns, because
+its top levels wandered across the die, and removing buffers of fanout 1
+and stages that sit beside their parent on the latest paths of a built tree
+made it later (3.82 to 3.92 ns), because their loads then slowed the parent.
+
+Whole runs in a work tree of the flow, with the enables and the test
+enable of the copies repaired before the tree:
+
+- Groups of 16 within 100 um (644 copies): clk_core 3.152 to 3.621 ns
+  routed, still over. The sign-off failed its clock check: a gate driving
+  16 registers gave 211 ps of edge at the typical corner, over the 150 ps
+  allowed, on 1,290 clock pins.
+- Groups of 10 within 70 um (913 copies), which keep a gate's load near
+  40 fF: clk_core 2.802 to 3.186 ns, every clock target met at both
+  corners, and the sign-off's clock check passed. Its electrical check
+  failed on one net: a tie cell's net of 180 fF behind a ``buf_4`` read
+  0.815 ns of slew against 0.75 ns. The router's timer leaves a constant
+  net's slew ideal (0.05 ns), so its repairs never saw it. The flow now
+  gives every constant input more than 20 um from its tie cell a tie cell
+  of its own (29 added, 19 buffers and tie cells removed), before the
+  timing repair of the tree stage.
+- The same with the tie cells: clk_core 2.822 to 3.210 ns, mean 2.975,
+  skew 0.389 ns at ss_100C_1v60, and 1.055 to 1.171 ns at ff_n40C_1v95.
+
+The copies cost power: the workload run read 57.6 mW against 53.7 mW for
+``4adaa62``, since about 900 more gates see every clock edge. The clock
+report's port-offset step also needed a change for this layout: the worst
+200 paths into clk_cfg all ended on rising-edge registers, so the falling
+edge of its one lockup latch had no port arrival, and the script now takes
+that edge from the paths that clk_cfg launches into its falling-edge
+registers when the first search finds none (``scripts/clock_session.tcl``).

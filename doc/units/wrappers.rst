@@ -64,7 +64,9 @@ A latch-based clock gate (``sky130_fd_sc_hd__sdlclkp_4``). ``gated_clk``
 follows ``clk`` in every cycle whose rising edge finds ``enable`` or
 ``test_enable`` high. The latch holds the enable while ``clk`` is high, so the
 gated clock has no glitch. ``test_enable`` is driven from ``scan_en``, so
-every gated register shifts in scan mode.
+every gated register shifts in scan mode. The layout copies the gate once
+for every small group of its registers (``doc/architecture.rst``, clock
+trees), and the copies share its enable and test enable.
 
 .. list-table::
    :header-rows: 1
