@@ -37,6 +37,9 @@ same, at ``77b4c56``, new machine     sign-off     +0.417   0.000    +0.013   1,
 ``clock-insertion``, root change      detail route n/a      n/a      n/a      n/a        n/a   n/a
 ``clean-signoff``, at ``4adaa62``     sign-off     +0.562   0.000    +0.022   1,197 trk  0     554,629
 same, muxes held (``a613644``)        sign-off     +0.434   0.000    -0.001   1,150 trk  0     556,638
+``clock-insertion``, gate copies 16   sign-off     +0.346   0.000    +0.059   n/a        0     562,860
+same, gate copies of 10               sign-off     +0.405   0.000    +0.014   n/a        0     569,460
+``clean-signoff``, at ``a7c679e``     sign-off     +0.360   0.000    +0.069   897 trk    0     571,967
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
@@ -48,7 +51,9 @@ chain 5), and hold is its worst hold. Elsewhere hold is the worst over all
 clocks. The synthesis figure is the synthesis estimate. The
 ``clock-insertion`` row is the root change of ``21ec805`` on the placement
 of ``77b4c56``, routed to the end of the flow, and was judged by the clock
-report alone (clk_core 3.275 to 3.628 ns).
+report alone (clk_core 3.275 to 3.628 ns). The two gate-copy rows are whole
+runs of the flow in a work tree, before commit ``7e7f9e7``; their overflow
+was not kept.
 The routed rows are the router's timing on its own extraction, setup at
 ss_100C_1v60 with the maximum RC rules and hold at ff_n40C_1v95 with the
 minimum ones, with propagated clocks. Their DRC count is the router's, and
@@ -85,19 +90,21 @@ Records:
   the last 10 slew pins, and the whole run of its layout.
 - ``clock-insertion.rst``: tree-builder settings, copies of the clock
   gates and trees built by hand, the root change, and the tree of the last
-  placement, for the clk_core insertion, and why none reaches 3.5 ns.
+  placement, for the clk_core insertion, why none reached 3.5 ns, and the
+  gate copies and held clock muxes that closed it.
 - ``clean-signoff.rst``: ``make signoff`` from a clean checkout of the
-  final layout (commit ``4adaa62``), its verdict and hand-off views, the
-  run with the clock muxes held that was taken back, the runs of the
-  previous layout (``98dd378``, ``a60d205`` and ``77b4c56``), and what
-  stays open.
+  final layout (commit ``a7c679e``), its verdict, clock report and
+  hand-off views, the run of ``4adaa62`` that missed the clk_core
+  insertion, the run with the clock muxes held that was taken back, and
+  the runs of the previous layout (``98dd378``, ``a60d205`` and
+  ``77b4c56``).
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
 - ``signoff.csv``: the main figures that the sign-off's record check
   compares with, written by ``signoff run signoff/cdec.toml --record``
   (with ``--only size,placement,routing,slack,electrical,bench,sdc,``
   ``exceptions,constrained,crossings,clocks,corners,parasitics,power``) on
-  the layout of commit ``d59ceb8``, which the ``slew-eco`` and
-  ``clean-signoff`` runs judged.
+  the layout of commit ``7e7f9e7`` in a work tree, the same, byte for byte,
+  as the one that the last ``clean-signoff`` run judged.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
 ``placed.png`` is the placed block of commit ``4adaa62`` and

@@ -1,48 +1,52 @@
 Whole sign-off from a clean checkout
 ====================================
 
-``make signoff THREADS=8`` ran in a fresh clone of commit ``4adaa62``
+``make signoff THREADS=8`` ran in a fresh clone of commit ``a7c679e``
 with an empty build folder, beside the folder that holds the
 specification's locked limits, so that the lock check applies. It rebuilt
 the block from the RTL to the GDS, ran ``signoff run signoff/cdec.toml -j 8``
 with every check in both modes at the three corners, and then the
 project's own clock, capture-skew, scan and floorplan checks. It took
-25 min on this machine. Later commits change only records, and the commits
-that held the clock muxes at their pins were taken back, so ``flow/`` and
-``rtl/`` at ``ac4c79c`` are those of ``4adaa62``. The verdict was::
+26.7 min on this machine and ended without an error. The routed DEF and
+netlist were the same, byte for byte, as those of the work-tree run of
+commit ``7e7f9e7`` in ``clock-insertion.rst``. Later commits change only
+records, so ``flow/`` and ``rtl/`` are those of ``a7c679e``. The verdict
+was::
 
   SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every check of the sign-off command passed, and ``signoff/pending`` holds
-no row for it. ``make signoff`` still ends with an error, because the
-project's clock report fails the clk_core insertion target (below).
+Every check of the sign-off command passed, every target of the project's
+clock report was met at both corners, and no item stands open, so the
+project has no ``signoff/pending`` file.
 
 ================================== ================== =====================
 Figure                             Value              Limit
 ================================== ================== =====================
-Setup, func, ss_100C_1v60          +0.562 ns          0
-Setup, func, tt / ff               +1.066 / +1.185 ns 0
-Setup, shift, ss                   +5.111 ns          0
-Hold, func, ff / ss                +0.079 / +0.408 ns 0
-Hold, shift, ff                    +0.022 ns          0
+Setup, func, ss_100C_1v60          +0.360 ns          0
+Setup, func, tt / ff               +1.019 / +1.161 ns 0
+Setup, shift, ss                   +5.571 ns          0
+Hold, func, ff / ss                +0.098 / +0.445 ns 0
+Hold, shift, ff                    +0.069 ns          0
 Pins over the slew limit           0                  0
-Power, workload run                53.7 mW            none
+Power, workload run                57.6 mW            none
+Clock power                        13.4 mW            none
 SRAM power (all ten)               26.1 mW            4 mW each when active
-Static IR drop                     0.18% (3.3 mV)     3%
+Static IR drop                     0.19% (3.4 mV)     3%
 Router violations                  0                  0
 DRC markers                        0                  0
 Synthesized cells                  34,524             68,000 ceiling
-Placed cells (no fill, decap, tap) 46,221             about 34,000 estimate
-Wire length                        2,549 mm           none
+Placed cells (no fill, decap, tap) 46,625             about 34,000 estimate
+Wire length                        2,571 mm           none
 Coverage, lines / branches         99.0% / 98.5%      90% / 90%
 Mutants, all / control             29/30 / 18/20      85% / 70%
-Bench, sum of the twelve runs      32.4 s             about 40 s
+Bench, sum of the twelve runs      36.3 s             about 40 s
 ================================== ================== =====================
 
 The mutant survivors are the same three of the five that
 ``doc/verification.rst`` lists as changing nothing at the ports. The bench
 figure is the sum of the twelve runs' simulation times in this run, with
-the other checks beside it.
+the other checks beside it. Against the run of ``4adaa62`` below, the
+copies of the clock gates raised the clock power from 9.6 to 13.4 mW.
 
 The checks of the sign-off command, from its log::
 
@@ -50,32 +54,32 @@ The checks of the sign-off command, from its log::
   PASS  lock         2 of 2 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 4 s
-  PASS  size         2 of 2 items passed, 9 s
-  PASS  structure    7 of 7 items passed, 27 s
-  PASS  equiv        6 of 6 items passed, 108 s
-  PASS  bench        18 of 18 items passed, 113 s
-  PASS  antenna      1 of 1 items passed, 115 s
-  PASS  crossings    9 of 9 items passed, 116 s
-  PASS  grid         7 of 7 items passed, 126 s
-  PASS  placement    4 of 4 items passed, 126 s
-  PASS  coverage     3 of 3 items passed, 135 s
-  PASS  parasitics   3 of 3 items passed, 197 s
-  PASS  electrical   19 of 19 items passed, 198 s
-  PASS  slack        42 of 42 items passed, 202 s
-  PASS  corners      12 of 12 items passed, 205 s
-  PASS  macros       7 of 7 items passed, 272 s
-  PASS  routing      6 of 6 items passed, 389 s
-  PASS  power        6 of 6 items passed, 420 s
-  PASS  constrained  19 of 19 items passed, 438 s
-  PASS  clocks       19 of 19 items passed, 438 s
-  PASS  exceptions   3 of 3 items passed, 438 s
-  PASS  sdc          25 of 25 items passed, 438 s
-  PASS  ir           2 of 2 items passed, 509 s
-  PASS  rtl          6 of 6 items passed, 764 s
-  PASS  gatesim      24 of 24 items passed, 765 s
-  PASS  lvs          10 of 10 items passed, 781 s
-  PASS  mutants      2 of 2 items passed, 924 s
-  PASS  drc          3 of 3 items passed, 1171 s
+  PASS  size         2 of 2 items passed, 10 s
+  PASS  structure    7 of 7 items passed, 32 s
+  PASS  grid         7 of 7 items passed, 63 s
+  PASS  bench        18 of 18 items passed, 64 s
+  PASS  antenna      1 of 1 items passed, 106 s
+  PASS  crossings    9 of 9 items passed, 122 s
+  PASS  placement    4 of 4 items passed, 133 s
+  PASS  parasitics   3 of 3 items passed, 179 s
+  PASS  electrical   19 of 19 items passed, 186 s
+  PASS  slack        42 of 42 items passed, 195 s
+  PASS  corners      12 of 12 items passed, 197 s
+  PASS  macros       7 of 7 items passed, 202 s
+  PASS  coverage     3 of 3 items passed, 220 s
+  PASS  constrained  19 of 19 items passed, 360 s
+  PASS  exceptions   3 of 3 items passed, 360 s
+  PASS  clocks       19 of 19 items passed, 362 s
+  PASS  sdc          25 of 25 items passed, 364 s
+  PASS  routing      6 of 6 items passed, 408 s
+  PASS  power        6 of 6 items passed, 499 s
+  PASS  ir           2 of 2 items passed, 761 s
+  PASS  lvs          10 of 10 items passed, 822 s
+  PASS  equiv        6 of 6 items passed, 889 s
+  PASS  gatesim      24 of 24 items passed, 1047 s
+  PASS  mutants      2 of 2 items passed, 1162 s
+  PASS  rtl          7 of 7 items passed, 1262 s
+  PASS  drc          3 of 3 items passed, 1364 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -87,20 +91,20 @@ The clock report at ss, from ``build/clocks/finish/clock_report_slow.txt``::
   CLK_CORE TREE
 
   sinks        6867 (6847 register, 20 macro clock pins)
-  insertion    min 3.807  mean 3.960  max 4.174 ns  (limit 3.50)
-  skew         0.367 ns  (limit 0.70)
-  earliest     3.807 u_regs.lane_enable_b$_DFF_PP0_/CLK
-  latest       4.174 u_combiner.g_carrier_slot[7].value[12]$_DFF_P_/CLK
+  insertion    min 2.822  mean 2.975  max 3.210 ns  (limit 3.50)
+  skew         0.389 ns  (limit 0.70)
+  earliest     2.822 u_deinterleaver.desc_buffer[1][22]$_DFFE_PP0P_/CLK
+  latest       3.210 u_demapper_a.q_qp_lo_5[10]$_DFF_P_/CLK
 
 The project's own checks after it:
 
-- clock report at ss, maximum RC: clk_core insertion 3.807 to 4.174 ns
-  (mean 3.960, limit 3.5), skew 0.367 ns (limit 0.7); clk_fa 2.151 to
-  2.321 ns and clk_fb 2.209 to 2.406 ns (limit 3.0); the clk_cfg mean
-  +0.102 ns from clk_core's at the crossings, worst crossing path skew
-  +0.206 ns (limit 0.7); the lane half-cycle path keeps 5.73 and 6.51 ns
+- clock report at ss, maximum RC: clk_core insertion 2.822 to 3.210 ns
+  (mean 2.975, limit 3.5), skew 0.389 ns (limit 0.7); clk_fa 2.566 to
+  2.735 ns and clk_fb 2.400 to 2.551 ns (limit 3.0); the clk_cfg mean
+  -0.026 ns from clk_core's at the crossings, worst crossing path skew
+  +0.230 ns (limit 0.7); the lane half-cycle path keeps 5.58 and 6.40 ns
   beyond the 1.22 ns reserve. At ff every clock target is met (clk_core
-  1.351 to 1.487 ns).
+  1.055 to 1.171 ns).
 - capture skew: every capture flop of both lanes within +/-0.6 ns at ss and
   ff.
 - scan shift simulation: all eight chains, 0 errors; four-state
@@ -112,9 +116,30 @@ The project's own checks after it:
 clone: the GDS, the LEF abstract, the routed netlist and DEF, the
 constraints of both modes, and the SPEF and Liberty view at each of
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each corner in a session of
-its own. The clock-to-output of ``os_valid`` reads 5.35, 2.86 and 1.86 ns
+its own. The clock-to-output of ``os_valid`` reads 4.48, 2.43 and 1.61 ns
 in the three views at the smallest load, so no view took another corner's
-delays.
+delays; it is 0.87 ns shorter at ss than on the layout of ``4adaa62``,
+about as much as the clk_core tree became earlier. ``runs/routed.png`` is
+the picture of this layout from ``make picture-routed``.
+
+Run of ``4adaa62``
+------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``4adaa62``, before
+the clock gates were copied, took 25 min and ended with the same verdict
+of the sign-off command::
+
+  SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` still ended with an error there, because the project's
+clock report failed the clk_core insertion target: 3.807 to 4.174 ns
+(mean 3.960, skew 0.367 ns) against 3.5 ns. Its other figures: setup
++0.562 ns (func, ss), hold +0.022 ns (shift, ff), 53.7 mW of power with
+9.6 mW in the clocks, IR drop 0.18%, 46,221 placed cells, 2,549 mm of wire,
+clk_fa 2.151 to 2.321 ns and clk_fb 2.209 to 2.406 ns. The capture-skew,
+scan and floorplan checks passed. ``make views`` built the hand-off views
+from it; the clock-to-output of ``os_valid`` read 5.35, 2.86 and 1.86 ns in
+the three views at the smallest load.
 
 The same command on a clean clone of ``5526d81`` and ``a613644``, with the
 clock muxes held at their pins, ended SIGNOFF FAIL on slack (shift-mode
@@ -210,9 +235,7 @@ corner's delays.
 What stays open
 ---------------
 
-- clk_core insertion, 4.174 ns against the specification's 3.5 ns at ss
-  (``clock-insertion.rst``). Three different approaches missed it, the
-  root change brought the previous layout to 3.628 ns, and the last RTL
-  change moved the placement to a tree 0.55 ns later. It stays in
-  ``signoff/pending`` with this figure as the project's own item, and the
-  block is not signed off. Hand-off goes on from this layout.
+Nothing of the layout. The clk_core insertion, which stood in
+``signoff/pending`` at 4.174 ns after the run of ``4adaa62``, closed at
+3.210 ns in the run of ``a7c679e`` (``clock-insertion.rst``). The
+testbench's known gaps are listed in ``doc/verification.rst``.
