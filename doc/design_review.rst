@@ -110,8 +110,8 @@ Findings
        pins. The one half-cycle path inside a lane domain keeps 1.221 ns
        more slack than the SDC reports.
      - the lane half-cycle margin in the clock report, passed on the first
-       clock tree and on the final block (5.78 and 6.88 ns beyond the
-       1.221 ns at ss), passed. Sign-off setup passes in both modes at
+       clock tree and on the final block (5.58 and 6.40 ns beyond the
+       1.221 ns at ss, whole run of ``a7c679e``), passed. Sign-off setup passes in both modes at
        every corner.
    * - R8
      - A 40 um channel with 20 um halos left no room for the macro-edge
