@@ -365,6 +365,14 @@ enable of the copies repaired before the tree:
   timing repair of the tree stage.
 - The same with the tie cells: clk_core 2.822 to 3.210 ns, mean 2.975,
   skew 0.389 ns at ss_100C_1v60, and 1.055 to 1.171 ns at ff_n40C_1v95.
+  ``make signoff`` from a clean clone of ``a7c679e`` rebuilt the same
+  layout, byte for byte, and signed it off (``clean-signoff.rst``).
+
+The probe rows above ran as scripts of their own on copies of the stitched
+database, which are not in the repository; the flow holds the change as
+``flow/cts.tcl`` gives it. The tie-cell step stops the stage if a constant
+net reaches an inverter, which it cannot yet mend. No net of this layout
+does, and that stop has not been tried on a bad input.
 
 The copies cost power: the workload run read 57.6 mW against 53.7 mW for
 ``4adaa62``, since about 900 more gates see every clock edge. The clock
