@@ -54,3 +54,19 @@ endpoints, and the floorplan stage stopped:
 Not tried on a bad input: an overlapping or unfixed macro and an unconnected
 supply pin. Both are tested by the same procedure, but no DEF with such a
 fault was made.
+
+Constant net behind an inverter
+-------------------------------
+
+The tie-cell step of ``flow/cts.tcl`` gives distant constant inputs their
+own tie cells and cannot mend a constant net that passes an inverter, so it
+stops there. A session read the stitched database of commit ``a7c679e``,
+put an ``inv_2`` between the first tie cell and one of its loads, and ran
+the step's lines from ``flow/cts.tcl`` unchanged. It stopped:
+
+.. code-block:: text
+
+   the constant net _25693_ reaches the inverter bad_inverter
+
+In the whole run of ``a7c679e``, on the database after the tree, the step
+added 29 tie cells and removed 19 buffers and tie cells without a stop.

@@ -371,8 +371,8 @@ enable of the copies repaired before the tree:
 The probe rows above ran as scripts of their own on copies of the stitched
 database, which are not in the repository; the flow holds the change as
 ``flow/cts.tcl`` gives it. The tie-cell step stops the stage if a constant
-net reaches an inverter, which it cannot yet mend. No net of this layout
-does, and that stop has not been tried on a bad input.
+net reaches an inverter, which it cannot mend. No net of this layout does,
+and the stop was seen on a bad input (``checks-bad-input.rst``).
 
 The copies cost power: the workload run read 57.6 mW against 53.7 mW for
 ``4adaa62``, since about 900 more gates see every clock edge. The clock
