@@ -214,7 +214,9 @@ opcode   name        fields
 0x0C     EPOCH       the expected blocks of the previous epoch are abandoned
                      (follows a reset that includes ``rst_core_n``)
 0x0D     CUTS        [31:16] FIBs and [15:0] MSC frames accepted with a filler
-                     word, each counted by the bench since the last core reset
+                     word, and [47:32] the data words of those FIBs before
+                     their filler, each counted by the bench since the last
+                     core reset
 0xFF     END         every block that may not be dropped must have been seen
 =======  ==========  ==========================================================
 

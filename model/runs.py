@@ -77,7 +77,8 @@ TIMEOUT_GUARD = 2000
 
 
 def fresh_counts():
-    return dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0], omitted=0, overrun=0, fib_cut=0, frame_cut=0)
+    return dict(crc_fail=0, fib=0, frame=0, lost=0, drop=[0, 0], omitted=0, overrun=0, fib_cut=0, frame_cut=0,
+                fib_cut_words=0)
 
 
 class Undecodable:
@@ -253,8 +254,9 @@ class Run:
 
     def cuts(self):
         """Blocks that ended with a filler word since the last core reset, as the bench counts them."""
-        fibs, frames = self.counts["fib_cut"], self.counts["frame_cut"]
-        self.command([(CUTS << 56) | (fibs << 16) | frames], f"filler words: FIBs {fibs}, frames {frames}")
+        fibs, frames, words = self.counts["fib_cut"], self.counts["frame_cut"], self.counts["fib_cut_words"]
+        self.command([(CUTS << 56) | (words << 32) | (fibs << 16) | frames],
+                     f"filler words: FIBs {fibs} after {words} words, frames {frames}")
 
     def end(self):
         self.command([END << 56], "end")
@@ -635,6 +637,7 @@ class Run:
                 self.expect(True, 0, decoder.words(fibs[first][0]), ERR_HIGH, True, True, f"frame {frame} FIB {first} cut")
                 self.counts["fib"] += 1
                 self.counts["fib_cut"] += 1
+                self.counts["fib_cut_words"] += STREAM_WORDS
             self.counts["omitted"] += omitted
 
     def receive_msc(self, frame, number, status, settings, cut):

@@ -342,6 +342,7 @@ module cdec_tb;
   int unsigned blocks_omitted;
   int unsigned fibs_cut;          // blocks accepted with a filler word, since the last core reset
   int unsigned frames_cut;
+  int unsigned fib_cut_words;     // data words of those FIBs before the filler
   int unsigned blocks_checked;
   int unsigned words_checked;
 
@@ -352,6 +353,7 @@ module cdec_tb;
     blocks_omitted = 0;
     fibs_cut = 0;
     frames_cut = 0;
+    fib_cut_words = 0;
     blocks_checked = 0;
     words_checked = 0;
     block_length = 0;
@@ -423,6 +425,7 @@ module cdec_tb;
     if (block_length < expected_mem[position][11:0]) begin
       if (block_fic) begin
         fibs_cut++;
+        fib_cut_words += block_length - 1;
       end
       else begin
         frames_cut++;
@@ -832,6 +835,7 @@ module cdec_tb;
       blocks_omitted = 0;
       fibs_cut = 0;
       frames_cut = 0;
+      fib_cut_words = 0;
     end
     if (pins[1]) begin
       rst_cfg_n = 1'b0;
@@ -1250,9 +1254,9 @@ module cdec_tb;
           epoch++;
         end
         OP_CUTS: begin
-          if (fibs_cut != command[31:16] || frames_cut != command[15:0]) begin
-            fail($sformatf("blocks ended by a filler word: FIBs %0d, frames %0d, expected FIBs %0d, frames %0d",
-                           fibs_cut, frames_cut, command[31:16], command[15:0]));
+          if (fibs_cut != command[31:16] || frames_cut != command[15:0] || fib_cut_words != command[47:32]) begin
+            fail($sformatf("blocks ended by a filler word: FIBs %0d after %0d words, frames %0d, expected FIBs %0d after %0d words, frames %0d",
+                           fibs_cut, fib_cut_words, frames_cut, command[31:16], command[47:32], command[15:0]));
           end
         end
         OP_END: begin
