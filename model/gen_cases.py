@@ -136,13 +136,29 @@ def start_errors(profile, table=None, steps=10):
 
 
 def fic_crc(seed, table=None):
-    """FIBs that pass and fail their CRC in one frame, and chosen sign errors at the start of the first codeword."""
+    """FIBs that pass and fail their CRC, chosen sign errors at the start of the first codeword, and lost FIC symbols."""
     pattern = lambda frame, index: index not in (1, 5, 6, 11)
     run = Run("fic_crc", seed, [], lanes(seed), pattern, table=table)
     run.transmitter.fic_errors[(0, 0)] = start_errors(std.FIC_PROFILE, table)
     start(run, fic=True, fast=True)
-    frames(run, 1)
-    return finish(run)
+
+    # Lane A misses part of the phase reference, so lane B alone is used in symbol 2, and lane B
+    # stops in it. Symbol 2 is lost while lane A refreshes its reference, and symbol 3 is received
+    # from lane A alone. No codeword is open, so codewords 0 and 1 are owed whatever the decoder's
+    # timing, and codewords 2 and 3 are decoded.
+    lose_symbol_2 = {1: dict(stop=(800, runs.WHOLE)), 2: dict(stop=(runs.WHOLE, 800), gap=runs.IDLE_GAP)}
+    options = {(frame, number): value for frame in (1, 2) for number, value in lose_symbol_2.items()}
+
+    # Frame 2 also loses symbol 4 to both lanes stopping, while codeword 2 is open from symbol 3. The
+    # decoder has long sent the 10 windows that its first 512 steps allow, so FIB 6 is whole, FIB 7
+    # is cut after 2 words, and FIB 8 and codeword 3 are omitted.
+    options[(2, 4)] = dict(stop=(1200, 1200), gap=runs.IDLE_GAP)
+    frames(run, 2, until=4, options=options)
+    run.idle(QUIET, 200000)
+    counter_checks(run, ("crc_fail", "fib", "omitted", "lost", "overrun"))
+    run.cuts()
+    run.end()
+    return run
 
 
 def subchannels(seed, table=None):

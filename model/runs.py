@@ -68,12 +68,24 @@ STREAM_WORDS = 3        # data words that the output FIFO takes with os_ready lo
 TRACEBACK_STEPS = 223   # window w of a block is traced back from step 32 w + 223
 STREAM_FULL_STEPS = 32 * (STREAM_WORDS - 1) + TRACEBACK_STEPS + 1    # trellis steps that fill those places
 FIC_SPANS = {0: [2], 1: [2, 3], 2: [3, 4], 3: [4]}     # symbols that carry each FIC codeword
+FIB_WORDS = 8
 
 # FRAME SYNC TIME-OUT
 SYMBOL_LIMIT = 153600   # core cycles without a symbol start, within a frame
 NULL_LIMIT = 307200     # the same after the start of symbol 76
 # The schedule's cycle counts are estimates, so a silence must clear its limit by this much.
 TIMEOUT_GUARD = 2000
+
+
+def fic_words_sent(values):
+    """Words of an FIC codeword that the decoder sends from its first values alone. A step is
+    complete with its last kept value, and window w is traced from step min(32 w + 223, I + 5)."""
+    kept = std.FIC_PROFILE.mask().reshape(-1, 4).sum(axis=1)
+    complete = int(np.searchsorted(np.cumsum(kept), values, side="right"))
+    windows = 0
+    while windows < std.FIC_INFO_BITS // 32 and min(32 * windows + TRACEBACK_STEPS, std.FIC_INFO_BITS + 5) < complete:
+        windows += 1
+    return windows
 
 
 def fresh_counts():
@@ -174,6 +186,8 @@ class Run:
         self.history = [dict() for _ in range(4)]
         self.fic_state = {}
         self.stalled = False
+        self.ready_mode = 0
+        self.drained = False
         self.staging = None
         self.counts = fresh_counts()
         self.cut_kind = [dict() for _ in range(4)]
@@ -223,6 +237,7 @@ class Run:
         self.ready(2 if on else 0)
 
     def ready(self, mode, probability=0):
+        self.ready_mode = mode
         self.command([(READY << 56) | (mode << 32) | (probability << 8)], ["os_ready high", "os_ready random", "os_ready held low"][mode])
 
     def lane_rate(self, fast):
@@ -390,6 +405,7 @@ class Run:
         the pass of this symbol runs with the stream moving.
         """
         if missed:
+            self.drained = False
             self.advance()
             return
         self.check_timeout()
@@ -489,6 +505,10 @@ class Run:
                 raise ValueError(f"{self.name} {frame}/{number}: a gap of {gap} leaves the first FIB off the stream")
         if gap:
             self.wait(gap)
+
+        # With the whole decode gap and a moving stream, the decoder has sent every window that the
+        # steps so far allow before the next burst ends.
+        self.drained = gap >= self.decode_gap(steps) and not self.stalled and self.ready_mode == 0
         self.advance()
 
     def check_pause(self, pause, lanes, stop, late):
@@ -596,6 +616,8 @@ class Run:
         self.fic_state[number] = status
         if status == "cut":
             self.cut_fic(frame, number, cut)
+        if status == "lost":
+            self.lose_fic(frame, number)
         codewords = {2: [0], 3: [1], 4: [2, 3]}[number]
         for codeword in codewords:
             if (frame, codeword) in self.fic_settled:
@@ -639,6 +661,42 @@ class Run:
                 self.counts["fib_cut"] += 1
                 self.counts["fib_cut_words"] += STREAM_WORDS
             self.counts["omitted"] += omitted
+
+    def lose_fic(self, frame, number):
+        """A lost FIC symbol owes every codeword that starts in it, whose FIBs are omitted and counted.
+        A codeword open from the symbol before is ended by an abort item. Its FIBs keep the windows
+        that the decoder sent from the steps before the loss, the FIB of the next window is cut, and
+        the rest are omitted. That holds only for a decoder that had the whole decode gap with the
+        stream moving, so any other loss of an open codeword is refused."""
+        fibs = self.transmitter.fibs(frame)
+        for codeword, span in FIC_SPANS.items():
+            if (frame, codeword) in self.fic_settled or not span[0] <= number <= span[-1]:
+                continue
+            if self.fic_state.get(span[0], "missing") == "missing":
+                continue
+            self.fic_settled.add((frame, codeword))
+            words = 0
+            if span[0] < number:
+                if not self.drained or self.stalled or self.ready_mode != 0:
+                    raise ValueError(f"{self.name}: codeword {codeword} is open when symbol {number} is lost, "
+                                     "and the decoder may not have caught up")
+                words = fic_words_sent(std.SYMBOL_BITS * (number - 2) - std.FIC_CODED_BITS * codeword)
+            whole, part = divmod(words, FIB_WORDS)
+            for offset in range(3):
+                index = 3 * codeword + offset
+                fib, crc_ok = fibs[index]
+                tag = f"frame {frame} FIB {index}"
+                if offset < whole:
+                    self.expect(True, 0, decoder.words(fib), ERR_LOW if crc_ok else ERR_HIGH, True, False, tag)
+                    self.counts["fib"] += 1
+                    self.counts["crc_fail"] += int(not crc_ok)
+                elif offset == whole and part:
+                    self.expect(True, 0, decoder.words(fib), ERR_HIGH, True, True, f"{tag} cut")
+                    self.counts["fib"] += 1
+                    self.counts["fib_cut"] += 1
+                    self.counts["fib_cut_words"] += part
+                else:
+                    self.counts["omitted"] += 1
 
     def receive_msc(self, frame, number, status, settings, cut):
         cif, position = self.cif_of(frame, number)
