@@ -116,6 +116,19 @@ release, are omitted and counted. The gap after the first cut symbol must
 give the decoder the 288 trellis steps (window 2 is traced from step 287)
 that fill those 3 places, and the model refuses a shorter one.
 
+A lost FIC symbol owes the codewords that start in it, and the model omits
+and counts all their FIBs. A codeword open from the symbol before is ended
+by an abort item, and the stream keeps the words of the windows that the
+decoder has sent by then. The model accepts such a loss only after the
+whole decode gap with ``os_ready`` high, because the decoder has then sent
+every window whose start step e(w) the codeword's earlier values complete,
+and it refuses any other. The FIB of the next window is cut with a filler
+word, with its words before the filler compared, and the later FIBs are
+omitted. When symbol 4 is lost, the 1,536 values of codeword 2 in symbol 3
+complete steps 0 to 511 at three values a step, so windows 0 to 9 have
+left (e(9) = 511). FIB 6 is then whole, FIB 7 is cut after 2 words and FIB
+8 is omitted.
+
 The model ends frame sync at a core reset, when no lane is usable, and when
 no symbol has started for 153,600 core cycles (307,200 after the start of
 symbol 76). It measures the silence with its own cycle counts, which are
@@ -301,7 +314,9 @@ purpose to reach the time-out.
   last start, 2,100 over the limit, which is as short as the model allows.
 
 The expected blocks do not depend on the gap, except where a run overruns
-on purpose with a shorter one.
+on purpose with a shorter one, and where a lost FIC symbol ends an open
+codeword after the whole gap. A lost FIC symbol leaves nothing to decode,
+so ``fic_crc`` goes on 40 cycles after its lane junk.
 
 Test plan
 ---------
@@ -332,10 +347,18 @@ estimate of bursts, gaps and register accesses at the core clock.
      - 4,926
    * - ``fic_crc``
      - One frame of FIBs, four of them with a failing CRC (``os_err`` high,
-       data compared), and CRC_FAIL_COUNT and FIB_COUNT. Four chosen sign
-       errors at the start of the first codeword (see Coverage and mutants).
-     - 12
-     - 66,887
+       data compared). Four chosen sign errors at the start of the first
+       codeword (see Coverage and mutants). In frames 1 and 2 lane A ends
+       the phase reference at carrier 800 and lane B symbol 2, so symbol 2
+       is lost with no codeword open, FIBs 0 to 5 are owed and never sent,
+       and FIBs 6 to 11 are decoded from lane A alone. Frame 2 then loses
+       symbol 4 to both lanes stopping at carrier 1,200, while codeword 2
+       is open: FIB 6 whole, FIB 7 cut after 2 words, FIB 8 and codeword 3
+       omitted. At the end CRC_FAIL_COUNT is 7, FIB_COUNT 20,
+       BLOCK_DROP_COUNT 16, SYMBOL_LOST_COUNT 147 and OVERRUN_COUNT 0, and
+       one FIB must have ended with a filler word after 2 words.
+     - 19
+     - 136,414
    * - ``subchannels``
      - UEP and EEP subchannels of 36 CU together, clean after the 15-CIF
        delay (CIF 15). In CIF 14 ``rst_cfg_n`` alone in mid-decode, then
@@ -456,7 +479,7 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 1,609,374
+     - 1,678,901
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync, both to a lane reset and to the time-out (case 1),
@@ -470,6 +493,13 @@ The time-out checks were seen to fail on wrong expectations. With the
 frames of CIFs 20 to 34 expected without ``os_err``, ``review_cases`` failed
 on all 15 of them, and with ``STATUS`` expected to keep frame sync at
 155,700 cycles it failed on that read.
+
+The lost-symbol checks in ``fic_crc`` were seen to fail in the same way.
+We generated three wrong cases in a separate folder and ran the sign-off
+build of the bench on each. With FIB 0 of frame 1 expected as a clean FIB,
+the run failed where FIB 6 came in its place. With BLOCK_DROP_COUNT
+expected as 15, it failed on that read (16 seen). With the cut FIB expected
+after 3 words, CUTS failed (2 seen).
 
 Testbench
 ---------
@@ -646,6 +676,29 @@ twice after the change with 4 threads, summed 29.4 s and 34.2 s for the
 twelve runs, with ``overrun`` at 6.0 s and 5.8 s, and failed on
 ``overrun`` both times (see Limits).
 
+The lost FIC symbols add frames 1 and 2 to ``fic_crc``, up to symbol 4 of
+frame 2. They add 67,168 core cycles to that run (69,527 by the model's
+estimate), most of them the decode gaps after symbol 3 and 4 of frame 1 and
+symbol 3 of frame 2, and nearly double its instruction count under
+callgrind. Both cases ran in turn on one Verilator build, ``fic_crc`` alone
+four times each, and the sign-off check of lock, design and bench twice
+each:
+
+===========================================  ==============  ==============
+figure                                       before          after
+===========================================  ==============  ==============
+core cycles, as the bench prints them        64,639          131,807
+core cycles, the model's estimate            66,887          136,414
+instructions under callgrind                 5.57 billion    10.88 billion
+``fic_crc`` alone, mean of four (s)          1.52            2.25
+``fic_crc`` in the bench check (s)           0.85, 1.55      2.23, 2.32
+sum of the twelve runs (s)                   29.6, 31.3      30.6, 32.3
+===========================================  ==============  ==============
+
+The case thus costs about 1 s of the twelve runs' sum. The bench check in
+the sign-off run of lock, design, bench, coverage and mutants summed
+27.8 s.
+
 The sign-off bench check runs the twelve runs side by side and sums their
 times, so the figure depends on what else the machine is doing. In the
 whole sign-off runs the other checks run beside it, and it read 45 s to
@@ -814,6 +867,14 @@ again passed all five checks, at 99.0% of lines and 98.5% of branches and
 with the same mutant results and survivors, and its bench check summed
 36.1 s beside the mutants.
 
+With the lost FIC symbols in ``fic_crc``, the sign-off run of lock, design,
+bench, coverage and mutants again passed all five checks. Coverage read
+99.0% of lines (1,805 of 1,823) and 98.5% of branches (661 of 671), the
+same figures as the coverage check of the bench before the case, which
+therefore reaches no new line or branch. Its checks are of values and
+counts on paths that other runs already take. The mutants check caught 29
+of 30 and 18 of 20 in control logic, with the same three survivors.
+
 Model self-check
 ----------------
 
@@ -840,9 +901,9 @@ receiver checks each word exactly.
 All twelve runs pass with both receivers (``capacity``, ``table_change``,
 ``counters`` and ``registers`` have no clean block and report NONE). The check was seen to fail
 on wrong input. With the last kept bit of V16 moved one place at the
-transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload``,
-``fic_crc`` and ``resets`` fail on all 12 FIBs each and ``overrun`` on its
-3 clean FIBs, although the code corrects most of the misplaced bits,
+transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload`` and
+``resets`` fail on all 12 FIBs each, ``fic_crc`` on all 19 and ``overrun``
+on its 3 clean FIBs, although the code corrects most of the misplaced bits,
 because the re-encoding disagrees. V16
 is only used by the FIC, so the MSC runs pass. With V8 moved
 (``--wrong-puncturing 8``), ``subchannels`` fails on its two UEP frames.
@@ -853,14 +914,16 @@ Limits
 - The expected blocks assume that the decoder returns the payload. This
   holds for a correct decoder, because the soft values carry few sign errors,
   but a decoder fault that only shows on noisy input can pass.
-- Data are compared in 39 FIBs, the 3 words of each of two cut FIBs and 6
-  MSC frames. Frames with an incomplete history are checked for
-  ``os_err``, subchannel ID and length only.
-- The FIB and the frame cut in ``overrun`` are droppable in the expected
-  file, because its format has no rule for a block that must be cut. The
-  CUTS command fails the run unless exactly two FIBs and one frame ended
-  with a filler word, and BLOCK_DROP_COUNT, FIB_COUNT and OVERRUN_COUNT,
+- Data are compared in 46 FIBs, the words before the filler of three cut
+  FIBs (3, 3 and 2) and 6 MSC frames. Frames with an incomplete history
+  are checked for ``os_err``, subchannel ID and length only.
+- The cut blocks in ``overrun`` and ``fic_crc`` are droppable in the
+  expected file, because its format has no rule for a block that must be
+  cut. The CUTS command fails the run unless exactly the expected FIBs and
+  frames ended with a filler word, with the expected number of FIB words
+  before the fillers, and BLOCK_DROP_COUNT, FIB_COUNT and OVERRUN_COUNT,
   read as literals, catch a block that is omitted or sent whole instead.
+  The number of words in a cut frame is not checked.
 - Short symbols are lost symbols. The runs therefore exercise the lost-symbol
   path in almost every frame, and the MSC symbols without selected CUs are
   never received whole.
@@ -875,8 +938,14 @@ Limits
   throughout.
 - FIC passes are cut only behind a held ``os_ready``, in ``overrun``. No
   run cuts one while the stream moves, where the open FIB and the number
-  of its words follow from the decoder's timing, and no run loses an FIC
-  symbol.
+  of its words follow from the decoder's timing.
+- FIC symbols are lost only in ``fic_crc``, with the stream moving: symbol
+  2 with no codeword open, and symbol 4 with codeword 2 open after the whole
+  decode gap. No run loses symbol 3, which ends codeword 1 in the same way
+  after 2 words of FIB 3, or symbol 4 after a symbol 3 in which codeword 1
+  is decoded too. No run loses an FIC symbol while ``os_ready`` is low or
+  random, or before the decoder has caught up, where the open codeword's
+  words follow from its timing and the model refuses the case.
 - The two cuts at a CIF boundary in ``overrun`` failed on the RTL of
   commit ``88b23cb``, where BLOCK_DROP_COUNT read 17 instead of 20 and 21,
   and pass since the pass keeps the cut symbol's table (``rtl-freeze.rst``
