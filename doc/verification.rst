@@ -714,6 +714,9 @@ Sum (s)  49.5     30.4     39.0     38.2     32.2
 The median is 38.2 s, under the about 40 s that the specification asks.
 The first check came right after a whole run of the mutants and gate
 simulation checks had ended. We did not find why it took longer.
+The whole sign-off runs of ``a7c679e`` and ``eeddfbf`` from clean
+checkouts read 36.3 s and 40.5 s, the second with ``fic_crc`` at twice its
+length (``runs/clean-signoff.rst``).
 
 Coverage and mutants
 --------------------

@@ -40,6 +40,7 @@ same, muxes held (``a613644``)        sign-off     +0.434   0.000    -0.001   1,
 ``clock-insertion``, gate copies 16   sign-off     +0.346   0.000    +0.059   n/a        0     562,860
 same, gate copies of 10               sign-off     +0.405   0.000    +0.014   n/a        0     569,460
 ``clean-signoff``, at ``a7c679e``     sign-off     +0.360   0.000    +0.069   897 trk    0     571,967
+same, at ``eeddfbf``, FIC case        sign-off     +0.360   0.000    +0.069   897 trk    0     571,967
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
@@ -59,6 +60,18 @@ ss_100C_1v60 with the maximum RC rules and hold at ff_n40C_1v95 with the
 minimum ones, with propagated clocks. Their DRC count is the router's, and
 overflow is that of the last global route, in gcell edges or, where marked
 trk, in tracks as the router gave it after its incremental repair.
+Those tracks are counted against the planned capacity, which keeps back
+20% of met1 and 15% of met2. We routed the repaired netlist of the clean
+run of ``a7c679e`` (its ``route/global.odb``) again from scratch, in a
+session of its own outside the flow. Without the rule that keeps wires on
+tracks, it left 140 tracks on 128 gcell edges over the planned capacity,
+all of them with free tracks, and none at the full capacity of every
+layer. With the rule, as the flow routes, it left 1 track on 1 gcell edge
+at full capacity. The flow does not use such a route. Run in the flow's
+own session after the incremental repair, a fresh route on tracks at full
+capacity stopped on congestion, with 2 gcell edges short of free tracks,
+so the flow keeps the incremental routes and lets detailed routing
+decide, which ends with no violation.
 
 Records:
 

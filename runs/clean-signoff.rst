@@ -1,16 +1,19 @@
 Whole sign-off from a clean checkout
 ====================================
 
-``make signoff THREADS=8`` ran in a fresh clone of commit ``a7c679e``
+``make signoff THREADS=8`` ran in a fresh clone of commit ``eeddfbf``
 with an empty build folder, beside the folder that holds the
 specification's locked limits, so that the lock check applies. It rebuilt
 the block from the RTL to the GDS, ran ``signoff run signoff/cdec.toml -j 8``
 with every check in both modes at the three corners, and then the
 project's own clock, capture-skew, scan and floorplan checks. It took
-26.7 min on this machine and ended without an error. The routed DEF and
-netlist were the same, byte for byte, as those of the work-tree run of
-commit ``7e7f9e7`` in ``clock-insertion.rst``. Later commits change only
-records, so ``flow/`` and ``rtl/`` are those of ``a7c679e``. The verdict
+21 min on this machine and ended without an error. Against ``a7c679e``
+the commit adds only the lost FIC symbols to ``fic_crc`` and a word count
+to the bench's CUTS check (``doc/verification.rst``), so ``flow/`` and
+``rtl/`` are those of ``a7c679e``. The routed DEF and netlist and the
+three Liberty views were the same, byte for byte, as those of the clean
+run of ``a7c679e`` below, and so were the clock report and every timing,
+power and layout figure. The verdict
 was::
 
   SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -39,47 +42,50 @@ Placed cells (no fill, decap, tap) 46,625             about 34,000 estimate
 Wire length                        2,571 mm           none
 Coverage, lines / branches         99.0% / 98.5%      90% / 90%
 Mutants, all / control             29/30 / 18/20      85% / 70%
-Bench, sum of the twelve runs      36.3 s             about 40 s
+Bench, sum of the twelve runs      40.5 s             about 40 s
 ================================== ================== =====================
 
 The mutant survivors are the same three of the five that
 ``doc/verification.rst`` lists as changing nothing at the ports. The bench
 figure is the sum of the twelve runs' simulation times in this run, with
-the other checks beside it. Against the run of ``4adaa62`` below, the
-copies of the clock gates raised the clock power from 9.6 to 13.4 mW.
+the other checks beside it. It was 36.3 s in the run of ``a7c679e``,
+before ``fic_crc`` doubled its length, and ``doc/verification.rst`` gives
+about 1 s for the case when the two benches run in turn at one load.
+Against the run of ``4adaa62`` below, the copies of the clock gates raised
+the clock power from 9.6 to 13.4 mW.
 
 The checks of the sign-off command, from its log::
 
   N/A   frozen       the configuration freezes nothing
-  PASS  lock         2 of 2 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
   PASS  design       14 of 14 items passed, 4 s
   PASS  size         2 of 2 items passed, 10 s
-  PASS  structure    7 of 7 items passed, 32 s
-  PASS  grid         7 of 7 items passed, 63 s
-  PASS  bench        18 of 18 items passed, 64 s
-  PASS  antenna      1 of 1 items passed, 106 s
-  PASS  crossings    9 of 9 items passed, 122 s
-  PASS  placement    4 of 4 items passed, 133 s
-  PASS  parasitics   3 of 3 items passed, 179 s
-  PASS  electrical   19 of 19 items passed, 186 s
-  PASS  slack        42 of 42 items passed, 195 s
-  PASS  corners      12 of 12 items passed, 197 s
-  PASS  macros       7 of 7 items passed, 202 s
-  PASS  coverage     3 of 3 items passed, 220 s
-  PASS  constrained  19 of 19 items passed, 360 s
-  PASS  exceptions   3 of 3 items passed, 360 s
-  PASS  clocks       19 of 19 items passed, 362 s
-  PASS  sdc          25 of 25 items passed, 364 s
-  PASS  routing      6 of 6 items passed, 408 s
-  PASS  power        6 of 6 items passed, 499 s
-  PASS  ir           2 of 2 items passed, 761 s
-  PASS  lvs          10 of 10 items passed, 822 s
-  PASS  equiv        6 of 6 items passed, 889 s
-  PASS  gatesim      24 of 24 items passed, 1047 s
-  PASS  mutants      2 of 2 items passed, 1162 s
-  PASS  rtl          7 of 7 items passed, 1262 s
-  PASS  drc          3 of 3 items passed, 1364 s
+  PASS  structure    7 of 7 items passed, 29 s
+  PASS  bench        18 of 18 items passed, 65 s
+  PASS  crossings    9 of 9 items passed, 108 s
+  PASS  parasitics   3 of 3 items passed, 161 s
+  PASS  grid         7 of 7 items passed, 162 s
+  PASS  electrical   19 of 19 items passed, 164 s
+  PASS  slack        42 of 42 items passed, 171 s
+  PASS  corners      12 of 12 items passed, 176 s
+  PASS  antenna      1 of 1 items passed, 192 s
+  PASS  placement    4 of 4 items passed, 200 s
+  PASS  macros       7 of 7 items passed, 213 s
+  PASS  coverage     3 of 3 items passed, 236 s
+  PASS  constrained  19 of 19 items passed, 297 s
+  PASS  clocks       19 of 19 items passed, 297 s
+  PASS  exceptions   3 of 3 items passed, 298 s
+  PASS  sdc          25 of 25 items passed, 298 s
+  PASS  routing      6 of 6 items passed, 356 s
+  PASS  power        6 of 6 items passed, 573 s
+  PASS  lvs          10 of 10 items passed, 675 s
+  PASS  equiv        6 of 6 items passed, 762 s
+  PASS  ir           2 of 2 items passed, 783 s
+  PASS  gatesim      24 of 24 items passed, 888 s
+  PASS  mutants      2 of 2 items passed, 999 s
+  PASS  rtl          7 of 7 items passed, 1002 s
+  PASS  drc          3 of 3 items passed, 1043 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -121,6 +127,16 @@ in the three views at the smallest load, so no view took another corner's
 delays; it is 0.87 ns shorter at ss than on the layout of ``4adaa62``,
 about as much as the clk_core tree became earlier. ``runs/routed.png`` is
 the picture of this layout from ``make picture-routed``.
+
+Run of ``a7c679e``
+------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``a7c679e`` took
+26.7 min and ended with the same verdict and the same figures as the run
+above, except the bench sum of 36.3 s. Its routed DEF and netlist were the
+same, byte for byte, as those of the work-tree run of commit ``7e7f9e7``
+in ``clock-insertion.rst``, and ``make views`` in that clone built the
+views that the run above reproduced.
 
 Run of ``4adaa62``
 ------------------
