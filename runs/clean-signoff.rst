@@ -112,7 +112,20 @@ The project's own checks after it:
   beyond the 1.22 ns reserve. At ff every clock target is met (clk_core
   1.055 to 1.171 ns).
 - capture skew: every capture flop of both lanes within +/-0.6 ns at ss and
-  ff.
+  ff, from ``build/clocks/finish/capture_skew_slow.rst`` and
+  ``capture_skew_fast.rst``:
+
+  ====== ====== ================================== ========
+  Lane   Corner Worst (ns), flop                   Mean (ns)
+  ====== ====== ================================== ========
+  A      ss     +0.475, ``u_lane_a.q_fall[1]``     +0.206
+  B      ss     +0.443, ``u_lane_b.i_rise[4]``     +0.228
+  A      ff     +0.219, ``u_lane_a.q_fall[1]``     +0.143
+  B      ff     +0.165, ``u_lane_b.i_rise[4]``     +0.109
+  ====== ====== ================================== ========
+
+  The worst values are those of the earlier data transition, and the means
+  lie within 0.03 ns of the +0.2 ns aim at ss.
 - scan shift simulation: all eight chains, 0 errors; four-state
   simulation: 643 edges, no unknown control output.
 - floorplan check: every target met, utilization 45.5% by the plan's
