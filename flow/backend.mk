@@ -101,5 +101,18 @@ signoff: $(FINISH)/cdec.gds
 	status=0; \
 	signoff run signoff/cdec.toml -j $(THREADS) --out build/signoff/cdec || status=1; \
 	$(MAKE) -k clock-report capture-skew CLOCK_STAGE=finish || status=1; \
-	$(MAKE) -k scan-sim xprop-sim check-floorplan || status=1; \
+	$(MAKE) -k scan-sim xprop-sim check-floorplan grid-current || status=1; \
 	exit $$status
+
+# SUPPLY CURRENT DENSITY
+# The drop analysis of the sign-off run leaves the current of every segment
+# and via of the grid, which are held to the technology LEF's limits.
+IR_OUT := build/signoff/cdec/ir
+
+.PHONY: grid-current
+
+grid-current:
+	@mkdir -p build/power
+	python3 scripts/grid_current.py --def $(FINISH)/cdec.def --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEF) \
+	  --current vccd1=$(IR_OUT)/vccd1.current.csv --current vssd1=$(IR_OUT)/vssd1.current.csv \
+	  --report build/power/grid_current.txt

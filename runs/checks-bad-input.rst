@@ -70,3 +70,37 @@ the step's lines from ``flow/cts.tcl`` unchanged. It stopped:
 
 In the whole run of ``a7c679e``, on the database after the tree, the step
 added 29 tie cells and removed 19 buffers and tie cells without a stop.
+
+Grid current density
+--------------------
+
+``scripts/grid_current.py`` was run on the routed DEF of the clean run of
+``eeddfbf`` (one via4 cut at each crossing) with copies of the sign-off
+run's segment currents, each with one fault:
+
+- the current of the via4 onto the west SRAM ring at (22.47, 742.56) raised
+  by 10%:
+
+  .. code-block:: text
+
+     FAIL: vssd1 via4 at (22.47, 742.56): 100.8% of the limit (2.509 mA over 1 cut(s))
+
+- one current replaced by text:
+
+  .. code-block:: text
+
+     FAIL: /tmp/bad/vssd1_unparsed.csv:6: unparsed row ['met1', '20.4700', '511.3600', 'met1', '22.7700', '511.3600', 'n/a']
+
+- one met1 segment moved off the die:
+
+  .. code-block:: text
+
+     FAIL: /tmp/bad/vssd1_offgrid.csv:8: no vssd1 shape on met1 holds (5000.0, 968.32) to (5003.0, 968.32)
+
+- a table that does not exist:
+
+  .. code-block:: text
+
+     FAIL: missing input /nonexistent.csv, x
+
+Each exited with 1. On the unchanged tables the check passed.
