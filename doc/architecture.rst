@@ -911,6 +911,22 @@ and met5 crosses the macros onto their met4 rings. The block is fed where
 the chip grid meets its met5 straps at the west and east edges, and the
 IR-drop run names those strap ends as its sources.
 
+=========== ============ ============ ==================================
+Layer       Width (um)   Pitch (um)   Note
+=========== ============ ============ ==================================
+met1        0.48         2.72         rails of the rows
+met4        1.6          27.14        one strap of each net
+met5        3.2          27.2         one strap of each net, supply pins
+=========== ============ ============ ==================================
+
+The straps and rails also stay within the kit's average-current limits
+(technology LEF, at a junction temperature of 90 C). The via4 where a west
+macro ring meets the straps next to the feed points carries the most, about
+2.3 mA in the workload, against 2.49 mA for one cut. The met5 straps are
+therefore 3.2 um wide, so that the via4 at a full crossing holds two cuts.
+After the sign-off run ``make grid-current`` holds every segment and via of
+the drop analysis to these limits.
+
 Static drop stays within 3% per rail, 54 mV of 1.8 V at the typical corner
 at which the drop is computed. The macros' Liberty charges 13.81 pJ on every
 rising and every falling clock edge of each port, whether or not the port is

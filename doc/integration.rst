@@ -70,9 +70,9 @@ four reset pins must be held high while the chip shifts its scan chains.
 Power
 -----
 
-The supply nets are ``vccd1`` and ``vssd1``. Met5 straps run east to west
-across the whole core, a pair of them (one of each net) every 27.2 um, and
-carry on over the macros. The block is fed where the chip grid
+The supply nets are ``vccd1`` and ``vssd1``. Met5 straps 3.2 um wide run
+east to west across the whole core, a pair of them (one of each net) every
+27.2 um, and carry on over the macros. The block is fed where the chip grid
 meets these straps at the west and east edges of the block. Each strap end
 is a feed point, and the block's IR-drop run uses exactly these points as
 its sources. The chip grid must connect to every one of them on both rails.
