@@ -193,7 +193,7 @@ def wire_width(shapes, net, layer, x1, y1, x2, y2):
 
 
 # CHECK
-VIA_REACH = 3.0         # um, farthest that a node of a via segment lies from the via
+VIA_REACH = 6.0         # um, farthest that a node of a via segment lies from the via
 
 
 def nearest_via(index, layers, points):
