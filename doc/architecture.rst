@@ -923,9 +923,12 @@ The straps and rails also stay within the kit's average-current limits
 (technology LEF, at a junction temperature of 90 C). The via4 where a west
 macro ring meets the straps next to the feed points carries the most, about
 2.3 mA in the workload, against 2.49 mA for one cut. The met5 straps are
-therefore 3.2 um wide, so that the via4 at a full crossing holds two cuts.
-After the sign-off run ``make grid-current`` holds every segment and via of
-the drop analysis to these limits.
+therefore 3.2 um wide, so that a via4 holds two cuts. They are built 1.6 um
+wide with the grid and widened on the routed database, because the placer
+reads the grid and a wider one moved the whole placement. A via4 at the end
+of a met4 strap between macro rows keeps one cut, because a second would
+leave the strap. After the sign-off run ``make grid-current`` holds every
+segment and via of the drop analysis to these limits.
 
 Static drop stays within 3% per rail, 54 mV of 1.8 V at the typical corner
 at which the drop is computed. The macros' Liberty charges 13.81 pJ on every

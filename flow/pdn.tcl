@@ -6,14 +6,11 @@ set_voltage_domain -name CORE -power vccd1 -ground vssd1
 
 # CORE GRID
 # Met1 rails, met4 straps up and down and met5 straps across. The met5 straps
-# are the block's supply pins, where the chip grid lands on them. They are
-# 3.2 um wide so that a via4 at a full crossing holds two cuts. With 1.6 um
-# and one cut, the via onto a west SRAM ring beside a feed point carried 92%
-# of the kit's average-current limit in the workload.
+# are the block's supply pins, where the chip grid lands on them.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core_grid -layer met5 -width 3.2 -pitch 27.2 -offset 13.6
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
