@@ -41,6 +41,9 @@ same, muxes held (``a613644``)        sign-off     +0.434   0.000    -0.001   1,
 same, gate copies of 10               sign-off     +0.405   0.000    +0.014   n/a        0     569,460
 ``clean-signoff``, at ``a7c679e``     sign-off     +0.360   0.000    +0.069   897 trk    0     571,967
 same, at ``eeddfbf``, FIC case        sign-off     +0.360   0.000    +0.069   897 trk    0     571,967
+``grid-current``, 3.2 um in floorplan sign-off     +0.098   0.000    +0.003   n/a        0     570,580
+same, widened at finish, probe        sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
+``clean-signoff``, at ``aad7471``     sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
@@ -105,6 +108,9 @@ Records:
   gates and trees built by hand, the root change, and the tree of the last
   placement, for the clk_core insertion, why none reached 3.5 ns, and the
   gate copies and held clock muxes that closed it.
+- ``grid-current.rst``: the average current of the supply grid, the
+  single-cut via4 at the west SRAM rings, a wider grid in the floorplan that
+  moved the placement, and the straps widened on the routed database.
 - ``clean-signoff.rst``: ``make signoff`` from a clean checkout of the
   final layout (commit ``a7c679e``), its verdict, clock report and
   hand-off views, the run of ``4adaa62`` that missed the clk_core
@@ -120,10 +126,11 @@ Records:
   as the one that the last ``clean-signoff`` run judged.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
-``placed.png`` is the placed block of commit ``4adaa62`` and
-``routed.png`` the final block of the same commit, drawn in the clone of
-its whole run by the scripts of ``make picture`` and
-``make picture-routed``.
+``placed.png`` is the placed block of commit ``4adaa62``, drawn in the
+clone of its whole run by ``make picture``. ``routed.png`` is the final
+block of commit ``a7c679e``, drawn in the clone of its whole run by
+``make picture-routed``. The clean runs of ``eeddfbf`` and ``aad7471``
+drew the same picture, byte for byte, since it does not show met5.
 
 Stage times
 -----------

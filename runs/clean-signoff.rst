@@ -1,20 +1,19 @@
 Whole sign-off from a clean checkout
 ====================================
 
-``make signoff THREADS=8`` ran in a fresh clone of commit ``eeddfbf``
+``make signoff THREADS=8`` ran in a fresh clone of commit ``aad7471``
 with an empty build folder, beside the folder that holds the
 specification's locked limits, so that the lock check applies. It rebuilt
 the block from the RTL to the GDS, ran ``signoff run signoff/cdec.toml -j 8``
 with every check in both modes at the three corners, and then the
-project's own clock, capture-skew, scan and floorplan checks. It took
-21 min on this machine and ended without an error. Against ``a7c679e``
-the commit adds only the lost FIC symbols to ``fic_crc`` and a word count
-to the bench's CUTS check (``doc/verification.rst``), so ``flow/`` and
-``rtl/`` are those of ``a7c679e``. The routed DEF and netlist and the
-three Liberty views were the same, byte for byte, as those of the clean
-run of ``a7c679e`` below, and so were the clock report and every timing,
-power and layout figure. The verdict
-was::
+project's own clock, capture-skew, scan, floorplan and grid-current checks.
+It took 20.5 min on this machine and ended without an error. Against
+``eeddfbf`` the commit widens the met5 supply straps to 3.2 um in the
+finish stage and adds the grid-current check (``grid-current.rst``). The
+database after the shift-mode ECO was the same, byte for byte, as that of
+``eeddfbf``, so every cell and signal wire stands where it stood, and the
+final DEF was the same as that of the probe of the new finish stage in
+``grid-current.rst``. The verdict was::
 
   SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -25,16 +24,17 @@ project has no ``signoff/pending`` file.
 ================================== ================== =====================
 Figure                             Value              Limit
 ================================== ================== =====================
-Setup, func, ss_100C_1v60          +0.360 ns          0
-Setup, func, tt / ff               +1.019 / +1.161 ns 0
-Setup, shift, ss                   +5.571 ns          0
-Hold, func, ff / ss                +0.098 / +0.445 ns 0
-Hold, shift, ff                    +0.069 ns          0
+Setup, func, ss_100C_1v60          +0.372 ns          0
+Setup, func, tt / ff               +1.024 / +1.164 ns 0
+Setup, shift, ss                   +5.563 ns          0
+Hold, func, ff / ss                +0.097 / +0.442 ns 0
+Hold, shift, ff                    +0.067 ns          0
 Pins over the slew limit           0                  0
-Power, workload run                57.6 mW            none
+Power, workload run                57.7 mW            none
 Clock power                        13.4 mW            none
 SRAM power (all ten)               26.1 mW            4 mW each when active
-Static IR drop                     0.19% (3.4 mV)     3%
+Static IR drop                     0.12% (2.2 mV)     3%
+Worst via4, share of its limit     52.4%              100%
 Router violations                  0                  0
 DRC markers                        0                  0
 Synthesized cells                  34,524             68,000 ceiling
@@ -42,50 +42,50 @@ Placed cells (no fill, decap, tap) 46,625             about 34,000 estimate
 Wire length                        2,571 mm           none
 Coverage, lines / branches         99.0% / 98.5%      90% / 90%
 Mutants, all / control             29/30 / 18/20      85% / 70%
-Bench, sum of the twelve runs      40.5 s             about 40 s
+Bench, sum of the twelve runs      31.3 s             about 40 s
 ================================== ================== =====================
 
 The mutant survivors are the same three of the five that
 ``doc/verification.rst`` lists as changing nothing at the ports. The bench
 figure is the sum of the twelve runs' simulation times in this run, with
-the other checks beside it. It was 36.3 s in the run of ``a7c679e``,
-before ``fic_crc`` doubled its length, and ``doc/verification.rst`` gives
-about 1 s for the case when the two benches run in turn at one load.
-Against the run of ``4adaa62`` below, the copies of the clock gates raised
-the clock power from 9.6 to 13.4 mW.
+the other checks beside it. It was 40.5 s in the run of ``eeddfbf`` and
+36.3 s in that of ``a7c679e``, with the same bench in the first and a
+shorter ``fic_crc`` in the second, so it moves with the load of the machine
+by several seconds. Against the run of ``4adaa62`` below, the copies of the
+clock gates raised the clock power from 9.6 to 13.4 mW.
 
 The checks of the sign-off command, from its log::
 
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  design       14 of 14 items passed, 4 s
-  PASS  size         2 of 2 items passed, 10 s
-  PASS  structure    7 of 7 items passed, 29 s
-  PASS  bench        18 of 18 items passed, 65 s
-  PASS  crossings    9 of 9 items passed, 108 s
-  PASS  parasitics   3 of 3 items passed, 161 s
-  PASS  grid         7 of 7 items passed, 162 s
-  PASS  electrical   19 of 19 items passed, 164 s
-  PASS  slack        42 of 42 items passed, 171 s
-  PASS  corners      12 of 12 items passed, 176 s
-  PASS  antenna      1 of 1 items passed, 192 s
-  PASS  placement    4 of 4 items passed, 200 s
-  PASS  macros       7 of 7 items passed, 213 s
-  PASS  coverage     3 of 3 items passed, 236 s
-  PASS  constrained  19 of 19 items passed, 297 s
-  PASS  clocks       19 of 19 items passed, 297 s
-  PASS  exceptions   3 of 3 items passed, 298 s
-  PASS  sdc          25 of 25 items passed, 298 s
-  PASS  routing      6 of 6 items passed, 356 s
-  PASS  power        6 of 6 items passed, 573 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 8 s
+  PASS  structure    7 of 7 items passed, 23 s
+  PASS  bench        18 of 18 items passed, 50 s
+  PASS  grid         7 of 7 items passed, 78 s
+  PASS  antenna      1 of 1 items passed, 96 s
+  PASS  crossings    9 of 9 items passed, 110 s
+  PASS  placement    4 of 4 items passed, 115 s
+  PASS  macros       7 of 7 items passed, 128 s
+  PASS  parasitics   3 of 3 items passed, 175 s
+  PASS  electrical   19 of 19 items passed, 176 s
+  PASS  slack        42 of 42 items passed, 179 s
+  PASS  corners      12 of 12 items passed, 180 s
+  PASS  coverage     3 of 3 items passed, 211 s
+  PASS  routing      6 of 6 items passed, 344 s
+  PASS  constrained  19 of 19 items passed, 373 s
+  PASS  exceptions   3 of 3 items passed, 373 s
+  PASS  clocks       19 of 19 items passed, 373 s
+  PASS  sdc          25 of 25 items passed, 374 s
+  PASS  power        6 of 6 items passed, 661 s
+  PASS  equiv        6 of 6 items passed, 675 s
   PASS  lvs          10 of 10 items passed, 675 s
-  PASS  equiv        6 of 6 items passed, 762 s
-  PASS  ir           2 of 2 items passed, 783 s
-  PASS  gatesim      24 of 24 items passed, 888 s
-  PASS  mutants      2 of 2 items passed, 999 s
-  PASS  rtl          7 of 7 items passed, 1002 s
-  PASS  drc          3 of 3 items passed, 1043 s
+  PASS  ir           2 of 2 items passed, 738 s
+  PASS  gatesim      24 of 24 items passed, 799 s
+  PASS  mutants      2 of 2 items passed, 951 s
+  PASS  rtl          7 of 7 items passed, 1013 s
+  PASS  drc          3 of 3 items passed, 1033 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -97,20 +97,20 @@ The clock report at ss, from ``build/clocks/finish/clock_report_slow.txt``::
   CLK_CORE TREE
 
   sinks        6867 (6847 register, 20 macro clock pins)
-  insertion    min 2.822  mean 2.975  max 3.210 ns  (limit 3.50)
-  skew         0.389 ns  (limit 0.70)
-  earliest     2.822 u_deinterleaver.desc_buffer[1][22]$_DFFE_PP0P_/CLK
-  latest       3.210 u_demapper_a.q_qp_lo_5[10]$_DFF_P_/CLK
+  insertion    min 2.831  mean 2.986  max 3.219 ns  (limit 3.50)
+  skew         0.388 ns  (limit 0.70)
+  earliest     2.831 u_deinterleaver.desc_buffer[1][22]$_DFFE_PP0P_/CLK
+  latest       3.219 u_demapper_a.q_qp_lo_5[10]$_DFF_P_/CLK
 
 The project's own checks after it:
 
-- clock report at ss, maximum RC: clk_core insertion 2.822 to 3.210 ns
-  (mean 2.975, limit 3.5), skew 0.389 ns (limit 0.7); clk_fa 2.566 to
-  2.735 ns and clk_fb 2.400 to 2.551 ns (limit 3.0); the clk_cfg mean
-  -0.026 ns from clk_core's at the crossings, worst crossing path skew
-  +0.230 ns (limit 0.7); the lane half-cycle path keeps 5.58 and 6.40 ns
+- clock report at ss, maximum RC: clk_core insertion 2.831 to 3.219 ns
+  (mean 2.986, limit 3.5), skew 0.388 ns (limit 0.7); clk_fa 2.576 to
+  2.740 ns and clk_fb 2.410 to 2.561 ns (limit 3.0); the clk_cfg mean
+  -0.030 ns from clk_core's at the crossings, worst crossing path skew
+  +0.234 ns (limit 0.7); the lane half-cycle path keeps 5.57 and 6.40 ns
   beyond the 1.22 ns reserve. At ff every clock target is met (clk_core
-  1.055 to 1.171 ns).
+  1.058 to 1.174 ns).
 - capture skew: every capture flop of both lanes within +/-0.6 ns at ss and
   ff, from ``build/clocks/finish/capture_skew_slow.rst`` and
   ``capture_skew_fast.rst``:
@@ -118,38 +118,56 @@ The project's own checks after it:
   ====== ====== ================================== ========
   Lane   Corner Worst (ns), flop                   Mean (ns)
   ====== ====== ================================== ========
-  A      ss     +0.475, ``u_lane_a.q_fall[1]``     +0.206
-  B      ss     +0.443, ``u_lane_b.i_rise[4]``     +0.228
-  A      ff     +0.219, ``u_lane_a.q_fall[1]``     +0.143
-  B      ff     +0.165, ``u_lane_b.i_rise[4]``     +0.109
+  A      ss     +0.481, ``u_lane_a.q_fall[1]``     +0.213
+  B      ss     +0.452, ``u_lane_b.i_rise[4]``     +0.236
+  A      ff     +0.221, ``u_lane_a.q_fall[1]``     +0.145
+  B      ff     +0.167, ``u_lane_b.i_rise[4]``     +0.111
   ====== ====== ================================== ========
 
   The worst values are those of the earlier data transition, and the means
-  lie within 0.03 ns of the +0.2 ns aim at ss.
+  lie within 0.04 ns of the +0.2 ns aim at ss.
 - scan shift simulation: all eight chains, 0 errors; four-state
   simulation: 643 edges, no unknown control output.
 - floorplan check: every target met, utilization 45.5% by the plan's
   definition, densest 50 um bin 65.0%, five lockup latches.
+- grid current: every segment and via within the technology LEF's
+  average-current limit, the worst a via4 onto the west SRAM ring at
+  (22.47, 742.56) with 2.611 mA over two cuts (52.4%), the worst met4 at
+  14.4% and the worst met5 at 2.5%.
 
 ``make views`` then built the hand-off views from this layout in the same
 clone: the GDS, the LEF abstract, the routed netlist and DEF, the
 constraints of both modes, and the SPEF and Liberty view at each of
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each corner in a session of
-its own. The clock-to-output of ``os_valid`` reads 4.48, 2.43 and 1.61 ns
+its own. The clock-to-output of ``os_valid`` reads 4.49, 2.44 and 1.61 ns
 in the three views at the smallest load, so no view took another corner's
-delays; it is 0.87 ns shorter at ss than on the layout of ``4adaa62``,
-about as much as the clk_core tree became earlier. ``runs/routed.png`` is
-the picture of this layout from ``make picture-routed``.
+delays. The LEF abstract gives the met5 supply pins 3.2 um wide.
+``make picture-routed`` drew the same picture, byte for byte, as
+``runs/routed.png`` of ``a7c679e``, which does not show met5.
+
+Run of ``eeddfbf``
+------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``eeddfbf``, which
+adds the lost FIC symbols to ``fic_crc`` and a word count to the bench's
+CUTS check, took 21 min and ended with the same verdict. Its routed DEF and
+netlist and its three Liberty views were the same, byte for byte, as those
+of ``a7c679e``, with setup +0.360 ns (func, ss), hold +0.069 ns (shift, ff),
+static IR drop 0.19% (3.4 mV) and a bench sum of 40.5 s. Each via4 had one
+cut, and the grid-current check, run by hand on its outputs, read 91.6% of
+the limit at the worst via (``grid-current.rst``). Its capture skew was at
+most +0.475 ns (lane A) and +0.443 ns (lane B) at ss.
 
 Run of ``a7c679e``
 ------------------
 
 ``make signoff THREADS=8`` in a fresh clone of commit ``a7c679e`` took
 26.7 min and ended with the same verdict and the same figures as the run
-above, except the bench sum of 36.3 s. Its routed DEF and netlist were the
-same, byte for byte, as those of the work-tree run of commit ``7e7f9e7``
-in ``clock-insertion.rst``, and ``make views`` in that clone built the
-views that the run above reproduced.
+of ``eeddfbf``, except the bench sum of 36.3 s. Its routed DEF and netlist
+were the same, byte for byte, as those of the work-tree run of commit
+``7e7f9e7`` in ``clock-insertion.rst``, and ``make views`` in that clone
+built the views that the run of ``eeddfbf`` reproduced.
+``runs/routed.png`` was drawn in that clone.
 
 Run of ``4adaa62``
 ------------------
