@@ -921,9 +921,9 @@ met5        3.2          27.2         one strap of each net, supply pins
 
 The straps and rails also stay within the kit's average-current limits
 (technology LEF, at a junction temperature of 90 C). The via4 where a west
-macro ring meets the straps next to the feed points carries the most, about
-2.3 mA in the workload, against 2.49 mA for one cut. The met5 straps are
-therefore 3.2 um wide, so that a via4 holds two cuts. They are built 1.6 um
+macro ring meets the straps next to the feed points carries the most, 2.3
+to 2.6 mA in the workload, against 2.49 mA for each cut. The met5 straps
+are therefore 3.2 um wide, so that a via4 holds two cuts. They are built 1.6 um
 wide with the grid and widened on the routed database, because the placer
 reads the grid and a wider one moved the whole placement. A via4 at the end
 of a met4 strap between macro rows keeps one cut, because a second would
