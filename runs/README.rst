@@ -154,4 +154,6 @@ with one 4-thread layout job beside it, and 10.5 min earlier (``80c23da``),
 is faster: ``make signoff`` from a clean clone took 27.5 min for
 ``77b4c56`` and 25 min for ``4adaa62``, DRC 20 to 22 min of it,
 ``make views`` with both pictures 34 s, and ``.ci/run`` from a clean
-clone 5.8 min (commit ``e5b6488``), 3.9 min of it in the mutants.
+clone 5.8 min (commit ``e5b6488``), 3.9 min of it in the mutants. Later clean runs of ``make signoff`` took 21 min for ``eeddfbf`` and
+20.5 min for ``aad7471``, and ``.ci/run`` from a clean clone took 5 min
+for ``610e5ca``.
