@@ -153,7 +153,18 @@ def fic_crc(seed, table=None):
     # decoder has long sent the 10 windows that its first 512 steps allow, so FIB 6 is whole, FIB 7
     # is cut after 2 words, and FIB 8 and codeword 3 are omitted.
     options[(2, 4)] = dict(stop=(1200, 1200), gap=runs.IDLE_GAP)
-    frames(run, 2, until=4, options=options)
+
+    # Frame 3 loses symbol 3 in the same way one symbol later. Lane A stops in symbol 2, which is
+    # decoded from lane B alone, and lane B stops in symbol 3. Codeword 1 is open from symbol 2,
+    # whose 768 values complete 256 steps, so FIB 3 is cut after 2 words and FIBs 4 and 5 are
+    # omitted with codeword 2. Symbol 4 is decoded from lane A alone.
+    options[(3, 2)] = dict(stop=(800, runs.WHOLE))
+    options[(3, 3)] = dict(stop=(runs.WHOLE, 800), gap=runs.IDLE_GAP)
+
+    # CUTS sums the words of all cut FIBs, so it is also read once frame 2's filler has left, to
+    # tell 2 and 2 words from 1 and 3.
+    options[(3, 1)] = dict(after=Run.cuts)
+    frames(run, 3, until=4, options=options)
     run.idle(QUIET, 200000)
     counter_checks(run, ("crc_fail", "fib", "omitted", "lost", "overrun"))
     run.cuts()
