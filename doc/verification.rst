@@ -127,7 +127,9 @@ word, with its words before the filler compared, and the later FIBs are
 omitted. When symbol 4 is lost, the 1,536 values of codeword 2 in symbol 3
 complete steps 0 to 511 at three values a step, so windows 0 to 9 have
 left (e(9) = 511). FIB 6 is then whole, FIB 7 is cut after 2 words and FIB
-8 is omitted.
+8 is omitted. When symbol 3 is lost, the 768 values of codeword 1 in symbol
+2 complete steps 0 to 255 and windows 0 and 1 have left (e(1) = 255). FIB 3
+is then cut after 2 words, and FIBs 4 and 5 are omitted.
 
 The model ends frame sync at a core reset, when no lane is usable, and when
 no symbol has started for 153,600 core cycles (307,200 after the start of
@@ -354,11 +356,16 @@ estimate of bursts, gaps and register accesses at the core clock.
        and FIBs 6 to 11 are decoded from lane A alone. Frame 2 then loses
        symbol 4 to both lanes stopping at carrier 1,200, while codeword 2
        is open: FIB 6 whole, FIB 7 cut after 2 words, FIB 8 and codeword 3
-       omitted. At the end CRC_FAIL_COUNT is 7, FIB_COUNT 20,
-       BLOCK_DROP_COUNT 16, SYMBOL_LOST_COUNT 147 and OVERRUN_COUNT 0, and
-       one FIB must have ended with a filler word after 2 words.
-     - 19
-     - 136,414
+       omitted. In frame 3 symbol 2 is decoded from lane B alone, because
+       lane A stops at carrier 800, and lane B stops at the same carrier in
+       symbol 3. Symbol 3 is lost while codeword 1 is open. FIBs 0 to 2 are compared, FIB 3 is
+       cut after 2 words, FIBs 4 to 8 are omitted, and codeword 3 is decoded
+       from lane A alone. Before frame 3 one FIB must have ended with a
+       filler word after 2 words. At the end two FIBs must have, after 4
+       words in all, and CRC_FAIL_COUNT is 9, FIB_COUNT 27,
+       BLOCK_DROP_COUNT 21, SYMBOL_LOST_COUNT 220 and OVERRUN_COUNT 0.
+     - 25
+     - 183,456
    * - ``subchannels``
      - UEP and EEP subchannels of 36 CU together, clean after the 15-CIF
        delay (CIF 15). In CIF 14 ``rst_cfg_n`` alone in mid-decode, then
@@ -479,7 +486,7 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 1,678,901
+     - 1,725,943
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync, both to a lane reset and to the time-out (case 1),
@@ -500,6 +507,17 @@ build of the bench on each. With FIB 0 of frame 1 expected as a clean FIB,
 the run failed where FIB 6 came in its place. With BLOCK_DROP_COUNT
 expected as 15, it failed on that read (16 seen). With the cut FIB expected
 after 3 words, CUTS failed (2 seen).
+
+The loss of symbol 3 in frame 3 was checked in the same way, with three
+more wrong cases of ``fic_crc``:
+
+- With FIB 3 of frame 3 expected whole, the run failed where that FIB came
+  cut ("cut after 3 of 8 words", the filler included).
+- With that FIB expected cut after 3 words, the last CUTS failed (FIBs 2
+  after 4 words seen, after 5 expected).
+- With the cut FIB of frame 2 expected after 1 word and that of frame 3
+  after 3, the words at the end add up to the same 4. The CUTS read before
+  frame 3 failed (FIBs 1 after 2 words seen, after 1 expected).
 
 Testbench
 ---------
@@ -699,6 +717,25 @@ The case thus costs about 1 s of the twelve runs' sum. The bench check in
 the sign-off run of lock, design, bench, coverage and mutants summed
 27.8 s.
 
+The loss of symbol 3 adds frame 3 to ``fic_crc``, up to its symbol 4. It
+adds 44,786 core cycles to that run (47,042 by the model's estimate), most
+of them the decode gaps after symbols 2 and 4, and 38% to its instruction
+count under callgrind. We measured in the same way as above:
+
+===========================================  ==============  ==============
+figure                                       before          after
+===========================================  ==============  ==============
+core cycles, as the bench prints them        131,807         176,593
+core cycles, the model's estimate            136,414         183,456
+instructions under callgrind                 10.88 billion   15.05 billion
+``fic_crc`` alone, mean of four (s)          1.56            2.08
+``fic_crc`` in the bench check (s)           1.86, 2.63      2.39, 3.21
+sum of the twelve runs (s)                   24.0, 33.9      23.8, 29.0
+===========================================  ==============  ==============
+
+The frame costs about 0.5 s of ``fic_crc`` alone, and the sums moved with
+the load of the machine more than with the case.
+
 The sign-off bench check runs the twelve runs side by side and sums their
 times, so the figure depends on what else the machine is doing. In the
 whole sign-off runs the other checks run beside it, and it read 45 s to
@@ -878,6 +915,12 @@ therefore reaches no new line or branch. Its checks are of values and
 counts on paths that other runs already take. The mutants check caught 29
 of 30 and 18 of 20 in control logic, with the same three survivors.
 
+With the loss of symbol 3 in ``fic_crc``, the same sign-off run again
+passed all five checks, at 99.0% of lines (1,805 of 1,823) and 98.5% of
+branches (661 of 671), with the same mutant results (29 of 30 and 18 of 20
+in control logic) and the same three survivors. Its bench check summed
+29.0 s for the twelve runs, with ``fic_crc`` at 2.3 s.
+
 Model self-check
 ----------------
 
@@ -905,7 +948,7 @@ All twelve runs pass with both receivers (``capacity``, ``table_change``,
 ``counters`` and ``registers`` have no clean block and report NONE). The check was seen to fail
 on wrong input. With the last kept bit of V16 moved one place at the
 transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload`` and
-``resets`` fail on all 12 FIBs each, ``fic_crc`` on all 19 and ``overrun``
+``resets`` fail on all 12 FIBs each, ``fic_crc`` on all 25 and ``overrun``
 on its 3 clean FIBs, although the code corrects most of the misplaced bits,
 because the re-encoding disagrees. V16
 is only used by the FIC, so the MSC runs pass. With V8 moved
@@ -917,8 +960,8 @@ Limits
 - The expected blocks assume that the decoder returns the payload. This
   holds for a correct decoder, because the soft values carry few sign errors,
   but a decoder fault that only shows on noisy input can pass.
-- Data are compared in 46 FIBs, the words before the filler of three cut
-  FIBs (3, 3 and 2) and 6 MSC frames. Frames with an incomplete history
+- Data are compared in 52 FIBs, the words before the filler of four cut
+  FIBs (3, 3, 2 and 2) and 6 MSC frames. Frames with an incomplete history
   are checked for ``os_err``, subchannel ID and length only.
 - The cut blocks in ``overrun`` and ``fic_crc`` are droppable in the
   expected file, because its format has no rule for a block that must be
@@ -926,7 +969,8 @@ Limits
   frames ended with a filler word, with the expected number of FIB words
   before the fillers, and BLOCK_DROP_COUNT, FIB_COUNT and OVERRUN_COUNT,
   read as literals, catch a block that is omitted or sent whole instead.
-  The number of words in a cut frame is not checked.
+  CUTS sums the words of all cut FIBs, so ``fic_crc`` reads it after each
+  of its two cuts. The number of words in a cut frame is not checked.
 - Short symbols are lost symbols. The runs therefore exercise the lost-symbol
   path in almost every frame, and the MSC symbols without selected CUs are
   never received whole.
@@ -943,12 +987,12 @@ Limits
   run cuts one while the stream moves, where the open FIB and the number
   of its words follow from the decoder's timing.
 - FIC symbols are lost only in ``fic_crc``, with the stream moving: symbol
-  2 with no codeword open, and symbol 4 with codeword 2 open after the whole
-  decode gap. No run loses symbol 3, which ends codeword 1 in the same way
-  after 2 words of FIB 3, or symbol 4 after a symbol 3 in which codeword 1
-  is decoded too. No run loses an FIC symbol while ``os_ready`` is low or
-  random, or before the decoder has caught up, where the open codeword's
-  words follow from its timing and the model refuses the case.
+  2 with no codeword open, and symbol 3 with codeword 1 and symbol 4 with
+  codeword 2 open after the whole decode gap. No run loses symbol 4 after a
+  symbol 3 in which codeword 1 is decoded too, or two FIC symbols in a row.
+  No run loses an FIC symbol while ``os_ready`` is low or random, or before
+  the decoder has caught up, where the open codeword's words follow from its
+  timing and the model refuses the case.
 - The two cuts at a CIF boundary in ``overrun`` failed on the RTL of
   commit ``88b23cb``, where BLOCK_DROP_COUNT read 17 instead of 20 and 21,
   and pass since the pass keeps the cut symbol's table (``rtl-freeze.rst``
