@@ -434,7 +434,7 @@ def counters(seed, table=None):
 
 
 def review_cases(seed, table=None):
-    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, sync lost to a silence and a lane reset."""
+    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, sync lost to a silence in a frame, a lane reset and a silence after symbol 76."""
     # CUs 45 to 47, so that the entry ends on the last CU of its symbol.
     services = [tx.Service(61, 45, PADDED_3CU, seed)]
     entry = Entry(45, PADDED_3CU, 61, 0)
@@ -478,6 +478,19 @@ def review_cases(seed, table=None):
         run.reset(runs.RESET_FA, 200, "rst_fa_n with lane B disabled")
         run.sync_lanes()
 
+    # Nothing follows symbol 76 of frame 9 for longer than the null time-out. Symbol 76 goes whole
+    # at the real rate, so that the lane clocks keep running, and lane A stays enabled throughout.
+    def null_silence(run):
+        run.wait_quiet(runs.NULL_LIMIT - runs.TIMEOUT_GUARD)
+        run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync held after symbol 76, past the in-frame limit")
+        run.wait_quiet(runs.NULL_LIMIT + runs.TIMEOUT_GUARD)
+        run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync lost to the time-out after symbol 76")
+        counter_checks(run, ("lost",))
+        run.burst_fast = True
+
+    def regained(run):
+        run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync regained at the phase reference")
+
     options = {
         (0, 10): dict(after=second_commit),
         (0, 23): dict(new=True, stop=(800, 800)),
@@ -489,10 +502,13 @@ def review_cases(seed, table=None):
         (4, 59): dict(new=True, after=lost_so_far),
         (8, 45): dict(after=lane_b_off),
         (8, 60): dict(new=True, nowait=True, dropped=(500, None), reset_during=(True, False), after=lane_a_reset),
+        (9, 75): dict(after=real_rate),
+        (9, 76): dict(whole=True, gap=0, after=null_silence),
+        (10, 5): dict(after=regained),
     }
-    frames(run, 9, until=5, options=options)
+    frames(run, 10, until=5, options=options)
     run.idle(QUIET, 200000)
-    counter_checks(run, ("lost", "omitted"))
+    counter_checks(run, ("lost", "omitted", "frame"))
     run.end()
     return run
 
