@@ -135,7 +135,10 @@ The model ends frame sync at a core reset, when no lane is usable, and when
 no symbol has started for 153,600 core cycles (307,200 after the start of
 symbol 76). It measures the silence with its own cycle counts, which are
 estimates, so it refuses a schedule that comes within 2,000 cycles of
-either limit.
+either limit. In ``review_cases`` the combiner's own count of the silence
+after symbol 76 differed from the model's by 35 cycles at the first
+``STATUS`` read and by 31 at the second, measured once with a probe build
+of the bench that was not kept.
 
 The lane drop counts include the junk that a lane writes after its clock
 pauses in mid-burst (1,536 - N entries for a lane stopped after N
@@ -314,6 +317,11 @@ purpose to reach the time-out.
 - The silence in ``review_cases`` follows a whole burst at the real rate, so
   the lane clocks keep running through it. It lasts 155,700 cycles from the
   last start, 2,100 over the limit, which is as short as the model allows.
+- The silence after symbol 76 of frame 9 in ``review_cases`` is made in the
+  same way, with lane A enabled and lane B disabled. It lasts 309,200
+  cycles from the start of symbol 76, so the phase reference of frame 10
+  comes late by about 101,000 cycles. ``STATUS`` is read at 305,200 and
+  309,200 cycles, 2,000 either side of the longer limit.
 
 The expected blocks do not depend on the gap, except where a run overruns
 on purpose with a shorter one, and where a lost FIC symbol ends an open
@@ -465,12 +473,17 @@ estimate of bursts, gaps and register accesses at the core clock.
        CIF 35, decoded with lane A alone after a commit that disables lane
        B, is clean. Then ``rst_fa_n`` in mid-burst loses frame sync, and CIF
        36, the first frame after the next phase reference, carries
-       ``os_err``. The CIF 1 frame is omitted
-       (BLOCK_DROP_COUNT 1). The entry takes CUs 45 to 47, the last of its
-       symbol, and its profile leaves 36 padding bits, which the decoder
-       must skip.
+       ``os_err``. Frame 9 runs to symbol 76, after which nothing arrives
+       for 309,200 cycles. ``STATUS`` shows frame sync at 305,200 cycles,
+       past the in-frame limit, and none at 309,200, and SYMBOL_LOST_COUNT
+       reads 719 in the silence, as before the loss. The phase reference of
+       frame 10 regains sync, which ``STATUS`` shows after symbol 5, and the
+       CIF 40 frame carries ``os_err``. The CIF 1 frame is omitted
+       (BLOCK_DROP_COUNT 1), and FRAME_COUNT is 39 at the end. The entry
+       takes CUs 45 to 47, the last of its symbol, and its profile leaves
+       36 padding bits, which the decoder must skip.
      - 3
-     - 413,042
+     - 749,594
    * - ``registers``
      - Every setting of all four entries read back after writes with each
        byte strobe (DIAG_ADDR after its read is done), a commit bit without its strobe,
@@ -486,7 +499,7 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 1,725,943
+     - 2,062,495
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync, both to a lane reset and to the time-out (case 1),
@@ -500,6 +513,17 @@ The time-out checks were seen to fail on wrong expectations. With the
 frames of CIFs 20 to 34 expected without ``os_err``, ``review_cases`` failed
 on all 15 of them, and with ``STATUS`` expected to keep frame sync at
 155,700 cycles it failed on that read.
+
+The time-out after symbol 76 was checked against two wrong models of it.
+Each generated ``review_cases`` into a separate folder, where the case
+differs from the committed one only in the expected value of one
+``STATUS`` read, and the sign-off build of the bench ran on each:
+
+- With the in-frame limit applied after symbol 76 as well, the run failed
+  on the read at 305,200 cycles ("read of 00c: 00000003, expected
+  00000002").
+- With no time-out after symbol 76, it failed on the read at 309,200
+  cycles ("read of 00c: 00000002, expected 00000003").
 
 The lost-symbol checks in ``fic_crc`` were seen to fail in the same way.
 We generated three wrong cases in a separate folder and ran the sign-off
@@ -736,6 +760,35 @@ sum of the twelve runs (s)                   24.0, 33.9      23.8, 29.0
 The frame costs about 0.5 s of ``fic_crc`` alone, and the sums moved with
 the load of the machine more than with the case.
 
+The silence after symbol 76 adds the rest of frame 9 and frame 10 up to
+symbol 5 to ``review_cases``. It adds 334,306 core cycles to that run
+(336,552 by the model's estimate), most of them the 309,200 from the start
+of symbol 76 to the next phase reference, and 65% to its instruction count
+under callgrind. The lane clocks run at the
+real rate through the silence, so each of its cycles costs more than an
+idle cycle with the lanes paused. ``review_cases`` ran alone three times
+for each case in turn on one Verilator build, and the sign-off check of
+lock, design and bench ran three times before and four times after:
+
+===========================================  ================  ======================
+figure                                       before            after
+===========================================  ================  ======================
+core cycles, as the bench prints them        392,209           726,515
+core cycles, the model's estimate            413,042           749,594
+instructions under callgrind                 38.22 billion     62.96 billion
+``review_cases`` alone, mean of three (s)    5.31              8.61
+``review_cases`` in the bench check (s)      6.1, 5.5, 5.7     12.5, 11.1, 8.9, 9.2
+sum of the twelve runs (s)                   27.5, 24.4, 26.2  41.3, 39.1, 27.3, 29.2
+===========================================  ================  ======================
+
+The case costs about 3.3 s of ``review_cases`` alone. No other job of ours
+ran during these checks, yet the first two after the change read 41.3 s
+and 39.1 s and the last two 27.3 s and 29.2 s, so the twelve runs now stay
+under about 40 s only on a quiet machine. A fifth check after the change,
+beside a single run of ``review_cases``, read 47.9 s, and the bench check
+in the sign-off run of lock, design, bench, coverage and mutants, with two
+callgrind runs beside it, 50 s.
+
 The sign-off bench check runs the twelve runs side by side and sums their
 times, so the figure depends on what else the machine is doing. In the
 whole sign-off runs the other checks run beside it, and it read 45 s to
@@ -921,6 +974,13 @@ branches (661 of 671), with the same mutant results (29 of 30 and 18 of 20
 in control logic) and the same three survivors. Its bench check summed
 29.0 s for the twelve runs, with ``fic_crc`` at 2.3 s.
 
+With the silence after symbol 76 in ``review_cases``, the same sign-off run
+again passed all five checks, at 99.0% of lines (1,805 of 1,823) and 98.5%
+of branches (661 of 671), with the same mutant results (29 of 30 and 18 of
+20 in control logic) and the same three survivors. The case reaches no new
+line or branch. The combiner already took the branch of the longer limit
+after every symbol 76, though never until the limit was reached.
+
 Model self-check
 ----------------
 
@@ -1003,6 +1063,13 @@ Limits
   boundary marked anyway, and a disabled entry sends no frame.
 - The phase reference is not the standard's table of section 1.9.3.2,
   which the receiver does not need.
-- No run leaves a gap after symbol 76 long enough for the longer time-out
-  of 307,200 cycles, and the in-frame time-out is bracketed only by the two
-  ``STATUS`` reads, 3,600 cycles below it and 2,100 above.
+- The time-out after symbol 76 is bracketed by two ``STATUS`` reads 2,000
+  cycles either side of 307,200, and the in-frame time-out by two reads
+  3,600 cycles below it and 2,100 above.
+- The CIF 40 frame in ``review_cases`` would carry ``os_err`` without the
+  time-out after symbol 76 as well, because the lane reset in frame 8
+  flags the frames up to CIF 50. The marking by that time-out alone would
+  first show in the CIF 51 frame, 11 CIFs later, which we left out for
+  its run time.
+- No run sends a symbol other than the phase reference after symbol 76 in
+  frame sync, and the model has no rule for it.
