@@ -238,8 +238,10 @@ that shows it.
        running, ``STATUS`` shows frame sync 150,000 cycles after the last
        start and none at 155,700, the 33 symbols up to the next phase
        reference are discarded and counted, the frames of CIFs 20 to 34
-       carry ``os_err`` and CIF 35 is clean, all passed. No run reaches the
-       longer limit after symbol 76.
+       carry ``os_err`` and CIF 35 is clean, all passed. In frame 9 it
+       leaves 309,200 cycles of silence after the start of symbol 76, and
+       ``STATUS`` shows frame sync at 305,200 cycles and none at 309,200,
+       passed.
    * - 2
      - Both lanes stalled in the symbol that held all 36 selected CUs of CIF
        r. Frame r ended with ``os_err``, but frames r+1 to r+15, each with a
