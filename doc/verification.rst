@@ -806,7 +806,8 @@ The first check came right after a whole run of the mutants and gate
 simulation checks had ended. We did not find why it took longer.
 The whole sign-off runs of ``a7c679e`` and ``eeddfbf`` from clean
 checkouts read 36.3 s and 40.5 s, the second with ``fic_crc`` at twice its
-length (``runs/clean-signoff.rst``).
+length (``runs/clean-signoff.rst``). With the loss of FIC symbol 3 and the
+silence after symbol 76 as well, the whole run of ``7c2bf04`` read 27.1 s.
 
 Coverage and mutants
 --------------------

@@ -1,22 +1,24 @@
 Whole sign-off from a clean checkout
 ====================================
 
-``make signoff THREADS=8`` ran in a fresh clone of commit ``d6b437e``
+``make signoff THREADS=8`` ran in a fresh clone of commit ``7c2bf04``
 with an empty build folder, beside the folder that holds the
 specification's locked limits, so that the lock check applies. It rebuilt
 the block from the RTL to the GDS, ran ``signoff run signoff/cdec.toml -j 8``
 with every check in both modes at the three corners, and then the
 project's own clock, capture-skew, scan, floorplan and grid-current checks.
-It took 19.7 min on this machine and ended without an error. Since
-``aad7471`` only records, notes and the loss of FIC symbol 3 in
-``fic_crc`` (``doc/verification.rst``) have changed, and the final DEF, Liberty views and LEF
-abstract were the same, byte for byte, as those of the clean run of
+It took 19 min on this machine and ended without an error. Since
 ``aad7471``, which widened the met5 supply straps to 3.2 um in the finish
-stage and added the grid-current check (``grid-current.rst``). The
-database after the shift-mode ECO was the same as that of ``eeddfbf``, so
-every cell and signal wire stands where it stood. Every figure below is
-the same in both runs except the bench sum, which read 31.3 s in the run
-of ``aad7471``. The verdict was::
+stage and added the grid-current check (``grid-current.rst``), only
+records, notes and two testbench cases have changed: the loss of FIC
+symbol 3 in ``fic_crc`` and the silence after symbol 76 in
+``review_cases`` (``doc/verification.rst``). The final DEF, the Liberty
+views and the LEF abstract were the same, byte for byte, as those of the
+clean runs of ``aad7471`` and ``d6b437e``, and the database after the
+shift-mode ECO was the same as that of ``eeddfbf``, so every cell and
+signal wire stands where it stood. Every figure below is the same in the
+three runs except the bench sum, which read 31.3 s for ``aad7471`` and
+25.2 s for ``d6b437e``. The verdict was::
 
   SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -45,16 +47,17 @@ Placed cells (no fill, decap, tap) 46,625             about 34,000 estimate
 Wire length                        2,571 mm           none
 Coverage, lines / branches         99.0% / 98.5%      90% / 90%
 Mutants, all / control             29/30 / 18/20      85% / 70%
-Bench, sum of the twelve runs      25.2 s             about 40 s
+Bench, sum of the twelve runs      27.1 s             about 40 s
 ================================== ================== =====================
 
 The mutant survivors are the same three of the five that
 ``doc/verification.rst`` lists as changing nothing at the ports. The bench
 figure is the sum of the twelve runs' simulation times in this run, with
-the other checks beside it. It read 31.3 s for ``aad7471``, 40.5 s for
-``eeddfbf`` and 36.3 s for ``a7c679e``, with a ``fic_crc`` shorter by one
-frame in the first two and by three in the last, so it moves with the load
-of the machine by several seconds. Against the run of ``4adaa62`` below, the copies of the
+the other checks beside it. The silence after symbol 76 adds about 3.3 s
+to ``review_cases`` alone, and ``doc/verification.rst`` gives sums of 27 s
+to 50 s for the bench with it, with the load of the machine. The whole runs
+of the shorter benches read 25.2 s (``d6b437e``), 31.3 s (``aad7471``),
+40.5 s (``eeddfbf``) and 36.3 s (``a7c679e``). Against the run of ``4adaa62`` below, the copies of the
 clock gates raised the clock power from 9.6 to 13.4 mW.
 
 The checks of the sign-off command, from its log::
@@ -62,33 +65,33 @@ The checks of the sign-off command, from its log::
   PASS  lock         2 of 2 items passed, 0 s
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  PASS  design       14 of 14 items passed, 4 s
-  PASS  size         2 of 2 items passed, 8 s
-  PASS  structure    7 of 7 items passed, 27 s
-  PASS  bench        18 of 18 items passed, 55 s
-  PASS  grid         7 of 7 items passed, 60 s
-  PASS  antenna      1 of 1 items passed, 86 s
-  PASS  crossings    9 of 9 items passed, 91 s
-  PASS  placement    4 of 4 items passed, 102 s
-  PASS  macros       7 of 7 items passed, 102 s
-  PASS  coverage     3 of 3 items passed, 137 s
-  PASS  parasitics   3 of 3 items passed, 156 s
-  PASS  electrical   19 of 19 items passed, 157 s
-  PASS  slack        42 of 42 items passed, 160 s
-  PASS  corners      12 of 12 items passed, 162 s
-  PASS  clocks       19 of 19 items passed, 279 s
-  PASS  constrained  19 of 19 items passed, 279 s
-  PASS  exceptions   3 of 3 items passed, 279 s
-  PASS  sdc          25 of 25 items passed, 279 s
-  PASS  routing      6 of 6 items passed, 321 s
-  PASS  power        6 of 6 items passed, 356 s
-  PASS  ir           2 of 2 items passed, 528 s
-  PASS  lvs          10 of 10 items passed, 595 s
-  PASS  equiv        6 of 6 items passed, 630 s
-  PASS  gatesim      24 of 24 items passed, 730 s
-  PASS  mutants      2 of 2 items passed, 852 s
-  PASS  rtl          7 of 7 items passed, 882 s
-  PASS  drc          3 of 3 items passed, 984 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 7 s
+  PASS  structure    7 of 7 items passed, 22 s
+  PASS  bench        18 of 18 items passed, 43 s
+  PASS  grid         7 of 7 items passed, 67 s
+  PASS  antenna      1 of 1 items passed, 80 s
+  PASS  crossings    9 of 9 items passed, 82 s
+  PASS  placement    4 of 4 items passed, 93 s
+  PASS  macros       7 of 7 items passed, 107 s
+  PASS  parasitics   3 of 3 items passed, 128 s
+  PASS  electrical   19 of 19 items passed, 129 s
+  PASS  slack        42 of 42 items passed, 132 s
+  PASS  corners      12 of 12 items passed, 136 s
+  PASS  coverage     3 of 3 items passed, 146 s
+  PASS  clocks       19 of 19 items passed, 248 s
+  PASS  constrained  19 of 19 items passed, 248 s
+  PASS  exceptions   3 of 3 items passed, 248 s
+  PASS  sdc          25 of 25 items passed, 248 s
+  PASS  routing      6 of 6 items passed, 270 s
+  PASS  power        6 of 6 items passed, 275 s
+  PASS  ir           2 of 2 items passed, 377 s
+  PASS  equiv        6 of 6 items passed, 453 s
+  PASS  lvs          10 of 10 items passed, 644 s
+  PASS  gatesim      24 of 24 items passed, 816 s
+  PASS  drc          3 of 3 items passed, 876 s
+  PASS  mutants      2 of 2 items passed, 909 s
+  PASS  rtl          7 of 7 items passed, 931 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
