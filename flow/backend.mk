@@ -101,7 +101,7 @@ signoff: $(FINISH)/cdec.gds
 	status=0; \
 	signoff run signoff/cdec.toml -j $(THREADS) --out build/signoff/cdec || status=1; \
 	$(MAKE) -k clock-report capture-skew CLOCK_STAGE=finish || status=1; \
-	$(MAKE) -k scan-sim xprop-sim check-floorplan grid-current || status=1; \
+	$(MAKE) -k scan-sim xprop-sim check-floorplan grid-current signal-current || status=1; \
 	exit $$status
 
 # SUPPLY CURRENT DENSITY
@@ -116,3 +116,23 @@ grid-current:
 	python3 scripts/grid_current.py --def $(FINISH)/cdec.def --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEF) \
 	  --current vccd1=$(IR_OUT)/vccd1.current.csv --current vssd1=$(IR_OUT)/vssd1.current.csv \
 	  --report build/power/grid_current.txt
+
+# SIGNAL CURRENT DENSITY
+# Every signal and clock net of the final database, timed with the fast
+# corner's cells on each of the sign-off run's two extractions, is held to
+# the technology LEF's limits by an upper bound of its current.
+PARASITICS_OUT := build/signoff/cdec/parasitics
+SIGNAL_OUT := build/power/signal
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+.PHONY: signal-current
+
+signal-current:
+	@mkdir -p $(SIGNAL_OUT)
+	for rc in min:ff_n40C_1v95 max:ss_100C_1v60; do \
+	  SIGNAL_DESIGN=$(FINISH)/cdec.odb SIGNAL_SPEF=$(PARASITICS_OUT)/$${rc#*:}.spef SIGNAL_TABLE=$(SIGNAL_OUT)/nets_$${rc%%:*}_rc.txt \
+	  $(run_layout) scripts/signal_current.tcl > $(SIGNAL_OUT)/log_$${rc%%:*}_rc.txt 2>&1 || { tail -5 $(SIGNAL_OUT)/log_$${rc%%:*}_rc.txt; exit 1; }; \
+	done
+	python3 scripts/signal_current.py --tech-lef $(TECH_LEF) --liberty $(FAST_LIB) \
+	  --table "min RC=$(SIGNAL_OUT)/nets_min_rc.txt" --table "max RC=$(SIGNAL_OUT)/nets_max_rc.txt" \
+	  --report build/power/signal_current.txt

@@ -313,12 +313,20 @@ def main():
         over = [row for row in rows if row[0] > 1.0]
         for load, net, layer, detail, where in over:
             failures.append(f"{net} {layer} at ({where[0]:.2f}, {where[1]:.2f}): {100 * load:.1f}% of the limit ({detail})")
-        for failure in failures:
-            report.write(f"FAIL: {failure}\n")
-        if not failures:
-            report.write("PASS: every supply segment and via is within the average-current limit.\n")
+        write_verdict(report, failures, "every supply segment and via is within the average-current limit.")
+    show_report(arguments.report, failures)
 
-    with open(arguments.report) as report:
+
+# VERDICT
+def write_verdict(report, failures, passed):
+    for failure in failures:
+        report.write(f"FAIL: {failure}\n")
+    if not failures:
+        report.write(f"PASS: {passed}\n")
+
+
+def show_report(path, failures):
+    with open(path) as report:
         text = report.read()
     print(text if len(text) < 6000 else text[:6000])
     sys.exit(1 if failures else 0)
