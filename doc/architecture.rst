@@ -930,6 +930,14 @@ of a met4 strap between macro rows keeps one cut, because a second would
 leave the strap. After the sign-off run ``make grid-current`` holds every
 segment and via of the drop analysis to these limits.
 
+The signal and clock wires are held to the RMS and average limits of the
+same LEF by ``make signal-current``. It bounds each net's current from its
+capacitance and its fastest edge at the fast corner, with two edges in a
+clk_core period on clock nets and one on the others, and charges every
+wire of the net with the whole current. Repair buffers that drive long
+wires come nearest, at up to 88% of the RMS limit of a minimum-width met2
+wire.
+
 Static drop stays within 3% per rail, 54 mV of 1.8 V at the typical corner
 at which the drop is computed. The macros' Liberty charges 13.81 pJ on every
 rising and every falling clock edge of each port, whether or not the port is

@@ -77,6 +77,18 @@ own session after the incremental repair, a fresh route on tracks at full
 capacity stopped on congestion, with 2 gcell edges short of free tracks,
 so the flow keeps the incremental routes and lets detailed routing
 decide, which ends with no violation.
+On the database after the tree of the clean run of ``7c2bf04``, the flow's
+first global route exceeded the planned capacity by 774 tracks on 508
+gcell edges, all with free tracks, and a route at full capacity left 1
+track on 1 gcell edge. After the flow's repairs, in a session of its own
+that repeated the route stage up to the incremental route, a fresh route
+exceeded the planned capacity by 951 tracks on 570 gcell edges and the
+full capacity by 1 track on each of 2 gcell edges. Nearly all of the
+excess is vertical, in the channels beside the middle row of SRAMs, and
+the 2 edges lie at the south mouth of the central channel, at (1470, 538)
+and (1518, 538) um, beside the SRAM of deinterleaver bank 2. Cells cover
+13% to 29% of the area of those channels, halos included, so the wires
+that pass between the rows of SRAMs take most of the tracks.
 
 Records:
 
@@ -113,6 +125,9 @@ Records:
 - ``grid-current.rst``: the average current of the supply grid, the
   single-cut via4 at the west SRAM rings, a wider grid in the floorplan that
   moved the placement, and the straps widened on the routed database.
+- ``signal-current.rst``: the RMS and average current of every signal and
+  clock net, bounded from its capacitance and edge, against the technology
+  LEF's limits.
 - ``clean-signoff.rst``: ``make signoff`` from a clean checkout of the
   final layout (commit ``a7c679e``), its verdict, clock report and
   hand-off views, the run of ``4adaa62`` that missed the clk_core

@@ -104,3 +104,42 @@ run's segment currents, each with one fault:
      FAIL: missing input /nonexistent.csv, x
 
 Each exited with 1. On the unchanged tables the check passed.
+
+Signal current density
+----------------------
+
+``scripts/signal_current.py`` was run on the net tables of the final
+database of ``7c2bf04`` (``signal-current.rst``), with one fault at a time:
+
+- a copy of the technology LEF with the RMS limit of met1 and met2 cut from
+  6.1 to 3.0 mA/um, which failed 206 wire limits, the worst:
+
+  .. code-block:: text
+
+     FAIL: max RC net11106 met2 rms: 178.3% of the limit (0.749 mA over 0.140 um)
+
+- ``net11106`` given no transition time:
+
+  .. code-block:: text
+
+     FAIL: min RC: net net11106 (data, 2.4e-13 F, driver sky130_fd_sc_hd__buf_12) has no transition time
+
+- one capacitance replaced by text, which failed as an unparsed line
+- the period line taken out:
+
+  .. code-block:: text
+
+     FAIL: /tmp/exp/bad/noperiod.txt: no period_ns line
+
+- a table that does not exist:
+
+  .. code-block:: text
+
+     FAIL: missing input /tmp/exp/bad/none.txt
+
+- the met1 RMS limit written as a table, which stopped the script with
+  ``current limit in a form that is not read``.
+
+``scripts/signal_current.tcl`` stopped with ``SIGNAL_SPEF: no file at
+/tmp/exp/none.spef`` when given a SPEF that does not exist. Each exited
+with 1. On the unchanged inputs the check passed.

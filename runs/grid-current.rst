@@ -96,6 +96,6 @@ They carry more than before because the wider met5 has half the
 resistance and draws more of the current to the first crossing. The
 single-cut vias at the strap ends carry at most 2.1% of their limit.
 
-Not checked: the limits at 100 C, which the technology LEF does not give,
-and the AC (RMS) limits of the signal wires, which the drop analysis does
-not cover.
+Not checked: the limits at 100 C, which the technology LEF does not give.
+The signal and clock wires, which the drop analysis does not cover, are
+held to their limits by a check of their own (``signal-current.rst``).
