@@ -46,6 +46,7 @@ same, widened at finish, probe        sign-off     +0.372   0.000    +0.067   89
 ``clean-signoff``, at ``aad7471``     sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 same, at ``d6b437e``, FIC symbol 3    sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 same, at ``7c2bf04``, symbol 76 gap   sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
+same, at ``a47821c``, signal current  sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
@@ -172,6 +173,6 @@ is faster: ``make signoff`` from a clean clone took 27.5 min for
 ``77b4c56`` and 25 min for ``4adaa62``, DRC 20 to 22 min of it,
 ``make views`` with both pictures 34 s, and ``.ci/run`` from a clean
 clone 5.8 min (commit ``e5b6488``), 3.9 min of it in the mutants. Later clean runs of ``make signoff`` took 21 min for ``eeddfbf``,
-20.5 min for ``aad7471``, 19.7 min for ``d6b437e`` and 19 min for
-``7c2bf04``, and ``.ci/run`` from a clean clone took 5 min
+20.5 min for ``aad7471``, 19.7 min for ``d6b437e``, 19 min for
+``7c2bf04`` and 19 min for ``a47821c``, and ``.ci/run`` from a clean clone took 5 min
 for ``610e5ca``.

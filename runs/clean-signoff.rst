@@ -1,6 +1,25 @@
 Whole sign-off from a clean checkout
 ====================================
 
+Signal current check
+--------------------
+
+Commit ``a47821c`` adds the signal current-density check
+(``signal-current.rst``) to ``make signoff`` and changes nothing that the
+layout is built from. Its clean ``make signoff THREADS=8`` took 19 min and
+ended without an error. The final DEF had the same SHA-256 as that of the
+run of ``7c2bf04`` below, every figure of the sign-off report was the
+same except the bench sum (27.3 s), the verdict was again SIGNOFF PASS
+with 30 checks passed, and the clock, capture-skew, scan, floorplan,
+grid-current and signal-current checks passed. The signal check read
+87.7% of the met2 RMS limit on ``net11106``, as in the work tree.
+``make views`` in the same clone wrote each corner's timing view in a
+session of its own, and the clock-to-output of ``os_valid`` again read
+4.49, 2.44 and 1.61 ns at ss, tt and ff at the smallest load.
+
+Symbol 76 gap
+-------------
+
 ``make signoff THREADS=8`` ran in a fresh clone of commit ``7c2bf04``
 with an empty build folder, beside the folder that holds the
 specification's locked limits, so that the lock check applies. It rebuilt

@@ -30,7 +30,8 @@ Result
 ------
 
 On the final database and extractions of the sign-off run of ``7c2bf04``,
-in the work tree, every net passed. Of 48,715 nets, 2,239 belong to the
+in the work tree, every net passed, and the clean ``make signoff`` of
+``a47821c`` gave the same report (``clean-signoff.rst``). Of 48,715 nets, 2,239 belong to the
 clock network, 46,090 are data nets, 49 come from tie cells and 337 have no
 load (328 of them unused SRAM outputs). The worst figure of each layer:
 
