@@ -26,3 +26,23 @@ places about 7,800 cells (23%) over the 34,000 estimate. The surplus is
 function, not padding: the two lane FIFOs of 64 x 26 flip-flops (about 6,300
 cells), the register block's three copies of the settings (about 5,000) and
 placement's repair buffers. Nothing was cut to meet the estimate.
+
+The signed-off layout (clean run of ``a47821c``, ``clean-signoff.rst``)
+places 46,625 cells without taps, fill, decap and macros, 37% over the
+estimate, from 34,524 cells at synthesis. We counted the final DEF by cell
+type against the synthesized netlist:
+
+============================== ========== ========= ==========
+Cells                          Synthesis  Final     Added
+============================== ========== ========= ==========
+Buffers and inverters          2,372      10,674    8,302
+Clock buffers and inverters    8          2,515     2,507
+Clock gates                    170        1,083     913
+Hold delay cells               0          253       253
+Logic, flip-flops and the rest 31,974     32,100    126
+============================== ========== ========= ==========
+
+The added cells are the repair buffers of placement and routing (long
+wires across the macro grid, the scan enable tree), the clock trees, and
+the copies of the clock gates that bring clk_core insertion under 3.5 ns
+(``clock-insertion.rst``).
