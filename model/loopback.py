@@ -169,7 +169,7 @@ class Replay:
             else:
                 total = products[0] + products[1]
                 soft_re, soft_im = total.real, total.imag
-            if number >= 2 and frame >= 0:
+            if 2 <= number <= std.SYMBOLS_PER_FRAME and frame >= 0:
                 soft[(frame, number)] = receiver.soft_bits(soft_re, soft_im).astype(float)
                 self.check_diags(index, soft[(frame, number)], integer)
         return soft

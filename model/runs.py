@@ -182,7 +182,7 @@ class Run:
         self.epoch = 0
         self.sync = False
         self.last_start = None
-        self.last_number = None
+        self.symbol_count = 0
         self.history = [dict() for _ in range(4)]
         self.fic_state = {}
         self.stalled = False
@@ -385,7 +385,7 @@ class Run:
     def symbol(self, new=None, lanes=(True, True), offset=0, stop=(WHOLE, WHOLE), gap=None, cut=False,
                diag=None, nowait=False, after=None, late=(False, False), dropped=(None, None),
                reset_during=(False, False), short=None, whole=False, missed=False, done=(),
-               pause=(None, None), release=False):
+               pause=(None, None), release=False, extra=False):
         """Send the next symbol of the transmission. after(run) runs between the burst and the gap.
 
         late: the lane's burst comes so late that the core discards all of it.
@@ -403,6 +403,8 @@ class Run:
         that many carriers, after which the burst goes on. The combiner keeps such a lane.
         release: os_ready rises once the burst has ended. The burst has cut the pass before it, and
         the pass of this symbol runs with the stream moving.
+        extra: a burst without the phase-reference flag that the transmission does not hold. It
+        repeats the last blocks and leaves the transmitter where it is.
         """
         if missed:
             self.drained = False
@@ -415,17 +417,19 @@ class Run:
         if short is not None:
             stop = short if isinstance(short, tuple) else (short, short)
         frame, number = self.frame, self.symbol_number
-        phase_reference = number == 1
+        phase_reference = number == 1 and not extra
 
         # settings at the start of the symbol
-        if self.pending is not None and self.sync and number in (5, 23, 41, 59):
+        if self.pending is not None and self.sync and number in (5, 23, 41, 59) and not extra:
             self.activate()
         settings = self.active
 
-        steps = self.work_steps(frame, number, settings, self.sync)
+        steps = 0 if extra else self.work_steps(frame, number, settings, self.sync)
         if new is None:
             new = self.z is None or steps > 0 or diag is not None
-        label = f"frame {frame} symbol {number}"
+        if extra and new:
+            raise ValueError(f"{self.name}: an extra symbol repeats the last blocks")
+        label = f"extra symbol before frame {frame} symbol {number}" if extra else f"frame {frame} symbol {number}"
 
         # TRANSMITTER
         if new:
@@ -455,7 +459,6 @@ class Run:
         pause_words = [(0, 0) if hold is None else hold for hold in pause]
         header |= (pause_words[0][1] << 8) | pause_words[1][1]
         self.last_start = self.cycles
-        self.last_number = number
         stops = (pause_words[0][0] << 48) | (pause_words[1][0] << 32) | (stop[0] << 16) | stop[1]
         self.command([header, (block_a << 32) | block_b, stops],
                      f"{label} {'new' if new else 'repeat'}{' short' if short is not None else ''}"
@@ -469,7 +472,8 @@ class Run:
         lost_before = self.counts["lost"]
         self.cut_done = done
         stream_free = self.stalled and not self.stream_taken
-        status = self.receive(frame, number, lanes, delivered, settings, cut or ("started" if self.stalled else False), late)
+        status = self.receive(frame, number, phase_reference, lanes, delivered, settings,
+                              cut or ("started" if self.stalled else False), late)
         if status == "cut" and steps:
             self.counts["overrun"] += 1
         if short is not None:
@@ -509,7 +513,8 @@ class Run:
         # With the whole decode gap and a moving stream, the decoder has sent every window that the
         # steps so far allow before the next burst ends.
         self.drained = gap >= self.decode_gap(steps) and not self.stalled and self.ready_mode == 0
-        self.advance()
+        if not extra:
+            self.advance()
 
     def check_pause(self, pause, lanes, stop, late):
         """A paused lane stays in its symbol only while it is silent for fewer than SILENT_CYCLES and
@@ -536,7 +541,7 @@ class Run:
         """Frame sync ends when no symbol has started for the limit, the longer one after symbol 76."""
         if not self.sync or self.last_start is None:
             return
-        limit = NULL_LIMIT if self.last_number == std.SYMBOLS_PER_FRAME else SYMBOL_LIMIT
+        limit = NULL_LIMIT if self.symbol_count == std.SYMBOLS_PER_FRAME else SYMBOL_LIMIT
         quiet = self.cycles - self.last_start
         if abs(quiet - limit) < TIMEOUT_GUARD:
             raise ValueError(f"{self.name}: {quiet} cycles without a symbol start lie too close to the limit of {limit}")
@@ -549,8 +554,7 @@ class Run:
         self.check_timeout()
         return int(self.sync) | (int(self.active.lane_a) << 1) | (int(self.active.lane_b) << 2)
 
-    def receive(self, frame, number, lanes, stop, settings, cut, late):
-        phase_reference = number == 1
+    def receive(self, frame, number, phase_reference, lanes, stop, settings, cut, late):
         usable = [settings.lane_a, settings.lane_b]
         counts = []
         products = []
@@ -574,16 +578,27 @@ class Run:
             if self.sync:
                 self.lose_sync()
             return None
+        # symbol count and frame sync
         if phase_reference:
             if any(counts):
+                if self.sync and self.symbol_count != std.SYMBOLS_PER_FRAME:
+                    self.lose_sync()
                 self.sync = True
+                self.symbol_count = 1
                 self.fic_state = {}
             if not uses[0].all() and not uses[1].all():
                 self.counts["lost"] += 1
             return None
+        if self.sync and self.symbol_count == std.SYMBOLS_PER_FRAME:
+            self.lose_sync()
         if not self.sync:
             self.counts["lost"] += 1
             return None
+        self.symbol_count += 1
+        # The model stages what the transmission sends, so it follows the combiner only while both agree.
+        if self.symbol_count != number:
+            raise ValueError(f"{self.name}: the combiner counts symbol {self.symbol_count} where frame {frame} "
+                             f"sends symbol {number}")
 
         covered = uses[0] | uses[1]
         lost = not covered.all()
