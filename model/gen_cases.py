@@ -434,7 +434,7 @@ def counters(seed, table=None):
 
 
 def review_cases(seed, table=None):
-    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, sync lost to a silence in a frame, a lane reset and a silence after symbol 76."""
+    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, sync lost to a silence in a frame, a lane reset, a silence after symbol 76 and a burst after symbol 76 without the phase-reference flag."""
     # CUs 45 to 47, so that the entry ends on the last CU of its symbol.
     services = [tx.Service(61, 45, PADDED_3CU, seed)]
     entry = Entry(45, PADDED_3CU, 61, 0)
@@ -491,6 +491,18 @@ def review_cases(seed, table=None):
     def regained(run):
         run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync regained at the phase reference")
 
+    # An extra burst without the phase-reference flag follows symbol 76 of frame 10. Its start ends
+    # frame sync, and it counts as a symbol out of sync once it has ended.
+    def unflagged(run):
+        run.wait(100)
+        run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync lost to a start after symbol 76 without the flag")
+        counter_checks(run, ("lost",))
+
+    # The phase reference is short, so STATUS is read while its burst runs on.
+    def reference_after_unflagged(run):
+        run.wait(100)
+        run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync regained at the phase reference")
+
     options = {
         (0, 10): dict(after=second_commit),
         (0, 23): dict(new=True, stop=(800, 800)),
@@ -505,8 +517,11 @@ def review_cases(seed, table=None):
         (9, 75): dict(after=real_rate),
         (9, 76): dict(whole=True, gap=0, after=null_silence),
         (10, 5): dict(after=regained),
+        (11, 1): dict(after=reference_after_unflagged),
     }
-    frames(run, 10, until=5, options=options)
+    frames(run, 10, until=76, options=options)
+    run.symbol(extra=True, whole=True, after=unflagged)
+    frames(run, 11, until=5, options=options)
     run.idle(QUIET, 200000)
     counter_checks(run, ("lost", "omitted", "frame"))
     run.end()
