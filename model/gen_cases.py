@@ -492,7 +492,9 @@ def review_cases(seed, table=None):
         run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync regained at the phase reference")
 
     # An extra burst without the phase-reference flag follows symbol 76 of frame 10. Its start ends
-    # frame sync, and it counts as a symbol out of sync once it has ended.
+    # frame sync, and it counts as a symbol out of sync once it has ended. Symbol 76 goes whole, so
+    # that lane A has a valid reference in the extra burst, which would then be received whole if
+    # it were counted in sync.
     def unflagged(run):
         run.wait(100)
         run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync lost to a start after symbol 76 without the flag")
@@ -517,6 +519,7 @@ def review_cases(seed, table=None):
         (9, 75): dict(after=real_rate),
         (9, 76): dict(whole=True, gap=0, after=null_silence),
         (10, 5): dict(after=regained),
+        (10, 76): dict(whole=True),
         (11, 1): dict(after=reference_after_unflagged),
     }
     frames(run, 10, until=76, options=options)
