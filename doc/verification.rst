@@ -131,7 +131,14 @@ left (e(9) = 511). FIB 6 is then whole, FIB 7 is cut after 2 words and FIB
 2 complete steps 0 to 255 and windows 0 and 1 have left (e(1) = 255). FIB 3
 is then cut after 2 words, and FIBs 4 and 5 are omitted.
 
-The model ends frame sync at a core reset, when no lane is usable, and when
+The model keeps the combiner's symbol count by the rules of its unit
+specification. A phase reference sets the count to 1 and gains frame sync,
+and one that comes before symbol 76 in frame sync ends the sync first. A
+start without the flag after symbol 76 ends frame sync and is not counted,
+so it counts in SYMBOL_LOST_COUNT as a symbol out of sync. The model stages
+what the transmitter sends, so it refuses a schedule in which the count and
+the transmitted symbol number differ while it holds frame sync. The model
+also ends frame sync at a core reset, when no lane is usable, and when
 no symbol has started for 153,600 core cycles (307,200 after the start of
 symbol 76). It measures the silence with its own cycle counts, which are
 estimates, so it refuses a schedule that comes within 2,000 cycles of
@@ -287,7 +294,8 @@ Bench time is short, so symbols that carry nothing to decode cost as little as
 possible. Every symbol of a frame is still sent, because the combiner counts
 markers and loses frame sync on a phase reference that comes early. The one
 exception is symbol 43 of frame 4 in ``review_cases``, which is left out on
-purpose to reach the time-out.
+purpose to reach the time-out. The same run adds a burst that the
+transmission does not hold after symbol 76 of frame 10.
 
 - A symbol with decode work is a new, whole burst. Decode work means symbols
   2 to 4 while FIC decoding is on, or an MSC symbol that holds a CU of an
@@ -478,12 +486,16 @@ estimate of bursts, gaps and register accesses at the core clock.
        past the in-frame limit, and none at 309,200, and SYMBOL_LOST_COUNT
        reads 719 in the silence, as before the loss. The phase reference of
        frame 10 regains sync, which ``STATUS`` shows after symbol 5, and the
-       CIF 40 frame carries ``os_err``. The CIF 1 frame is omitted
-       (BLOCK_DROP_COUNT 1), and FRAME_COUNT is 39 at the end. The entry
-       takes CUs 45 to 47, the last of its symbol, and its profile leaves
-       36 padding bits, which the decoder must skip.
+       CIF 40 frame carries ``os_err``. After symbol 76 of frame 10 one
+       more burst comes without the phase-reference flag, which ends frame
+       sync and counts in SYMBOL_LOST_COUNT (792 after it). The phase
+       reference of frame 11 regains sync, and the frames of CIFs 41 to 44
+       carry ``os_err``. The CIF 1 frame is omitted (BLOCK_DROP_COUNT 1),
+       and FRAME_COUNT is 43 at the end. The entry takes CUs 45 to 47, the
+       last of its symbol, and its profile leaves 36 padding bits, which
+       the decoder must skip.
      - 3
-     - 749,594
+     - 780,350
    * - ``registers``
      - Every setting of all four entries read back after writes with each
        byte strobe (DIAG_ADDR after its read is done), a commit bit without its strobe,
@@ -499,7 +511,7 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 2,062,495
+     - 2,093,251
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync, both to a lane reset and to the time-out (case 1),
@@ -524,6 +536,29 @@ differs from the committed one only in the expected value of one
   00000002").
 - With no time-out after symbol 76, it failed on the read at 309,200
   cycles ("read of 00c: 00000002, expected 00000003").
+
+The burst after symbol 76 of frame 10 in ``review_cases`` repeats the last
+blocks, whole and at the core rate. Lane B is disabled by then, so lane A
+carries it alone. Symbol 76 is sent whole as well, so that lane A has a
+valid reference in the extra burst. A combiner that kept frame sync would
+then receive the burst whole and leave it out of SYMBOL_LOST_COUNT. The
+schedule reads ``STATUS`` and SYMBOL_LOST_COUNT 100 cycles after the burst,
+and ``STATUS`` again 100 cycles into the short phase reference of frame 11.
+The run then goes on to the CIF 44 frame.
+
+The case was seen to fail on an RTL that keeps frame sync over such a
+start. In a copy of the RTL outside the repository, the ``resync`` term of
+``cdec_combiner`` for a start without the flag was tied to 0, and the
+sign-off check of design and bench ran on it in a scratch copy of the
+worktree. Only ``review_cases`` failed, on three reads:
+
+- ``STATUS`` after the burst ("read of 00c: 00000003, expected 00000002"),
+- SYMBOL_LOST_COUNT after the burst (791 seen, 792 expected),
+- SYMBOL_LOST_COUNT at the end (795 seen, 796 expected).
+
+As first written, the case sent symbol 76 short. The extra burst was then
+lost in frame sync too, and with the first ``STATUS`` read left out, the
+same mutant passed the run, so symbol 76 became whole.
 
 The lost-symbol checks in ``fic_crc`` were seen to fail in the same way.
 We generated three wrong cases in a separate folder and ran the sign-off
@@ -809,6 +844,29 @@ checkouts read 36.3 s and 40.5 s, the second with ``fic_crc`` at twice its
 length (``runs/clean-signoff.rst``). With the loss of FIC symbol 3 and the
 silence after symbol 76 as well, the whole run of ``7c2bf04`` read 27.1 s.
 
+The burst after symbol 76 adds the rest of frame 10 and frame 11 up to
+symbol 5 to ``review_cases``. It adds 28,508 core cycles to that run
+(30,756 by the model's estimate), most of them the whole bursts at the
+core rate and the decode gaps of CIFs 41 to 44. ``review_cases`` ran alone
+four times for each case in turn on one Verilator build of the bench, on
+an idle machine. The sign-off check of design and bench ran three times for
+each case in turn, the one before on a copy of commit ``e40183e``:
+
+===========================================  ==================  ==================
+figure                                       before              after
+===========================================  ==================  ==================
+core cycles, as the bench prints them        726,515             755,023
+core cycles, the model's estimate            749,594             780,350
+``review_cases`` alone, mean of four (s)     8.51                9.00
+``review_cases`` in the bench check (s)      8.99, 10.26, 8.32   10.21, 10.93, 8.82
+sum of the twelve runs (s)                   26.6, 31.0, 24.6    29.0, 36.1, 25.3
+===========================================  ==================  ==================
+
+The case costs about 0.5 s of ``review_cases`` alone, and the sums moved
+with the load of the machine more than with the case. The bench check in
+the sign-off run of lock, design, bench, coverage and mutants summed
+32.9 s, with ``review_cases`` at 9.6 s.
+
 Coverage and mutants
 --------------------
 
@@ -982,6 +1040,16 @@ of branches (661 of 671), with the same mutant results (29 of 30 and 18 of
 line or branch. The combiner already took the branch of the longer limit
 after every symbol 76, though never until the limit was reached.
 
+With the burst after symbol 76 of frame 10 in ``review_cases``, the same
+sign-off run again passed all five checks, at 99.0% of lines (1,805 of
+1,823) and 98.5% of branches (661 of 671), with the same mutant results (29
+of 30 and 18 of 20 in control logic) and the same three survivors. The case
+reaches no new line or branch, because the combiner's ``resync`` term is a
+single expression, and the phase references and the other starts already
+took both of its arms. The draw
+holds no mutant of that term, so the hand-made mutant under "Test plan" is
+the only one seen to fail the case.
+
 Model self-check
 ----------------
 
@@ -1072,5 +1140,12 @@ Limits
   flags the frames up to CIF 50. The marking by that time-out alone would
   first show in the CIF 51 frame, 11 CIFs later, which we left out for
   its run time.
-- No run sends a symbol other than the phase reference after symbol 76 in
-  frame sync, and the model has no rule for it.
+- The frames of CIFs 41 to 44 in ``review_cases`` would carry ``os_err``
+  without the burst after symbol 76 of frame 10, because the silence after
+  symbol 76 of frame 9 flags the frames up to CIF 54. The marking by that
+  burst is therefore not seen at the ports. A combiner that kept frame sync
+  over the burst and lost it at the next phase reference would mark the
+  same frames, and only ``STATUS`` and SYMBOL_LOST_COUNT tell the two apart.
+- No run sends a phase reference before symbol 76 in frame sync. The model
+  follows the combiner's rule for it (sync lost and gained at once), but
+  no case checks that rule.
