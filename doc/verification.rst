@@ -1149,3 +1149,8 @@ Limits
 - No run sends a phase reference before symbol 76 in frame sync. The model
   follows the combiner's rule for it (sync lost and gained at once), but
   no case checks that rule.
+- The model takes back the lost count of every short burst that no marker
+  follows, because the lane writes the rest of its carriers and the
+  combiner receives the symbol whole. A short burst out of frame sync is
+  counted by the combiner all the same, so for such a burst the model would
+  read SYMBOL_LOST_COUNT one low. No run sends one.
