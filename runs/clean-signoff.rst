@@ -1,6 +1,21 @@
 Whole sign-off from a clean checkout
 ====================================
 
+Burst after symbol 76
+---------------------
+
+Commit ``1df7236`` adds a burst without the phase-reference flag after
+symbol 76 to ``review_cases`` (``doc/verification.rst``), with the model's
+rule for it. Its clean ``make signoff THREADS=8`` took 17 min and ended
+without an error, with SIGNOFF PASS and 30 checks passed, and every
+project check passed after it. The final DEF and the views were the same
+as those of ``a47821c``, and every figure of the sign-off report was the
+same except the bench. The bench check summed 26.4 s for the twelve runs,
+with ``review_cases`` at 9.1 s and 755,023 core cycles in its longest run.
+Coverage stayed at 99.0% of lines and 98.5% of branches, and the mutants
+check caught 29 of 30 and 18 of 20 in control logic, with the same three
+survivors.
+
 Signal current check
 --------------------
 
