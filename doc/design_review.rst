@@ -241,7 +241,9 @@ that shows it.
        carry ``os_err`` and CIF 35 is clean, all passed. In frame 9 it
        leaves 309,200 cycles of silence after the start of symbol 76, and
        ``STATUS`` shows frame sync at 305,200 cycles and none at 309,200,
-       passed.
+       passed. After symbol 76 of frame 10 a burst without the
+       phase-reference flag ends frame sync, which ``STATUS`` and
+       SYMBOL_LOST_COUNT show, until the next phase reference, passed.
    * - 2
      - Both lanes stalled in the symbol that held all 36 selected CUs of CIF
        r. Frame r ended with ``os_err``, but frames r+1 to r+15, each with a
