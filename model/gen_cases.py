@@ -44,8 +44,10 @@ def frames(run, count, until=None, options=None):
     options = options or {}
     while run.frame < count or (until is not None and run.frame == count and run.symbol_number <= until):
         key = (run.frame, run.symbol_number)
-        following = (run.frame, run.symbol_number + 1) if run.symbol_number < 76 else (run.frame + 1, 1)
         arguments = dict(options.get(key, {}))
+        following = (run.frame, run.symbol_number + 1)
+        if run.symbol_number == 76 or arguments.get("ends_frame"):
+            following = (run.frame + 1, 1)
         # A late lane after a short symbol would still deliver the old burst when the new one
         # starts, and the combiner would count part of it, so the symbol before is whole.
         if any(options.get(following, {}).get("late", ())):

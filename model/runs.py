@@ -365,12 +365,12 @@ class Run:
             return self.pending
         return self.active
 
-    def plan(self):
+    def plan(self, ends_frame=False):
         """Whole for a symbol with decode work and for the one before it, short for the rest."""
         frame, number = self.frame, self.symbol_number
         if self.work_steps(frame, number, self.settings_at(number), self.sync):
             return "whole"
-        if number == std.SYMBOLS_PER_FRAME:
+        if number == std.SYMBOLS_PER_FRAME or ends_frame:
             return "short"
         sync = self.sync or number == 1
         return "whole" if self.work_steps(frame, number + 1, self.settings_at(number + 1), sync) else "short"
@@ -385,7 +385,7 @@ class Run:
     def symbol(self, new=None, lanes=(True, True), offset=0, stop=(WHOLE, WHOLE), gap=None, cut=False,
                diag=None, nowait=False, after=None, late=(False, False), dropped=(None, None),
                reset_during=(False, False), short=None, whole=False, missed=False, done=(),
-               pause=(None, None), release=False, extra=False):
+               pause=(None, None), release=False, extra=False, ends_frame=False):
         """Send the next symbol of the transmission. after(run) runs between the burst and the gap.
 
         late: the lane's burst comes so late that the core discards all of it.
@@ -405,15 +405,19 @@ class Run:
         the pass of this symbol runs with the stream moving.
         extra: a burst without the phase-reference flag that the transmission does not hold. It
         repeats the last blocks and leaves the transmitter where it is.
+        ends_frame: the transmission starts the next frame after this symbol, so the rest of the frame
+        is never sent and the next phase reference comes early.
         """
         if missed:
+            if ends_frame:
+                raise ValueError(f"{self.name}: a symbol that reaches no lane cannot end a frame early")
             self.drained = False
             self.advance()
             return
         self.check_timeout()
         auto = new is None and diag is None and stop == (WHOLE, WHOLE) and self.z is not None
         if short is None and auto and not whole:
-            short = SHORT if self.plan() == "short" else None
+            short = SHORT if self.plan(ends_frame) == "short" else None
         if short is not None:
             stop = short if isinstance(short, tuple) else (short, short)
         frame, number = self.frame, self.symbol_number
@@ -429,6 +433,8 @@ class Run:
             new = self.z is None or steps > 0 or diag is not None
         if extra and new:
             raise ValueError(f"{self.name}: an extra symbol repeats the last blocks")
+        if ends_frame:
+            self.check_frame_end(number, settings, extra)
         label = f"extra symbol before frame {frame} symbol {number}" if extra else f"frame {frame} symbol {number}"
 
         # TRANSMITTER
@@ -513,8 +519,28 @@ class Run:
         # With the whole decode gap and a moving stream, the decoder has sent every window that the
         # steps so far allow before the next burst ends.
         self.drained = gap >= self.decode_gap(steps) and not self.stalled and self.ready_mode == 0
-        if not extra:
+        if ends_frame:
+            if steps and not self.drained:
+                raise ValueError(f"{self.name} {frame}/{number}: the early phase reference would cut the pass")
+            self.frame += 1
+            self.symbol_number = 1
+        elif not extra:
             self.advance()
+
+    def check_frame_end(self, number, settings, extra):
+        """The symbols after an early frame end are never sent. A block that needs one of them can
+        only be cut by the loss of frame sync at the next phase reference, which is not modelled."""
+        if extra or number == std.SYMBOLS_PER_FRAME:
+            raise ValueError(f"{self.name}: only a symbol of the transmission before symbol 76 can end a frame early")
+        if not self.sync:
+            return
+        if settings.fic and number in (2, 3):
+            raise ValueError(f"{self.name}: an FIC codeword is open when the frame ends after symbol {number}")
+        if number >= std.FIRST_MSC_SYMBOL:
+            _, position = self.cif_of(self.frame, number)
+            for index, _, ends_here, _ in self.entries_in(position, settings):
+                if not ends_here:
+                    raise ValueError(f"{self.name}: the frame of entry {index} is open when the frame ends after symbol {number}")
 
     def check_pause(self, pause, lanes, stop, late):
         """A paused lane stays in its symbol only while it is silent for fewer than SILENT_CYCLES and
