@@ -436,7 +436,7 @@ def counters(seed, table=None):
 
 
 def review_cases(seed, table=None):
-    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, sync lost to a silence in a frame, a lane reset, a silence after symbol 76 and a burst after symbol 76 without the phase-reference flag."""
+    """A lost symbol flagging 16 frames, uncommitted entries, commit parity under rst_cfg_n, an early phase reference, sync lost to a silence in a frame, a lane reset, a silence after symbol 76 and a burst after symbol 76 without the phase-reference flag."""
     # CUs 45 to 47, so that the entry ends on the last CU of its symbol.
     services = [tx.Service(61, 45, PADDED_3CU, seed)]
     entry = Entry(45, PADDED_3CU, 61, 0)
@@ -455,6 +455,23 @@ def review_cases(seed, table=None):
 
     def real_rate(run):
         run.lane_rate(False)
+
+    # The transmission starts frame 5 after symbol 41 of frame 4, once the CIF 18 frame has left.
+    # The phase reference ends frame sync and gains it at once, so STATUS keeps frame sync, but the
+    # loss marks every entry's history. CIFs 18 and 19 are never sent whole, and the frames of CIFs
+    # 20 to 22 carry os_err although the entry's own history is clean.
+    def before_early_reference(run):
+        run.wait(100)
+        counter_checks(run, ("lost",))
+
+    def early_reference(run):
+        run.wait(100)
+        run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync held over the early phase reference")
+
+    # read once the CIF 20 frame has left
+    def after_early_reference(run):
+        run.idle(QUIET, 200000)
+        counter_checks(run, ("lost", "omitted", "frame"))
 
     # Symbol 43 reaches neither lane. Both lanes stay enabled, and symbol 42 goes at the real rate
     # so that their clocks keep running, which leaves the time-out as the only way to lose sync.
@@ -480,7 +497,7 @@ def review_cases(seed, table=None):
         run.reset(runs.RESET_FA, 200, "rst_fa_n with lane B disabled")
         run.sync_lanes()
 
-    # Nothing follows symbol 76 of frame 9 for longer than the null time-out. Symbol 76 goes whole
+    # Nothing follows symbol 76 of frame 10 for longer than the null time-out. Symbol 76 goes whole
     # at the real rate, so that the lane clocks keep running, and lane A stays enabled throughout.
     def null_silence(run):
         run.wait_quiet(runs.NULL_LIMIT - runs.TIMEOUT_GUARD)
@@ -493,7 +510,7 @@ def review_cases(seed, table=None):
     def regained(run):
         run.axi_read(runs.STATUS, run.status(), 0x7, comment="frame sync regained at the phase reference")
 
-    # An extra burst without the phase-reference flag follows symbol 76 of frame 10. Its start ends
+    # An extra burst without the phase-reference flag follows symbol 76 of frame 11. Its start ends
     # frame sync, and it counts as a symbol out of sync once it has ended. Symbol 76 goes whole, so
     # that lane A has a valid reference in the extra burst, which would then be received whole if
     # it were counted in sync.
@@ -511,22 +528,25 @@ def review_cases(seed, table=None):
         (0, 10): dict(after=second_commit),
         (0, 23): dict(new=True, stop=(800, 800)),
         (1, 5): dict(after=cfg_reset_and_uncommitted),
-        (4, 41): dict(after=real_rate),
-        (4, 42): dict(whole=True, gap=0, after=silence),
-        (4, 43): dict(missed=True),
+        (4, 41): dict(ends_frame=True, after=before_early_reference),
+        (5, 1): dict(after=early_reference),
+        (5, 22): dict(after=after_early_reference),
+        (5, 41): dict(after=real_rate),
+        (5, 42): dict(whole=True, gap=0, after=silence),
+        (5, 43): dict(missed=True),
         # out of sync, so the entry's CUs in this symbol must not reach the decoder
-        (4, 59): dict(new=True, after=lost_so_far),
-        (8, 45): dict(after=lane_b_off),
-        (8, 60): dict(new=True, nowait=True, dropped=(500, None), reset_during=(True, False), after=lane_a_reset),
-        (9, 75): dict(after=real_rate),
-        (9, 76): dict(whole=True, gap=0, after=null_silence),
-        (10, 5): dict(after=regained),
-        (10, 76): dict(whole=True),
-        (11, 1): dict(after=reference_after_unflagged),
+        (5, 59): dict(new=True, after=lost_so_far),
+        (9, 45): dict(after=lane_b_off),
+        (9, 60): dict(new=True, nowait=True, dropped=(500, None), reset_during=(True, False), after=lane_a_reset),
+        (10, 75): dict(after=real_rate),
+        (10, 76): dict(whole=True, gap=0, after=null_silence),
+        (11, 5): dict(after=regained),
+        (11, 76): dict(whole=True),
+        (12, 1): dict(after=reference_after_unflagged),
     }
-    frames(run, 10, until=76, options=options)
+    frames(run, 11, until=76, options=options)
     run.symbol(extra=True, whole=True, after=unflagged)
-    frames(run, 11, until=5, options=options)
+    frames(run, 12, until=5, options=options)
     run.idle(QUIET, 200000)
     counter_checks(run, ("lost", "omitted", "frame"))
     run.end()
