@@ -147,6 +147,18 @@ after symbol 76 differed from the model's by 35 cycles at the first
 ``STATUS`` read and by 31 at the second, measured once with a probe build
 of the bench that was not kept.
 
+A schedule can end a frame early (``ends_frame`` of a symbol). The
+transmitter then starts the next frame with its phase reference, and the
+rest of the cut frame is never sent. The CIF count follows the frames, so
+the CIFs after the cut are skipped, and the logical frames with bits in
+them are never sent whole. The combiner sees only an early phase reference,
+which ends frame sync and gains it again at once. The loss marks the whole
+history of every entry, so every frame that could read a skipped CIF
+carries ``os_err``. The model refuses an early end after a symbol whose pass
+may still run at the phase reference, or with an FIC codeword or an
+entry's frame open, because the loss would then cut a pass or a block,
+which it does not model. Each refusal was seen on a probe schedule.
+
 The lane drop counts include the junk that a lane writes after its clock
 pauses in mid-burst (1,536 - N entries for a lane stopped after N
 carriers). A symbol lost because its burst was short counts only when
@@ -292,10 +304,11 @@ Schedule timing
 
 Bench time is short, so symbols that carry nothing to decode cost as little as
 possible. Every symbol of a frame is still sent, because the combiner counts
-markers and loses frame sync on a phase reference that comes early. The one
-exception is symbol 43 of frame 4 in ``review_cases``, which is left out on
-purpose to reach the time-out. The same run adds a burst that the
-transmission does not hold after symbol 76 of frame 10.
+markers and loses frame sync on a phase reference that comes early. The
+exceptions are all in ``review_cases``. Frame 4 ends after symbol 41 on
+purpose, so that the phase reference of frame 5 comes early. Symbol 43 of
+frame 5 is left out to reach the time-out. After symbol 76 of frame 11 the
+run adds a burst that the transmission does not hold.
 
 - A symbol with decode work is a new, whole burst. Decode work means symbols
   2 to 4 while FIC decoding is on, or an MSC symbol that holds a CU of an
@@ -325,9 +338,9 @@ transmission does not hold after symbol 76 of frame 10.
 - The silence in ``review_cases`` follows a whole burst at the real rate, so
   the lane clocks keep running through it. It lasts 155,700 cycles from the
   last start, 2,100 over the limit, which is as short as the model allows.
-- The silence after symbol 76 of frame 9 in ``review_cases`` is made in the
-  same way, with lane A enabled and lane B disabled. It lasts 309,200
-  cycles from the start of symbol 76, so the phase reference of frame 10
+- The silence after symbol 76 of frame 10 in ``review_cases`` is made in
+  the same way, with lane A enabled and lane B disabled. It lasts 309,200
+  cycles from the start of symbol 76, so the phase reference of frame 11
   comes late by about 101,000 cycles. ``STATUS`` is read at 305,200 and
   309,200 cycles, 2,000 either side of the longer limit.
 
@@ -470,32 +483,39 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - ``review_cases``
      - A symbol lost to both lanes stopping in CIF 1 flags frames up to CIF
        16, and CIFs 17 and 18 are clean. A second commit, then ``rst_cfg_n``
-       and entries written without a commit, which change nothing. In CIF
-       18, symbol 43 of frame 4 reaches neither lane while both stay enabled
-       with their clocks running. ``STATUS`` shows frame sync 150,000 cycles
-       after the last start and none at 155,700, with both lanes usable.
-       The lanes resume with symbol 44, and the 33 symbols up to the next
-       phase reference are discarded and counted in SYMBOL_LOST_COUNT. One
-       of them is a whole new burst with the entry's CUs of CIF 19, which
-       must leave no frame. The frames of CIFs 20 to 34 carry ``os_err``.
-       CIF 35, decoded with lane A alone after a commit that disables lane
-       B, is clean. Then ``rst_fa_n`` in mid-burst loses frame sync, and CIF
-       36, the first frame after the next phase reference, carries
-       ``os_err``. Frame 9 runs to symbol 76, after which nothing arrives
-       for 309,200 cycles. ``STATUS`` shows frame sync at 305,200 cycles,
-       past the in-frame limit, and none at 309,200, and SYMBOL_LOST_COUNT
-       reads 719 in the silence, as before the loss. The phase reference of
-       frame 10 regains sync, which ``STATUS`` shows after symbol 5, and the
-       CIF 40 frame carries ``os_err``. After symbol 76 of frame 10 one
-       more burst comes without the phase-reference flag, which ends frame
-       sync and counts in SYMBOL_LOST_COUNT (792 after it). The phase
-       reference of frame 11 regains sync, and the frames of CIFs 41 to 44
-       carry ``os_err``. The CIF 1 frame is omitted (BLOCK_DROP_COUNT 1),
-       and FRAME_COUNT is 43 at the end. The entry takes CUs 45 to 47, the
-       last of its symbol, and its profile leaves 36 padding bits, which
-       the decoder must skip.
+       and entries written without a commit, which change nothing. Frame 4
+       ends after symbol 41, once the CIF 18 frame has left, so the phase
+       reference of frame 5 comes early in frame sync. It ends frame sync
+       and gains it again at once, and ``STATUS`` shows frame sync 100
+       cycles into it. SYMBOL_LOST_COUNT reads 326 before it and 347 after
+       symbol 22 of frame 5, where BLOCK_DROP_COUNT reads 1 and FRAME_COUNT
+       19. CIF 19 is never sent, and only the loss tells the decoder of
+       that gap, so the frames of CIFs 20 to 22 carry ``os_err`` because of
+       it alone. In CIF 22, symbol 43 of frame 5 reaches neither lane while
+       both stay enabled with their clocks running. ``STATUS`` shows frame
+       sync 150,000 cycles after the last start and none at 155,700, with
+       both lanes usable. The lanes resume with symbol 44, and the 33
+       symbols up to the next phase reference are discarded and counted in
+       SYMBOL_LOST_COUNT. One of them is a whole new burst with the entry's
+       CUs of CIF 23, which must leave no frame. The frames of CIFs 24 to 38
+       carry ``os_err``. CIF 39, decoded with lane A alone after a commit
+       that disables lane B, is clean. Then ``rst_fa_n`` in mid-burst loses
+       frame sync, and CIF 40, the first frame after the next phase
+       reference, carries ``os_err``. Frame 10 runs to symbol 76, after
+       which nothing arrives for 309,200 cycles. ``STATUS`` shows frame sync
+       at 305,200 cycles, past the in-frame limit, and none at 309,200, and
+       SYMBOL_LOST_COUNT reads 757 in the silence, as before the loss. The
+       phase reference of frame 11 regains sync, which ``STATUS`` shows
+       after symbol 5, and the CIF 44 frame carries ``os_err``. After symbol
+       76 of frame 11 one more burst comes without the phase-reference flag,
+       which ends frame sync and counts in SYMBOL_LOST_COUNT (830 after it).
+       The phase reference of frame 12 regains sync, and the frames of CIFs
+       45 to 48 carry ``os_err``. The CIF 1 frame is omitted
+       (BLOCK_DROP_COUNT 1), and FRAME_COUNT is 46 at the end. The entry
+       takes CUs 45 to 47, the last of its symbol, and its profile leaves 36
+       padding bits, which the decoder must skip.
      - 3
-     - 780,350
+     - 801,104
    * - ``registers``
      - Every setting of all four entries read back after writes with each
        byte strobe (DIAG_ADDR after its read is done), a commit bit without its strobe,
@@ -511,20 +531,21 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 2,093,251
+     - 2,114,005
 
 The cases of the second review map onto these runs: the lost-symbol gap and
-the loss of frame sync, both to a lane reset and to the time-out (case 1),
-and the 16 flagged frames (case 2) in ``review_cases``, the lane reset
+the loss of frame sync to a lane reset, to the time-out and to an early
+phase reference (case 1), and the 16 flagged frames (case 2) in
+``review_cases``, the lane reset
 against running core logic (case 3) in ``resets`` and ``lane_faults``, commit parity (case 4) in ``review_cases``,
 ``table_change`` and ``resets``, uncommitted entries (case 5) in
 ``table_change`` and ``review_cases``, and the filler word and omitted
 blocks (case 6) in ``overrun``.
 
-The time-out checks were seen to fail on wrong expectations. With the
-frames of CIFs 20 to 34 expected without ``os_err``, ``review_cases`` failed
-on all 15 of them, and with ``STATUS`` expected to keep frame sync at
-155,700 cycles it failed on that read.
+The time-out checks were seen to fail on wrong expectations. With the 15
+frames after the time-out (then CIFs 20 to 34) expected without ``os_err``,
+``review_cases`` failed on all of them, and with ``STATUS`` expected to keep
+frame sync at 155,700 cycles it failed on that read.
 
 The time-out after symbol 76 was checked against two wrong models of it.
 Each generated ``review_cases`` into a separate folder, where the case
@@ -537,20 +558,21 @@ differs from the committed one only in the expected value of one
 - With no time-out after symbol 76, it failed on the read at 309,200
   cycles ("read of 00c: 00000002, expected 00000003").
 
-The burst after symbol 76 of frame 10 in ``review_cases`` repeats the last
+The burst after symbol 76 of frame 11 in ``review_cases`` repeats the last
 blocks, whole and at the core rate. Lane B is disabled by then, so lane A
 carries it alone. Symbol 76 is sent whole as well, so that lane A has a
 valid reference in the extra burst. A combiner that kept frame sync would
 then receive the burst whole and leave it out of SYMBOL_LOST_COUNT. The
 schedule reads ``STATUS`` and SYMBOL_LOST_COUNT 100 cycles after the burst,
-and ``STATUS`` again 100 cycles into the short phase reference of frame 11.
-The run then goes on to the CIF 44 frame.
+and ``STATUS`` again 100 cycles into the short phase reference of frame 12.
+The run then goes on to the CIF 48 frame.
 
 The case was seen to fail on an RTL that keeps frame sync over such a
 start. In a copy of the RTL outside the repository, the ``resync`` term of
 ``cdec_combiner`` for a start without the flag was tied to 0, and the
 sign-off check of design and bench ran on it in a scratch copy of the
-worktree. Only ``review_cases`` failed, on three reads:
+worktree. Only ``review_cases`` failed, on three reads (the counts are
+those of the run before the early phase reference, one frame shorter):
 
 - ``STATUS`` after the burst ("read of 00c: 00000003, expected 00000002"),
 - SYMBOL_LOST_COUNT after the burst (791 seen, 792 expected),
@@ -559,6 +581,27 @@ worktree. Only ``review_cases`` failed, on three reads:
 As first written, the case sent symbol 76 short. The extra burst was then
 lost in frame sync too, and with the first ``STATUS`` read left out, the
 same mutant passed the run, so symbol 76 became whole.
+
+The early phase reference in ``review_cases`` follows the whole decode gap
+of symbol 41 of frame 4, so the pass has ended, and no FIC codeword or frame
+is open. CIFs 17 and 18 are the first clean frames after the lost symbol,
+so the entry's history is clean when the loss comes, and the marking shows
+in the next frames. The time-out in frame 5 marks the frames up to CIF 38
+anyway, which leaves the three frames of CIFs 20 to 22 to show it. Any
+other place would mark a clean frame that another check needs, or lie
+within 15 CIFs of another loss, so that its marking could only be seen
+after 16 more CIFs, about 110,000 core cycles by the model's estimate.
+
+The case was seen to fail on an RTL that keeps frame sync over an early
+phase reference. In a copy of the RTL outside the repository, the arm of
+the ``resync`` term of ``cdec_combiner`` for a phase reference was tied to
+0, so that such a start only sets the count to 1. The sign-off check of
+design and bench ran on it in a scratch copy of the worktree. Only
+``review_cases`` failed, on the frames of CIFs 20 to 22 ("os_err 0 on the
+last word, rule 1"), whose data are not compared. The ``STATUS`` read and
+the three counts passed, because a phase reference sets frame sync and the
+count either way and counts in SYMBOL_LOST_COUNT only when it is lost. The
+marking is thus the only sign of this loss at the ports.
 
 The lost-symbol checks in ``fic_crc`` were seen to fail in the same way.
 We generated three wrong cases in a separate folder and ran the sign-off
@@ -867,6 +910,32 @@ with the load of the machine more than with the case. The bench check in
 the sign-off run of lock, design, bench, coverage and mutants summed
 32.9 s, with ``review_cases`` at 9.6 s.
 
+The early phase reference adds frame 5 up to symbol 41 to ``review_cases``
+and leaves out symbols 42 to 76 of frame 4, so every later case moves one
+frame on. It adds 19,530 core cycles to that run (20,754 by the model's
+estimate), most of them the decode gaps of CIFs 20 to 22, the whole bursts
+before them and the quiet time before the counts are read.
+``review_cases`` ran alone four times for each case in turn on one
+Verilator build of the bench. The sign-off check of design and bench ran
+three times for each case in turn, the one before on a copy of commit
+``1e59bb3``:
+
+===========================================  ==================  ==================
+figure                                       before              after
+===========================================  ==================  ==================
+core cycles, as the bench prints them        755,023             774,553
+core cycles, the model's estimate            780,350             801,104
+``review_cases`` alone, mean of four (s)     8.94                9.38
+``review_cases`` in the bench check (s)      9.00, 8.90, 8.86    9.06, 9.38, 9.99
+sum of the twelve runs (s)                   26.6, 25.2, 25.6    25.8, 25.8, 26.9
+===========================================  ==================  ==================
+
+The case costs about 0.4 s of ``review_cases`` alone. The first sign-off
+check of lock, design and bench after the change summed 28.1 s, with
+``review_cases`` at 9.6 s, and the bench check in the sign-off run of
+lock, design, bench, coverage and mutants 25.7 s, with ``review_cases`` at
+9.2 s.
+
 Coverage and mutants
 --------------------
 
@@ -1050,6 +1119,15 @@ took both of its arms. The draw
 holds no mutant of that term, so the hand-made mutant under "Test plan" is
 the only one seen to fail the case.
 
+With the early phase reference in ``review_cases``, the same sign-off run
+again passed all five checks, at 99.0% of lines (1,805 of 1,823) and 98.5%
+of branches (661 of 671), with the same mutant results (29 of 30 and 18 of
+20 in control logic) and the same three survivors. The case reaches no new
+line or branch, because the arm of the ``resync`` term for a phase
+reference was already taken by every phase reference out of sync and at
+symbol 76. The draw again holds no mutant of that term, so the hand-made
+mutant under "Test plan" is the only one seen to fail the case.
+
 Model self-check
 ----------------
 
@@ -1135,20 +1213,23 @@ Limits
 - The time-out after symbol 76 is bracketed by two ``STATUS`` reads 2,000
   cycles either side of 307,200, and the in-frame time-out by two reads
   3,600 cycles below it and 2,100 above.
-- The CIF 40 frame in ``review_cases`` would carry ``os_err`` without the
-  time-out after symbol 76 as well, because the lane reset in frame 8
-  flags the frames up to CIF 50. The marking by that time-out alone would
-  first show in the CIF 51 frame, 11 CIFs later, which we left out for
+- The CIF 44 frame in ``review_cases`` would carry ``os_err`` without the
+  time-out after symbol 76 as well, because the lane reset in frame 9
+  flags the frames up to CIF 54. The marking by that time-out alone would
+  first show in the CIF 55 frame, 11 CIFs later, which we left out for
   its run time.
-- The frames of CIFs 41 to 44 in ``review_cases`` would carry ``os_err``
-  without the burst after symbol 76 of frame 10, because the silence after
-  symbol 76 of frame 9 flags the frames up to CIF 54. The marking by that
+- The frames of CIFs 45 to 48 in ``review_cases`` would carry ``os_err``
+  without the burst after symbol 76 of frame 11, because the silence after
+  symbol 76 of frame 10 flags the frames up to CIF 58. The marking by that
   burst is therefore not seen at the ports. A combiner that kept frame sync
   over the burst and lost it at the next phase reference would mark the
   same frames, and only ``STATUS`` and SYMBOL_LOST_COUNT tell the two apart.
-- No run sends a phase reference before symbol 76 in frame sync. The model
-  follows the combiner's rule for it (sync lost and gained at once), but
-  no case checks that rule.
+- One run sends a phase reference before symbol 76 in frame sync, after
+  symbol 41 of frame 4 in ``review_cases``, once the pass has ended and
+  with no FIC codeword or frame open. The model refuses an early phase
+  reference in any other state, so no run shows a pass or a block cut by
+  this loss. ``STATUS`` cannot show the loss, because sync is regained at
+  once, and the marking is seen only in the frames of CIFs 20 to 22.
 - The model takes back the lost count of every short burst that no marker
   follows, because the lane writes the rest of its carriers and the
   combiner receives the symbol whole. A short burst out of frame sync is
