@@ -234,16 +234,19 @@ that shows it.
        frame sync, and the first frame after the next phase reference
        carries ``os_err``) and resets (``rst_core_n`` in mid-burst), both
        passed. review_cases also drives the time-out: symbol 43 of frame
-       4 reaches neither lane while both stay enabled with their clocks
+       5 reaches neither lane while both stay enabled with their clocks
        running, ``STATUS`` shows frame sync 150,000 cycles after the last
        start and none at 155,700, the 33 symbols up to the next phase
-       reference are discarded and counted, the frames of CIFs 20 to 34
-       carry ``os_err`` and CIF 35 is clean, all passed. In frame 9 it
+       reference are discarded and counted, the frames of CIFs 24 to 38
+       carry ``os_err`` and CIF 39 is clean, all passed. In frame 10 it
        leaves 309,200 cycles of silence after the start of symbol 76, and
        ``STATUS`` shows frame sync at 305,200 cycles and none at 309,200,
-       passed. After symbol 76 of frame 10 a burst without the
+       passed. After symbol 76 of frame 11 a burst without the
        phase-reference flag ends frame sync, which ``STATUS`` and
        SYMBOL_LOST_COUNT show, until the next phase reference, passed.
+       Frame 4 ends after symbol 41, and the early phase reference of
+       frame 5 keeps frame sync in ``STATUS`` while its loss marks the
+       frames of CIFs 20 to 22 with ``os_err``, passed.
    * - 2
      - Both lanes stalled in the symbol that held all 36 selected CUs of CIF
        r. Frame r ended with ``os_err``, but frames r+1 to r+15, each with a
