@@ -48,6 +48,7 @@ same, at ``d6b437e``, FIC symbol 3    sign-off     +0.372   0.000    +0.067   89
 same, at ``7c2bf04``, symbol 76 gap   sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 same, at ``a47821c``, signal current  sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 same, at ``1df7236``, burst after 76  sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
+same, at ``98e3f12``, early reference sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
@@ -175,5 +176,5 @@ is faster: ``make signoff`` from a clean clone took 27.5 min for
 ``make views`` with both pictures 34 s, and ``.ci/run`` from a clean
 clone 5.8 min (commit ``e5b6488``), 3.9 min of it in the mutants. Later clean runs of ``make signoff`` took 21 min for ``eeddfbf``,
 20.5 min for ``aad7471``, 19.7 min for ``d6b437e``, 19 min for
-``7c2bf04``, 19 min for ``a47821c`` and 17 min for ``1df7236``, and ``.ci/run`` from a clean clone took 5 min
+``7c2bf04``, 19 min for ``a47821c``, 17 min for ``1df7236`` and 19 min for ``98e3f12``, and ``.ci/run`` from a clean clone took 5 min
 for ``610e5ca``.

@@ -1,6 +1,20 @@
 Whole sign-off from a clean checkout
 ====================================
 
+Early phase reference
+---------------------
+
+Commit ``98e3f12`` adds an early phase reference to ``review_cases``
+(``doc/verification.rst``), with the model's rule for a frame that ends
+before symbol 76. Its clean ``make signoff THREADS=8`` took 19 min and
+ended without an error, with SIGNOFF PASS and 30 checks passed, and every
+project check passed after it. ``make views`` in the same clone wrote the
+same Liberty views as the run of ``a47821c``. The final DEF was the same as
+before, and every figure of the sign-off report was the same except the
+bench, whose twelve runs summed 26.3 s, with ``review_cases`` at 9.4 s and
+774,553 core cycles in its longest run. Coverage and mutant figures and
+the three survivors did not change.
+
 Burst after symbol 76
 ---------------------
 
