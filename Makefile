@@ -103,9 +103,14 @@ early: $(FLOW)/stitch/cdec.def
 	signoff run signoff/cdec.toml -j $(THREADS) --early $(FLOW)/stitch/cdec.def --out build/signoff/early
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(FLOW)/stitch/cdec.def
-	python3 scripts/check_floorplan.py --def $(FLOW)/stitch/cdec.def --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
-	  --floorplan flow/floorplan.tcl --pdn flow/pdn.tcl --place flow/place.tcl --rtl rtl/cdec.sv
+# CI holds the stitched placement to them, and make signoff the final
+# layout (FLOORPLAN_STAGE=finish).
+FLOORPLAN_STAGE ?= stitch
+
+check-floorplan: $(FLOW)/$(FLOORPLAN_STAGE)/cdec.def
+	python3 scripts/check_floorplan.py --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	  --floorplan flow/floorplan.tcl --pdn flow/pdn.tcl --place flow/place.tcl --rtl rtl/cdec.sv \
+	  --stage $(if $(filter finish,$(FLOORPLAN_STAGE)),final,placed)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the target fails if any did.

@@ -101,7 +101,9 @@ signoff: $(FINISH)/cdec.gds
 	status=0; \
 	signoff run signoff/cdec.toml -j $(THREADS) --out build/signoff/cdec || status=1; \
 	$(MAKE) -k clock-report capture-skew CLOCK_STAGE=finish || status=1; \
-	$(MAKE) -k scan-sim xprop-sim check-floorplan grid-current signal-current || status=1; \
+	$(MAKE) -k scan-sim xprop-sim SCAN_STAGE=finish || status=1; \
+	$(MAKE) -k check-floorplan FLOORPLAN_STAGE=finish || status=1; \
+	$(MAKE) -k grid-current signal-current || status=1; \
 	exit $$status
 
 # SUPPLY CURRENT DENSITY

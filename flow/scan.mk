@@ -1,5 +1,12 @@
 STITCH := $(FLOW)/stitch
-SCAN := build/scan
+
+# The simulations read the stitched netlist in CI, and the final netlist
+# under make signoff (SCAN_STAGE=finish), since the tree, the hold buffers
+# and the ECOs change the scan paths after stitching.
+SCAN_STAGE ?= stitch
+SCAN_NETLIST := $(FLOW)/$(SCAN_STAGE)/cdec.v
+SCAN_AFTER := $(FLOW)/$(SCAN_STAGE)/cdec.def
+SCAN := build/scan/$(SCAN_STAGE)
 GATE_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
 
@@ -21,11 +28,11 @@ $(STITCH)/cdec.def: $(STITCH)/inputs.sha256 $(FLOW)/place/cdec.def
 # The SRAM models print every access, so only the bench's own lines are shown.
 scan-sim: $(SCAN)/shift/passed
 
-$(SCAN)/shift/passed: $(STITCH)/cdec.def scripts/scan_sim.py tb/scan/scan_shift_tb.sv
+$(SCAN)/shift/passed: $(SCAN_AFTER) scripts/scan_sim.py tb/scan/scan_shift_tb.sv
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	python3 scripts/scan_sim.py --chains $(STITCH)/chains.txt --flops $(STITCH)/flops.txt --out $(@D)/delays.f
-	$(run_gate_sim) --top scan_shift_tb $(GATE_MODELS) $(STITCH)/cdec.v tb/scan/scan_shift_tb.sv -f $(@D)/delays.f \
+	$(run_gate_sim) --top scan_shift_tb $(GATE_MODELS) $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv -f $(@D)/delays.f \
 	  > $(@D)/sim.log 2>&1 || { grep -E '$(gate_sim_errors)' $(@D)/sim.log | head -20; false; }
 	grep -E '^chain [0-7]:' $(@D)/sim.log
 	grep -q '^SCAN SHIFT PASSED' $(@D)/sim.log
@@ -34,10 +41,10 @@ $(SCAN)/shift/passed: $(STITCH)/cdec.def scripts/scan_sim.py tb/scan/scan_shift_
 # FOUR-STATE SIMULATION
 xprop-sim: $(SCAN)/xprop/passed
 
-$(SCAN)/xprop/passed: $(STITCH)/cdec.def tb/scan/xprop_tb.sv
+$(SCAN)/xprop/passed: $(SCAN_AFTER) tb/scan/xprop_tb.sv
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(run_gate_sim) --top xprop_tb $(GATE_MODELS) $(STITCH)/cdec.v tb/scan/xprop_tb.sv \
+	$(run_gate_sim) --top xprop_tb $(GATE_MODELS) $(SCAN_NETLIST) tb/scan/xprop_tb.sv \
 	  > $(@D)/sim.log 2>&1 || { grep -E '$(gate_sim_errors)' $(@D)/sim.log | head -20; false; }
 	grep -E 'edges checked' $(@D)/sim.log
 	grep -q '^FOUR-STATE CHECK PASSED' $(@D)/sim.log

@@ -24,8 +24,26 @@ fault each.
    FAIL  pin order west to east follows the bus list of rtl/cdec.sv: position 9 is fa_d[3], expected fa_d[4]
    1 check(s) failed
 
-Both exited with 1. On the unchanged DEF every check passes, and the scan
-chains are reported as not stitched yet.
+Both exited with 1. On the unchanged stitched DEF every check passes.
+
+The check now fails where it cannot judge the chains. On the DEF of the
+placement stage, before stitching, it exits with 1:
+
+.. code-block:: text
+
+   FAIL  scan chains stitched: no scan input reaches a scan flop
+   1 check(s) failed
+
+With ``--stage final`` it holds the routed and filled layout to the
+utilization target and the density limit, with fill and decap cells left
+out. On the final DEF of the signed-off layout of ``98e3f12``, whose
+placement had been checked only before the clock tree, it failed on both:
+
+.. code-block:: text
+
+   FAIL  utilization 49.6% (62338 cells, 591627 um2 over 1193927 um2 outside the keep-outs), target 45 +/- 3
+   FAIL  densest 50 um bin 86.2% at (420, 22), limit 70%
+   2 check(s) failed
 
 Constraints that match nothing
 ------------------------------
@@ -51,9 +69,20 @@ endpoints, and the floorplan stage stopped:
 
    floorplan: unconstrained endpoints or unclocked registers
 
-Not tried on a bad input: an overlapping or unfixed macro and an unconnected
-supply pin. Both are tested by the same procedure, but no DEF with such a
-fault was made.
+Macros and supplies
+-------------------
+
+The same procedure was run on the floorplan database in a scratch session,
+once with each fault made in memory, and stopped each time:
+
+.. code-block:: text
+
+   badinput: macro u_carrier_store.g_csi_bank\[0\].u_sram.u_macro is not fixed
+   badinput: macros u_carrier_store.g_csi_bank\[1\].u_sram.u_macro and u_carrier_store.g_csi_bank\[0\].u_sram.u_macro overlap
+   badinput: supply pin TAP_TAPCELL_ROW_1_1_0/VPWR is unconnected
+
+The first SRAM was set to unfixed, then moved 1 um into its neighbour, and
+the supply pin of the first tap cell was disconnected.
 
 Constant net behind an inverter
 -------------------------------

@@ -180,6 +180,11 @@ def glob_match(pattern, name):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."), name) is not None
 
 
+# Fill and decap cells are left out of utilization and density, taps are not.
+def is_fill(name, master):
+    return master["class"] == "CORE SPACER" or "__decap_" in name or "__fill_" in name
+
+
 def overlap(a, b):
     width = min(a[2], b[2]) - max(a[0], b[0])
     height = min(a[3], b[3]) - max(a[1], b[1])
@@ -195,9 +200,6 @@ class Report:
         if not passed:
             self.failures += 1
 
-    def note(self, text):
-        print("NOTE  %s" % text)
-
 
 def main():
     parser = argparse.ArgumentParser()
@@ -207,6 +209,8 @@ def main():
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--place", required=True)
     parser.add_argument("--rtl", required=True)
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="placed: before the clock tree, final: the routed and filled layout")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -297,7 +301,7 @@ def main():
     cells = 0
     for c in components.values():
         master = masters[c["master"]]
-        if master["class"].startswith("BLOCK") or master["class"] == "CORE SPACER":
+        if master["class"].startswith("BLOCK") or is_fill(c["master"], master):
             continue
         cell_area += master["width"] * master["height"]
         cells += 1
@@ -306,7 +310,13 @@ def main():
     grid_bound = (core[2] - core[0]) <= grid_width + 3 * 0.46 + 0.01
     figure = "utilization %.1f%% (%d cells, %.0f um2 over %.0f um2 outside the keep-outs)" % (
         utilization, cells, cell_area, core_area - keepout_area)
-    if abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE:
+    # The clock trees and the repairs after placement add cells, so the
+    # placed block is held only below the upper bound, and the target itself
+    # is judged on the final layout.
+    if args.stage == "placed":
+        report.result(utilization <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
+                      figure + ", at most 48 before the clock tree")
+    elif abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE:
         report.result(True, figure + ", target 45 +/- 3")
     elif utilization < UTILIZATION_TARGET and grid_bound:
         report.result(True, figure + ", below 45%% because the core is the macro grid's least width (%.1f um)" % grid_width)
@@ -335,7 +345,7 @@ def main():
         spread(box, macro_area)
     for c in components.values():
         master = masters[c["master"]]
-        if c["x"] is None or master["class"].startswith("BLOCK") or master["class"] == "CORE SPACER":
+        if c["x"] is None or master["class"].startswith("BLOCK") or is_fill(c["master"], master):
             continue
         spread((c["x"], c["y"], c["x"] + master["width"], c["y"] + master["height"]), used_area)
     densities = []
@@ -422,7 +432,7 @@ def main():
     report.result(not unenabled, "every scan flop takes scan_en%s" % (": not " + " ".join(unenabled[:5]) if unenabled else ""))
     heads = [scan_readers(pins.get("scan_in[%d]" % index, {}).get("net")) for index in range(8)]
     if not any(heads):
-        report.note("scan chains are not stitched yet: no scan input reaches a scan flop")
+        report.result(False, "scan chains stitched: no scan input reaches a scan flop")
     else:
         visited = set()
         lengths = []
