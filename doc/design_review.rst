@@ -209,9 +209,10 @@ Second review
 -------------
 
 A later reading of the plan found six more cases. Each held for the plan as
-written. The design now handles each of them, two of them after changes
-that the bench runs called for, and the table gives the rule and the run
-that shows it.
+written. The design now handles each of them, and the table gives the rule
+and the run that shows it. Cases 2 and 6 needed design changes, which the
+bench runs called for. Cases 1, 3, 4 and 5 were already handled by the
+design when their tests were first run.
 
 .. list-table::
    :header-rows: 1
@@ -296,10 +297,10 @@ that shows it.
      - A commit copies every setting into a pending set at the first core
        edge that sees the request, while further settings writes stall, and
        the pending set becomes active at the next CIF boundary.
-     - table_change (an uncommitted write never takes effect) and
-       review_cases (entries written without a commit change nothing), both
-       passed. Neither run writes an entry between a commit and the
-       boundary that activates it, so that order is not in the bench yet.
+     - table_change (entries written after the commit is acknowledged and
+       before the boundary that activates it never take effect, at that
+       boundary or the three after it) and review_cases (entries written
+       without a commit change nothing), both passed
    * - 6
      - The DSP held ``os_ready`` low after three words of a FIB and an
        overrun followed. Whether the FIB ended with a fourth word or was
