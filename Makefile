@@ -14,7 +14,7 @@ SYNTH_PARAMS := $(if $(NUM_ACS),NUM_ACS=$(NUM_ACS))
 
 LAYOUT_SCRIPTS := flow/setup.tcl flow/test_controls.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(LAYOUT_HOOKS)
 
-.PHONY: synth floorplan place equivalence early check-floorplan picture ci FORCE
+.PHONY: synth floorplan place equivalence early check-floorplan check-power-sources picture ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW)/synth/cdec.v
@@ -112,6 +112,15 @@ check-floorplan: $(FLOW)/$(FLOORPLAN_STAGE)/cdec.def
 	  --floorplan flow/floorplan.tcl --pdn flow/pdn.tcl --place flow/place.tcl --rtl rtl/cdec.sv \
 	  --stage $(if $(filter finish,$(FLOORPLAN_STAGE)),final,placed)
 
+# SIGN-OFF POWER SOURCES
+# The supply sources in the sign-off configuration are written by
+# scripts/power_sources.py from the floorplan, and must still match it.
+check-power-sources: $(FLOW)/floorplan/cdec.odb
+	python3 scripts/power_sources.py --def $(FLOW)/floorplan/cdec.def > $(FLOW)/floorplan/power_sources.toml
+	python3 -c 'import sys; sys.exit(open(sys.argv[1]).read() not in open(sys.argv[2]).read())' \
+	  $(FLOW)/floorplan/power_sources.toml signoff/cdec.toml || \
+	  { echo "signoff/cdec.toml: the power sources differ from build/flow/floorplan/power_sources.toml"; false; }
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the target fails if any did.
 # The flow goes first, because the sign-off configuration names the SRAM LEF
@@ -124,6 +133,7 @@ ci:
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-power-sources || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xprop-sim || status=1; \
 	exit $$status

@@ -99,6 +99,7 @@ $(FINISH)/cdec.png: $(FINISH)/cdec.gds flow/picture_routed.tcl scripts/halve_png
 # them runs even after a failure.
 signoff: $(FINISH)/cdec.gds
 	status=0; \
+	$(MAKE) check-power-sources || status=1; \
 	signoff run signoff/cdec.toml -j $(THREADS) --out build/signoff/cdec || status=1; \
 	$(MAKE) -k clock-report capture-skew CLOCK_STAGE=finish || status=1; \
 	$(MAKE) -k scan-sim xprop-sim SCAN_STAGE=finish || status=1; \

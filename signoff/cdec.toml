@@ -42,7 +42,8 @@ output_ns = [0.0, 10.0]
 
 # The chip grid lands on the block's met5 straps where they meet the west
 # and east edges of the block, so the drop is taken from both ends of every
-# strap.
+# strap. The source lists are written by scripts/power_sources.py from the
+# floorplan DEF, and make checks that they still match it.
 [power]
 workload = "test=workload"
 sources.vccd1 = [
