@@ -18,11 +18,11 @@ set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # DIE
 # The core is exactly four macros and three channels wide, rounded to whole
-# sites, and the die is twice as wide as it is high. The central channel is
-# 80 um, because every wire between the carrier half and the decoder half and
-# the core clock from its pin run up it. The 20 um margin outside the core
-# carries the wires to the macro pins that face the die edge.
-set channels [lmap width {60 80 60} { expr {ceil($width / $site_width) * $site_width} }]
+# sites, and the die is twice as wide as it is high. Every channel is 80 um,
+# because about 600 wires pass the middle row of SRAMs in them, and the die
+# then gives the final layout 45% utilization. The 20 um margin outside the
+# core carries the wires to the macro pins that face the die edge.
+set channels [lmap width {80 80 80} { expr {ceil($width / $site_width) * $site_width} }]
 set margin_x [expr {44 * $site_width}]
 set margin_y [expr {8 * $row_height}]
 set core_width [expr {4 * $macro_width + [tcl::mathop::+ {*}$channels]}]

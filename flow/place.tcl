@@ -5,10 +5,50 @@ read_sdc constraints/cdec_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
+# CHANNEL AND LANE DENSITY
+# Every wire between the north and south halves passes the middle row of
+# SRAMs in the three channels beside it, and the cells that the placer puts
+# there add vertical wires of their own. Partial blockages keep those
+# strips to a light fill during global placement. The strip in front of
+# the lane pins gets one too, because the lane trees and the capture delay
+# cells added later land there. The blockages are removed before
+# legalization, so repair and the tree may still use the room.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram_master} continue
+  set box [$inst getBBox]
+  lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set row_bottoms [lsort -integer -unique [lmap box $sram_boxes { lindex $box 1 }]]
+set middle_bottom [lindex $row_bottoms 1]
+set middle_row [lsort -integer -index 0 [lmap box $sram_boxes {
+  if {[lindex $box 1] != $middle_bottom} continue
+  set box
+}]]
+
+set blockages {}
+for {set column 0} {$column < 3} {incr column} {
+  set left [expr {[lindex $middle_row $column 2] + 10 * $dbu}]
+  set right [expr {[lindex $middle_row $column+1 0] - 10 * $dbu}]
+  set blockage [odb::dbBlockage_create $block $left $middle_bottom $right [lindex $middle_row $column 3]]
+  $blockage setMaxDensity 20
+  lappend blockages $blockage
+}
+set core [$block getCoreArea]
+set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [lindex $middle_row 0 2] [expr {[$core yMin] + 150 * $dbu}]]
+$blockage setMaxDensity 35
+lappend blockages $blockage
+
 # GLOBAL PLACEMENT
-# The free core outside the keep-outs is about half full, so a target of 0.6
-# keeps every 50 um bin under the 70% that routes on four layers.
-global_placement -timing_driven -density 0.6
+# The free core outside the keep-outs is less than half full. A target of
+# 0.5 leaves room for the tree and the repairs, which add about ten points.
+global_placement -timing_driven -density 0.5
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # REPAIR AND LEGALIZATION
 # The scan enable is held by case analysis in both modes. The repair is run

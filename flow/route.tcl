@@ -16,11 +16,10 @@ file mkdir $reports
 # moved upper-layer wires off the tracks, which this route forbids.
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.15
-# The stitched block leaves a few dozen gcell edges short at the central
-# channel crossing after the tree, which detailed routing has cleared, so
-# the global route goes on with them and the detailed route's markers
-# decide.
-global_route_on_tracks -allow_congestion -congestion_report_file $reports/congestion.rpt
+# The route must end with free tracks on every gcell edge, else the run
+# stops here. A small excess over the planned capacity of met1 and met2 is
+# reported and left to detailed routing.
+global_route_on_tracks -congestion_report_file $reports/congestion.rpt
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # The repairs run inside an incremental session, so that only the nets they
@@ -40,7 +39,7 @@ repair_setup_on_failing_paths
 repair_missed_hold 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # ANTENNAS
 # The SRAM inputs carry a gate area in the run-time LEF, so their nets are

@@ -22,7 +22,7 @@ SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?)df\w+$")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df\w+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf4s\d+|dlygate\w*|dlymetal\w*)_\d+$")
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_\d+$")
 
 

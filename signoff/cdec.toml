@@ -47,62 +47,62 @@ output_ns = [0.0, 10.0]
 [power]
 workload = "test=workload"
 sources.vccd1 = [
-  ["met5", 21.04, 48.96], ["met5", 2952.4, 48.96], ["met5", 21.04, 76.16], ["met5", 2952.4, 76.16],
-  ["met5", 21.04, 103.36], ["met5", 2952.4, 103.36], ["met5", 21.04, 130.56], ["met5", 2952.4, 130.56],
-  ["met5", 21.04, 157.76], ["met5", 2952.4, 157.76], ["met5", 21.04, 184.96], ["met5", 2952.4, 184.96],
-  ["met5", 21.04, 212.16], ["met5", 2952.4, 212.16], ["met5", 21.04, 239.36], ["met5", 2952.4, 239.36],
-  ["met5", 21.04, 266.56], ["met5", 2952.4, 266.56], ["met5", 21.04, 293.76], ["met5", 2952.4, 293.76],
-  ["met5", 21.04, 320.96], ["met5", 2952.4, 320.96], ["met5", 21.04, 348.16], ["met5", 2952.4, 348.16],
-  ["met5", 21.04, 375.36], ["met5", 2952.4, 375.36], ["met5", 21.04, 402.56], ["met5", 2952.4, 402.56],
-  ["met5", 21.04, 429.76], ["met5", 2952.4, 429.76], ["met5", 21.04, 456.96], ["met5", 2952.4, 456.96],
-  ["met5", 21.04, 484.16], ["met5", 2952.4, 484.16], ["met5", 21.04, 511.36], ["met5", 2952.4, 511.36],
-  ["met5", 21.04, 538.56], ["met5", 2952.4, 538.56], ["met5", 21.04, 565.76], ["met5", 2952.4, 565.76],
-  ["met5", 21.04, 592.96], ["met5", 2952.4, 592.96], ["met5", 21.04, 620.16], ["met5", 2952.4, 620.16],
-  ["met5", 21.04, 647.36], ["met5", 2952.4, 647.36], ["met5", 21.04, 674.56], ["met5", 2952.4, 674.56],
-  ["met5", 21.04, 701.76], ["met5", 2952.4, 701.76], ["met5", 21.04, 728.96], ["met5", 2952.4, 728.96],
-  ["met5", 21.04, 756.16], ["met5", 2952.4, 756.16], ["met5", 21.04, 783.36], ["met5", 2952.4, 783.36],
-  ["met5", 21.04, 810.56], ["met5", 2952.4, 810.56], ["met5", 21.04, 837.76], ["met5", 2952.4, 837.76],
-  ["met5", 21.04, 864.96], ["met5", 2952.4, 864.96], ["met5", 21.04, 892.16], ["met5", 2952.4, 892.16],
-  ["met5", 21.04, 919.36], ["met5", 2952.4, 919.36], ["met5", 21.04, 946.56], ["met5", 2952.4, 946.56],
-  ["met5", 21.04, 973.76], ["met5", 2952.4, 973.76], ["met5", 21.04, 1000.96], ["met5", 2952.4, 1000.96],
-  ["met5", 21.04, 1028.16], ["met5", 2952.4, 1028.16], ["met5", 21.04, 1055.36], ["met5", 2952.4, 1055.36],
-  ["met5", 21.04, 1082.56], ["met5", 2952.4, 1082.56], ["met5", 21.04, 1109.76], ["met5", 2952.4, 1109.76],
-  ["met5", 21.04, 1136.96], ["met5", 2952.4, 1136.96], ["met5", 21.04, 1164.16], ["met5", 2952.4, 1164.16],
-  ["met5", 21.04, 1191.36], ["met5", 2952.4, 1191.36], ["met5", 21.04, 1218.56], ["met5", 2952.4, 1218.56],
-  ["met5", 21.04, 1245.76], ["met5", 2952.4, 1245.76], ["met5", 21.04, 1272.96], ["met5", 2952.4, 1272.96],
-  ["met5", 21.04, 1300.16], ["met5", 2952.4, 1300.16], ["met5", 21.04, 1327.36], ["met5", 2952.4, 1327.36],
-  ["met5", 21.04, 1354.56], ["met5", 2952.4, 1354.56], ["met5", 21.04, 1381.76], ["met5", 2952.4, 1381.76],
-  ["met5", 21.04, 1408.96], ["met5", 2952.4, 1408.96], ["met5", 21.04, 1436.16], ["met5", 2952.4, 1436.16],
-  ["met5", 21.04, 1463.36], ["met5", 2952.4, 1463.36],
+  ["met5", 21.04, 48.96], ["met5", 2991.96, 48.96], ["met5", 21.04, 76.16], ["met5", 2991.96, 76.16],
+  ["met5", 21.04, 103.36], ["met5", 2991.96, 103.36], ["met5", 21.04, 130.56], ["met5", 2991.96, 130.56],
+  ["met5", 21.04, 157.76], ["met5", 2991.96, 157.76], ["met5", 21.04, 184.96], ["met5", 2991.96, 184.96],
+  ["met5", 21.04, 212.16], ["met5", 2991.96, 212.16], ["met5", 21.04, 239.36], ["met5", 2991.96, 239.36],
+  ["met5", 21.04, 266.56], ["met5", 2991.96, 266.56], ["met5", 21.04, 293.76], ["met5", 2991.96, 293.76],
+  ["met5", 21.04, 320.96], ["met5", 2991.96, 320.96], ["met5", 21.04, 348.16], ["met5", 2991.96, 348.16],
+  ["met5", 21.04, 375.36], ["met5", 2991.96, 375.36], ["met5", 21.04, 402.56], ["met5", 2991.96, 402.56],
+  ["met5", 21.04, 429.76], ["met5", 2991.96, 429.76], ["met5", 21.04, 456.96], ["met5", 2991.96, 456.96],
+  ["met5", 21.04, 484.16], ["met5", 2991.96, 484.16], ["met5", 21.04, 511.36], ["met5", 2991.96, 511.36],
+  ["met5", 21.04, 538.56], ["met5", 2991.96, 538.56], ["met5", 21.04, 565.76], ["met5", 2991.96, 565.76],
+  ["met5", 21.04, 592.96], ["met5", 2991.96, 592.96], ["met5", 21.04, 620.16], ["met5", 2991.96, 620.16],
+  ["met5", 21.04, 647.36], ["met5", 2991.96, 647.36], ["met5", 21.04, 674.56], ["met5", 2991.96, 674.56],
+  ["met5", 21.04, 701.76], ["met5", 2991.96, 701.76], ["met5", 21.04, 728.96], ["met5", 2991.96, 728.96],
+  ["met5", 21.04, 756.16], ["met5", 2991.96, 756.16], ["met5", 21.04, 783.36], ["met5", 2991.96, 783.36],
+  ["met5", 21.04, 810.56], ["met5", 2991.96, 810.56], ["met5", 21.04, 837.76], ["met5", 2991.96, 837.76],
+  ["met5", 21.04, 864.96], ["met5", 2991.96, 864.96], ["met5", 21.04, 892.16], ["met5", 2991.96, 892.16],
+  ["met5", 21.04, 919.36], ["met5", 2991.96, 919.36], ["met5", 21.04, 946.56], ["met5", 2991.96, 946.56],
+  ["met5", 21.04, 973.76], ["met5", 2991.96, 973.76], ["met5", 21.04, 1000.96], ["met5", 2991.96, 1000.96],
+  ["met5", 21.04, 1028.16], ["met5", 2991.96, 1028.16], ["met5", 21.04, 1055.36], ["met5", 2991.96, 1055.36],
+  ["met5", 21.04, 1082.56], ["met5", 2991.96, 1082.56], ["met5", 21.04, 1109.76], ["met5", 2991.96, 1109.76],
+  ["met5", 21.04, 1136.96], ["met5", 2991.96, 1136.96], ["met5", 21.04, 1164.16], ["met5", 2991.96, 1164.16],
+  ["met5", 21.04, 1191.36], ["met5", 2991.96, 1191.36], ["met5", 21.04, 1218.56], ["met5", 2991.96, 1218.56],
+  ["met5", 21.04, 1245.76], ["met5", 2991.96, 1245.76], ["met5", 21.04, 1272.96], ["met5", 2991.96, 1272.96],
+  ["met5", 21.04, 1300.16], ["met5", 2991.96, 1300.16], ["met5", 21.04, 1327.36], ["met5", 2991.96, 1327.36],
+  ["met5", 21.04, 1354.56], ["met5", 2991.96, 1354.56], ["met5", 21.04, 1381.76], ["met5", 2991.96, 1381.76],
+  ["met5", 21.04, 1408.96], ["met5", 2991.96, 1408.96], ["met5", 21.04, 1436.16], ["met5", 2991.96, 1436.16],
+  ["met5", 21.04, 1463.36], ["met5", 2991.96, 1463.36],
 ]
 sources.vssd1 = [
-  ["met5", 21.04, 35.36], ["met5", 2952.4, 35.36], ["met5", 21.04, 62.56], ["met5", 2952.4, 62.56],
-  ["met5", 21.04, 89.76], ["met5", 2952.4, 89.76], ["met5", 21.04, 116.96], ["met5", 2952.4, 116.96],
-  ["met5", 21.04, 144.16], ["met5", 2952.4, 144.16], ["met5", 21.04, 171.36], ["met5", 2952.4, 171.36],
-  ["met5", 21.04, 198.56], ["met5", 2952.4, 198.56], ["met5", 21.04, 225.76], ["met5", 2952.4, 225.76],
-  ["met5", 21.04, 252.96], ["met5", 2952.4, 252.96], ["met5", 21.04, 280.16], ["met5", 2952.4, 280.16],
-  ["met5", 21.04, 307.36], ["met5", 2952.4, 307.36], ["met5", 21.04, 334.56], ["met5", 2952.4, 334.56],
-  ["met5", 21.04, 361.76], ["met5", 2952.4, 361.76], ["met5", 21.04, 388.96], ["met5", 2952.4, 388.96],
-  ["met5", 21.04, 416.16], ["met5", 2952.4, 416.16], ["met5", 21.04, 443.36], ["met5", 2952.4, 443.36],
-  ["met5", 21.04, 470.56], ["met5", 2952.4, 470.56], ["met5", 21.04, 497.76], ["met5", 2952.4, 497.76],
-  ["met5", 21.04, 524.96], ["met5", 2952.4, 524.96], ["met5", 21.04, 552.16], ["met5", 2952.4, 552.16],
-  ["met5", 21.04, 579.36], ["met5", 2952.4, 579.36], ["met5", 21.04, 606.56], ["met5", 2952.4, 606.56],
-  ["met5", 21.04, 633.76], ["met5", 2952.4, 633.76], ["met5", 21.04, 660.96], ["met5", 2952.4, 660.96],
-  ["met5", 21.04, 688.16], ["met5", 2952.4, 688.16], ["met5", 21.04, 715.36], ["met5", 2952.4, 715.36],
-  ["met5", 21.04, 742.56], ["met5", 2952.4, 742.56], ["met5", 21.04, 769.76], ["met5", 2952.4, 769.76],
-  ["met5", 21.04, 796.96], ["met5", 2952.4, 796.96], ["met5", 21.04, 824.16], ["met5", 2952.4, 824.16],
-  ["met5", 21.04, 851.36], ["met5", 2952.4, 851.36], ["met5", 21.04, 878.56], ["met5", 2952.4, 878.56],
-  ["met5", 21.04, 905.76], ["met5", 2952.4, 905.76], ["met5", 21.04, 932.96], ["met5", 2952.4, 932.96],
-  ["met5", 21.04, 960.16], ["met5", 2952.4, 960.16], ["met5", 21.04, 987.36], ["met5", 2952.4, 987.36],
-  ["met5", 21.04, 1014.56], ["met5", 2952.4, 1014.56], ["met5", 21.04, 1041.76], ["met5", 2952.4, 1041.76],
-  ["met5", 21.04, 1068.96], ["met5", 2952.4, 1068.96], ["met5", 21.04, 1096.16], ["met5", 2952.4, 1096.16],
-  ["met5", 21.04, 1123.36], ["met5", 2952.4, 1123.36], ["met5", 21.04, 1150.56], ["met5", 2952.4, 1150.56],
-  ["met5", 21.04, 1177.76], ["met5", 2952.4, 1177.76], ["met5", 21.04, 1204.96], ["met5", 2952.4, 1204.96],
-  ["met5", 21.04, 1232.16], ["met5", 2952.4, 1232.16], ["met5", 21.04, 1259.36], ["met5", 2952.4, 1259.36],
-  ["met5", 21.04, 1286.56], ["met5", 2952.4, 1286.56], ["met5", 21.04, 1313.76], ["met5", 2952.4, 1313.76],
-  ["met5", 21.04, 1340.96], ["met5", 2952.4, 1340.96], ["met5", 21.04, 1368.16], ["met5", 2952.4, 1368.16],
-  ["met5", 21.04, 1395.36], ["met5", 2952.4, 1395.36], ["met5", 21.04, 1422.56], ["met5", 2952.4, 1422.56],
-  ["met5", 21.04, 1449.76], ["met5", 2952.4, 1449.76],
+  ["met5", 21.04, 35.36], ["met5", 2992.07, 35.36], ["met5", 21.04, 62.56], ["met5", 2992.07, 62.56],
+  ["met5", 21.04, 89.76], ["met5", 2992.07, 89.76], ["met5", 21.04, 116.96], ["met5", 2992.07, 116.96],
+  ["met5", 21.04, 144.16], ["met5", 2992.07, 144.16], ["met5", 21.04, 171.36], ["met5", 2992.07, 171.36],
+  ["met5", 21.04, 198.56], ["met5", 2992.07, 198.56], ["met5", 21.04, 225.76], ["met5", 2992.07, 225.76],
+  ["met5", 21.04, 252.96], ["met5", 2992.07, 252.96], ["met5", 21.04, 280.16], ["met5", 2992.07, 280.16],
+  ["met5", 21.04, 307.36], ["met5", 2992.07, 307.36], ["met5", 21.04, 334.56], ["met5", 2992.07, 334.56],
+  ["met5", 21.04, 361.76], ["met5", 2992.07, 361.76], ["met5", 21.04, 388.96], ["met5", 2992.07, 388.96],
+  ["met5", 21.04, 416.16], ["met5", 2992.07, 416.16], ["met5", 21.04, 443.36], ["met5", 2992.07, 443.36],
+  ["met5", 21.04, 470.56], ["met5", 2992.07, 470.56], ["met5", 21.04, 497.76], ["met5", 2992.07, 497.76],
+  ["met5", 21.04, 524.96], ["met5", 2992.07, 524.96], ["met5", 21.04, 552.16], ["met5", 2991.96, 552.16],
+  ["met5", 21.04, 579.36], ["met5", 2991.96, 579.36], ["met5", 21.04, 606.56], ["met5", 2991.96, 606.56],
+  ["met5", 21.04, 633.76], ["met5", 2991.96, 633.76], ["met5", 21.04, 660.96], ["met5", 2991.96, 660.96],
+  ["met5", 21.04, 688.16], ["met5", 2991.96, 688.16], ["met5", 21.04, 715.36], ["met5", 2991.96, 715.36],
+  ["met5", 21.04, 742.56], ["met5", 2991.96, 742.56], ["met5", 21.04, 769.76], ["met5", 2991.96, 769.76],
+  ["met5", 21.04, 796.96], ["met5", 2991.96, 796.96], ["met5", 21.04, 824.16], ["met5", 2991.96, 824.16],
+  ["met5", 21.04, 851.36], ["met5", 2991.96, 851.36], ["met5", 21.04, 878.56], ["met5", 2991.96, 878.56],
+  ["met5", 21.04, 905.76], ["met5", 2991.96, 905.76], ["met5", 21.04, 932.96], ["met5", 2991.96, 932.96],
+  ["met5", 21.04, 960.16], ["met5", 2991.96, 960.16], ["met5", 21.04, 987.36], ["met5", 2992.07, 987.36],
+  ["met5", 21.04, 1014.56], ["met5", 2992.07, 1014.56], ["met5", 21.04, 1041.76], ["met5", 2992.07, 1041.76],
+  ["met5", 21.04, 1068.96], ["met5", 2991.96, 1068.96], ["met5", 21.04, 1096.16], ["met5", 2991.96, 1096.16],
+  ["met5", 21.04, 1123.36], ["met5", 2991.96, 1123.36], ["met5", 21.04, 1150.56], ["met5", 2991.96, 1150.56],
+  ["met5", 21.04, 1177.76], ["met5", 2991.96, 1177.76], ["met5", 21.04, 1204.96], ["met5", 2991.96, 1204.96],
+  ["met5", 21.04, 1232.16], ["met5", 2991.96, 1232.16], ["met5", 21.04, 1259.36], ["met5", 2991.96, 1259.36],
+  ["met5", 21.04, 1286.56], ["met5", 2991.96, 1286.56], ["met5", 21.04, 1313.76], ["met5", 2991.96, 1313.76],
+  ["met5", 21.04, 1340.96], ["met5", 2991.96, 1340.96], ["met5", 21.04, 1368.16], ["met5", 2991.96, 1368.16],
+  ["met5", 21.04, 1395.36], ["met5", 2991.96, 1395.36], ["met5", 21.04, 1422.56], ["met5", 2991.96, 1422.56],
+  ["met5", 21.04, 1449.76], ["met5", 2991.96, 1449.76], ["met5", 21.04, 1476.96], ["met5", 2991.96, 1476.96],
 ]
 
 # The scan ports carry nothing in functional mode and take the output
