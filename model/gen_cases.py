@@ -369,10 +369,12 @@ def resets(seed, table=None):
     # a count kept through the core reset would start the first FIC traceback before its steps exist.
     start(run, [Entry(0, EEP_4A_24K, 35, 0)], fic=False, fast=True)
 
-    def lane_a_mid_burst(run):
-        run.wait(600)
-        run.reset(runs.RESET_FA, 40, "rst_fa_n alone in mid-burst")
-        run.sync_lanes()
+    def mid_burst(pins, comment):
+        def reset(run):
+            run.wait(600)
+            run.reset(pins, 40, comment)
+            run.sync_lanes()
+        return reset
 
     def lane_b_before_burst(run):
         run.wait(run.decode_gap(1030))
@@ -396,13 +398,21 @@ def resets(seed, table=None):
 
     options = {
         (0, 6): dict(new=True, nowait=True, after=core),
-        (1, 2): dict(nowait=True, dropped=(600, None), reset_during=(True, False), after=lane_a_mid_burst),
+        (1, 2): dict(nowait=True, dropped=(600, None), reset_during=(True, False),
+                     after=mid_burst(runs.RESET_FA, "rst_fa_n alone in mid-burst")),
         (1, 3): dict(gap=0, after=lane_b_before_burst),
         (1, 4): dict(dropped=(None, 0), after=cfg),
+        (2, 2): dict(nowait=True, dropped=(None, 600), reset_during=(False, True),
+                     after=mid_burst(runs.RESET_FB, "rst_fb_n alone in mid-burst")),
     }
-    frames(run, 1, until=5, options=options)
+
+    # Frame 2 runs to symbol 4, because codeword 2 starts in symbol 3 and its first FIB would
+    # otherwise leave with no expected block for it.
+    frames(run, 2, until=4, options=options)
     run.idle(QUIET, 200000)
     run.axi_read(runs.FRAME_COUNT, 0, 0xFFFF, source=2, comment="frames since the core reset")
+    run.axi_read(runs.LANE_A_DROP_COUNT, run.counts["drop"][0], 0xFFFF, comment="lane A drops")
+    run.axi_read(runs.LANE_B_DROP_COUNT, run.counts["drop"][1], 0xFFFF, comment="lane B drops")
     run.end()
     return run
 
