@@ -468,10 +468,13 @@ estimate of bursts, gaps and register accesses at the core clock.
        mid-burst (FIB_COUNT read in the first cycle after, new commit that
        enables the FIC, first block whole), ``rst_fa_n`` in mid-burst,
        ``rst_fb_n`` right before a burst and ``rst_cfg_n`` during FIC
-       decoding (FIBs stay exact, ID read in the first cycle after) (R4,
-       R16).
-     - 14
-     - 90,328
+       decoding (FIBs stay exact, ID read in the first cycle after). In
+       frame 2 ``rst_fb_n`` alone in mid-burst of symbol 2 while lane A
+       runs on, so that lane A alone carries the rest of symbol 2 and all
+       of symbol 3, and the 12 FIBs of frame 2 are compared. Both lane drop
+       counts read 0 at the end (R4, R16).
+     - 24
+     - 173,484
    * - ``counters``
      - 6,144 lane drops in runs of consecutive core cycles, symbols before
        frame sync and short symbols (one of 8 carriers) in
@@ -531,7 +534,7 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 2,114,005
+     - 2,197,161
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync to a lane reset, to the time-out and to an early
@@ -541,6 +544,33 @@ against running core logic (case 3) in ``resets`` and ``lane_faults``, commit pa
 ``table_change`` and ``resets``, uncommitted entries (case 5) in
 ``table_change`` and ``review_cases``, and the filler word and omitted
 blocks (case 6) in ``overrun``.
+
+The lane B reset in frame 2 of ``resets`` is the lane A reset of frame 1
+with the lanes swapped. The bench asserts ``rst_fb_n`` 600 core cycles
+after both bursts of symbol 2 have started, holds it for 40 and releases it
+just after a rising edge of ``clk_fb``, so that the rest of lane B's burst
+meets the first lane cycle after the release. That rest carries no marker
+and is never written. Lane B leaves the sum at about carrier 600 and stays
+out of symbol 3, whose products would be taken against a stale carrier, so
+lane A alone carries the rest of symbol 2 and all of symbol 3, which hold
+codewords 0 and 1. Lane B rejoins in symbol 4. To reach frame 2, frame 1
+now runs to symbol 76 and decodes the entry in CIFs 5 to 7, whose frames
+carry ``os_err`` because the history after the core reset is still
+incomplete. Frame 2 runs to symbol 4, because codeword 2 starts in symbol
+3. The two drop counts cover all three lane resets of the run, since
+carriers that reach a lane in reset or restarting are neither written nor
+counted.
+
+The lane B reset was seen to fail on two wrong expectations, each run with
+the sign-off build of the bench:
+
+- With LANE_B_DROP_COUNT expected as the 936 carriers of lane B's burst
+  after carrier 600 (a line added to the model), ``resets`` failed on that
+  read ("read of 02c: 00000000, expected 000003a8").
+- With symbol 2 of frame 2 expected lost, that is FIBs 0 to 5 of the frame
+  taken out of a copy of ``expected.hex``, it failed where FIB 0 came in
+  place of FIB 6 ("word 0 is 022a84b3, expected c575b70f") and on every FIB
+  after it, 12 errors in all.
 
 The time-out checks were seen to fail on wrong expectations. With the 15
 frames after the time-out (then CIFs 20 to 34) expected without ``os_err``,
@@ -936,6 +966,34 @@ check of lock, design and bench after the change summed 28.1 s, with
 lock, design, bench, coverage and mutants 25.7 s, with ``review_cases`` at
 9.2 s.
 
+The lane B reset in mid-burst adds the rest of frame 1 and frame 2 up to
+symbol 4 to ``resets``. It adds 80,264 core cycles to that run (83,156 by
+the model's estimate), about 56,000 of them the bursts and decode gaps of
+the three FIC symbols of frame 2 and about 20,000 those of CIFs 5 to 7, and
+83% to its instruction count under callgrind. ``resets`` ran alone four
+times for each case in turn on one Verilator build of the bench. The
+sign-off check of design and bench ran three times for each case in turn,
+the one before on a copy of commit ``fc4d354``:
+
+===========================================  ==================  ==================
+figure                                       before              after
+===========================================  ==================  ==================
+core cycles, as the bench prints them        87,325              167,589
+core cycles, the model's estimate            90,328              173,484
+instructions under callgrind                 8.80 billion        16.11 billion
+``resets`` alone, mean of four (s)           1.33                2.54
+``resets`` in the bench check (s)            2.31, 2.24, 1.55    2.71, 4.38, 4.32
+sum of the twelve runs (s)                   37.2, 32.6, 36.7    37.4, 40.9, 39.9
+===========================================  ==================  ==================
+
+The case costs about 1.2 s of ``resets`` alone. Other jobs ran on the
+machine throughout, at a load average of 7 to 12, and the sums moved with
+that load more than with the case. Six earlier checks in the same order
+read 34.2, 40.2, 33.1, 36.5, 46.1 and 41.6 s before and 39.0, 32.0, 34.1,
+44.0, 38.4 and 43.5 s after. We had no quiet machine for these checks. By
+the cost of ``resets`` alone, the sum of about 26 s measured for the early
+phase reference grows to about 27 s.
+
 Coverage and mutants
 --------------------
 
@@ -1154,8 +1212,8 @@ receiver checks each word exactly.
 All twelve runs pass with both receivers (``capacity``, ``table_change``,
 ``counters`` and ``registers`` have no clean block and report NONE). The check was seen to fail
 on wrong input. With the last kept bit of V16 moved one place at the
-transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload`` and
-``resets`` fail on all 12 FIBs each, ``fic_crc`` on all 25 and ``overrun``
+transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload`` fails on
+all 12 FIBs, ``resets`` on all 24, ``fic_crc`` on all 25 and ``overrun``
 on its 3 clean FIBs, although the code corrects most of the misplaced bits,
 because the re-encoding disagrees. V16
 is only used by the FIC, so the MSC runs pass. With V8 moved
@@ -1167,8 +1225,8 @@ Limits
 - The expected blocks assume that the decoder returns the payload. This
   holds for a correct decoder, because the soft values carry few sign errors,
   but a decoder fault that only shows on noisy input can pass.
-- Data are compared in 52 FIBs, the words before the filler of four cut
-  FIBs (3, 3, 2 and 2) and 6 MSC frames. Frames with an incomplete history
+- Data are compared in 64 FIBs, the words before the filler of four cut
+  FIBs (3, 3, 2 and 2) and 10 MSC frames. Frames with an incomplete history
   are checked for ``os_err``, subchannel ID and length only.
 - The cut blocks in ``overrun`` and ``fic_crc`` are droppable in the
   expected file, because its format has no rule for a block that must be
