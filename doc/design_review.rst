@@ -272,8 +272,9 @@ design when their tests were first run.
        before a disturbed pointer can reach its comparison, and the read
        pointer is then cleared synchronously. Flops that the other of
        ``clk_core`` and ``clk_cfg`` samples clear synchronously as well.
-     - resets (``rst_fa_n`` alone in mid-burst, ``rst_fb_n`` just before a
-       burst) and lane_faults, both passed. A zero-delay run cannot show
+     - resets (``rst_fa_n`` and ``rst_fb_n`` each alone in mid-burst while
+       the other lane runs on, and ``rst_fb_n`` just before a burst) and
+       lane_faults, both passed. A zero-delay run cannot show
        the setup-window race itself; the sign-off crossing check on the
        final netlist passed.
    * - 4
