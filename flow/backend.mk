@@ -44,7 +44,7 @@ $(ROUTE)/cdec.odb: $(ROUTE)/inputs.sha256 $(CTS)/cdec.odb
 
 # SHIFT-MODE ECO
 $(ECO)/inputs.sha256: FORCE | $(ROUTE)/cdec.odb
-	$(call stamp, $(ROUTE)/cdec.odb $(BACKEND_SCRIPTS) constraints/cdec_shift.sdc flow/eco.tcl flow/eco_limits.tcl flow/slew_repair.tcl)
+	$(call stamp, $(ROUTE)/cdec.odb $(BACKEND_SCRIPTS) constraints/cdec_shift.sdc flow/eco.tcl flow/eco_limits.tcl flow/eco_hold.tcl flow/slew_repair.tcl)
 
 $(ECO)/cdec.odb: $(ECO)/inputs.sha256 $(ROUTE)/cdec.odb
 	$(run_backend) flow/eco.tcl > $(ECO)/log.txt 2>&1 || { tail -20 $(ECO)/log.txt; false; }
@@ -52,7 +52,9 @@ $(ECO)/cdec.odb: $(ECO)/inputs.sha256 $(ROUTE)/cdec.odb
 	$(run_backend) flow/eco_limits.tcl > $(ECO)/limits_log.txt 2>&1 || { tail -20 $(ECO)/limits_log.txt; false; }
 	! grep -E '$(backend_log_errors)' $(ECO)/limits_log.txt
 	grep '^round' $(ECO)/reports/slew_repair.txt
-	head -3 $(ECO)/reports/timing_shift_ff.txt
+	$(run_backend) flow/eco_hold.tcl > $(ECO)/hold_log.txt 2>&1 || { tail -20 $(ECO)/hold_log.txt; false; }
+	! grep -E '$(backend_log_errors)' $(ECO)/hold_log.txt
+	head -3 $(ECO)/reports/timing_shift_ff.txt $(ECO)/reports/timing_shift_final_ff.txt
 
 # FINAL DATABASE AND GDS
 # The GDS is merged with KLayout from the final DEF and the cell and SRAM

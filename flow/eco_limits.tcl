@@ -36,18 +36,6 @@ with_test_controls_free {
 }
 puts "slew repair: $left net(s) left over 0.70 ns"
 
-# DECAP AND FILL
-filler_placement {
-  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-detailed_route {*}$route_args -output_drc $reports/drc.rpt
-check_antennas -report_file $reports/antenna.txt
-
 # RESULTS
-write_db build/flow/eco/cdec.odb
-write_def build/flow/eco/cdec.def
+# The database goes on without fill to the last shift-mode hold pass.
+write_db build/flow/eco/slew.odb
