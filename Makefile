@@ -41,11 +41,11 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(FLOW)/sram/inputs.sha256
 
 # SYNTHESIS
 $(FLOW)/synth/inputs.sha256: FORCE | $(SRAM_LIB) $(SRAM_LEF)
-	$(call stamp, $(RTL_FILES) constraints/cdec_func.sdc tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF), $(SYNTH_PARAMS) $(RTL_FILES) $(DONT_USE))
+	$(call stamp, $(RTL_FILES) constraints/cdec_func.sdc constraints/cdec_synth.sdc tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF), $(SYNTH_PARAMS) $(RTL_FILES) $(DONT_USE))
 
 $(FLOW)/synth/cdec.v: $(FLOW)/synth/inputs.sha256
 	rm -rf $(FLOW)/synth/stages
-	SYNTH_TOP=cdec SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_SDC=constraints/cdec_func.sdc \
+	SYNTH_TOP=cdec SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_SDC=constraints/cdec_func.sdc SYNTH_EXTRA_SDC=constraints/cdec_synth.sdc \
 	SYNTH_OUT=$(FLOW)/synth LIB_SLOW=$(LIB_SLOW) SRAM_LIB=$(SRAM_LIB) DONT_USE="$(DONT_USE)" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	$(run_synthesis) > $(FLOW)/synth/log.txt 2>&1 || { tail -20 $(FLOW)/synth/log.txt; false; }
