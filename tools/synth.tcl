@@ -24,10 +24,7 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# Synthesis sees no wires, so the core clock gets 0.6 ns more setup
-# uncertainty here than the specification's; otherwise late sums are built
-# as ripple chains that placement then pushes past the period.
-set_clock_uncertainty -setup 0.95 [get_clocks clk_core]
+read_sdc $env(SYNTH_EXTRA_SDC)
 
 # BUILD
 synthesize -stages $env(SYNTH_OUT)/stages
