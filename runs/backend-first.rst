@@ -96,15 +96,15 @@ B      +0.186 ns     +0.400 ns    +0.188 ns
 Routing
 -------
 
-The layer cuts from the machine notes (0.45, 0.35, 0.15 and 0.1 on met1 to
-met4) left 2,136 gcell edges over the planned capacity, and the router then
+Heavier layer adjustments (0.45, 0.35, 0.15 and 0.1 on met1 to met4) left
+2,136 gcell edges over the planned capacity, and the router then
 drew upper-layer wires off the tracks. With 0.2 on met1, 0.15 on met2 and
 the on-track global route the first global route is clean. Three failures
 followed, all at the second global route after the timing repairs, at the
 central channel crossing near (1518, 911) um:
 
 - met3 and met4 cut by 5%: 608 nets had to cross the middle macro row on
-  581 tracks (GRT-1285),
+  581 tracks,
 - a hold margin of 0.12 ns: over 500 hold buffers,
 - a hold margin of 0.05 ns: still 955 hold buffers for 59 endpoints, because
   the repair also pads endpoints that already meet the margin.

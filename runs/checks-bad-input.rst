@@ -45,6 +45,21 @@ placement had been checked only before the clock tree, it failed on both:
    FAIL  densest 50 um bin 86.2% at (420, 22), limit 70%
    2 check(s) failed
 
+The scan chain tracer of the check was wrong once on a good input. On the
+first final DEF of the 80 um floorplan it lost chains 6 and 7 behind a
+``clkdlybuf4s50_1`` that the hold repair had put on ``scan_in[6]``, a cell
+it did not count as a buffer. The scan shift simulation of the same netlist
+passed every chain, so the tracer now passes through those cells too.
+
+Power sources
+-------------
+
+The configuration's supply sources, written for the 80 um floorplan, were
+compared with the sources that ``scripts/power_sources.py`` writes from the
+floorplan DEF of ``98e3f12``. The comparison exited with 1, which fails
+``make check-power-sources`` with its message that the power sources differ.
+On the floorplan that they were written from, they match.
+
 Constraints that match nothing
 ------------------------------
 
