@@ -49,6 +49,9 @@ same, at ``7c2bf04``, symbol 76 gap   sign-off     +0.372   0.000    +0.067   89
 same, at ``a47821c``, signal current  sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 same, at ``1df7236``, burst after 76  sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
 same, at ``98e3f12``, early reference sign-off     +0.372   0.000    +0.067   897 trk    0     571,967
+``floorplan-channels``, taken trial   detail route +0.406   0.000    +0.100   36 trk     0     n/a
+``clean-signoff``, at ``07c8437``     sign-off     +0.520   0.000    -0.021   54 trk     0     574,178
+same, at ``3ef34a3``, last hold pass  sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
@@ -90,14 +93,26 @@ full capacity by 1 track on each of 2 gcell edges. Nearly all of the
 excess is vertical, in the channels beside the middle row of SRAMs, and
 the 2 edges lie at the south mouth of the central channel, at (1470, 538)
 and (1518, 538) um, beside the SRAM of deinterleaver bank 2. Cells cover
-13% to 29% of the area of those channels, halos included, so the wires
-that pass between the rows of SRAMs take most of the tracks.
+13% to 29% of the area of those channels, halos included, so we took the
+wires that pass between the rows of SRAMs to take most of the tracks. A
+later look at the nets on the overfull edges of the central channel
+(``floorplan-channels.rst``) found 410 of 570 with every pin inside the
+band of the middle row, so the cells in the channel strips made most of
+the demand. With 80 um channels and partial blockages over those strips
+during placement (commit ``3ef34a3``), the first global route exceeds the
+planned capacity by 130 tracks on 79 gcell edges and the last by 36 tracks
+on 29 edges, all with free tracks, and the routing stage now stops on any
+gcell edge without a free track.
 
 Records:
 
 - ``synthesis-first.rst``: the first synthesis at full size and its cell count.
 - ``placement-central-channel.rst``: global-route overflow in the central
   channel, a soft-blockage attempt, and the 80 um central channel.
+- ``floorplan-channels.rst``: the excess over the planned routing capacity
+  and the final utilization and bin density of the 60/80/60 um floorplan,
+  the trials, and the 80 um channels with partial blockages that replaced
+  it.
 - ``equivalence-resets.rst``: the equivalence check of the placed netlist,
   without and with the resets named.
 - ``checks-bad-input.rst``: the floorplan check and the flow's constraint
@@ -142,8 +157,8 @@ Records:
   compares with, written by ``signoff run signoff/cdec.toml --record``
   (with ``--only size,placement,routing,slack,electrical,bench,sdc,``
   ``exceptions,constrained,crossings,clocks,corners,parasitics,power``) on
-  the layout of commit ``7e7f9e7`` in a work tree, the same, byte for byte,
-  as the one that the last ``clean-signoff`` run judged.
+  the layout of the clean run of commit ``3ef34a3``, in its clone after its
+  whole sign-off.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 
 ``placed.png`` is the placed block of commit ``4adaa62``, drawn in the

@@ -1,6 +1,83 @@
 Whole sign-off from a clean checkout
 ====================================
 
+80 um channels
+--------------
+
+Commit ``07c8437`` widens the two outer channels to 80 um and adds the
+partial blockages of placement (``floorplan-channels.rst``), and the
+commits before it run the scan and four-state simulations on the final
+netlist and the floorplan check on the final DEF, and write the supply
+sources from the floorplan. Its clean ``make signoff THREADS=8`` took
+23 min and ended with SIGNOFF FAIL, 28 checks passed, on two items:
+
+.. code-block:: text
+
+   hold/shift/ff_n40C_1v95: -0.021213 ns (at least 0), u_regs.cfg_scale[0]$_DFFE_PP_/Q to u_regs.pending_scale[0]$_DFF_PP0_/D; 1 of 23739 endpoints miss, by 0.02121 ns in all
+   record core_area_um2 | 4.3418e+06, recorded as 4.2282e+06 (within 8.46e+04)
+
+The record also differed on the die area and the wire length, since
+``signoff.csv`` still held the figures of the old outline. The hold path
+is a configuration crossing in shift mode, which the shift-mode hold rounds
+had left at +0.162 ns in the flow's extraction. The functional limits
+repair after them rebuffered its wire with two faster inverters and took
+it to +0.035 ns, and sign-off's extraction reads about 0.06 ns less again.
+Commit ``3ef34a3`` adds a last shift-mode hold pass after the limits repair
+(``flow/eco_hold.tcl``), which mended that one end with 20 buffers and 16
+resized cells. A larger margin in the first hold rounds was tried first in
+a work tree: at 0.2 ns, 3,675 ends fell inside it, and the 3,448 hold
+buffers overflowed the router and were taken back.
+
+The clean ``make signoff THREADS=8`` of ``3ef34a3`` took 23 min. Every
+check passed except the record, whose figures were then written from this
+layout (``signoff.csv``, see ``README.rst``). Every project check passed
+after it. The figures, against the layout of ``98e3f12``:
+
+================================== ================== ==================
+Figure                             ``98e3f12``        ``3ef34a3``
+================================== ================== ==================
+Die (um)                           2,973.4 x 1,485.1  3,013.0 x 1,504.2
+Setup, func, ss_100C_1v60          +0.372 ns          +0.520 ns
+Setup, func, tt / ff               +1.024 / +1.164 ns +1.099 / +1.204 ns
+Setup, shift, ss_100C_1v60         +5.563 ns          +5.711 ns
+Hold, func, ff_n40C_1v95           +0.097 ns          +0.087 ns
+Hold, shift, ff_n40C_1v95          +0.067 ns          +0.046 ns
+clk_core insertion at ss           2.831 to 3.219 ns  2.700 to 3.053 ns
+clk_core skew at ss / ff           0.388 / 0.117 ns   0.353 / 0.145 ns
+Lane insertion, max at ss          2.74 / 2.56 ns     2.76 / 2.65 ns
+Lane half-cycle margin at ss       +5.57 / +6.40 ns   +5.73 / +5.79 ns
+Capture skew, mean at ss           +0.213 / +0.236 ns +0.220 / +0.202 ns
+Placed cells                       46,625             47,022
+Cell area, sign-off figure         571,967 um2        574,182 um2
+Utilization, final layout          49.6%              45.4%
+Densest 50 um bin, final layout    86.2%              65.6%
+Global route over planned capacity 774 / 936 tracks   130 / 36 tracks
+Power, workload                    57.7 mW            58.7 mW
+Clock power                        13.4 mW            14.4 mW
+Static IR drop                     0.12% (2.2 mV)     0.12% (2.1 mV)
+Worst via4, average-current limit  52.4%              50.3%
+Worst signal wire, RMS limit       87.7%              90.7%
+DRC markers, router violations     0, 0               0, 0
+Bench, twelve runs                 26.3 s             40.0 s
+================================== ================== ==================
+
+The global-route row gives the excess over the planned capacity at the
+first route and after repair, all with free tracks in the new layout. The
+cell area is the sign-off's figure, and the floorplan check counts
+596,148 um2 by the plan's rule (taps in, fill and decap out).
+The bench time rose from 26.3 to 40.0 s. About 1.2 s of it is the lane B
+reset in mid-burst that ``resets`` gained, and the rest is load, since the
+bench shares the machine with the sign-off's other checks and, in these
+runs, with trials in work trees. The worst signal wire is
+``net3301``, a data net on met1 and met2 with 0.774 mA against the RMS
+limit of a minimum-width wire, at the maximum RC rules. The worst clock
+net reads 76.2% there.
+
+``make views`` in the same clone wrote each corner's view in a session of
+its own. The clock-to-output of ``os_valid`` reads 4.07, 2.21 and 1.47 ns at
+ss, tt and ff at the smallest load. ``make picture-routed`` and
+``make picture`` drew ``routed.png`` and ``placed.png`` of this layout.
+
 Early phase reference
 ---------------------
 

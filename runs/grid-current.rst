@@ -99,3 +99,18 @@ single-cut vias at the strap ends carry at most 2.1% of their limit.
 Not checked: the limits at 100 C, which the technology LEF does not give.
 The signal and clock wires, which the drop analysis does not cover, are
 held to their limits by a check of their own (``signal-current.rst``).
+
+80 um channels
+--------------
+
+On the layout with 80 um channels (clean run of ``3ef34a3``,
+``floorplan-channels.rst``) every segment and via passes. The worst is a
+via4 onto the west SRAM ring beside a feed point, as before:
+
+.. code-block:: text
+
+   vccd1  via4    50.3%  2.504 mA over 2 cut(s)  at (25.87, 756.16)
+   vssd1  via4    31.1%  1.547 mA over 2 cut(s)  at (22.47, 742.56)
+
+The worst met4 carries 15.9% of its limit and the worst met5 3.8%. The
+finish stage gave 4,326 via4 two cuts and left 209 with one.

@@ -46,3 +46,23 @@ The added cells are the repair buffers of placement and routing (long
 wires across the macro grid, the scan enable tree), the clock trees, and
 the copies of the clock gates that bring clk_core insertion under 3.5 ns
 (``clock-insertion.rst``).
+
+The layout with 80 um channels (clean run of ``3ef34a3``,
+``floorplan-channels.rst``) places 47,022 cells, 38% over the estimate,
+from the same 34,524 at synthesis. Counted the same way, with the
+antenna diodes in a row of their own:
+
+============================== ========== ========= ==========
+Cells                          Synthesis  Final     Added
+============================== ========== ========= ==========
+Buffers and inverters          2,372      10,816    8,444
+Clock buffers and inverters    8          2,645     2,637
+Clock gates                    170        1,143     973
+Hold delay cells               0          360       360
+Antenna diodes                 0          33        33
+Logic, flip-flops and the rest 31,974     32,025    51
+============================== ========== ========= ==========
+
+Against the layout of ``98e3f12`` it has 130 more clock buffers and
+inverters, 60 more clock gates and 107 more hold delay cells, which we did
+not trace further.

@@ -66,3 +66,9 @@ that symbol's end (10 more flops), and ``overrun`` passes with the other
 eleven runs. Coverage reads 99.0% of lines and 98.5% of branches, and the
 mutants 29 of 30 and 18 of 20, with the same three survivors. This change
 moves the placement, and with it the clock tree (``clock-insertion.rst``).
+
+The outline above rests on the stitched placement. The final layout of
+that outline stood at 49.6%, because the clock trees and the repairs after
+placement add about 9%, so the outline was later widened to 80 um channels
+throughout (3,013.0 x 1,504.2 um, ``floorplan-channels.rst``), which brings
+the final layout to 45.4%. The RTL did not change for it.

@@ -49,7 +49,11 @@ so a chain one flop short or long fails. The delay is one cycle for each
 rising-edge flop, and one less on chains 0 and 4, whose falling-edge head
 samples ``scan_in`` half a cycle after it changes.
 
-All eight chains passed, 1,553 cycles each. The pattern passes through every
+All eight chains passed, 1,553 cycles each. ``make signoff`` runs the same
+simulation, and the four-state one, on the final netlist
+(``SCAN_STAGE=finish``), since the clock trees, the hold buffers and the
+ECOs change the scan paths after stitching. On the final netlists of
+``98e3f12`` and ``3ef34a3`` every chain passed. The pattern passes through every
 reset synchronizer flop, so a synchronizer that was not bypassed in test mode
 would have cleared its domain in mid-shift and failed the run.
 

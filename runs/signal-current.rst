@@ -80,3 +80,18 @@ copy of the technology LEF with the met1 and met2 RMS limit cut from 6.1 to
 3.0 mA/um, a net table in which ``net11106`` has no transition time, a net
 table with one unparsed line, a table without its period, a missing table,
 a LEF that gives a limit as a table, and a missing SPEF.
+
+80 um channels
+--------------
+
+On the layout with 80 um channels (clean run of ``3ef34a3``,
+``floorplan-channels.rst``) every net passes. The worst data net and the
+worst clock net at the maximum RC rules are these:
+
+.. code-block:: text
+
+   max RC  met2  rms       90.7%  0.774 mA over 0.140 um  net3301 (data)
+   max RC  met2  rms       76.2%  0.651 mA over 0.140 um  clknet_4_1_0__00641_ (clock)
+
+``net3301`` has 10% of margin left at the slowest extraction. Its driver
+and wire were not looked at further.
