@@ -674,9 +674,10 @@ placement with ``NUM_ACS`` = 4 (runs/scan-stitch.rst):
 The 10,822 scan flops thus need three lockup latches (``dlxtn``, clocked by
 the launching flop's clock). No chain ends on the first stage of a
 synchronizer, and none feeds a lockup latch from one. The scan shift
-simulation of the stitched netlist passes every chain, and its pattern runs
-through every reset synchronizer flop, which shows the bypass. The
-four-state simulation finds no unknown control output after reset.
+simulation passes every chain of the stitched netlist in CI and of the
+final netlist in sign-off, and its pattern runs through every reset
+synchronizer flop, which shows the bypass. The four-state simulation finds
+no unknown control output after reset in either netlist.
 
 In ``func`` the scan ports carry nothing, because ``scan_en`` = 0 keeps
 ``scan_in`` from every flop. They take the output stream's budget on
@@ -824,16 +825,24 @@ stream, AXI4-Lite and test. Signals route on met1 to met4. Met4 and met5
 carry the power grid, and met5 carries no signal.
 
 The ten macros stand in a grid of four columns and three rows with a 10 um
-halo around each. The two outer channels between columns are 60 um wide and
-the central channel 80 um, and each leaves its width less 20 um for cells:
-macro-edge registers, the carrier-store interface and the crossing
-pipelines. Every wire between the carrier half and the decoder half, and the
-core clock from its pin, runs up the central channel. At 60 um it left 264
-gcell edges of the global route short of tracks, mostly where it crosses the
-channel between the middle and south rows. Soft blockages over the channel
-crossings made it worse (404 edges), because the wires, not the cells, were
-short of room. At 80 um the global route ends with no overflow
-(runs/placement-central-channel.rst).
+halo around each. The three channels between columns are 80 um wide, and
+each leaves 60 um for cells: macro-edge registers, the carrier-store
+interface and the crossing pipelines. The middle row of macros runs from
+the west to the east edge of the core, so every wire between the north and
+south halves passes it in one of these channels, on met2 and met4 alone.
+Every wire between the carrier half and the decoder half, and the core
+clock from its pin, runs up the central channel.
+
+A central channel of 60 um left 264 gcell edges of the global route short
+of tracks, and soft blockages over the channel crossings made it worse
+(runs/placement-central-channel.rst). With the central channel at 80 um and
+the outer two at 60 um, the block routed, but its global routes exceeded
+their planned capacity by up to 936 tracks, nearly all of it vertical beside
+the middle row, and most of that demand came from cells in the channel
+strips themselves. All three channels are therefore 80 um, and during global
+placement partial blockages hold the rows beside the middle row to 20% and a
+150 um strip in front of the lane pins to 35%, where the lane trees and
+capture delay cells land later (runs/floorplan-channels.rst).
 
 ::
 
@@ -862,8 +871,8 @@ short of room. At 80 um the global route ends with no overflow
   to the core top as that grid allows and the south row to the core bottom.
 - The combiner's staging writes (about 45 bits) cross the middle with
   pipeline registers.
-- No 50 um bin exceeds about 70% density after repair. Soft blockages go over
-  channel mouths where congestion shows.
+- No 50 um bin exceeds about 70% density, either at placement or in the
+  final layout.
 
 Outline
 ~~~~~~~
@@ -874,34 +883,35 @@ clipped to the core. The target is 45%.
 
 The outline as built follows from the grid:
 
-- The grid needs 4 x 683.1 + 60.26 + 80.04 + 60.26 = 2,932.96 um of width,
-  the channels rounded up to whole 0.46 um sites. A margin of 20.24 um on
-  either side carries the wires to the macro pins that face the die edge, so
-  the die is 2,973.44 um wide and, at 2:1, 1,486.72 um high. Less a margin
-  of 21.76 um at top and bottom (8 rows), rounded down to whole rows, the
-  core is 1,441.6 um high (530 rows) and the die 1,485.12 um. The core is
-  4.228 mm2 and the die 4.416 mm2.
+- The grid needs 4 x 683.1 + 3 x 80.04 = 2,972.52 um of width, the channels
+  rounded up to whole 0.46 um sites. A margin of 20.24 um on either side
+  carries the wires to the macro pins that face the die edge, so the die is
+  3,013.0 um wide and, at 2:1, 1,506.5 um high. Less a margin of 21.76 um
+  at top and bottom (8 rows), rounded down to whole rows, the core is
+  1,460.64 um high (537 rows) and the die 1,504.16 um. The core is
+  4.342 mm2 and the die 4.532 mm2.
 - The grid needs only 3 x 416.54 + 2 x 60 = 1,369.6 um of height, so the
   width binds. With the rows on the 6.9 um grid the channels between them
-  are 94.1 um (south to middle) and 87.2 um (middle to north).
-- The keep-out is 3.034 mm2 of that core (halos clipped at the core edge),
-  which leaves 1.194 mm2 for cells. The macros alone fill 67% of the core,
-  the keep-out 72%.
+  are 100.96 um each.
+- The keep-out is 3.030 mm2 of that core (halos clipped at the core edge),
+  which leaves 1.312 mm2 for cells. The macros alone fill 66% of the core,
+  the keep-out 70%.
 
 With all three channels at 60 um the grid would allow a core of 2,913.2 x
 1,430.7 um (4.168 mm2) in a die of 2,953.7 x 1,474.2 um. That is the
 smallest outline that the grid allows, but its central channel does not
 route.
 
-The stitched placement of commit 194ba9e measures 542,777 um2 of cells
-(58,563 cells with taps), so the floorplan check reports 45.5% utilization
-and a densest 50 um bin of 64.8%. A core of exactly 45% for these cells
-would be 0.5428 / 0.45 + 3.034 = 4.240 mm2, which at 2:1 is a die of about
-2,976 x 1,488 um. That is one row and a few sites more than the grid's
-outline, so we keep the grid's outline. Clock trees and hold repair will add
-cells, and the outline is fixed at RTL freeze from the area measured then.
-The earlier placement of the same floorplan (runs/placement-central-channel.rst)
-measured 44.6% and 64.6% before the scan chains were stitched.
+The 45% target applies to the final layout. Its cells, taps included and
+fill and decap left out, cover 596,148 um2, so the floorplan check on the
+final DEF reports 45.4% and a densest 50 um bin of 65.6%. The stitched
+placement covers 547,603 um2 (41.7%), and the clock trees, the capture
+delay cells, the clock-gate copies and the repairs after it add about 9%.
+A core of exactly 45% for the final cells would be 0.5961 / 0.45 + 3.030 =
+4.354 mm2, within 0.3% of the grid's outline, so we keep the grid's
+outline. At RTL freeze the outline was the grid with 60 um outer channels,
+set from the stitched placement at 45.5%, and its final layout stood at
+49.6% (runs/floorplan-channels.rst).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1004,11 +1014,11 @@ Sizes and margins
      - 4 mW
      - 4.52 mW in the Liberty
    * - core outline
-     - 4.240 mm2 for 45% at the measured 0.543 mm2 of cells
-     - 4.228 mm2, the grid with an 80 um central channel (45.5%)
-   * - placed logic cells, ``NUM_ACS`` = 4
+     - 4.354 mm2 for 45% at the final 0.596 mm2 of cells
+     - 4.342 mm2, the grid with 80 um channels (45.4%)
+   * - placed cells, ``NUM_ACS`` = 4
      - about 34,000
-     - 41,816 (33,440 at synthesis)
+     - 47,022 in the final layout (34,524 at synthesis)
 
 The lane FIFO holds the lead between the lanes plus the entries in flight
 across the crossing. An entry reaches the read side 5 to 7 core cycles after

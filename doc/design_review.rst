@@ -98,8 +98,8 @@ Findings
      - Each synchronizer passes its pin through when ``test_mode`` is high,
        and ``shift`` holds all four reset pins at 1 by case analysis.
      - the scan shift simulation through every chain, passed on the
-       stitched placement (runs/scan-stitch.rst), and sign-off timing in
-       ``shift`` mode at every corner, both passed.
+       stitched placement (runs/scan-stitch.rst) and on the final netlist,
+       and sign-off timing in ``shift`` mode at every corner, both passed.
    * - R7
      - A duty-cycle term of 1.22 ns (5% of 24.414 ns) as edge-to-edge
        uncertainty landed on every capture flop, since each capture is
@@ -110,8 +110,8 @@ Findings
        pins. The one half-cycle path inside a lane domain keeps 1.221 ns
        more slack than the SDC reports.
      - the lane half-cycle margin in the clock report, passed on the first
-       clock tree and on the final block (5.58 and 6.40 ns beyond the
-       1.221 ns at ss, whole run of ``a7c679e``), passed. Sign-off setup passes in both modes at
+       clock tree and on the final block (5.73 and 5.79 ns beyond the
+       1.221 ns at ss, clean run of ``3ef34a3``), passed. Sign-off setup passes in both modes at
        every corner.
    * - R8
      - A 40 um channel with 20 um halos left no room for the macro-edge
@@ -119,14 +119,14 @@ Findings
        routing, and the corner slots would have held 0.42 mm2 of cells in
        0.68 mm2.
      - serious
-     - Channels of 60 um and a central channel of 80 um, 10 um halos,
-       macros on the core edge, logic spread into the channels beside its
-       macros, a 70% ceiling on local density, and the outline fixed at RTL
-       freeze from the measured area. The grid's core of 4.228 mm2 gives
-       45.5% for the cells placed now.
-     - the global route of the placement with the 80 um central channel
-       (no overflow, runs/placement-central-channel.rst) and the floorplan
-       check in CI (45.5%, densest bin 64.8%), both passed, and detailed
+     - Channels of 80 um, 10 um halos, macros on the core edge, logic
+       spread into the channels beside its macros, a 70% ceiling on local
+       density, and the outline set from the measured area. The grid's core
+       of 4.342 mm2 gives 45.4% for the cells of the final layout.
+     - the global routes of the 80 um floorplan (free tracks on every gcell
+       edge, runs/floorplan-channels.rst), the floorplan check on the
+       stitched placement in CI (41.7%, densest bin 54.2%) and on the final
+       DEF in sign-off (45.4%, densest bin 65.6%), all passed, and detailed
        routing with no router violation in sign-off. The read data pins
        of the outer macro rows face the middle channels, where their
        registers sit, and their loads pass sign-off
@@ -150,7 +150,8 @@ Findings
        ``NUM_ACS`` stays 4, the setting nearest 34,000, and the surplus of
        the placed count is function, not padding.
      - the cell counts at each ``NUM_ACS`` (runs/num-acs.rst): 33,440 at
-       synthesis and 41,816 placed at 4
+       the first synthesis and 41,816 placed at 4, and 34,524 at synthesis
+       and 47,022 placed in the final layout
    * - R11
      - ``clk_scan`` drives the lane and cfg trees, whose setup uncertainty
        is 0.49 ns, but carried less.
@@ -162,10 +163,12 @@ Findings
        4.52 mW per macro at 81.92 MHz, and a locked macro power of 4 mW
        would have been added on top.
      - minor
-     - No macro power in the limits. The power report shows each active
-       macro at 4 mW or more.
+     - No macro power in the limits. The power report charges each of the
+       five carrier-store macros, which are clocked on every core edge,
+       4.54 mW, and the deinterleaver banks and the survivor store, whose
+       clocks are gated, 0.19 to 1.49 mW at the workload's activity.
      - sign-off power and IR drop from the workload's activity, passed:
-       26.1 mW for the ten SRAMs, 0.20% of drop
+       26.1 mW for the ten SRAMs, 0.12% of drop (clean run of ``3ef34a3``)
    * - R13
      - The negative-edge scan capture flop needs about 0.69 ns of setup at
        ss, which leaves about 0.32 ns at zero skew, so setup fails from
@@ -194,7 +197,10 @@ Findings
      - minor
      - The SDC's design-wide max transition applies to those pins, and they
        are listed as macro pins with that reason in the sign-off
-       configuration.
+       configuration. The SRAM's timing tables stop at 0.04 ns of input
+       slew, and its address pins see up to 0.29 ns at ss, so its setup and
+       hold there are extrapolated from the tables. Like every path through
+       its typical-only view, they are estimates.
      - sign-off electrical check: the listed pins are held to the SDC's
        0.75 ns and none of them fails, passed.
    * - R16
