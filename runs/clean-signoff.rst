@@ -1,6 +1,20 @@
 Whole sign-off from a clean checkout
 ====================================
 
+Final commit
+------------
+
+``make signoff THREADS=8`` in a fresh clone of ``2ab7525``, whose later
+changes against ``3ef34a3`` move the synthesis-only clock margin into
+``constraints/cdec_synth.sdc`` and add records and notes, took 21 min and
+ended with SIGNOFF PASS, 30 checks passed and the record within its
+figures. Every project check passed after it. The synthesized netlist and
+the final DEF have the same SHA-256 as those of ``3ef34a3``, so every
+figure below stands for both runs except the bench, whose twelve runs
+summed 34.1 s here with nothing else running on the machine. ``make views``
+in the same clone wrote Liberty views and a LEF abstract that are the same,
+byte for byte, as those of ``3ef34a3``.
+
 80 um channels
 --------------
 
