@@ -63,21 +63,7 @@ with_test_controls_free {
 }
 
 # DECAP AND FILL
-# The rows are filled before the last routing pass, so that the router
-# checks its wires against the decap cells.
-filler_placement {
-  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-global_connect
-
-# The padding check would flag the fill that now abuts the tie cells, so
-# the padding is dropped for the check. Plain fill has no poly, and a decap
-# cell beside a tie cell is left to DRC, which found no npc.2 marker at a
-# tie cell in the last run.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
+fill_rows
 detailed_route {*}$route_args -output_drc $reports/drc.rpt
 check_antennas -report_file $reports/antenna.txt
 
