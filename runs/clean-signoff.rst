@@ -4,6 +4,13 @@ Whole sign-off from a clean checkout
 Final commit
 ------------
 
+``make signoff THREADS=8`` in a fresh clone of ``d16a276`` took 20 min
+and ended with SIGNOFF PASS, 30 checks passed. Against ``2ab7525`` it adds
+the die-area goal (4,532,034 um2 against at most 4,532,100 um2, passed)
+and moves the decap fill of two stages into one procedure. The final DEF
+has the same SHA-256 as before, every project check passed after the run,
+and the bench summed 32.1 s with nothing else running.
+
 ``make signoff THREADS=8`` in a fresh clone of ``2ab7525``, whose later
 changes against ``3ef34a3`` move the synthesis-only clock margin into
 ``constraints/cdec_synth.sdc`` and add records and notes, took 21 min and
