@@ -262,7 +262,7 @@ def lane_faults(seed, table=None):
 
 
 def overrun(seed, table=None):
-    """FIB and MSC passes cut by the next burst, also where it starts a new table, os_ready held low across selected symbols, and os_err on the frames after."""
+    """FIB and MSC passes cut by the next burst, also where it starts a new table, os_ready held low across selected symbols and across a whole frame, and os_err on the frames after."""
     # The frame (582 trellis steps) must not fit into the decoder while the stream is stalled, so
     # that the stall stops the pass and the next burst cuts it after words have left.
     # Entry 0 holds one CU ahead of entry 1, so the pass has issued all of it before either cut,
@@ -332,6 +332,49 @@ def overrun(seed, table=None):
     run.idle(QUIET, 200000)
     counter_checks(run, ("overrun", "omitted", "fib", "crc_fail"))
     run.cuts()
+
+    # WHOLE FRAME STALLED
+    # FIC decoding alone from CIF 18, so that nothing is decoded before the stall.
+    run.write_ctrl(True, True, True, SCALE)
+    run.write_entry(0, None)
+    run.write_entry(1, None)
+    run.commit()
+
+    # Entry 0 is left out, because its one-word frame reaches the decoder whole before the held
+    # stream stops it, and whether the next one does as well depends on the decoder's buffering.
+    # Entry 2 holds the last CU of the symbol, which the stopped pass never reaches, so its frames
+    # are owed. The table takes effect at CIF 20 and turns FIC decoding off after frame 5.
+    def stall_table(run):
+        run.write_ctrl(True, True, False, SCALE)
+        run.write_entry(1, Entry(1, EEP_4A_24K, 41, 48))
+        run.write_entry(2, Entry(47, ONE_CU, 44, 624))
+        run.commit()
+
+    # read after a whole burst, which leaves no junk to wait for
+    def released(run):
+        run.idle(QUIET, 200000)
+        counter_checks(run, ("overrun", "omitted", "fib"))
+        run.cuts()
+
+    # os_ready is held low from the phase reference of frame 5 to that of frame 6. FIB 0 takes the
+    # three free FIFO places and ends with the filler word, and every later block of the frame is
+    # omitted. The CIF 20 pass gets the time to fill the decoder before it is cut.
+    options.update({
+        (4, 59): dict(after=stall_table),
+        (5, 1): dict(after=stall),
+        (5, 2): dict(gap=run.decode_gap(runs.STREAM_FULL_STEPS)),
+        (5, 3): dict(gap=runs.IDLE_GAP),
+        (5, 4): dict(gap=runs.IDLE_GAP),
+        (5, 5): dict(gap=run.decode_gap(runs.STREAM_FULL_STEPS), cut="omitted"),
+        (5, 23): dict(gap=runs.IDLE_GAP, cut="omitted"),
+        (5, 41): dict(gap=runs.IDLE_GAP, cut="omitted"),
+        (5, 59): dict(gap=runs.IDLE_GAP, cut="omitted"),
+        (6, 1): dict(release=True),
+        (6, 4): dict(after=released),
+    })
+    frames(run, 6, until=5, options=options)
+    run.idle(QUIET, 200000)
+    counter_checks(run, ("overrun", "omitted", "frame"))
     run.end()
     return run
 
