@@ -116,6 +116,13 @@ release, are omitted and counted. The gap after the first cut symbol must
 give the decoder the 288 trellis steps (window 2 is traced from step 287)
 that fill those 3 places, and the model refuses a shorter one.
 
+While a cut FIB and its filler hold the stream, no frame can start, so the
+schedule marks every MSC pass cut behind them as cut before its first word,
+and the model omits and counts those frames. A one-word frame that reaches
+the decoder whole before it stops is never cut, and whether a second one
+fits depends on the decoder's buffering. The whole-frame stall in
+``overrun`` therefore decodes no such entry.
+
 A lost FIC symbol owes the codewords that start in it, and the model omits
 and counts all their FIBs. A codeword open from the symbol before is ended
 by an abort item, and the stream keeps the words of the windows that the
@@ -447,12 +454,22 @@ estimate of bursts, gaps and register accesses at the core clock.
        then holds CU 863 in CIF 5 only. The burst of symbol 41 follows that
        of symbol 40 without a gap, so it cuts that pass before entry 2's
        frame has started, and it starts the CIF for which a commit clears
-       entry 2. That frame is owed as well. At the end OVERRUN_COUNT is 8,
+       entry 2. That frame is owed as well. Then OVERRUN_COUNT is 8,
        BLOCK_DROP_COUNT 21, FIB_COUNT 5 and CRC_FAIL_COUNT 0, and the bench
        must have seen exactly two FIBs and one frame end with a filler word
-       (R2, R3).
+       (R2, R3). Last, ``os_ready`` is held low for the whole of frame 5,
+       from its phase reference to that of frame 6. From CIF 18 the table
+       holds FIC decoding alone, and from CIF 20 the EEP entry is enabled
+       again beside a one-CU entry in CU 47, which the stopped pass never
+       reaches. FIB 0 takes the 3 free places and ends with the filler
+       word. The other 11 FIBs and the 8 frames of CIFs 20 to 23 are
+       omitted, and each of the 7 passes is cut. After the release
+       OVERRUN_COUNT is 15, BLOCK_DROP_COUNT 40 and FIB_COUNT 6, and three
+       FIBs (9 words) and one frame have ended with a filler word. FIC
+       decoding is off in frame 6, and the CIF 24 frames of both entries
+       are whole with ``os_err``. FRAME_COUNT is 37 at the end (case 6).
      - 7
-     - 295,649
+     - 347,173
    * - ``table_change``
      - A commit in CIF 0 renumbers entry 0 from CIF 1 on. Right after the
        acknowledge, before the CIF 1 boundary, entry 0 is written again and
@@ -534,7 +551,7 @@ estimate of bursts, gaps and register accesses at the core clock.
    * - total
      -
      -
-     - 2,197,161
+     - 2,248,685
 
 The cases of the second review map onto these runs: the lost-symbol gap and
 the loss of frame sync to a lane reset, to the time-out and to an early
@@ -543,7 +560,7 @@ phase reference (case 1), and the 16 flagged frames (case 2) in
 against running core logic (case 3) in ``resets`` and ``lane_faults``, commit parity (case 4) in ``review_cases``,
 ``table_change`` and ``resets``, uncommitted entries (case 5) in
 ``table_change`` and ``review_cases``, and the filler word and omitted
-blocks (case 6) in ``overrun``.
+blocks (case 6) in ``overrun``, also for a stream held for a whole frame.
 
 The lane B reset in frame 2 of ``resets`` is the lane A reset of frame 1
 with the lanes swapped. The bench asserts ``rst_fb_n`` 600 core cycles
@@ -650,6 +667,31 @@ more wrong cases of ``fic_crc``:
 - With the cut FIB of frame 2 expected after 1 word and that of frame 3
   after 3, the words at the end add up to the same 4. The CUTS read before
   frame 3 failed (FIBs 1 after 2 words seen, after 1 expected).
+
+The whole-frame stall in ``overrun`` holds a block of every kind that a
+stall can leave: a FIB with words on the stream, FIBs of that codeword and
+of codewords begun in later cut passes, an owed codeword, a frame that
+the pass has begun when the held stream stops it, and a frame that the
+stopped pass never reaches. The CIF 20 pass gets 5,100 cycles, so that by
+the decoder's specification it fills the decoder and stops in the EEP
+entry's CUs before the next burst cuts it. The later passes are cut 40
+cycles after their bursts. A whole frame owes at most 4 FIC codewords and
+4 frames of each entry, so the owed counts, which saturate at 15, stay far
+below that limit whether or not the owed blocks leave before the release.
+The reads after the release come after frame 6 symbol 4, a whole burst, so
+that no junk of a short burst must be waited for.
+
+The case was seen to fail on two wrong expectations, each run with the
+sign-off build of the bench:
+
+- With one block fewer omitted in the model, both BLOCK_DROP_COUNT reads
+  after the stall failed ("read of 030: 00000028, expected 00000027"), in
+  the sign-off check of design and bench on a scratch copy of the worktree
+  as well.
+- With FIB 0 of frame 5 expected whole, that is its droppable flag cleared
+  in a copy of ``expected.hex``, the run failed where that FIB came cut
+  ("cut after 4 of 8 words", the filler included) and on the CUTS read
+  after the release (FIBs 2 after 6 words seen, 3 after 9 expected).
 
 Testbench
 ---------
@@ -994,6 +1036,32 @@ read 34.2, 40.2, 33.1, 36.5, 46.1 and 41.6 s before and 39.0, 32.0, 34.1,
 the cost of ``resets`` alone, the sum of about 26 s measured for the early
 phase reference grows to about 27 s.
 
+The whole-frame stall adds the rest of frame 4, frame 5 and frame 6 up to
+symbol 5 to ``overrun``. It adds 47,618 core cycles to that run (51,524 by
+the model's estimate), most of them the 13 whole bursts at the core rate,
+the 121 short symbols at the real rate and the decode gaps of CIF 20 and
+CIF 24, and 19% to its instruction count under callgrind. ``overrun`` ran
+alone four times for each case in turn on the sign-off build of the
+bench, and the sign-off check of design and bench ran three times for each
+case in turn, the one before on a copy of commit ``d16a276``. The machine
+was otherwise quiet, at a load average of about 2.
+
+===========================================  ==================  ==================
+figure                                       before              after
+===========================================  ==================  ==================
+core cycles, as the bench prints them        286,443             334,061
+core cycles, the model's estimate            295,649             347,173
+instructions under callgrind                 26.87 billion       32.09 billion
+``overrun`` alone, mean of four (s)          3.65                4.41
+``overrun`` in the bench check (s)           4.56, 3.90, 3.70    4.75, 4.38, 4.51
+sum of the twelve runs (s)                   33.2, 29.5, 27.5    30.6, 28.2, 27.8
+===========================================  ==================  ==================
+
+The case costs about 0.8 s of ``overrun`` alone, and the sums moved with
+the machine more than with the case. This build prints 10 cycles more for
+the old case than the one of the cuts at a CIF boundary. Coverage and the
+mutants check were not run again for the case.
+
 Coverage and mutants
 --------------------
 
@@ -1225,8 +1293,8 @@ Limits
 - The expected blocks assume that the decoder returns the payload. This
   holds for a correct decoder, because the soft values carry few sign errors,
   but a decoder fault that only shows on noisy input can pass.
-- Data are compared in 64 FIBs, the words before the filler of four cut
-  FIBs (3, 3, 2 and 2) and 10 MSC frames. Frames with an incomplete history
+- Data are compared in 64 FIBs, the words before the filler of five cut
+  FIBs (3, 3, 3, 2 and 2) and 10 MSC frames. Frames with an incomplete history
   are checked for ``os_err``, subchannel ID and length only.
 - The cut blocks in ``overrun`` and ``fic_crc`` are droppable in the
   expected file, because its format has no rule for a block that must be
@@ -1248,6 +1316,9 @@ Limits
   design never sees a running lane clock without a burst at that rate. At
   the real rate (``workload``, part of ``staging_pairs``) they run
   throughout.
+- The longest stall of the stream is the whole of frame 5 in ``overrun``.
+  No run holds ``os_ready`` low for the 15 CIFs (360 ms) up to which the
+  owed counts keep every omitted block counted, or longer.
 - FIC passes are cut only behind a held ``os_ready``, in ``overrun``. No
   run cuts one while the stream moves, where the open FIB and the number
   of its words follow from the decoder's timing.
