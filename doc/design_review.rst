@@ -327,5 +327,7 @@ design when their tests were first run.
        takes, with its filler word and the CUTS count, and cuts two passes
        at a CIF boundary where a commit turns FIC decoding off or clears an
        entry. Those two failed on the counts until the pass kept the cut
-       symbol's table, and now pass. No run stalls the stream for a whole
-       frame.
+       symbol's table, and now pass. overrun then holds ``os_ready`` low for
+       the whole of frame 5 with the FIC and two entries decoded: FIB 0 ends
+       with its filler word, the other 11 FIBs and the 8 frames of CIFs 20
+       to 23 are omitted, and the counts read back exactly, passed.
