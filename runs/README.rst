@@ -54,6 +54,7 @@ same, at ``98e3f12``, early reference sign-off     +0.372   0.000    +0.067   89
 same, at ``3ef34a3``, last hold pass  sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 same, at ``2ab7525``, final commit    sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 same, at ``d16a276``, die-area goal   sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
+same, at ``4914728``, frame stall     sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the

@@ -4,6 +4,15 @@ Whole sign-off from a clean checkout
 Final commit
 ------------
 
+``make signoff THREADS=8`` in a fresh clone of ``4914728`` took 22 min
+and ended with SIGNOFF PASS, 30 checks passed, and every project check
+passed after it. Against ``d16a276`` it adds the whole-frame stall to
+``overrun`` (``doc/verification.rst``) and changes records and notes. The
+final DEF has the same SHA-256, coverage stays at 99.0% of lines and 98.5%
+of branches, the mutants check catches 29 of 30 and 18 of 20 in control
+logic with the same three survivors, and the bench summed 28.8 s with
+nothing else running.
+
 ``make signoff THREADS=8`` in a fresh clone of ``d16a276`` took 20 min
 and ended with SIGNOFF PASS, 30 checks passed. Against ``2ab7525`` it adds
 the die-area goal (4,532,034 um2 against at most 4,532,100 um2, passed)
