@@ -68,3 +68,7 @@ output_ns = [0.0, 12.2]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 1600
+
+[[goal]]
+figure = "die_area_um2"
+max = 4532100

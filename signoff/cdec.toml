@@ -15,13 +15,6 @@ synth = "build/flow/synth/cdec.v"
 def = "build/flow/finish/cdec.def"
 gds = "build/flow/finish/cdec.gds"
 
-# The outline is the macro grid with 80 um channels, which gives the final
-# layout 45% utilization by the plan's definition (doc/architecture.rst,
-# Outline). It is held here so that no change can grow the die unseen.
-[[goal]]
-figure = "die_area_um2"
-max = 4532100
-
 [[mode]]
 name = "func"
 sdc = ["constraints/cdec_func.sdc"]
