@@ -71,22 +71,81 @@ $(FINISH)/cdec.gds: $(FINISH)/inputs.sha256 $(ECO)/cdec.odb
 	tail -1 $(FINISH)/gds.log
 
 # HAND-OFF VIEWS
-# Each corner's timing view and parasitics come from a session of their own,
-# because with several corners loaded the fast view takes the slow delays.
-# The views' SDC leaves out the driving cells, which name the slow library.
+# The parasitics come from OpenROAD's extraction of the final DEF, as in
+# sign-off, since the router's own extraction of the same layout reads up
+# to 0.13 ns more setup and 0.05 ns more hold slack. The constraints are
+# written back by OpenROAD too, whose sign-off procedures pick the same
+# reference registers as sign-off. Each timing view gets a session of its
+# own, because with several corners loaded the fast view takes the slow
+# delays, and an SDC without the driving cells, which would count into
+# every arc.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEWS_IN := $(FLOW)/views_in
+VIEW_RUNS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode):,$(VIEW_CORNERS)))
+VIEW_SCRIPTS := flow/extract.tcl flow/views_sdc.tcl flow/views.tcl flow/slew_repair.tcl
 
-$(VIEWS)/cdec_views.sdc: constraints/cdec_func.sdc
+$(VIEWS_IN)/cdec_%.sdc: constraints/cdec_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/done: $(FINISH)/cdec.gds $(VIEWS)/cdec_views.sdc flow/views.tcl constraints/cdec_func.sdc constraints/cdec_shift.sdc
+$(VIEWS)/built: $(FINISH)/cdec.gds $(VIEW_SCRIPTS) $(foreach mode,$(VIEW_MODES),$(VIEWS_IN)/cdec_$(mode).sdc constraints/cdec_$(mode).sdc)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(run_backend) flow/views.tcl > $(VIEWS)/log_$$corner.txt 2>&1 || { tail -20 $(VIEWS)/log_$$corner.txt; exit 1; }; \
-	done
-	cp $(FINISH)/cdec.gds $(FINISH)/cdec.v $(FINISH)/cdec.def constraints/cdec_func.sdc constraints/cdec_shift.sdc $(VIEWS)/
+	  THREADS=4 VIEW_CORNER=$$corner openroad -exit -no_init -no_splash flow/extract.tcl > $(VIEWS_IN)/log_extract_$$corner.txt 2>&1 & \
+	done; \
+	for corner in $(VIEW_CORNERS); do wait -n || status=1; done; \
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode openroad -exit -no_init -no_splash flow/views_sdc.tcl > $(VIEWS_IN)/log_sdc_$$mode.txt 2>&1 & \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    THREADS=4 VIEW_CORNER=$$corner VIEW_MODE=$$mode $(run_backend) flow/views.tcl > $(VIEWS_IN)/log_$${mode}_$$corner.txt 2>&1 || exit 1; \
+	  done & \
+	done; \
+	for job in $(VIEW_MODES) $(VIEW_CORNERS); do wait -n || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 5 $(VIEWS_IN)/log_*.txt; fi; \
+	exit $$status
+	! grep -E '$(backend_log_errors)' $(VIEWS_IN)/log_*.txt
+	cp $(FINISH)/cdec.gds $(FINISH)/cdec.v $(FINISH)/cdec.def $(VIEWS)/
+	touch $@
+
+# CLOCK AND CAPTURE-SKEW REPORTS
+# The final database's reports at ss and ff go with the views.
+$(VIEWS)/done: $(VIEWS)/built scripts/views_check.tcl
+	$(MAKE) clock-report capture-skew CLOCK_STAGE=finish
+	cp build/clocks/finish/clock_report_slow.txt build/clocks/finish/clock_report_fast.txt \
+	  build/clocks/finish/capture_skew_slow.rst build/clocks/finish/capture_skew_fast.rst $(VIEWS)/
+	$(MAKE) views-check
 	ls $(VIEWS)
 	touch $@
+
+# STANDALONE VIEWS
+# The timer reads only the views folder and the kit's cell and SRAM
+# libraries, and reports the worst setup and hold of each mode and corner.
+# It judges no slack, and fails on a missing file, a command error or a
+# warning, such as a constraint that matches nothing.
+VIEWS_CHECK_DIR ?= $(VIEWS)
+VIEWS_CHECK_OUT := build/views_check
+
+.PHONY: views-check
+
+views-check:
+	rm -rf $(VIEWS_CHECK_OUT) && mkdir -p $(VIEWS_CHECK_OUT)
+	status=0; \
+	for run in $(VIEW_RUNS); do \
+	  VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEW_MODE=$${run%%:*} VIEW_CORNER=$${run#*:} SRAM_KIT_LIB=$(SRAM_KIT_LIB) \
+	    sta -no_splash -no_init -threads 2 -exit scripts/views_check.tcl > $(VIEWS_CHECK_OUT)/$${run/:/_}.log 2>&1 & \
+	done; \
+	for run in $(VIEW_RUNS); do wait -n || status=1; done; \
+	for run in $(VIEW_RUNS); do \
+	  grep -h '^VIEWS ' $(VIEWS_CHECK_OUT)/$${run/:/_}.log >> $(VIEWS_CHECK_OUT)/summary.txt || \
+	    { echo "$$run: no figures" >> $(VIEWS_CHECK_OUT)/summary.txt; tail -5 $(VIEWS_CHECK_OUT)/$${run/:/_}.log; status=1; }; \
+	done; \
+	cat $(VIEWS_CHECK_OUT)/summary.txt; \
+	if grep -H '^Warning' $(VIEWS_CHECK_OUT)/*.log; then status=1; fi; \
+	exit $$status
 
 # ROUTED PICTURE
 picture-routed: $(FINISH)/cdec.png
