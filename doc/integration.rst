@@ -88,37 +88,126 @@ Hand-off
 --------
 
 The Makefile builds every view from a clean checkout, and ``make views``
-puts them in ``build/flow/views``. Figures that rest on
-the macros' typical-only model are estimates and are marked so.
+puts them in ``build/flow/views``. The folder stands alone. Nothing in it
+names a path of the build machine, and the constraints need none of the
+sign-off's procedures. The kit's cell libraries and the kit's SRAM view
+are all that it needs beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 27 19 54
 
-   * - view
-     - content
-   * - GDS
-     - the block with the macros merged, pin shapes on the layers that the
-       LEF gives
-   * - LEF
-     - the abstract: outline, pins in the south-edge order, obstructions on
-       met1 to met4, and the met5 straps as power pins
-   * - Liberty
-     - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
-       written in a run of its own, with the port budgets above as the
-       block's timing
-   * - netlist
-     - the routed netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block, with the maximum, nominal
-       and minimum RC rules for the three corners
-   * - SDC
-     - one set per mode, ``cdec_func.sdc`` and ``cdec_shift.sdc``, and
-       ``cdec.sdc``, the ``func`` set as the timer writes it back
-   * - capture-skew report
-     - see below
-   * - power report
-     - from the workload's activity, with each macro's figure
+   * - file
+     - mode and corner
+     - made by, and what is estimated
+   * - ``cdec.gds``
+     - none
+     - the final DEF merged with the cell and macro layouts of the kit
+   * - ``cdec.lef``
+     - none
+     - the router's abstract of the final database: outline, pins in the
+       south-edge order, obstructions on met1 to met4 and the met5 straps
+       as power pins
+   * - ``cdec.def``
+     - none
+     - the final DEF
+   * - ``cdec.v``
+     - none
+     - the final netlist, with the scan chains stitched, for timing and
+       simulation
+   * - ``cdec_pg.v``
+     - none
+     - the same netlist with ``vccd1`` and ``vssd1`` on every cell and
+       macro, for the chip's LVS
+   * - ``cdec_CORNER.spef``
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - OpenROAD's extraction of the final DEF with the maximum, nominal
+       and minimum RC rules and the kit's cut resistances, the same
+       extraction and files as sign-off
+   * - ``cdec_func.sdc``, ``cdec_shift.sdc``
+     - func, shift
+     - the block's constraints as the timer writes them back at ss, every
+       port budget resolved to its reference register, with the sign-off's
+       driving cells and loads
+   * - ``cdec_MODE_CORNER.lib``
+     - func and shift at each corner
+     - the router's timing model, one corner and mode in each session, from
+       the SDC without driving cells. Paths through the SRAMs rest on
+       their typical-only view and are estimates, and the SRAM tables end
+       at 0.04 ns of input slew, beyond which the timer extrapolates.
+   * - ``clock_report_slow.txt``, ``clock_report_fast.txt``
+     - func at ss and ff
+     - the clock tree targets of the final database
+   * - ``capture_skew_slow.rst``, ``capture_skew_fast.rst``
+     - func at ss and ff
+     - the per-lane capture-skew report (see below)
+
+The clock and capture-skew reports extract the final database with the
+router's own extractor, whose figures for the lane capture flops lie up to
+0.02 ns from those of the folder's SPEF at ss. The timing models leave out
+the driving cells because the model would count them into every arc, so
+the chip's own drivers are added at the top. The workload's power report
+stays with the sign-off run (``build/signoff/cdec/power``) and is not in the
+folder.
+
+``make views`` ends with a standalone check. The timer (OpenSTA) reads
+only the folder and the kit's libraries, links ``cdec.v``, and reads each
+corner's SPEF and each mode's SDC in a session of its own. It fails on a
+missing file, a command error or any warning, such as a constraint that
+matches nothing, and it judges no slack. On the final layout of ``4914728``
+it gave these worst slacks in ns, beside the sign-off run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 17 17 18 18
+
+   * - mode
+     - corner
+     - setup
+     - sign-off setup
+     - hold
+     - sign-off hold
+   * - func
+     - ss_100C_1v60
+     - +0.520
+     - +0.520
+     - +0.419
+     - +0.419
+   * - func
+     - tt_025C_1v80
+     - +1.099
+     - +1.099
+     - +0.193
+     - +0.194
+   * - func
+     - ff_n40C_1v95
+     - +1.204
+     - +1.204
+     - +0.078
+     - +0.087
+   * - shift
+     - ss_100C_1v60
+     - +5.711
+     - +5.711
+     - +0.433
+     - +0.433
+   * - shift
+     - tt_025C_1v80
+     - +7.536
+     - +7.574
+     - +0.151
+     - +0.151
+   * - shift
+     - ff_n40C_1v95
+     - +8.247
+     - +8.295
+     - +0.046
+     - +0.046
+
+At ss the figures are the sign-off's. At tt and ff the folder's SDC still
+counts every port budget from the reference register chosen at ss, where
+sign-off chooses one at each corner, so port paths read up to 0.048 ns less
+slack. The func hold at ff (+0.078 against +0.087 ns) is such a port path.
 
 Capture-skew report
 -------------------

@@ -187,3 +187,34 @@ database of ``7c2bf04`` (``signal-current.rst``), with one fault at a time:
 ``scripts/signal_current.tcl`` stopped with ``SIGNAL_SPEF: no file at
 /tmp/exp/none.spef`` when given a SPEF that does not exist. Each exited
 with 1. On the unchanged inputs the check passed.
+
+Standalone views
+----------------
+
+``make views-check`` was run on copies of the views folder of the final
+layout of ``4914728`` with one fault each. Every copy failed with exit 2
+from make, and the unchanged folder passed.
+
+- ``cdec_ff_n40C_1v95.spef`` removed. Both ff sessions stopped before
+  reading anything, and the summary kept the other four corners' lines:
+
+  .. code-block:: text
+
+     missing file: /tmp/vbad/cdec_ff_n40C_1v95.spef
+     func:ff_n40C_1v95: no figures
+     shift:ff_n40C_1v95: no figures
+
+- the reference register of the AXI4-Lite budgets renamed in
+  ``cdec_func.sdc``, which the timer reads as a command error:
+
+  .. code-block:: text
+
+     Warning 363: cdec_func.sdc line 25, pin 'u_regs.cfg_pq[34]$_DFFE_PP_/CLK' not found.
+     error: Error 130: cdec_func.sdc line 25, pin  not found.
+
+- the port ``os_fic`` renamed to ``os_fix`` in ``cdec_func.sdc``. The timer
+  only warns and still gives figures, so the target fails on the warning:
+
+  .. code-block:: text
+
+     build/views_check/func_ss_100C_1v60.log:Warning 366: cdec_func.sdc line 498, port 'os_fix' not found.
