@@ -638,7 +638,7 @@ the lane capture flops included. In RTL ``scan_out`` is tied to 0 and
 ``scan_in`` is unused. The flops are swapped for scan flops after the
 floorplan, and the chains are stitched by location after placement, walking
 the die in vertical strips of 20 um from west to east. As built on the
-placement with ``NUM_ACS`` = 4 (runs/scan-stitch.rst):
+placement of ``4914728`` (runs/scan-stitch.rst, runs/pin-strips.rst):
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -650,14 +650,14 @@ placement with ``NUM_ACS`` = 4 (runs/scan-stitch.rst):
      - head and lockup latches
    * - 0, 4
      - 1,353
-     - ``clk_fa``, ``clk_fb``
+     - lane, then ``clk_core``
      - the 13 falling-edge capture flops of lane A (chain 0) or lane B
-       (chain 4) at the head
+       (chain 4) at the head, then 1,332 rising-edge lane flops, one lockup
+       latch and 8 core flops at the tail
    * - 1, 5
      - 1,353
      - lane, then ``clk_core``
-     - one lockup latch where the chain passes from the lane tree to
-       ``clk_core``
+     - 394 lane flops, one lockup latch, then 959 core flops
    * - 2, 3
      - 1,353
      - ``clk_core``
@@ -668,12 +668,14 @@ placement with ``NUM_ACS`` = 4 (runs/scan-stitch.rst):
      -
    * - 7
      - 1,352
-     - ``clk_core``, then ``clk_cfg``
-     - one lockup latch into the register file
+     - ``clk_cfg``, then ``clk_core``
+     - the 497 register flops at the head, one lockup latch, then 855 core
+       flops
 
-The 10,822 scan flops thus need three lockup latches (``dlxtn``, clocked by
-the launching flop's clock). No chain ends on the first stage of a
-synchronizer, and none feeds a lockup latch from one. The scan shift
+Every chain thus ends on a ``clk_core`` flop, and the 10,822 scan flops
+need five lockup latches (``dlxtn``, clocked by the launching flop's
+clock). No chain ends on the first stage of a synchronizer, and none feeds
+a lockup latch from one. The scan shift
 simulation passes every chain of the stitched netlist in CI and of the
 final netlist in sign-off, and its pattern runs through every reset
 synchronizer flop, which shows the bypass. The four-state simulation finds

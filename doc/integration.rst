@@ -234,8 +234,9 @@ Scan
 Eight chains of 1,352 or 1,353 flops run through every flop, the lane
 capture flops included. They are entered at ``scan_in[7:0]`` and leave at
 ``scan_out[7:0]``. Chains 0 and 4 start with the falling-edge capture flops
-of lane A and lane B, and three lockup latches join the clock trees inside
-chains 1, 5 and 7. While ``test_mode`` is high every clock root takes
+of lane A and lane B, chain 7 with the register flops, and five lockup
+latches join the clock trees inside chains 0, 1, 4, 5 and 7, so that every
+chain ends on a ``clk_core`` flop. While ``test_mode`` is high every clock root takes
 ``clk_scan``, and the reset synchronizers pass their pins straight through.
 The chip shifts at 25 MHz with ``scan_en`` high and all four reset pins
 high, inputs and outputs with 10 ns of the period each way at our pins. In
