@@ -143,8 +143,9 @@ are all that it needs beside it.
      - the per-lane capture-skew report (see below)
 
 The clock and capture-skew reports extract the final database with the
-router's own extractor, whose figures for the lane capture flops lie up to
-0.02 ns from those of the folder's SPEF at ss. The timing models leave out
+router's own extractor. At ss their lane arrivals and skews lie within
+0.03 ns of those timed on the folder's SPEF, and every lane flop stays
+inside the window on both. The timing models leave out
 the driving cells because the model would count them into every arc, so
 the chip's own drivers are added at the top. The workload's power report
 stays with the sign-off run (``build/signoff/cdec/power``) and is not in the
