@@ -15,7 +15,7 @@ CTS_INPUT := $(FLOW)/place/cdec.odb
 CTS_AFTER := $(FLOW)/place/cdec.def
 endif
 
-.PHONY: cts route eco finish gds views signoff picture-routed
+.PHONY: cts route eco finish gds views signoff release picture-routed
 
 cts: $(CTS)/cdec.odb
 route: $(ROUTE)/cdec.odb
@@ -155,17 +155,28 @@ $(FINISH)/cdec.png: $(FINISH)/cdec.gds flow/picture_routed.tcl scripts/halve_png
 	python3 scripts/halve_png.py $(FINISH)/cdec_full.png $@
 
 # SIGN-OFF
-# One whole run at a time: it takes most of an hour and up to 30 GB. The
-# project's own checks run after it on the final database, and every one of
-# them runs even after a failure.
+# One whole run at a time, since it loads every core. The project's own
+# checks run after it on the final database, and every one of them runs
+# even after a failure.
+SIGNOFF_ARGS ?=
+
 signoff: $(FINISH)/cdec.gds
 	status=0; \
 	$(MAKE) check-power-sources || status=1; \
-	signoff run signoff/cdec.toml -j $(THREADS) --out build/signoff/cdec || status=1; \
+	signoff run signoff/cdec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/cdec || status=1; \
 	$(MAKE) -k clock-report capture-skew CLOCK_STAGE=finish || status=1; \
 	$(MAKE) -k scan-sim xprop-sim SCAN_STAGE=finish || status=1; \
 	$(MAKE) -k check-floorplan FLOORPLAN_STAGE=finish || status=1; \
 	$(MAKE) -k grid-current signal-current || status=1; \
+	exit $$status
+
+# RELEASE
+# The sign-off run with the release bars, then the views and their
+# standalone check, from a clean checkout.
+release:
+	status=0; \
+	$(MAKE) signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # SUPPLY CURRENT DENSITY
