@@ -1,8 +1,4 @@
 # CLOCK TREE AND LANE CAPTURE TARGETS
-# Both scripts run on one stage's database, once at each corner, and fail
-# when a target is missed or a figure cannot be measured. Before routing the
-# parasitics come from a global route of the stage, after it from
-# extraction or from CLOCK_SPEF.
 CLOCK_STAGE ?= route
 CLOCK_DESIGN ?= $(FLOW)/$(CLOCK_STAGE)/cdec.odb
 CLOCK_SPEF ?=

@@ -1,6 +1,4 @@
 # LIBRARIES
-# From the clock tree on, setup is repaired at the slow corner and hold at
-# both, so the two corners are defined before any Liberty is read.
 set_thread_count $::env(THREADS)
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -11,25 +9,23 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef build/flow/sram/$sram_name.lef
 
-# The SRAM has a typical view only, so both corners read it, and the SDC
-# doubles its derate.
+# Both corners read the SRAM's typical view, the only one it has, and the
+# SDC doubles its derate to cover that.
 define_corners ss_100C_1v60 ff_n40C_1v95
 read_liberty -corner ss_100C_1v60 $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner ss_100C_1v60 build/flow/sram/$sram_name.lib
 read_liberty -corner ff_n40C_1v95 $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner ff_n40C_1v95 build/flow/sram/$sram_name.lib
 
-# and2_0 is left out for the kit's npc.2 rule (see flow/config.mk).
+# and2_0 breaks the kit's npc.2 rule (see flow/config.mk).
 set ::dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set_dont_use $::dont_use_cells
 
 # ROUTER HOOKS
-# Commands and options that the router has beyond OpenROAD's are wrapped in
-# the procedures of the file that LAYOUT_HOOKS names.
 source $::env(LAYOUT_HOOKS)
 source flow/test_controls.tcl
 
-# WIRES
+# STAGE INPUT
 proc read_layout {odb} {
   read_db $odb
   read_sdc constraints/cdec_func.sdc
@@ -39,11 +35,11 @@ proc read_layout {odb} {
 }
 
 # DECAP AND FILL
-# The rows are filled before the last routing pass of a stage, so that the
-# router checks its wires against the decap cells. The padding check would
-# flag the fill that now abuts the tie cells, so the padding is dropped for
-# the check. Plain fill has no poly, and a decap cell beside a tie cell is
-# left to DRC, which found no npc.2 marker at a tie cell.
+# Run before the last routing pass of a stage, so that the wires are checked
+# against the decap cells. The tie-cell padding is dropped for the check,
+# because the fill now abuts the tie cells. Plain fill has no poly, and a
+# decap cell beside a tie cell is left to DRC, which found no npc.2 marker
+# at a tie cell.
 proc fill_rows {} {
   filler_placement {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
@@ -55,9 +51,7 @@ proc fill_rows {} {
   check_placement -verbose
 }
 
-# REPORTS
-# Worst slack and the sum of the failing endpoints for each corner, over all
-# path groups, recovery and removal included.
+# TIMING SUMMARY
 proc write_timing_summary {file title {corners {ss_100C_1v60 ff_n40C_1v95}}} {
   set channel [open $file w]
   puts $channel "TIMING SUMMARY ($title)"

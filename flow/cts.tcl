@@ -1,21 +1,19 @@
 source flow/corners.tcl
 
+# STAGE INPUT
 read_layout $::env(CTS_INPUT)
 set reports build/flow/cts/reports
 file mkdir $reports
 
 # PORT BUFFERS
-# Each port that switches gets a buffer of its own at the pin, so that the
-# neighbour sees one known load and the lane capture delays below start
-# from it.
 buffer_ports
 
 # CLOCK ROOTS
-# The builder moves a clock mux towards the middle of its tree. It took
+# The clock muxes are held at the pins while the trees are built. The
+# builder otherwise moves a mux towards the middle of its tree, and it took
 # clk_core's 500 um up the central channel, where the pin's 4x driver then
-# drove the wire to it: the mux output came 0.7 ns after the pin, against
-# 0.32 ns with the mux at the pin. The trees start at the pins, so the muxes
-# are held there while the trees are built.
+# drove the wire to it. The mux output came 0.7 ns after the pin, against
+# 0.32 ns with the mux at the pin.
 set block [ord::get_db_block]
 set clock_muxes {u_mux_core.u_mux u_mux_cfg.u_mux u_mux_fa.u_mux u_mux_fb.u_mux}
 foreach mux $clock_muxes {
@@ -23,18 +21,15 @@ foreach mux $clock_muxes {
 }
 
 # CLOCK GATE COPIES
-# Synthesis gives each enable one clock gate, and some gates of clk_core
-# drive hundreds of registers across the die (the Viterbi metric gate 1,056
-# over 1,076 by 267 um). The builder grew three to five levels of tree behind
-# such a gate, and balanced every other branch to that depth. Each gate of
-# clk_core and clk_cfg is therefore copied once for every group of at most
-# 10 of its registers within 70 um, found by halving the registers along the
-# longer side of their box. The copy stands at the centre of its group and
-# drives it directly, so that a gate is the last cell before its registers,
-# as a leaf buffer is. The group size keeps the gate's load near 40 fF and
+# Each gate of clk_core and clk_cfg is copied once for every group of at
+# most 10 of its registers within 70 um, and each copy drives its group
+# directly from the group's centre, as a leaf buffer would. Synthesis gives
+# each enable one gate, some of which drive hundreds of registers across the
+# die (the Viterbi metric gate 1,056 over 1,076 by 267 um), and the builder
+# grew three to five levels behind such a gate and balanced every other
+# branch to that depth. The group size keeps the gate's load near 40 fF and
 # its edge at the registers under the 150 ps that sign-off allows at the
-# typical corner: groups of 16 within 100 um gave 211 ps. The copies share
-# the gate's enable and test enable, so they open and close together.
+# typical corner (groups of 16 within 100 um gave 211 ps).
 proc pin_centre {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -112,8 +107,7 @@ foreach mux {u_mux_core.u_mux u_mux_cfg.u_mux} {
 }
 puts "clock gates: $gate_count on clk_core and clk_cfg, $copy_count copies added"
 
-# The enables and the test enable now reach the copies too, so their nets
-# are repaired as after placement, with the test controls free.
+# GATE ENABLE REPAIR
 estimate_parasitics -placement
 with_test_controls_free {
   repair_design_with_held_ports -slew_margin 10 -cap_margin 10
@@ -121,15 +115,14 @@ with_test_controls_free {
 detailed_placement
 
 # CLOCK TREES
-# The tree builder trades skew for slack unless it is bounded. 0.45 ns leaves
-# room inside the 0.7 ns limit for routing and the fast corner. Strong clock
-# cells and leaf clusters of 40 sinks keep the insertion down: the smaller
-# buffers that the builder picks by itself added 0.6 ns over the die, and
-# clusters of 24 another 0.2 ns. Clusters of 64 gave 0.3 ns of slew at the
-# registers. The builder also copied the clock muxes, which put a buffer
-# tree between the clock pin and the copies, so it makes no copies. It
-# builds nothing behind the clock gates of clk_core and clk_cfg, whose
-# copies drive their registers directly.
+# Skew is bounded at 0.45 ns, because the builder otherwise trades skew for
+# slack, and that leaves room inside the 0.7 ns limit for routing and the
+# fast corner. Strong clock cells and leaf clusters of 40 sinks keep the
+# insertion down (the builder's own smaller buffers added 0.6 ns over the
+# die, and clusters of 24 another 0.2 ns), while clusters of 64 gave 0.3 ns
+# of slew at the registers. Copies of the clock muxes are turned off,
+# because the builder put a buffer tree between the clock pin and its
+# copies. Nothing is built behind the clock gates of clk_core and clk_cfg.
 estimate_parasitics -placement
 set clock_cells {
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -140,11 +133,10 @@ build_clock_trees_without_gate_copies 0.45 -sink_clustering_size 40 -sink_cluste
   -buf_list $clock_cells -root_buf sky130_fd_sc_hd__clkbuf_16
 
 # CLK_CORE ROOT
-# The builder also gives the clk_core pin a root buffer of its own, a few
-# microns from the clock mux that is its only load. It added 0.2 ns to every
-# sink, so the pin drives the mux directly. The mux is then sized up, which
-# takes another 0.1 ns off. Both stay as the tree was balanced, because
-# every sink of the tree lies behind them.
+# The root buffer that the builder gives the clk_core pin, a few microns
+# from the mux that is its only load, is removed, because it added 0.2 ns to
+# every sink. Sizing the mux up takes another 0.1 ns off. The tree stays balanced,
+# because every sink lies behind both changes.
 set core_root [get_cells -of_objects [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
 if {[llength $core_root] != 1 || [get_property $core_root ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} {
   error "clk_core pin drives [get_full_name $core_root], not one root buffer"
@@ -152,15 +144,16 @@ if {[llength $core_root] != 1 || [get_property $core_root ref_name] ne "sky130_f
 remove_buffers $core_root
 replace_cell [get_cells u_mux_core.u_mux] sky130_fd_sc_hd__mux2_8
 
-# The larger mux may overlap a tap, so the muxes are let go for
-# legalization, which moves them only a few microns.
+# The muxes are let go for legalization, because the larger mux may overlap
+# a tap. They move only a few microns.
 foreach mux $clock_muxes {
   [$block findInst $mux] setPlacementStatus PLACED
 }
 detailed_placement
 
-# Port budgets count from the mean arrival of the tree, so the constraints
-# are read again now that the tree stands.
+# PROPAGATED CLOCKS
+# The constraints are read again, because the port budgets count from the
+# mean arrival of the tree.
 set ::clock_tree_built 1
 read_sdc constraints/cdec_func.sdc
 set_propagated_clock [all_clocks]
@@ -169,7 +162,7 @@ estimate_parasitics -placement
 report_clock_latency -scenes ss_100C_1v60 -digits 3 > $reports/tree_ss.txt
 report_clock_latency -scenes ff_n40C_1v95 -digits 3 > $reports/tree_ff.txt
 
-# PROCS
+# SKEW PROCS
 set slow ss_100C_1v60
 
 proc clock_latency {path} {
@@ -181,16 +174,14 @@ proc mean {values} {
   expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
 }
 
-# Mean capture latency of the registers of one clock that the other clock
-# launches into.
 proc crossing_latency {from to {corner ss_100C_1v60}} {
   set paths [find_timing_paths -path_delay max -scenes $corner -from [get_clocks $from] -to [get_clocks $to] -group_path_count 10000 -endpoint_path_count 1]
   mean [lmap path $paths { clock_latency $path }]
 }
 
 # Clock arrival minus data arrival at a lane capture flop, each from its own
-# pin, at the slow corner. Both are midpoints of the early and late
-# arrivals, which the setup and hold paths carry.
+# pin, at the slow corner. Each is the midpoint of the early and late
+# arrivals, which the hold and setup paths carry.
 proc capture_skew {pin} {
   foreach side {max min} {
     set path [lindex [find_timing_paths -path_delay $side -scenes $::slow -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
@@ -209,10 +200,10 @@ proc pin_location {pin} {
 }
 
 # CONFIG CLOCK BALANCE
-# clk_cfg and clk_core are timed as synchronous, and clk_cfg's small tree
-# arrives about 2 ns earlier at the slow corner. Clock buffers at its root
-# make up the difference. They are the tree's own kind of cell, so that the
-# gap scales with the tree and stays small at the fast corner.
+# Clock buffers at clk_cfg's root delay its small tree, which arrives about
+# 2 ns ahead of clk_core at the slow corner, because the two are timed as
+# synchronous. They are the tree's own kind of cell, so that the delay
+# scales with the tree and the gap stays small at the fast corner.
 set cfg_root [get_pins u_mux_cfg.u_mux/X]
 for {set round 0} {$round < 20} {incr round} {
   set gap [expr {[crossing_latency clk_cfg clk_core] - [crossing_latency clk_core clk_cfg]}]
@@ -227,10 +218,10 @@ set fast_gap [expr {[crossing_latency clk_cfg clk_core ff_n40C_1v95] - [crossing
 puts [format "clk_cfg at the fast corner: %.3f ns behind clk_core" $fast_gap]
 
 # LANE CAPTURE DELAYS
-# The capture flops sit at the pins, so their data arrives about 1.8 ns
-# ahead of the lane clock. Delay cells in front of each D pin bring clock
-# minus data to +0.2 ns at the slow corner, where the falling-edge scan flop
-# needs the setup. The cells stay untouched by later repair.
+# Delay cells in front of each capture flop's D pin bring clock minus data
+# to +0.2 ns at the slow corner, where the falling-edge scan flop needs the
+# setup. The flops sit at the pins, so their data arrives about 1.8 ns ahead
+# of the lane clock.
 set capture_aim 0.2
 set delay_cells {
   0.9 sky130_fd_sc_hd__dlygate4sd3_1
@@ -260,13 +251,12 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # CONSTANT INPUTS
-# Synthesis gives one tie cell to several constant inputs, which may lie
-# hundreds of microns apart, and repair then buffered some of those nets.
-# The router's timer leaves a constant net's slew ideal, but sign-off times
-# it: one tie net of 180 fF behind a buf_4 read 0.815 ns against the limit
-# of 0.75 ns. Every constant input more than 20 um from its tie cell
-# therefore gets a tie cell of its own beside it, and the buffers that are
-# left without loads go.
+# Every constant input more than 20 um from its tie cell gets a tie cell of
+# its own beside it, and the buffers left without loads are removed.
+# Synthesis gives one tie cell to inputs that may lie hundreds of microns
+# apart, and repair buffered some of those nets. The router's timer leaves a
+# constant net's slew ideal, but sign-off times it (one tie net of 180 fF
+# behind a buf_4 read 0.815 ns against the limit of 0.75 ns).
 proc constant_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -289,7 +279,6 @@ proc constant_loads {net} {
   return $loads
 }
 
-# An output net is loaded if it reaches another pin or a port.
 proc loaded {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -301,8 +290,6 @@ proc loaded {inst} {
   return 0
 }
 
-# Removes the given cells once nothing is left on their outputs, the last
-# of a chain first.
 proc remove_unloaded {cells} {
   set removed 0
   set found 1
@@ -328,6 +315,7 @@ proc remove_unloaded {cells} {
   return $removed
 }
 
+# LOCAL TIE CELLS
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set tie_reach [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set ties {}
@@ -361,10 +349,10 @@ set removed [remove_unloaded [concat [lsort -unique $::constant_buffers] $ties]]
 puts "constant inputs: $tie_count tie cells added, $removed buffers and tie cells removed"
 
 # TIMING REPAIR
-# Setup repair touches only the failing paths. Left to itself it resized and
-# buffered paths that met as well, 1,308 buffers for one failing endpoint,
-# and those crowded the channel crossings. Hold is repaired at both corners,
-# with a margin for routing, on the ends that miss it.
+# Setup repair touches only the failing paths, because left to itself it
+# resized and buffered paths that met as well (1,308 buffers for one failing
+# endpoint), and those crowded the channel crossings. Hold is repaired at
+# both corners, with a margin for routing.
 repair_setup_on_failing_paths
 repair_missed_hold 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

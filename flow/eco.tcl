@@ -1,14 +1,6 @@
 source flow/corners.tcl
 
-# SHIFT-MODE HOLD
-# The stages before this one time the functional mode only. In shift every
-# tree runs on clk_scan, so the delay that balances clk_cfg against clk_core
-# is missing there, and a few paths from the configuration registers and to
-# the AXI outputs miss hold. They get hold buffers on the routed wires, with
-# the shift constraints loaded alone. Hold buffers only lengthen short
-# paths. Slew and capacitance are repaired in the same rounds, because some
-# hold cells land on long crossing wires (the lane FIFO pointers into their
-# synchronizers) and then drive the rest of the wire past the slew limit.
+# SHIFT-MODE SESSION
 read_db build/flow/route/cdec.odb
 set ::clock_tree_built 1
 read_sdc constraints/cdec_shift.sdc
@@ -20,12 +12,21 @@ file mkdir $reports
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 
+# SHIFT-MODE HOLD
+# The earlier stages time the functional mode only. In shift every tree runs
+# on clk_scan without the delay that balances clk_cfg against clk_core, so a
+# few paths from the configuration registers and to the AXI outputs miss
+# hold. They are repaired on the routed wires under the shift constraints
+# alone, which is safe because hold buffers only lengthen short paths. Slew
+# and capacitance are repaired in the same rounds, because some hold cells
+# land on long crossing wires (the lane FIFO pointers into their
+# synchronizers) and drive the rest of the wire past the slew limit. Fill
+# stays out until the last hold pass.
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.min.calibre $route_args
 
 # RESULTS
-# The database goes on without fill to the repair of the functional limits.
 write_db build/flow/eco/hold.odb
 
 # REPORTS

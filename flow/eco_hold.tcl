@@ -1,12 +1,6 @@
 source flow/corners.tcl
 
-# LAST SHIFT-MODE HOLD
-# The functional limits repair rebuffers some crossing wires from the
-# configuration registers with faster cells, which took one shift-mode
-# hold path from +0.162 to +0.035 ns after the hold rounds had set it.
-# Sign-off's extraction reads such paths about 0.06 ns tighter still, so
-# the hold rounds are run once more on the final wires, with the same margin
-# and for the missed ends only.
+# SHIFT-MODE SESSION
 read_db build/flow/eco/slew.odb
 set ::clock_tree_built 1
 read_sdc constraints/cdec_shift.sdc
@@ -17,6 +11,13 @@ set reports build/flow/eco/reports
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 
+# LAST SHIFT-MODE HOLD
+# The hold rounds run once more on the final wires, with the same margin and
+# for the missed ends only.
+# The functional limits repair rebuffers some crossing wires from the
+# configuration registers with faster cells, which took one shift-mode hold
+# path from +0.162 to +0.035 ns, and sign-off's extraction reads such paths
+# about 0.06 ns tighter still.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.min.calibre $route_args
 

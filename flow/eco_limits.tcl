@@ -1,13 +1,7 @@
 source flow/corners.tcl
 source flow/slew_repair.tcl
 
-# FUNCTIONAL LIMITS
-# The hold rounds run under the shift constraints on the minimum RC rules,
-# so a hold cell on a long wire can still break the slew limit at the slow
-# corner. Slew and capacitance are repaired once more under the functional
-# constraints, which keep setup in view, on the maximum RC rules and with
-# the test controls free as in routing. The same repair under the shift
-# constraints bought its slew with 2.4 ns of functional setup.
+# FUNCTIONAL SESSION
 set ::clock_tree_built 1
 read_layout build/flow/eco/hold.odb
 set_propagated_clock [all_clocks]
@@ -16,19 +10,24 @@ file mkdir $reports
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 
+# FUNCTIONAL LIMITS
+# The hold rounds ran on the minimum RC rules, so a hold cell on a long wire
+# can still break the slew limit at the slow corner. Slew and capacitance
+# are repaired once more on the maximum RC rules and under the functional
+# constraints, because the same repair under the shift constraints bought
+# its slew with 2.4 ns of functional setup.
 with_test_controls_free {
   repair_routed_limits 10 $rc_rules_dir/rules.openrcx.sky130A.max.calibre $route_args
 }
 write_db build/flow/eco/limits.odb
 
 # NET BY NET
-# The limits repair takes back a round that makes its totals worse, and the
-# last whole sign-off still found 10 pins over the slew limit on six nets
-# that it left: long wires on met1 and met2 behind buf_2 and buf_4 cells, a
-# weak o221ai_1, a nor4_4 and a clock net whose leaves lie on both sides of
-# a macro. Those nets are mended one by one, aiming at 0.70 ns against the
-# limit of 0.75 ns, with the test controls free as above. Vias count from
-# here on, as they do in sign-off's extraction.
+# The limits repair takes back any round that worsens its totals, and the
+# last whole sign-off still found 10 pins over the slew limit on six nets it
+# left (long met1 and met2 wires behind buf_2 and buf_4 cells, a weak
+# o221ai_1, a nor4_4 and a clock net whose leaves lie on both sides of a
+# macro). Those nets are mended one by one, aiming at 0.70 ns against the
+# limit of 0.75 ns. Vias count from here on, as in sign-off's extraction.
 set_cut_resistances
 with_test_controls_free {
   set left [repair_slew_by_net ss_100C_1v60 0.70 3 $rc_rules_dir/rules.openrcx.sky130A.max.calibre \
@@ -37,5 +36,4 @@ with_test_controls_free {
 puts "slew repair: $left net(s) left over 0.70 ns"
 
 # RESULTS
-# The database goes on without fill to the last shift-mode hold pass.
 write_db build/flow/eco/slew.odb

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 
+# STAGE INPUT
 set ::clock_tree_built 1
 read_layout build/flow/eco/cdec.odb
 set_propagated_clock [all_clocks]
@@ -7,11 +8,11 @@ set_propagated_clock [all_clocks]
 # SUPPLY STRAPS
 # The met5 straps are widened from 1.6 to 3.2 um so that each via4 under
 # them takes a second cut, because one cut onto a west SRAM ring beside a
-# feed point carried 92% of its average-current limit. The placer reads the
-# grid, so straps built wider moved the whole placement, and they are
-# widened here instead. Met5 carries no signal, and the second cut lands on
-# the met4 strap or ring below. A via whose larger landing would leave that
-# met4, at the ends of the straps between macro rows, keeps one cut.
+# feed point carried 92% of its average-current limit. They are widened on
+# the routed database, because the placer reads the grid and straps built
+# wider moved the whole placement. Met5 carries no signal. A via whose larger
+# met4 landing would leave the strap or ring below, at the ends of the
+# straps between macro rows, keeps one cut.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set met4 [$tech findLayer met4]
@@ -105,8 +106,6 @@ foreach net_name {vccd1 vssd1} {
 puts "supply straps: $doubled via4 with two cuts, $single with one"
 
 # CHECKS
-# Decap and fill went in before the last routing pass, so the rows are full
-# and the tie cells' padding is dropped for the check, as in routing.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 global_connect
 check_placement -verbose
@@ -116,13 +115,11 @@ if {$faults} {
 }
 
 # RESULTS
-# The netlist leaves out fill, decap and taps, which have no logic.
 write_db build/flow/finish/cdec.odb
 write_def build/flow/finish/cdec.def
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} build/flow/finish/cdec.v
 
-# REPORTS
-# The functional mode once more, after the shift-mode ECO.
+# FUNCTIONAL TIMING
 set reports build/flow/finish/reports
 file mkdir $reports
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane

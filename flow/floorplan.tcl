@@ -1,9 +1,11 @@
 source flow/setup.tcl
 
+# NETLIST
 read_verilog build/flow/synth/cdec.v
 link_design cdec
 read_sdc constraints/cdec_func.sdc
 
+# SITE AND MACRO SIZES
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
@@ -17,11 +19,10 @@ set macro_width [expr {[$sram_master getWidth] / double($dbu)}]
 set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # DIE
-# The core is exactly four macros and three channels wide, rounded to whole
-# sites, and the die is twice as wide as it is high. Every channel is 80 um,
-# because about 600 wires pass the middle row of SRAMs in them, and the die
-# then gives the final layout 45% utilization. The 20 um margin outside the
-# core carries the wires to the macro pins that face the die edge.
+# The channels are 80 um wide, because about 600 wires pass the middle row
+# of SRAMs in them, and the die then gives the final layout 45%
+# utilization. The 20 um margin outside the core carries the wires to the
+# macro pins that face the die edge.
 set channels [lmap width {80 80 80} { expr {ceil($width / $site_width) * $site_width} }]
 set margin_x [expr {44 * $site_width}]
 set margin_y [expr {8 * $row_height}]
@@ -37,15 +38,14 @@ initialize_floorplan -site unithd \
 source $platform_dir/make_tracks.tcl
 
 # MACRO GRID
-# Four columns and three rows, the carrier store in the west half and the
-# decoder's memories in the east half. The south corner slots stay free for
-# the logic that the pins pull to the south edge. At R0, port 0 (write only
-# here) has its pins on the south and west edges and port 1 (read) its data
-# outputs on the north edge. The read data pins may drive only 27.56 fF, too
-# little for a wire around the macro, so the north and south rows turn their
-# north edge to the middle channels; the write pins, which cells drive, take
-# the die edge. The west column turns its west edge, with the write address
-# and controls, to the channel beside it.
+# The south corner slots stay free for the logic that the pins pull to the
+# south edge. At R0, port 0 (write only here) has its pins on the south and
+# west edges and port 1 (read) its data outputs on the north edge. The read
+# data pins may drive only 27.56 fF, too little for a wire around the macro,
+# so the north and south rows turn their north edge to the middle row and
+# the write pins, which cells drive, face the die edge. The west column
+# turns its west edge, with the write address and controls, to the channel
+# beside it.
 #   slot row column orientation instance
 set macro_slots {
   CS0 0 0 R180 u_carrier_store.g_iq_bank?0?.*
@@ -61,8 +61,7 @@ set macro_slots {
 }
 
 # The top edge of each macro sits 0.8 um above a multiple of 6.9 um, where
-# the SRAM pins meet the routing grid cleanly. The north row is flush with
-# the core top and the south row with the core bottom, both to that grid.
+# the SRAM pins meet the routing grid cleanly.
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
 set north_top [expr {floor(($core_top - 0.8) / 6.9) * 6.9 + 0.8}]
@@ -96,10 +95,6 @@ if {[llength $placed] != [llength $srams]} {
 }
 
 # PINS
-# Every signal pin is on the south edge. Lane A and lane B stand in front of
-# the south-west slot, the core clock and reset at the mouth of the central
-# channel, and the stream, AXI4-Lite and test ports in front of the
-# south-east slot. Buses run from their most significant bit westmost.
 proc expand_ports {names} {
   set ports {}
   foreach name $names {
@@ -152,7 +147,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # ROWS AND TAPS
-# Rows within the 10 um halo of a macro are cut, so no cell lands there.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 10 -halo_width_y 10
 
 # SCAN FLOPS
@@ -161,6 +155,7 @@ source flow/scan.tcl
 # POWER GRID
 source flow/pdn.tcl
 
+# RESULTS
 check_design_rules floorplan
 write_db build/flow/floorplan/cdec.odb
 write_def build/flow/floorplan/cdec.def

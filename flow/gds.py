@@ -8,9 +8,7 @@ pdk = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 sram = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
-# LAYOUTS OF THE CELLS
-# The standard cells and the SRAM come from the PDK, and each DEF instance
-# takes its layout from them in place of the LEF abstract.
+# CELL LAYOUTS
 cell_layouts = []
 for path in (os.path.join(pdk, "sky130_fd_sc_hd", "gds", "sky130_fd_sc_hd.gds"),
              os.path.join(pdk, "sky130_sram_macros", "gds", sram + ".gds")):
@@ -19,9 +17,8 @@ for path in (os.path.join(pdk, "sky130_fd_sc_hd", "gds", "sky130_fd_sc_hd.gds"),
     cell_layouts.append(layout)
 
 # DEF
-# The layer map and the LEF/DEF options are the platform's. LEF paths are
-# given in full, because the technology file would look for them beside the
-# DEF.
+# LEF paths are given in full, because the platform's technology file would
+# look for them beside the DEF.
 technology = db.Technology()
 technology.load(os.path.join(platform, "sky130hd.lyt"))
 options = technology.load_layout_options
@@ -45,14 +42,14 @@ sram_cell = top_layout.cell(sram)
 sram_cell.clear()
 sram_cell.copy_tree(cell_layouts[1].cell(sram))
 
+# CELLS WITHOUT LAYOUT
 missing = [cell.name for cell in top_layout.each_cell() if cell.is_ghost_cell()]
 if missing:
     sys.exit("cells without a layout: " + " ".join(sorted(missing)[:20]))
 
 # PIN SHAPES
-# The block's pins are drawn on the pin datatype (16) only. The drawing
-# datatype (20) gets a copy, so that a wire at the top level that ends on a
-# pin also meets metal there.
+# The pin shapes (datatype 16) are copied to the drawing datatype (20), so
+# that a wire at the top level that ends on a pin also meets metal there.
 for layer in (68, 69, 70, 71, 72):
     pin = top_layout.find_layer(layer, 16)
     if pin is None:
@@ -60,5 +57,6 @@ for layer in (68, 69, 70, 71, 72):
     drawing = top_layout.layer(layer, 20)
     top.shapes(drawing).insert(top.shapes(pin))
 
+# GDS
 top_layout.write(gds_file)
 print(f"wrote {gds_file}: top {top.name}, {top_layout.cells()} cells")

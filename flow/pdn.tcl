@@ -5,8 +5,6 @@ global_connect
 set_voltage_domain -name CORE -power vccd1 -ground vssd1
 
 # CORE GRID
-# Met1 rails, met4 straps up and down and met5 straps across. The met5 straps
-# are the block's supply pins, where the chip grid lands on them.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
@@ -15,9 +13,9 @@ add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # SRAM GRID
-# The core met5 straps run on over each macro and land on the met4 verticals
-# of its ring (vccd1 and vssd1). The met4 straps stop 2 um from the macro,
-# inside the 10 um band where rows are cut, so every rail still meets one.
+# The met5 straps cross each macro and land on the met4 verticals of its
+# ring. The met4 straps stop 2 um from the macro, inside the 10 um band where
+# rows are cut, so every rail still meets one.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells sky130_sram_2kbyte_1rw1r_32x512_8 -halo 2 -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 

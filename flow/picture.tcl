@@ -3,9 +3,8 @@ read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 read_lef build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_def build/flow/place/cdec.def
 
-# Cells and macros only, without the grid and the flight lines. Narrower
-# pictures leave the standard cells out, so the picture is drawn at 1200
-# pixels and halved afterwards.
+# Drawn at 1200 pixels and halved afterwards, because narrower pictures
+# leave the standard cells out.
 save_image -width 1200 \
   -display_option {Layers/met4 false} \
   -display_option {Layers/met5 false} \

@@ -3,8 +3,7 @@ read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 read_lef build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_def build/flow/finish/cdec.def
 
-# Signal wires on met1 to met4 with the macros, without the grid, fill and
-# the cell names.
+# SIGNAL WIRES AND MACROS
 save_image -width 1200 \
   -display_option {Layers/met5 false} \
   -display_option {Layers/via4 false} \

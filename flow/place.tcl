@@ -1,17 +1,17 @@
 source flow/setup.tcl
 
+# STAGE INPUT
 read_db build/flow/floorplan/cdec.odb
 read_sdc constraints/cdec_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
 # CHANNEL AND LANE DENSITY
-# Every wire between the north and south halves passes the middle row of
-# SRAMs in the three channels beside it, and the cells that the placer puts
-# there add vertical wires of their own. Partial blockages keep those
-# strips to a light fill during global placement. The strip in front of
-# the lane pins gets one too, because the lane trees and the capture delay
-# cells added later land there. The blockages are removed before
+# Partial blockages keep the three channels beside the middle SRAM row to a
+# light fill during global placement. Every wire between the north and south
+# halves passes there, and cells placed there add vertical wires of their
+# own. The strip in front of the lane pins gets one too, for the lane trees
+# and capture delay cells that land there later. The blockages go before
 # legalization, so repair and the tree may still use the room.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -43,24 +43,22 @@ $blockage setMaxDensity 35
 lappend blockages $blockage
 
 # GLOBAL PLACEMENT
-# The free core outside the keep-outs is less than half full. A target of
-# 0.5 leaves room for the tree and the repairs, which add about ten points.
+# The free core outside the keep-outs is less than half full, and a density
+# of 0.5 leaves room for the tree and the repairs, which add about ten
+# points.
 global_placement -timing_driven -density 0.5
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 
 # REPAIR AND LEGALIZATION
-# The scan enable is held by case analysis in both modes. The repair is run
-# with it free, so that it gets a buffer tree to its thousands of scan flops
-# that meets the slew limit.
 estimate_parasitics -placement
 with_test_controls_free {
   repair_design_with_held_ports -slew_margin 10 -cap_margin 10
 }
 
-# A tie cell that abuts some cells breaks the kit's npc.2 spacing rule, so it
-# keeps one site free on each side.
+# Tie cells keep one site free on each side, because a tie cell that abuts
+# some cells breaks the kit's npc.2 spacing rule.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

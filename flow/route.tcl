@@ -1,5 +1,6 @@
 source flow/corners.tcl
 
+# STAGE INPUT
 set ::clock_tree_built 1
 read_layout build/flow/cts/cdec.odb
 set_propagated_clock [all_clocks]
@@ -7,18 +8,19 @@ set reports build/flow/route/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-# Met1 and met2 lose the most to pin access and the rails, so the router
-# plans with a little less of them. These settings come only now, because
-# the placer would read them as congestion and spread the cells. Met3 and
-# met4 keep their full capacity, because about 600 nets cross the middle
-# row of SRAMs on them. Heavier cuts (0.45 on met1 down to 0.1 on met4)
-# left 2,136 gcell edges over the planned capacity, and the router then
-# moved upper-layer wires off the tracks, which this route forbids.
+# Met1 and met2 lose the most to pin access and the rails, so their capacity
+# is cut a little. The cuts come only now, because the placer would read
+# them as congestion and spread the cells. Met3 and met4 keep their full
+# capacity for the about 600 nets that cross the middle row of SRAMs on
+# them. Heavier cuts (0.45 on met1 down to 0.1 on met4) left 2,136 gcell
+# edges over the planned capacity, and the router then moved upper-layer
+# wires off the tracks, which this route forbids.
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.15
-# The route must end with free tracks on every gcell edge, else the run
-# stops here. A small excess over the planned capacity of met1 and met2 is
-# reported and left to detailed routing.
+
+# The run stops here unless every gcell edge ends with free tracks. A small
+# excess over the planned capacity of met1 and met2 is only reported and
+# left to detailed routing.
 global_route_on_tracks -congestion_report_file $reports/congestion.rpt
 
 # TIMING REPAIR ON GLOBAL ROUTES
@@ -32,10 +34,9 @@ with_test_controls_free {
 }
 repair_setup_on_failing_paths
 
-# Hold gets a small margin here, and ends that already meet it get no
-# padding. Without that the repair added 955 hold buffers for 59 ends, and
-# a margin of 0.12 ns over 500 more. The full margin comes on the routed
-# wires below.
+# Hold gets a small margin here, and only on the ends that miss it. Padding
+# every end added 955 hold buffers for 59 ends, and a margin of 0.12 ns over
+# 500 more. The full margin comes on the routed wires.
 repair_missed_hold 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -53,10 +54,10 @@ set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 detailed_route {*}$route_args
 
 # REPAIR ON THE ROUTED WIRES
-# A few dozen nets at the crowded channel crossings leave the router with
-# detours of up to 2 mm, which break slew and capacitance limits that the
-# global routes did not show. They are repaired on extracted wires with the
-# slow corner's RC rules, with the test controls free as above.
+# A few dozen nets at the crowded channel crossings get detours of up to
+# 2 mm, which break slew and capacitance limits that the global routes did
+# not show. They are repaired on wires extracted with the slow corner's RC
+# rules.
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 with_test_controls_free {
   repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.max.calibre $route_args
@@ -75,8 +76,6 @@ write_def build/flow/route/cdec.def
 write_verilog build/flow/route/cdec.v
 
 # REPORTS
-# The global routes are stale once the wires are drawn, so each corner is
-# timed on an extraction with its own RC rules.
 extract_for_timing $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 write_timing_summary $reports/timing_ss.txt "routed, maximum RC" ss_100C_1v60
 report_checks -path_delay max -scenes ss_100C_1v60 -group_path_count 3 -format end -digits 3 >> $reports/timing_ss.txt

@@ -1,8 +1,8 @@
 STITCH := $(FLOW)/stitch
 
-# The simulations read the stitched netlist in CI, and the final netlist
-# under make signoff (SCAN_STAGE=finish), since the tree, the hold buffers
-# and the ECOs change the scan paths after stitching.
+# CI simulates the stitched netlist, and make signoff the final one
+# (SCAN_STAGE=finish), because the tree, the hold buffers and the ECOs
+# change the scan paths after stitching.
 SCAN_STAGE ?= stitch
 SCAN_NETLIST := $(FLOW)/$(SCAN_STAGE)/cdec.v
 SCAN_AFTER := $(FLOW)/$(SCAN_STAGE)/cdec.def
@@ -15,7 +15,6 @@ GATE_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_h
 stitch: $(STITCH)/cdec.def
 
 # STITCHING
-# Chains are ordered by the placed locations, so the stage follows placement.
 $(STITCH)/inputs.sha256: FORCE | $(FLOW)/place/cdec.def
 	$(call stamp, $(FLOW)/place/cdec.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/stitch.tcl scripts/scan_chains.py constraints/cdec_func.sdc)
 
@@ -25,7 +24,6 @@ $(STITCH)/cdec.def: $(STITCH)/inputs.sha256 $(FLOW)/place/cdec.def
 	grep -E '^stitch:|^chain|^[0-7] ' $(STITCH)/log.txt
 
 # SCAN SHIFT SIMULATION
-# The SRAM models print every access, so only the bench's own lines are shown.
 scan-sim: $(SCAN)/shift/passed
 
 $(SCAN)/shift/passed: $(SCAN_AFTER) scripts/scan_sim.py tb/scan/scan_shift_tb.sv

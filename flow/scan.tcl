@@ -1,7 +1,5 @@
 # SCAN FLOP SWAP
-# Every flip-flop becomes its scan twin (sdf* for df*, sedf* for edf*) of the
-# same or the nearest smaller drive. The scan enable goes to the scan_en port.
-# Each scan data pin reads the flop's own output until the chains are
+# Each scan data pin reads its own flop's output until the chains are
 # stitched after placement.
 set db [ord::get_db]
 set block [ord::get_db_block]

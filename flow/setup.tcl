@@ -8,23 +8,19 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# Setup closes at the slow corner. The SRAM view is the run-time copy whose
-# address and mask pins allow 0.2 ns of slew in place of 0.04 ns.
+# The SRAM view is the run-time copy whose address and mask pins allow
+# 0.2 ns of slew in place of 0.04 ns.
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
-# and2_0 is left out for the kit's npc.2 rule (see flow/config.mk).
+# and2_0 breaks the kit's npc.2 rule (see flow/config.mk).
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # ROUTER HOOKS
-# Commands and options that the router has beyond OpenROAD's are wrapped in
-# the procedures of the file that LAYOUT_HOOKS names.
 source $::env(LAYOUT_HOOKS)
 source flow/test_controls.tcl
 
-# PROCS
-# Stops the run on an unconstrained endpoint, an unplaced or overlapping
-# macro, or a supply net that does not reach every cell.
+# DESIGN CHECKS
 proc check_design_rules {stage} {
   with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks }
   if {[regexp {[1-9][0-9]* (unconstrained endpoint|unclocked|register/latch pins with no clock)} $text]} {

@@ -1,32 +1,16 @@
-# TARGETED SLEW REPAIR ON THE ROUTED DESIGN
-# The general limits repair works on all nets at once and takes back a round
-# whose setup or slew total gets worse, so a few nets can stay over the slew
-# limit. These procedures mend such nets one by one on the routed design:
-#   - a net whose wire is longer than long_wire_um is rerouted on met3 and
-#     met4, whose resistance per micron is about a sixth of met1's and
-#     met2's at their widths;
-#   - a driver that has a stronger size of the same function grows to about
-#     twice its drive;
-#   - a data net whose driver is already the strongest size gets a buffer,
-#     beside its driver if the net is short, else half-way to its loads
-#     once it lies on the upper layers.
-# A clock net never gets a buffer, which would shift its leaves' latency.
-# The nets are found on the maximum RC extraction at the slow corner, with a
-# margin below the limit for the difference between this extraction and
-# sign-off's.
-
-# SkyWater's published resistance of one cut, in ohms. The technology LEF
-# has none, so without them the extraction leaves the vias out.
+# CUT RESISTANCES
+# SkyWater's published resistance of one cut is set, in ohms, because the
+# technology LEF has none and the extraction would leave the vias out.
 proc set_cut_resistances {} {
   foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
 
-# Nets with a pin over the given slew at the corner, macro pins left out,
-# since the SRAM pins are held to their own limit. The report lists the
-# worst pins whether or not they meet the limit, so that the aim can lie
-# below it. Returns the timer's nets.
+# NETS OVER THE AIM
+# Macro pins are left out, because the SRAM pins are held to their own
+# limit. The report lists the worst pins whether or not they meet the limit,
+# so that the aim can lie below it.
 proc nets_over_slew {corner slew report} {
   report_check_types -max_slew -max_count 5000 -digits 3 -corner $corner > $report
   set nets {}
@@ -68,8 +52,7 @@ proc net_driver {net} {
   return NULL
 }
 
-# The size of the same function with about twice the drive, or the
-# strongest one below that; empty if the cell is the strongest already.
+# STRONGER DRIVE
 proc stronger_size {master_name} {
   if {![regexp {^(.*)_([0-9]+)$} $master_name -> family size]} {
     return ""
@@ -113,9 +96,12 @@ proc wire_length_um {net} {
   return [expr {[$wire getLength] / 1000.0}]
 }
 
-# Edits one net and returns a line that says what was done. A long net
-# whose driver is the strongest size and which is on the upper layers
-# already gets a buffer half-way between its driver and its loads' centre.
+# NET EDITS
+# A long net moves to met3 and met4, whose resistance per micron is about a
+# sixth of met1's and met2's at their widths. It gets a buffer half-way to
+# its loads only once it lies there and its driver is the strongest size. A
+# clock net never gets a buffer, because that would shift its leaves'
+# latency.
 set ::slew_upper_nets {}
 
 proc mend_slew_net {sta_net long_wire_um buffer_cell} {
@@ -173,9 +159,10 @@ proc mend_slew_net {sta_net long_wire_um buffer_cell} {
   return "$name ([format %.0f $length] um): [join $done {, }]"
 }
 
-# Rounds of edits, each routed and extracted again, until no net is over the
-# aim or the rounds are spent. Writes what each round did to the log file and
-# returns the number of nets still over the aim.
+# REPAIR ROUNDS
+# The nets are found on the maximum RC extraction at the slow corner, and
+# the aim lies below the limit to cover the difference between this
+# extraction and sign-off's.
 proc repair_slew_by_net {corner aim rounds rc_rules route_args log} {
   set channel [open $log w]
   set left 0

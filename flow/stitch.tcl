@@ -1,5 +1,6 @@
 source flow/setup.tcl
 
+# STAGE INPUT
 read_db build/flow/place/cdec.odb
 read_sdc constraints/cdec_func.sdc
 source $platform_dir/setRC.tcl
@@ -12,9 +13,6 @@ set out_dir build/flow/stitch
 file mkdir $out_dir
 
 # CLOCK TREES
-# A clock pin is traced back through clock gates, buffers and inverters to
-# the clock mux at the root of its tree. An odd number of inverters on the
-# way makes a rising-edge flop capture on the falling edge.
 set tree_of_mux {
   u_mux_core.u_mux clk_core
   u_mux_cfg.u_mux  clk_cfg
@@ -79,8 +77,6 @@ close $channel
 puts "stitch: [dict size $inst_of] scan flops"
 
 # FLOORPLAN TABLE
-# The chain order keeps to the gaps between macros and starts and ends each
-# chain at its own test pins.
 proc box_line {kind name box} {
   global dbu
   set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {$value / double($dbu)}] }]
@@ -116,10 +112,10 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # STITCHING
-# A lockup latch clocked by the launching flop's own clock pin opens in the
-# low phase, so the next tree samples a value that was held through the
-# high phase whatever the skew between the trees. Each chain ends in a
-# buffer at its last flop, which takes the tie cell's place on scan_out.
+# A lockup latch takes its gate from the launching flop's own clock net, so
+# that the next tree samples a value held through the high phase whatever
+# the skew between the trees. The buffer at the end of each chain takes the
+# tie cell's place on scan_out.
 set latch_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set latches 0
@@ -171,8 +167,6 @@ dict for {chain elements} $chain_elements {
 puts "stitch: $latches lockup latches"
 
 # UNUSED BUFFERS
-# The scan swap tied each scan input to its own flop's output, and repair
-# buffered some of those nets. Buffers that now drive nothing are removed.
 set removed 1
 set buffers_removed 0
 while {$removed} {
@@ -197,8 +191,6 @@ puts "stitch: $buffers_removed unused buffers removed"
 global_connect
 
 # REPAIR AND LEGALIZATION
-# The scan ports sit at the south-east test group while chain ends lie
-# anywhere on the die, so their long nets get buffers here.
 estimate_parasitics -placement
 repair_design_with_held_ports -slew_margin 10 -cap_margin 10
 global_connect
@@ -243,9 +235,9 @@ write_def $out_dir/cdec.def
 write_verilog $out_dir/cdec.v
 
 # FUNCTIONAL NETLIST
-# The RTL has no scan outputs, so the equivalence check in functional mode
-# reads a copy of the netlist without them. It is written last, because the
-# ports are taken off the design to write it.
+# Written last, because the scan_out ports are taken off the design for it.
+# The RTL has no scan outputs, and the functional equivalence check reads
+# this copy.
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} {
     odb::dbBTerm_destroy $bterm
