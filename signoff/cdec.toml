@@ -5,9 +5,10 @@ design = "design.json"
 # and the paths between them are timed as synchronous.
 related_clocks = [["clk_cfg", "clk_core"]]
 
-# The longest checks of a whole run (DRC, mutants, gate-level simulation and
-# the drop analysis) take 35 to 56 minutes each on this block, and every
-# time-out is six times the default. A lower setting has not been tried.
+# The longest checks of a whole run (the RTL comparison, DRC, mutants and
+# gate-level simulation) take 16 to 18 minutes each on this block with
+# eight jobs, and every time-out is six times the default. A lower setting
+# has not been tried.
 patience = 6
 
 [files]
