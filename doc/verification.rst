@@ -625,10 +625,6 @@ those of the run before the early phase reference, one frame shorter):
 - SYMBOL_LOST_COUNT after the burst (791 seen, 792 expected),
 - SYMBOL_LOST_COUNT at the end (795 seen, 796 expected).
 
-As first written, the case sent symbol 76 short. The extra burst was then
-lost in frame sync too, and with the first ``STATUS`` read left out, the
-same mutant passed the run, so symbol 76 became whole.
-
 The early phase reference in ``review_cases`` follows the whole decode gap
 of symbol 41 of frame 4, so the pass has ended, and no FIC codeword or frame
 is open. CIFs 17 and 18 are the first clean frames after the lost symbol,
@@ -763,312 +759,25 @@ run with the assertion.
 Run time
 ~~~~~~~~
 
-Most of the simulation time goes to the design, whose 200 derived clocks
-(126 of them the row clock gates of the two lane FIFOs) are evaluated at
-every time step. A core cycle costs about 14 us with the design idle and
-about twice that while the Viterbi decoder runs. The bench itself costs
-little, but every lane edge and every lane data change is a time step. We
-measured with the sign-off build, all runs one after another (core cycles
-as the runs print them):
-
-=================================================  =========  ===========  =======
-bench                                              cases      core cycles  seconds
-=================================================  =========  ===========  =======
-as first written, with the kit's SRAM model        first set    1,290,231     72.9
-zero-delay SRAM model                              first set    1,290,231     45.2
-lane clocks paused between whole bursts            first set    1,290,231     36.8
-the same bench                                     final set    1,228,170     43.5
-the same bench, measured again                     final set    1,228,178     46.1
-time-out case in ``review_cases``                  final set    1,486,002     51.4
-=================================================  =========  ===========  =======
-
-The final set fixes the cases (short symbols at the real rate, the wait for
-the junk of a paused lane, the larger ``overrun`` entry), takes the gaps
-from the decoder's pace, ends each run after 1,000 quiet cycles and adds
-``registers``. The times vary by 10% or more with the load of the machine,
-which was higher for the last row (a load average of 12 against 8). Nearly
-the same set, without the last four checks, took 39.5 s at the lower load.
-The kit's SRAM model costs so much because each of its delayed assignments
-needs a timed process under ``--timing``, and idle lane edges at the core
-rate cost more than the core itself.
-
-The time-out case raised ``review_cases`` from 5.2 s to 13.7 s. About 3.7 s
-of that is the silence and the symbols up to the next phase reference, and
-about 4.5 s the 16 CIFs that must pass before a frame is clean again. The
-other runs took 3 s less than in the row before, which lies within the
-variation between measurements, so the total grew by less than the case
-costs.
-
-With the checks added for the mutant survivors the runs take 1,567,173 core
-cycles, and the sign-off bench check gave 49 s for their sum in the whole
-run of ``runs/clean-signoff.rst``, and 45 s and 56 s in two other runs of
-the same bench at other loads of the machine, over the about 40 s that the
-specification asks. A profile of the Verilator build
-(instruction counts over all twelve runs) put about 815,000 of the core
-cycles in the waits while the decoder runs, whose length follows from the
-decoder's pace, and about 20 s in bursts at the core rate, where each core
-cycle holds two core edges, four lane edges and four lane data changes. A
-bench that changes the lane pins at the edge itself, with a nonblocking
-assignment, and lets the lanes rest through a ``rst_cfg_n`` cut the
-instruction count by 13.6% and the summed time from 51.6 s to 46.5 s (means
-of four back-to-back pairs). We did not take it. It still misses 40 s, and
-pins that change at the capturing edge lean on the order of evaluation
-inside one time step, which the gate-level runs were not checked against.
-The rest of the time is the design itself, so the runs would have to get
-shorter, and each of them holds a scenario or a figure that the
-specification fixes.
-
-The pause case in ``lane_faults`` adds 5,222 core cycles to that run (5,292
-by the model's estimate) and 10.7% to its instruction count under callgrind,
-about 0.2 s. The sign-off bench check gave 41 s for the twelve runs just
-before it and 45 s to 47 s in three checks after it, with ``lane_faults`` at
-1.6 s before and 1.6 s to 2.0 s after, so the load of the machine moved
-the sum more than the case did.
-
-The FIB cut in ``overrun`` adds 25,400 core cycles to that run and 8.1% to
-its instruction count under callgrind. Both benches were built alike and
-run in turn, ``overrun`` alone six times each, and the sign-off bench check
-twice each:
-
-=========================================  ==============  ==============
-figure                                     before          after
-=========================================  ==============  ==============
-core cycles, as the bench prints them      249,479         274,879
-core cycles, the model's estimate          258,740         284,133
-instructions under callgrind               17.82 billion   19.26 billion
-``overrun`` alone, mean of six (s)         5.14            5.37
-``overrun`` in the bench check (s)         5.0, 4.7        6.2, 6.2
-sum of the twelve runs (s)                 33.3, 32.1      32.7, 33.9
-=========================================  ==============  ==============
-
-The sums moved with the load of the machine more than with the case.
-
-The cuts at a CIF boundary add 11,570 core cycles to ``overrun`` (11,516
-by the model's estimate) and 6.2% to its instruction count under callgrind.
-Most of the cycles are the gap that lets FIB 0 of frame 1 reach the stream
-and the four whole bursts before it. Both cases ran in turn on one
-Verilator build, ``overrun`` alone four times each and the twelve runs four
-at a time four times each. That build prints 16 cycles fewer for the old
-case than the one above.
-
-===========================================  ==============  ==============
-figure                                       before          after
-===========================================  ==============  ==============
-core cycles, as the bench prints them        274,863         286,433
-core cycles, the model's estimate            284,133         295,649
-instructions under callgrind                 19.26 billion   20.46 billion
-``overrun`` alone, mean of four (s)          5.84            5.76
-``overrun`` among the twelve, mean (s)       5.30            5.99
-sum of the twelve runs, four at a time (s)   31.9 to 37.3    34.4 to 41.2
-===========================================  ==============  ==============
-
-Other jobs shared the machine, and the sums moved with their load more
-than with the case. The sign-off check of lock, design and bench, run
-twice after the change with 4 threads, summed 29.4 s and 34.2 s for the
-twelve runs, with ``overrun`` at 6.0 s and 5.8 s, and failed on
-``overrun`` both times (see Limits).
-
-The lost FIC symbols add frames 1 and 2 to ``fic_crc``, up to symbol 4 of
-frame 2. They add 67,168 core cycles to that run (69,527 by the model's
-estimate), most of them the decode gaps after symbol 3 and 4 of frame 1 and
-symbol 3 of frame 2, and nearly double its instruction count under
-callgrind. Both cases ran in turn on one Verilator build, ``fic_crc`` alone
-four times each, and the sign-off check of lock, design and bench twice
-each:
-
-===========================================  ==============  ==============
-figure                                       before          after
-===========================================  ==============  ==============
-core cycles, as the bench prints them        64,639          131,807
-core cycles, the model's estimate            66,887          136,414
-instructions under callgrind                 5.57 billion    10.88 billion
-``fic_crc`` alone, mean of four (s)          1.52            2.25
-``fic_crc`` in the bench check (s)           0.85, 1.55      2.23, 2.32
-sum of the twelve runs (s)                   29.6, 31.3      30.6, 32.3
-===========================================  ==============  ==============
-
-The case thus costs about 1 s of the twelve runs' sum. The bench check in
-the sign-off run of lock, design, bench, coverage and mutants summed
-27.8 s.
-
-The loss of symbol 3 adds frame 3 to ``fic_crc``, up to its symbol 4. It
-adds 44,786 core cycles to that run (47,042 by the model's estimate), most
-of them the decode gaps after symbols 2 and 4, and 38% to its instruction
-count under callgrind. We measured in the same way as above:
-
-===========================================  ==============  ==============
-figure                                       before          after
-===========================================  ==============  ==============
-core cycles, as the bench prints them        131,807         176,593
-core cycles, the model's estimate            136,414         183,456
-instructions under callgrind                 10.88 billion   15.05 billion
-``fic_crc`` alone, mean of four (s)          1.56            2.08
-``fic_crc`` in the bench check (s)           1.86, 2.63      2.39, 3.21
-sum of the twelve runs (s)                   24.0, 33.9      23.8, 29.0
-===========================================  ==============  ==============
-
-The frame costs about 0.5 s of ``fic_crc`` alone, and the sums moved with
-the load of the machine more than with the case.
-
-The silence after symbol 76 adds the rest of frame 9 and frame 10 up to
-symbol 5 to ``review_cases``. It adds 334,306 core cycles to that run
-(336,552 by the model's estimate), most of them the 309,200 from the start
-of symbol 76 to the next phase reference, and 65% to its instruction count
-under callgrind. The lane clocks run at the
-real rate through the silence, so each of its cycles costs more than an
-idle cycle with the lanes paused. ``review_cases`` ran alone three times
-for each case in turn on one Verilator build, and the sign-off check of
-lock, design and bench ran three times before and four times after:
-
-===========================================  ================  ======================
-figure                                       before            after
-===========================================  ================  ======================
-core cycles, as the bench prints them        392,209           726,515
-core cycles, the model's estimate            413,042           749,594
-instructions under callgrind                 38.22 billion     62.96 billion
-``review_cases`` alone, mean of three (s)    5.31              8.61
-``review_cases`` in the bench check (s)      6.1, 5.5, 5.7     12.5, 11.1, 8.9, 9.2
-sum of the twelve runs (s)                   27.5, 24.4, 26.2  41.3, 39.1, 27.3, 29.2
-===========================================  ================  ======================
-
-The case costs about 3.3 s of ``review_cases`` alone. No other job of ours
-ran during these checks, yet the first two after the change read 41.3 s
-and 39.1 s and the last two 27.3 s and 29.2 s, so the twelve runs now stay
-under about 40 s only on a quiet machine. A fifth check after the change,
-beside a single run of ``review_cases``, read 47.9 s, and the bench check
-in the sign-off run of lock, design, bench, coverage and mutants, with two
-callgrind runs beside it, 50 s.
-
-The sign-off bench check runs the twelve runs side by side and sums their
-times, so the figure depends on what else the machine is doing. In the
-whole sign-off runs the other checks run beside it, and it read 45 s to
-54 s. On the bench of commit ``ba222e3`` we ran only the design and bench
-checks, five times one after another on an otherwise idle machine:
-
-======== ======== ======== ======== ======== ========
-Check    1        2        3        4        5
-======== ======== ======== ======== ======== ========
-Sum (s)  49.5     30.4     39.0     38.2     32.2
-======== ======== ======== ======== ======== ========
-
-The median is 38.2 s, under the about 40 s that the specification asks.
-The first check came right after a whole run of the mutants and gate
-simulation checks had ended. We did not find why it took longer.
-The whole sign-off runs of ``a7c679e`` and ``eeddfbf`` from clean
-checkouts read 36.3 s and 40.5 s, the second with ``fic_crc`` at twice its
-length (``runs/clean-signoff.rst``). With the loss of FIC symbol 3 and the
-silence after symbol 76 as well, the whole run of ``7c2bf04`` read 27.1 s.
-
-The burst after symbol 76 adds the rest of frame 10 and frame 11 up to
-symbol 5 to ``review_cases``. It adds 28,508 core cycles to that run
-(30,756 by the model's estimate), most of them the whole bursts at the
-core rate and the decode gaps of CIFs 41 to 44. ``review_cases`` ran alone
-four times for each case in turn on one Verilator build of the bench, on
-an idle machine. The sign-off check of design and bench ran three times for
-each case in turn, the one before on a copy of commit ``e40183e``:
-
-===========================================  ==================  ==================
-figure                                       before              after
-===========================================  ==================  ==================
-core cycles, as the bench prints them        726,515             755,023
-core cycles, the model's estimate            749,594             780,350
-``review_cases`` alone, mean of four (s)     8.51                9.00
-``review_cases`` in the bench check (s)      8.99, 10.26, 8.32   10.21, 10.93, 8.82
-sum of the twelve runs (s)                   26.6, 31.0, 24.6    29.0, 36.1, 25.3
-===========================================  ==================  ==================
-
-The case costs about 0.5 s of ``review_cases`` alone, and the sums moved
-with the load of the machine more than with the case. The bench check in
-the sign-off run of lock, design, bench, coverage and mutants summed
-32.9 s, with ``review_cases`` at 9.6 s.
-
-The early phase reference adds frame 5 up to symbol 41 to ``review_cases``
-and leaves out symbols 42 to 76 of frame 4, so every later case moves one
-frame on. It adds 19,530 core cycles to that run (20,754 by the model's
-estimate), most of them the decode gaps of CIFs 20 to 22, the whole bursts
-before them and the quiet time before the counts are read.
-``review_cases`` ran alone four times for each case in turn on one
-Verilator build of the bench. The sign-off check of design and bench ran
-three times for each case in turn, the one before on a copy of commit
-``1e59bb3``:
-
-===========================================  ==================  ==================
-figure                                       before              after
-===========================================  ==================  ==================
-core cycles, as the bench prints them        755,023             774,553
-core cycles, the model's estimate            780,350             801,104
-``review_cases`` alone, mean of four (s)     8.94                9.38
-``review_cases`` in the bench check (s)      9.00, 8.90, 8.86    9.06, 9.38, 9.99
-sum of the twelve runs (s)                   26.6, 25.2, 25.6    25.8, 25.8, 26.9
-===========================================  ==================  ==================
-
-The case costs about 0.4 s of ``review_cases`` alone. The first sign-off
-check of lock, design and bench after the change summed 28.1 s, with
-``review_cases`` at 9.6 s, and the bench check in the sign-off run of
-lock, design, bench, coverage and mutants 25.7 s, with ``review_cases`` at
-9.2 s.
-
-The lane B reset in mid-burst adds the rest of frame 1 and frame 2 up to
-symbol 4 to ``resets``. It adds 80,264 core cycles to that run (83,156 by
-the model's estimate), about 56,000 of them the bursts and decode gaps of
-the three FIC symbols of frame 2 and about 20,000 those of CIFs 5 to 7, and
-83% to its instruction count under callgrind. ``resets`` ran alone four
-times for each case in turn on one Verilator build of the bench. The
-sign-off check of design and bench ran three times for each case in turn,
-the one before on a copy of commit ``fc4d354``:
-
-===========================================  ==================  ==================
-figure                                       before              after
-===========================================  ==================  ==================
-core cycles, as the bench prints them        87,325              167,589
-core cycles, the model's estimate            90,328              173,484
-instructions under callgrind                 8.80 billion        16.11 billion
-``resets`` alone, mean of four (s)           1.33                2.54
-``resets`` in the bench check (s)            2.31, 2.24, 1.55    2.71, 4.38, 4.32
-sum of the twelve runs (s)                   37.2, 32.6, 36.7    37.4, 40.9, 39.9
-===========================================  ==================  ==================
-
-The case costs about 1.2 s of ``resets`` alone. Other jobs ran on the
-machine throughout, at a load average of 7 to 12, and the sums moved with
-that load more than with the case. Six earlier checks in the same order
-read 34.2, 40.2, 33.1, 36.5, 46.1 and 41.6 s before and 39.0, 32.0, 34.1,
-44.0, 38.4 and 43.5 s after. We had no quiet machine for these checks. By
-the cost of ``resets`` alone, the sum of about 26 s measured for the early
-phase reference grows to about 27 s.
-
-The whole-frame stall adds the rest of frame 4, frame 5 and frame 6 up to
-symbol 5 to ``overrun``. It adds 47,618 core cycles to that run (51,524 by
-the model's estimate), most of them the 13 whole bursts at the core rate,
-the 121 short symbols at the real rate and the decode gaps of CIF 20 and
-CIF 24, and 19% to its instruction count under callgrind. ``overrun`` ran
-alone four times for each case in turn on the sign-off build of the
-bench, and the sign-off check of design and bench ran three times for each
-case in turn, the one before on a copy of commit ``d16a276``. The machine
-was otherwise quiet, at a load average of about 2.
-
-===========================================  ==================  ==================
-figure                                       before              after
-===========================================  ==================  ==================
-core cycles, as the bench prints them        286,443             334,061
-core cycles, the model's estimate            295,649             347,173
-instructions under callgrind                 26.87 billion       32.09 billion
-``overrun`` alone, mean of four (s)          3.65                4.41
-``overrun`` in the bench check (s)           4.56, 3.90, 3.70    4.75, 4.38, 4.51
-sum of the twelve runs (s)                   33.2, 29.5, 27.5    30.6, 28.2, 27.8
-===========================================  ==================  ==================
-
-The case costs about 0.8 s of ``overrun`` alone, and the sums moved with
-the machine more than with the case. This build prints 10 cycles more for
-the old case than the one of the cuts at a CIF boundary. Coverage and the
-mutants check were not run again for the case.
+The twelve runs take 2,248,685 core cycles by the model's estimate. Most of
+the simulation time goes to the design, whose 200 derived clocks (126 of
+them the row clock gates of the two lane FIFOs) are evaluated at every time
+step. A core cycle costs about 14 us with the design idle and about twice
+that while the Viterbi decoder runs (bench of ``cae3556``). Every lane edge
+and every lane data change is a time step. The sign-off bench check sums
+the twelve runs' times, which move with the load of the machine. The sum
+was 28.8 s in the whole sign-off run of ``4914728`` with nothing else
+running, against the specification's figure of about 40 s. Earlier sums
+and the cost of each case are in ``runs/bench-history.rst``.
 
 Coverage and mutants
 --------------------
 
-The twelve runs reach 98.8% of the RTL's lines (1,803 of 1,824) and 98.1% of
-its branches (655 of 668) in the sign-off's coverage check, with no
-exclusion, measured before the checks added for the mutants below. What
-they do not reach:
+The twelve runs reach 99.0% of the RTL's lines (1,805 of 1,823) and 98.5%
+of its branches (661 of 671) in the sign-off's coverage check, with no
+exclusion. The counts hold from the run of ``eeddfbf`` on, and the whole
+sign-off run of ``4914728`` reads the same percentages. The coverage
+report of ``027e676`` listed what the runs did not reach:
 
 - a block whose values end before its tail, which needs an abort in
   mid-step, and a refused block of a single value,
@@ -1080,20 +789,20 @@ they do not reach:
   through port 0, and the branch metric of a soft value of -4, which the
   3-bit soft values of -3 to +3 never take.
 
-The mutants check first runs the bench on the RTL as Yosys reads it. That
-reading lost the depuncturer's write to ``step_soft[3*gathered +: 3]``
-whenever ``gathered`` was 1 or 2, which the simulator kept, so three runs
-failed there until the RTL placed the value by a compare per slot.
+The FIB cut in ``overrun`` has since added an abort in an FIC codeword at
+the CRC checker and the descriptor of an owed FIC codeword. The list has
+not been drawn again for the 18 lines and 10 branches that remain.
 
-With the RTL of that fix and the runs before the last additions, the check
-caught 25 of 30 mutants over all modules (83.3%, bar 85%) and 12 of 20 in
-control logic (60%, bar 70%). Three checks were then added for survivors and
-were each seen to catch theirs with the same mutant build: all four entries
-in ``registers`` (a case match of the PROF1 write inverted for one entry),
+The mutants check draws 30 mutants over all modules and 20 more in control
+logic, and simulates the RTL as Yosys reads it. The RTL places each
+depuncturer soft value by a compare per slot, because that reading lost a
+computed part-select write. The whole run of ``4914728`` caught 29 of 30
+(96.7%) and 18 of 20 (90%). Three checks for earlier survivors were each
+seen to catch theirs with the check's own mutant build: all four entries in
+``registers`` (a case match of the PROF1 write inverted for one entry),
 frame sync held 40,000 cycles in ``counters`` (bit 17 of the silence timer
 inverted) and the SYMBOL_CYCLES range in ``capacity`` (its update stuck
-off). The check then passed with 26 of 30 (86.7%) and 14 of 20 (70%), the
-control figure exactly at its bar.
+off).
 
 The last whole sign-off run of that RTL (26 of 30, 15 of 20 in control logic)
 left nine survivors. Four of them now fail a directed check. Each was made
@@ -1126,7 +835,8 @@ run, while the RTL passed all twelve runs:
   is dropped by the 16-entry stall rule, well before the 32-cycle silence
   rule. With the mutant the staging words of that symbol were wrong.
 
-Of the other five, three change nothing at the ports:
+Of the other five, three change nothing at the ports and are the
+survivors of the run of ``4914728``:
 
 - The open-block update stuck on (``open_block`` takes the block of the
   item in stage 2 in every cycle). ``open_block`` is read only when a job is
@@ -1161,8 +871,7 @@ Both that change the ports now fail a directed check:
   of 0 the two paths tie, and the decoder takes the even predecessor,
   which is the wrong path because the first bit of that codeword after
   scrambling is 1. With the mutant FIB 0 came out with ``os_err`` and
-  CRC_FAIL_COUNT read 5 instead of 4, while the case as it was before
-  passed on the mutant. The generator lists the four positions in
+  CRC_FAIL_COUNT read 5 instead of 4 (case of ``e215bd1``). The generator lists the four positions in
   ``sign_errors.txt`` beside the case, and the model self-check leaves them
   out of its count.
 - ``run & act_a`` stuck at 1 in lane B's stall flag, so that lane B can be
@@ -1182,77 +891,6 @@ Both that change the ports now fail a directed check:
   pauses of 18 to 32 periods the mutant failed and the RTL passed, with 17
   or fewer the mutant passed as well, and with 34 the RTL failed too,
   because the silence rule then drops lane B.
-
-Without the sign errors in ``fic_crc`` the sign-off run of lock, design,
-bench, coverage and mutants caught 28 of 30 mutants (93.3%) and 17 of 20 in
-control logic (85%). With them, the sign-off run of commit ``e215bd1`` (lock,
-design, bench, coverage, mutants, gate simulation, power, IR drop and
-record, on the layout of ``runs/clean-signoff.rst``) passed all nine checks.
-Its mutants check caught 29 of 30 (96.7%) and 17 of 20 in control logic
-(85%), and the survivors were the three above that change nothing at the
-ports and the stall flag mutant, which that bench did not reach. The
-twelve runs took 54 s in its bench check and reached 98.8% of lines (1,793
-of 1,814) and 98.2% of branches (656 of 668).
-
-With the pause case, the sign-off run of commit ``ba222e3`` (lock, design,
-bench, coverage, mutants and gate simulation, on the same layout) passed
-all six checks. Its mutants check caught 29 of 30 (96.7%) and 18 of 20 in
-control logic (90%). The survivors were the open-block update, the compare
-with CU 47 and the depuncturer's word count, three of the five that change
-nothing at the ports. Coverage stayed at 98.8% of lines and 98.2% of
-branches.
-
-With the FIB cut in ``overrun``, the sign-off run of lock, design, bench,
-coverage and mutants passed all five checks. Coverage rose to 99.0% of
-lines (1,796 of 1,814) and 98.5% of branches (658 of 668), because the CRC
-checker now takes an abort in an FIC codeword and the pass sends the
-descriptor of an owed FIC codeword. The mutants check again caught 29 of
-30 and 18 of 20 in control logic, with the same three survivors. Its bench
-check summed 30.1 s for the twelve runs, with ``overrun`` at 4.5 s. With
-the cuts at a CIF boundary and the pass corrected for them, the same run
-again passed all five checks, at 99.0% of lines and 98.5% of branches and
-with the same mutant results and survivors, and its bench check summed
-36.1 s beside the mutants.
-
-With the lost FIC symbols in ``fic_crc``, the sign-off run of lock, design,
-bench, coverage and mutants again passed all five checks. Coverage read
-99.0% of lines (1,805 of 1,823) and 98.5% of branches (661 of 671), the
-same figures as the coverage check of the bench before the case, which
-therefore reaches no new line or branch. Its checks are of values and
-counts on paths that other runs already take. The mutants check caught 29
-of 30 and 18 of 20 in control logic, with the same three survivors.
-
-With the loss of symbol 3 in ``fic_crc``, the same sign-off run again
-passed all five checks, at 99.0% of lines (1,805 of 1,823) and 98.5% of
-branches (661 of 671), with the same mutant results (29 of 30 and 18 of 20
-in control logic) and the same three survivors. Its bench check summed
-29.0 s for the twelve runs, with ``fic_crc`` at 2.3 s.
-
-With the silence after symbol 76 in ``review_cases``, the same sign-off run
-again passed all five checks, at 99.0% of lines (1,805 of 1,823) and 98.5%
-of branches (661 of 671), with the same mutant results (29 of 30 and 18 of
-20 in control logic) and the same three survivors. The case reaches no new
-line or branch. The combiner already took the branch of the longer limit
-after every symbol 76, though never until the limit was reached.
-
-With the burst after symbol 76 of frame 10 in ``review_cases``, the same
-sign-off run again passed all five checks, at 99.0% of lines (1,805 of
-1,823) and 98.5% of branches (661 of 671), with the same mutant results (29
-of 30 and 18 of 20 in control logic) and the same three survivors. The case
-reaches no new line or branch, because the combiner's ``resync`` term is a
-single expression, and the phase references and the other starts already
-took both of its arms. The draw
-holds no mutant of that term, so the hand-made mutant under "Test plan" is
-the only one seen to fail the case.
-
-With the early phase reference in ``review_cases``, the same sign-off run
-again passed all five checks, at 99.0% of lines (1,805 of 1,823) and 98.5%
-of branches (661 of 671), with the same mutant results (29 of 30 and 18 of
-20 in control logic) and the same three survivors. The case reaches no new
-line or branch, because the arm of the ``resync`` term for a phase
-reference was already taken by every phase reference out of sync and at
-symbol 76. The draw again holds no mutant of that term, so the hand-made
-mutant under "Test plan" is the only one seen to fail the case.
 
 Model self-check
 ----------------

@@ -205,11 +205,11 @@ Mutants, all / control             29/30 / 18/20      85% / 70%
 Bench, sum of the twelve runs      27.1 s             about 40 s
 ================================== ================== =====================
 
-The mutant survivors are the same three of the five that
+The mutant survivors are the same three that
 ``doc/verification.rst`` lists as changing nothing at the ports. The bench
 figure is the sum of the twelve runs' simulation times in this run, with
 the other checks beside it. The silence after symbol 76 adds about 3.3 s
-to ``review_cases`` alone, and ``doc/verification.rst`` gives sums of 27 s
+to ``review_cases`` alone, and ``bench-history.rst`` gives sums of 27 s
 to 50 s for the bench with it, with the load of the machine. The whole runs
 of the shorter benches read 25.2 s (``d6b437e``), 31.3 s (``aad7471``),
 40.5 s (``eeddfbf``) and 36.3 s (``a7c679e``). Against the run of ``4adaa62`` below, the copies of the
@@ -399,10 +399,10 @@ Mutants, all / control             29/30 / 18/20      85% / 70%
 Bench, sum of the twelve runs      48 s (38.2 s idle) about 40 s
 ================================== ================== =====================
 
-The mutant survivors are three of the five that ``doc/verification.rst``
+The mutant survivors are the three that ``doc/verification.rst``
 lists as changing nothing at the ports. The bench check sums the twelve
 runs while the other checks run beside it. Alone on the idle machine it
-gave a median of 38.2 s over five checks (``doc/verification.rst``).
+gave a median of 38.2 s over five checks (``bench-history.rst``).
 
 Earlier runs of the previous layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,7 +429,7 @@ control logic (90%) and stayed at 29 of 30 (96.7%), coverage stayed at
 98.8% of lines and 98.2% of branches, and gate simulation passed all 24
 runs. The bench check read 46 s with the other checks beside it, and a
 median of 38.2 s in five checks of design and bench alone on the idle
-machine (``doc/verification.rst``).
+machine (``bench-history.rst``).
 
 ``make views`` then built the hand-off views from this layout, in the
 clone of the ``98dd378`` run at commit ``5fce4e7``, and again at ``debcf3f``,
