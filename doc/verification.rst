@@ -3,11 +3,12 @@ Verification
 
 The top-level testbench drives both lanes with carriers from a Python
 reference model, programs the registers over AXI4-Lite and compares every
-block on the output stream with the blocks the model expects. The model is
-written from the specification (doc/interface.rst and the unit
+block on the output stream with the blocks that the model expects. The
+model is written from the specification (doc/interface.rst and the unit
 specifications in doc/units) and from "Sistema Eureka 147", sections 1.5 to
-1.9. It never looks at the decoder's state beyond what the ports and
-registers show.
+1.9, and sees the decoder only through its ports and registers. The
+sign-off command runs the twelve runs on the RTL and the netlists, with
+coverage and mutants.
 
 Reference model
 ---------------
@@ -31,156 +32,111 @@ file                contents
 Transmit side
 ~~~~~~~~~~~~~
 
-Facts of the standard are computed from its rules wherever it gives one:
+The model computes every fact for which the standard gives a rule: the
+energy-dispersal PRBS (section 1.5.1, restarted for each 768-bit FIC vector
+and each logical frame), the mother code (section 1.6.1.1), the
+time-interleaver delays (section 1.7) and the frequency interleaving
+(section 1.9.6). It types in only the 24 puncturing vectors and the tail
+vector of Table 14, the EEP profiles of Tables 17 and 19 as formulas in n,
+and three UEP profiles at 32 kbit/s. A profile is rejected unless its
+blocks cover I bits and its coded length fits its CU size with less than
+64 bits of padding.
 
-- the PRBS of x^9+x^5+1 from the all-ones state ("Sistema Eureka 147",
-  section 1.5.1), restarted for each 768-bit FIC vector and each logical
-  frame,
-- the mother code x0 to x3 of section 1.6.1.1,
-- the 16 delays of the time interleaver (section 1.7, Table 20), which are the
-  4-bit reversal of i mod 16,
-- the frequency interleaving F(n) of section 1.9.6 from the recursion
-  Pi(i) = 13 Pi(i-1) + 511 mod 2,048.
-
-Typed in are the 24 puncturing vectors and the tail vector (section 1.6.1.2,
-Table 14), the EEP profiles of Tables 17 and 19 as formulas in n, and three
-UEP profiles at 32 kbit/s from the standard's UEP table. A profile is
-rejected unless its blocks cover I bits and its coded length fits its CU
-size with less than 64 bits of padding, which checks every typed profile.
-
-A FIB is 30 data bytes and its CRC (x^16+x^12+x^5+1, preset to ones, sent
-complemented). A FIB that must fail has its CRC inverted. Three FIBs form the
-768-bit FIC vector, and the four codewords of a frame are multiplexed over
-symbols 2 to 4 as section 1.9.4.1 gives. Each subchannel carries random
-logical frames, seeded by the run, the subchannel and the frame. CIF r
-carries bit i of logical frame r - d(i mod 16), and CUs that no subchannel
-uses carry the padding PRBS of section 1.8.
-
-Carrier k of symbol l carries q(l,n) with k = F(n). The DQPSK state of each
-carrier starts from a phase reference whose phases are random multiples of
-pi/2, because the receiver only uses it as a reference. Each lane has a
-static two-path channel (echo 0.45 at 5.5 samples for lane A, 0.6 at 9.1 for
-lane B), a level of 900 for a unit carrier on lane A and 720 on lane B,
-complex Gaussian noise with a standard deviation of 45 per component (170 in
-``subchannels`` and 230 in ``workload``), and rounding and clipping to 12
+A FIB that must fail has its CRC inverted. Logical frames are random,
+seeded by run, subchannel and frame, and unused CUs carry the padding PRBS.
+Each lane has a static two-path channel (echo 0.45 at 5.5 samples on lane
+A, 0.6 at 9.1 on lane B), a level of 900 (lane A) or 720 (lane B) for a
+unit carrier, complex Gaussian noise of 45 per component (170 in
+``subchannels``, 230 in ``workload``), and rounding and clipping to 12
 bits. Every run programs a scale of 11.
 
 Receiver expectations
 ~~~~~~~~~~~~~~~~~~~~~
 
-The staging words follow the integer arithmetic of the demapper and the
-combiner exactly (stored8, the products, the power, the CSI update with its
-restart on the phase reference and whenever the lane's reference is not
-valid, the weighting with the stored CSI, the sum of the used lanes and the
-3-bit scaling). The model applies the combiner's rules for a lane that is
-absent, late (its marker 48 or more carriers after the other lane's), stopped
-or in reset: such a lane writes the carrier store for the carriers it
-delivered, is left out of that symbol and the next one, and rejoins two
-symbols later. A lane whose clock pauses in mid-burst and then goes on stays
-in its symbol, because the model accepts a pause only when it ends at least
-6 core cycles short of the 32-cycle silence limit and the other lane has
-left the symbol at least 6 carriers before it, so that no stall can be
-seen.
+The staging words, the lane rules (a lane absent, late, stopped or in reset
+is left out of that symbol and the next), the symbol count and frame sync
+follow the demapper and combiner specifications exactly. A lane that pauses
+in mid-burst stays in its symbol. The model accepts a pause only when it
+ends at least 6 core cycles short of the 32-cycle silence limit and the
+other lane has left the symbol at least 6 carriers before, so that no stall
+can be seen.
 
 The expected data of a block is the transmitted payload, never a decoder's
-output. The cases keep the channel good enough that the decoder must return
-the payload. The integer soft values of most runs carry no sign error, only
-erasures where the CSI is low. In ``workload`` the FIC values carry 17 sign
-errors in 9,216 (and 9% erasures), which both Viterbi decoders of the model
-correct. A FIB expects ``os_err``
-equal to its CRC failure. An MSC frame leaving in CIF r expects ``os_err``
-low only when CIFs r-15 to r were all received whole, in frame sync, with
-the entry active and unchanged, and without an overrun. Otherwise it expects
-``os_err`` high and its data are not compared.
+output, and the channel is good enough that the decoder must return it.
+Most runs have no sign error in their integer soft values, only erasures
+where the CSI is low. In ``workload`` the FIC values carry 17 sign errors in
+9,216 and 9% erasures, which both Viterbi decoders of the model correct.
 
-A frame whose first value lies in a lost symbol, or in a pass that an
-overrun cuts before the decoder has sent a word, is omitted and counted in
-BLOCK_DROP_COUNT, so the model lists no block for it and reads the count as
-a literal. Only a frame that has words on the stream when its pass is cut
-ends with a filler word, and only that block is droppable. This keeps the
-outcome of every block fixed, so that no block whose data is not compared
-can stand in for a missing one. The model takes the blocks that a cut pass
-owes from the settings of the cut symbol, also when the burst that cuts it
-starts a CIF with a new table (doc/interface.rst, section "Commit").
+A FIB expects ``os_err`` equal to its CRC failure. An MSC frame that leaves
+in CIF r expects ``os_err`` low only when CIFs r-15 to r were all received
+whole, in frame sync, with the entry active and unchanged and without an
+overrun. Otherwise it expects ``os_err`` high, and its data are not
+compared.
 
-The cases cut FIC passes only while ``os_ready`` is held low, and the model
-refuses any other FIC cut, because which FIB is open at an overrun then
-depends on the decoder's timing. Behind a held stream the decoder stops
-long before the 774 steps of a codeword, so no codeword that a cut pass has
-begun is finished. The first codeword that starts in the cut symbol puts its
-first FIB on the stream, where the output FIFO takes 3 words and keeps its
-fourth place for the filler. That FIB is expected as droppable with its data
-compared, so its words before the filler are checked. Its two other FIBs,
-and every FIB of a later codeword that starts in a cut symbol before the
-release, are omitted and counted. The gap after the first cut symbol must
-give the decoder the 288 trellis steps (window 2 is traced from step 287)
-that fill those 3 places, and the model refuses a shorter one.
+The lane drop counts include the junk written after a stop (1,536 - N
+entries after N carriers). A symbol lost to a short burst counts only when
+another marker follows, because a short burst that nothing ends runs on to
+its 1,536th carrier and is received whole.
 
-While a cut FIB and its filler hold the stream, no frame can start, so the
-schedule marks every MSC pass cut behind them as cut before its first word,
-and the model omits and counts those frames. A one-word frame that reaches
-the decoder whole before it stops is never cut, and whether a second one
-fits depends on the decoder's buffering. The whole-frame stall in
-``overrun`` therefore decodes no such entry.
+The model refuses a schedule in which the symbol count and the transmitted
+symbol number differ in frame sync, or that comes within 2,000 cycles of
+either frame-sync time-out (153,600 and 307,200 cycles), because its own
+cycle counts are estimates. In ``review_cases`` the combiner's count of the
+silence after symbol 76 differed from the model's by 35 and 31 cycles at
+the two ``STATUS`` reads, measured once with a probe build of the bench of
+``1dea6ce`` that was not kept.
 
-A lost FIC symbol owes the codewords that start in it, and the model omits
-and counts all their FIBs. A codeword open from the symbol before is ended
-by an abort item, and the stream keeps the words of the windows that the
-decoder has sent by then. The model accepts such a loss only after the
-whole decode gap with ``os_ready`` high, because the decoder has then sent
-every window whose start step e(w) the codeword's earlier values complete,
-and it refuses any other. The FIB of the next window is cut with a filler
-word, with its words before the filler compared, and the later FIBs are
-omitted. When symbol 4 is lost, the 1,536 values of codeword 2 in symbol 3
-complete steps 0 to 511 at three values a step, so windows 0 to 9 have
-left (e(9) = 511). FIB 6 is then whole, FIB 7 is cut after 2 words and FIB
-8 is omitted. When symbol 3 is lost, the 768 values of codeword 1 in symbol
-2 complete steps 0 to 255 and windows 0 and 1 have left (e(1) = 255). FIB 3
-is then cut after 2 words, and FIBs 4 and 5 are omitted.
+A schedule can end a frame early (``ends_frame``). The next frame then
+starts with its phase reference and the CIFs after the cut are skipped. The
+combiner loses frame sync and regains it at once, which marks the whole
+history of every entry. The model refuses an early end while a pass may
+still run at the phase reference, or with an FIC codeword or a frame open,
+because it does not model a block cut by this loss. Each refusal was seen
+on a probe schedule.
 
-The model keeps the combiner's symbol count by the rules of its unit
-specification. A phase reference sets the count to 1 and gains frame sync,
-and one that comes before symbol 76 in frame sync ends the sync first. A
-start without the flag after symbol 76 ends frame sync and is not counted,
-so it counts in SYMBOL_LOST_COUNT as a symbol out of sync. The model stages
-what the transmitter sends, so it refuses a schedule in which the count and
-the transmitted symbol number differ while it holds frame sync. The model
-also ends frame sync at a core reset, when no lane is usable, and when
-no symbol has started for 153,600 core cycles (307,200 after the start of
-symbol 76). It measures the silence with its own cycle counts, which are
-estimates, so it refuses a schedule that comes within 2,000 cycles of
-either limit. In ``review_cases`` the combiner's own count of the silence
-after symbol 76 differed from the model's by 35 cycles at the first
-``STATUS`` read and by 31 at the second, measured once with a probe build
-of the bench that was not kept.
+Omitted and cut blocks
+~~~~~~~~~~~~~~~~~~~~~~
 
-A schedule can end a frame early (``ends_frame`` of a symbol). The
-transmitter then starts the next frame with its phase reference, and the
-rest of the cut frame is never sent. The CIF count follows the frames, so
-the CIFs after the cut are skipped, and the logical frames with bits in
-them are never sent whole. The combiner sees only an early phase reference,
-which ends frame sync and gains it again at once. The loss marks the whole
-history of every entry, so every frame that could read a skipped CIF
-carries ``os_err``. The model refuses an early end after a symbol whose pass
-may still run at the phase reference, or with an FIC codeword or an
-entry's frame open, because the loss would then cut a pass or a block,
-which it does not model. Each refusal was seen on a probe schedule.
+Cut and omitted blocks follow doc/interface.rst, sections "Output stream"
+and "Commit". The model lists no block for an omitted one and reads
+BLOCK_DROP_COUNT as a literal. Only a block with words out when its pass is
+cut is droppable, so no uncompared block can stand in for a missing one.
 
-The lane drop counts include the junk that a lane writes after its clock
-pauses in mid-burst (1,536 - N entries for a lane stopped after N
-carriers). A symbol lost because its burst was short counts only when
-another marker follows it, because a short burst that nothing ends runs on
-to its 1,536th carrier and is received whole.
+FIC passes are cut only while ``os_ready`` is held low. The model refuses
+any other FIC cut, whose open FIB would follow from the decoder's timing.
+Behind a held stream:
+
+- the decoder stops long before the 774 steps of a codeword, so no
+  codeword that a cut pass has begun is finished,
+- the first codeword that starts in the cut symbol puts its first FIB on
+  the stream, where the FIFO takes 3 words and keeps the fourth place for
+  the filler, and that FIB is droppable with its data compared,
+- its two other FIBs, and every FIB of a later codeword that starts in a
+  cut symbol before the release, are omitted,
+- the gap after the first cut symbol must give the 288 trellis steps that
+  fill those 3 places (window 2 is traced from step 287),
+- no frame can start while a cut FIB and its filler hold the stream, so
+  every MSC pass cut behind them is cut before its first word,
+- a one-word frame that reaches the decoder before it stops is never cut,
+  and whether a second fits depends on the decoder's buffering, so the
+  whole-frame stall in ``overrun`` decodes no such entry.
+
+A lost FIC symbol owes the codewords that start in it. A codeword open from
+the symbol before is ended by an abort. The model accepts this only after
+the whole decode gap with ``os_ready`` high, when the decoder has sent every
+window whose start step e(w) = 32w + 223 the earlier values complete, at
+three values a step. The FIB of the next window is cut with a filler word,
+its words before the filler compared, and later FIBs are omitted.
 
 Case files
 ----------
 
-``python3 model/gen_cases.py`` writes one folder per bench run under
-``tests/cases/`` (the folder name is the run's ``+test=NAME``) and the
-folder's README.rst. It uses fixed seeds, so it rebuilds the folder exactly.
-Each run folder holds three files. All three are ``$readmemh`` text with one
-hex value a line, and ``//`` comments are allowed anywhere. The first line of
-each file is a comment that names the generator.
+``python3 model/gen_cases.py`` writes one folder per run under
+``tests/cases/``, named as the run's ``+test=NAME``, and the folder's
+README.rst. Its seeds are fixed, so it rebuilds the folder exactly, and
+``--num-acs N`` sizes the decode gaps for 2 or 8 units. Each file is
+``$readmemh`` text with one hex value a line, ``//`` comments anywhere, and
+a first line that names the generator.
 
 =================  =========  ==================================================
 file               word       contents
@@ -190,31 +146,21 @@ file               word       contents
 ``expected.hex``   32 bits    expected output blocks
 =================  =========  ==================================================
 
-Carrier blocks
-~~~~~~~~~~~~~~
-
-Block *b* is words ``b*1536`` to ``b*1536+1535`` in arrival order, carrier
-*c* = 0 to 1535, which is k = -768 to -1 and then 1 to 768. A block holds
-one lane's view of one symbol. Each lane has its own blocks, and the
-schedule names the block of each lane for every symbol.
-
-A symbol that carries nothing the run decodes is sent as a repeat: the
-schedule names the block that the lane sent last. The transmitter's phase
-does not move across a repeat, so the next new block is still a correct
-differential step from the carriers the receiver has stored. Noise only
-enters with new blocks.
+Carrier block *b* is words ``b*1536`` to ``b*1536+1535`` in arrival order
+(k = -768 to -1, then 1 to 768), one lane's view of one symbol. The
+schedule names each lane's block for every symbol. A symbol that carries
+nothing the run decodes repeats the lane's last block. The transmitter's
+phase does not move across a repeat, so the next new block is still a
+correct differential step, and noise enters only with new blocks.
 
 Schedule
 ~~~~~~~~
 
-A command is a header word and zero or more argument words. The opcode is in
-header bits [63:56], and bits that a command does not name are 0. The bench
-runs the commands one after another, and a command starts when the one
-before it has finished.
-
-Every run starts with all four resets asserted for 20 core cycles and
-released together. The schedule begins in the first ``clk_cfg`` cycle after
-the release, so it opens with the register writes and a commit.
+A command is a header word and zero or more argument words, with the
+opcode in bits [63:56] and unnamed bits 0. Each command starts when the one
+before has finished. Every run starts with all four resets asserted for 20
+core cycles and released together, and the schedule begins in the first
+``clk_cfg`` cycle after, with the register writes and a commit.
 
 =======  ==========  ==========================================================
 opcode   name        fields
@@ -264,25 +210,22 @@ opcode   name        fields
 0xFF     END         every block that may not be dropped must have been seen
 =======  ==========  ==========================================================
 
-A lane that stops early holds its clock low for the rest of the burst, and
-its data pins carry junk. A lane that pauses holds its clock low for the
-given number of periods once it has written the given number of carriers,
-and then goes on with the rest of its burst. At the core rate a lane also
-holds its clock low between a whole burst and its next burst or RESET (see
-Testbench). A short symbol (bit 52) is different: each sending lane gives
-only its first N carriers from argument 2, its clock keeps running, and the
-next command starts at once, so the next marker ends the burst. A lane with
-0xFFFF sends its whole burst, and its next burst follows it at once. A
-SYMBOL with bit 51 set returns as soon as both bursts have started, so a
-WAIT and a RESET can land in mid-burst, and a SYNC then waits for the
-bursts to end. A DIAG follows a WAIT of 100 core cycles after the burst, so
+A lane that stops holds its clock low for the rest of the burst, and its
+data pins carry junk. A lane that pauses holds its clock low for the given
+periods once it has written the given carriers, then finishes its burst. In
+a short symbol (bit 52) each sending lane gives only its first N carriers
+with its clock running, and the next command starts at once, so the next
+marker ends the burst. A lane given 0xFFFF there sends its whole burst, and
+its next burst follows at once. With bit 51 a SYMBOL returns once both bursts have
+started, so a WAIT or RESET can land in mid-burst, and a SYNC then waits for
+the bursts. A DIAG follows a WAIT of 100 core cycles after the burst, so
 that the last staging writes have left the combiner.
 
 Expected blocks
 ~~~~~~~~~~~~~~~
 
-Each block is a header word followed by its data words (the first
-transmitted bit in bit 31). The word ``0xE0000000`` ends the file.
+Each block is a header word and its data words (the first transmitted bit
+in bit 31). The word ``0xE0000000`` ends the file.
 
 =========  ===========================================================
 bits       header field
@@ -299,62 +242,121 @@ bits       header field
 [11:0]     number of words (8 for a FIB, I/32 for an MSC frame)
 =========  ===========================================================
 
-The bench matches blocks per stream, that is the FIC and each subchannel ID,
-in the order of the file. The order between streams is free. A block shorter
-than its header ends with one filler word (data 0, ``os_last`` and
-``os_err`` high) and is accepted only where the block is droppable. A
-droppable block that has not appeared when a later block of its stream
-arrives, or at END, is counted as omitted.
+Blocks are matched per stream (the FIC and each subchannel ID) in file
+order, and the order between streams is free. A block shorter than its
+header ends with one filler word (data 0, ``os_last`` and ``os_err`` high)
+and is accepted only where it is droppable. A droppable block that has not
+appeared when a later block of its stream arrives, or at END, counts as
+omitted.
 
 Schedule timing
 ---------------
 
-Bench time is short, so symbols that carry nothing to decode cost as little as
-possible. Every symbol of a frame is still sent, because the combiner counts
-markers and loses frame sync on a phase reference that comes early. The
-exceptions are all in ``review_cases``. Frame 4 ends after symbol 41 on
-purpose, so that the phase reference of frame 5 comes early. Symbol 43 of
-frame 5 is left out to reach the time-out. After symbol 76 of frame 11 the
-run adds a burst that the transmission does not hold.
+Every symbol of a frame is sent, because the combiner counts markers and
+loses frame sync at an early phase reference, but symbols without decode
+work are kept cheap. The exceptions are in
+``review_cases``, where frame 4 ends after symbol 41, symbol 43 of frame 5
+is missing, and a burst follows symbol 76 of frame 11.
 
-- A symbol with decode work is a new, whole burst. Decode work means symbols
-  2 to 4 while FIC decoding is on, or an MSC symbol that holds a CU of an
-  active entry.
-- The symbol before it is a whole repeat, so that both lanes have a valid
-  reference for the decoded symbol.
-- Every other symbol is short, with 16 carriers. The combiner ends it as a
-  lost symbol, which touches no history because it holds no selected CU.
-  SYMBOL_LOST_COUNT counts it, and the expected counter values include it.
-- Short symbols go at the real lane rate, with a LANERATE command before
-  each stretch of them. Back to back at the core rate, every burst would
-  leave 4 more entries in each lane FIFO until one overflows.
+- A symbol with decode work (symbols 2 to 4 with FIC decoding on, or an MSC
+  symbol with a CU of an active entry) is a new whole burst after a whole
+  repeat, so that both lanes have a valid reference.
+- Every other symbol is short, 16 carriers at the real lane rate, and is
+  lost without touching any history. The expected SYMBOL_LOST_COUNT
+  includes it. At the core rate each such burst would leave 4 more entries
+  in each lane FIFO until one overflows.
 - The symbol before a late lane's burst is whole, so that the late burst is
-  discarded on its own and counts exactly 1,536 drops.
+  discarded alone and counts exactly 1,536 drops.
 - After a symbol with decode work the bench waits 1.02 x 16 x S + 400 core
-  cycles, where S is the number of trellis steps that the symbol completes
-  (a share of I + 6 for each entry with CUs in it, and 1,030 for an FIC
-  symbol). The pass keeps pace with the decoder at 64 / NUM_ACS cycles a
-  step, and must be done before the next marker. Measured at the next
-  marker, the pass had ended at least 540 cycles earlier in every run.
-  ``python3 model/gen_cases.py --num-acs N`` sizes the gaps for 2 or 8
-  units.
-- After a lane stops in mid-burst the bench waits until its junk has been
-  written, (1,536 - N) carrier times and 100 cycles.
-- After a whole symbol without decode work the bench waits 40 cycles, and
-  after a short one it goes on at once.
-- The silence in ``review_cases`` follows a whole burst at the real rate, so
-  the lane clocks keep running through it. It lasts 155,700 cycles from the
-  last start, 2,100 over the limit, which is as short as the model allows.
-- The silence after symbol 76 of frame 10 in ``review_cases`` is made in
-  the same way, with lane A enabled and lane B disabled. It lasts 309,200
-  cycles from the start of symbol 76, so the phase reference of frame 11
-  comes late by about 101,000 cycles. ``STATUS`` is read at 305,200 and
-  309,200 cycles, 2,000 either side of the longer limit.
+  cycles, where S is the trellis steps that the symbol completes (a share
+  of I + 6 for each entry with CUs in it, 1,030 for an FIC symbol). The
+  pass keeps pace with the decoder at 64 / NUM_ACS cycles a step and must
+  end before the next marker. On the bench of ``cae3556`` it ended at least
+  540 cycles early in every run, and this has not been measured since.
+- After a stop in mid-burst the bench waits (1,536 - N) carrier times and
+  100 cycles for the junk, after a whole symbol without decode work 40
+  cycles, and after a short one not at all.
+- The silences in ``review_cases`` follow a whole burst at the real rate,
+  so the lane clocks keep running.
 
-The expected blocks do not depend on the gap, except where a run overruns
-on purpose with a shorter one, and where a lost FIC symbol ends an open
-codeword after the whole gap. A lost FIC symbol leaves nothing to decode,
-so ``fic_crc`` goes on 40 cycles after its lane junk.
+The expected blocks do not depend on the gap, except in an overrun on
+purpose and where a lost FIC symbol ends an open codeword. A lost FIC
+symbol leaves nothing to decode, so ``fic_crc`` goes on 40 cycles after its
+junk.
+
+Testbench
+---------
+
+``tb/cdec_tb.sv`` runs one case.
+
+==========================  =====================================================
+plusarg                     effect
+==========================  =====================================================
+``+test=NAME``              the run and its case folder (default ``workload``)
+``+case_dir=DIR``           the folder of the cases (default ``tests/cases``)
+``+carriers=NAME``          ``carriers.hex`` from another run's folder
+``+period_ns=P``            core period (default 12.207 ns), ``clk_cfg`` at half rate
+``+watchdog_cycles=N``      replaces the watchdog budget
+``+verbose``                prints every register read of the schedule
+==========================  =====================================================
+
+Inputs of ``clk_cfg`` change 1.5 ns after its rising edge. Outputs are
+sampled at the falling edge of ``clk_core``, where ``os_ready`` also
+changes. Lane data changes a quarter lane period after each lane edge.
+
+The lane drivers (``tb/cdec_tb_lane.sv``) differ in phase, duty cycle (47%
+and 53%) and frequency (35 ppm slow, 45 ppm fast), so the lane clocks walk
+across ``clk_core``. A lane starts its next burst one idle lane cycle after
+its last. At the real rate the lane clocks never stop. At the core rate a
+lane whose last burst was whole holds its clock low until its next burst
+or a RESET and resumes after a random part of a period. This is safe
+because a lane needs its clock after its last carrier only for the restart
+handshake of a reset. A pause holds the clock low from the falling edge
+after the last written carrier to the rising edge of the next, because the
+lane interface has no data-valid signal.
+
+Besides the case files the bench checks:
+
+- ``os_*`` held while ``os_valid`` is high and ``os_ready`` low, ``os_err``
+  low on words without ``os_last``, ``os_subch`` 0 on FIB words, and
+  ``os_fic`` and ``os_subch`` constant within a block,
+- ``os_valid`` low while ``rst_core_n`` is low and at the first two core
+  edges after it rises, and every AXI ready and valid low while
+  ``rst_cfg_n`` is low and at the first two ``clk_cfg`` edges after it,
+- BRESP and RRESP only OKAY or SLVERR, responses held until their ready,
+  ``bvalid`` and ``rvalid`` only after an accepted write or read, and OKAY
+  on every access of a DIAG and a FIGURE,
+- no unknown control output after the first reset, and at most one FIGURE
+  a run.
+
+The AXI master skews the address and data channels by 0 to 2 cycles and
+raises ``bready`` and ``rready`` 0 to 3 cycles late. A handshake times out
+after 1,000 ``clk_cfg`` cycles and a DIAG after 100 polls. The watchdog
+budget is 50,000 cycles plus every wait and time-out, 6,544 a whole burst,
+400 a short one or a bus access, two a period of pause, a RESET's hold and
+100, and 2,000 a DIAG. Each run prints ``FIGURE cycles N`` before its
+verdict, and a failure names the schedule command. After a mismatch the
+bench looks up to 4 blocks ahead and reports the skipped ones as missing.
+
+The macros simulate with ``tb/sram_model.sv``, a zero-delay model of
+``sky130_sram_2kbyte_1rw1r_32x512_8`` with the kit's ports, in the bench,
+coverage, mutants and gate simulation. Inputs are registered at the rising
+edge, masked writes and reads act at the falling edge, and the read data
+is unknown in between, as in the kit's model. A port-0 write and a port-1
+read of one word in one cycle fail an assertion. At ``cae3556`` it matched
+the kit's model over 221,159 random reads with masked writes, where a copy
+that ignored the byte mask differed in 207,045, and a forced conflict
+stopped the run.
+
+The twelve runs take 2,248,685 core cycles by the model's estimate. Most of
+the time goes to the design's 200 derived clocks (126 of them the row clock
+gates of the lane FIFOs), and every lane edge is a time step. A core cycle
+cost about 14 us idle and twice that with the Viterbi decoder running
+(bench of ``cae3556``). The sign-off check sums the runs' times, which move
+with the load of the machine. The sum was 28.8 s in the whole sign-off run
+of ``4914728`` with nothing else running, against the specification's
+figure of about 40 s. Earlier sums and the cost of each case are in
+``runs/bench-history.rst``.
 
 Test plan
 ---------
@@ -688,87 +690,6 @@ sign-off build of the bench:
   in a copy of ``expected.hex``, the run failed where that FIB came cut
   ("cut after 4 of 8 words", the filler included) and on the CUTS read
   after the release (FIBs 2 after 6 words seen, 3 after 9 expected).
-
-Testbench
----------
-
-``tb/cdec_tb.sv`` runs one case for ``+test=NAME`` (``+case_dir=DIR`` reads
-the cases from another folder, ``+watchdog_cycles=N`` replaces the watchdog
-budget and ``+verbose`` prints every register read). Inputs of ``clk_cfg``
-change 1.5 ns after its rising edge. Every output is sampled at the falling
-edge of ``clk_core``, where ``os_ready`` also changes. Lane data changes a
-quarter lane period after each lane edge.
-
-Each lane driver (``tb/cdec_tb_lane.sv``) has its own phase, duty cycle
-(47% and 53%) and frequency offset (35 ppm slow and 45 ppm fast), so the
-lane clocks walk across ``clk_core``. Each lane works through its own list
-of bursts and starts the next one a single idle lane cycle after its last.
-At the core rate a lane whose last burst was whole holds its clock low
-until its next burst or a RESET, and then resumes after a random part of a
-period. This is allowed because a lane writes an entry at the rising edge
-after its last carrier and needs its clock again only for the restart
-handshake of a reset, which wakes it. At the real rate the lane clocks never
-pause between bursts.
-
-A pause in mid-burst also holds the clock low, from the falling edge after
-the rising edge that writes the last carrier before the pause, and the
-burst goes on with the next carrier at the first rising edge after it. The
-lane interface has no data-valid signal, so a lane whose clock kept running
-would write an entry in every period.
-
-Besides the case files the bench checks on its own:
-
-- ``os_*`` held while ``os_valid`` is high and ``os_ready`` low, ``os_err``
-  low on words without ``os_last``, ``os_subch`` 0 on FIB words, and
-  ``os_fic`` and ``os_subch`` constant within a block,
-- ``os_valid`` low while ``rst_core_n`` is low and at the first two core
-  edges after it rises, and every AXI ready and valid low while
-  ``rst_cfg_n`` is low and at the first two ``clk_cfg`` edges after it,
-- BRESP and RRESP only OKAY or SLVERR, responses held until their ready,
-  ``bvalid`` only after an accepted write and ``rvalid`` only after an
-  accepted read, and OKAY on every access of a DIAG and a FIGURE,
-- no unknown control output once the first reset has ended, and at most one
-  FIGURE a run.
-
-The AXI master offers the address and data channels with a random skew of 0
-to 2 cycles and raises ``bready`` and ``rready`` 0 to 3 cycles late. The
-watchdog budget is taken from the schedule (every wait and time-out, 6,544
-cycles a whole burst, 400 a short one or a bus access, two for each period
-of a pause, 2,000 a DIAG, plus 50,000). Each handshake times out after
-1,000 ``clk_cfg`` cycles and a DIAG after 100 polls. Every run prints
-``FIGURE cycles N`` before its verdict, and each failure names the schedule
-command. After a mismatch the bench
-looks up to 4 blocks ahead in the stream and reports the skipped ones as
-missing.
-
-SRAM model
-~~~~~~~~~~
-
-The macros simulate with ``tb/sram_model.sv``, a zero-delay model of
-``sky130_sram_2kbyte_1rw1r_32x512_8`` with the kit's ports, which the
-sign-off configuration names for the bench, coverage, mutants and gate
-simulation alike. Inputs are registered at the rising edge, writes with
-their byte mask and reads take place at the falling edge, and the read data
-is unknown from the rising edge until the falling edge of a read, as in the
-kit's model. A port-0 write and a port-1 read of one word in one cycle fail
-an assertion. Over 221,159 random reads with masked writes its outputs at
-each rising edge equaled those of the kit's model, a copy with the byte
-mask ignored differed in 207,045 of them, and a forced conflict stopped the
-run with the assertion.
-
-Run time
-~~~~~~~~
-
-The twelve runs take 2,248,685 core cycles by the model's estimate. Most of
-the simulation time goes to the design, whose 200 derived clocks (126 of
-them the row clock gates of the two lane FIFOs) are evaluated at every time
-step. A core cycle costs about 14 us with the design idle and about twice
-that while the Viterbi decoder runs (bench of ``cae3556``). Every lane edge
-and every lane data change is a time step. The sign-off bench check sums
-the twelve runs' times, which move with the load of the machine. The sum
-was 28.8 s in the whole sign-off run of ``4914728`` with nothing else
-running, against the specification's figure of about 40 s. Earlier sums
-and the cost of each case are in ``runs/bench-history.rst``.
 
 Coverage and mutants
 --------------------
