@@ -361,565 +361,489 @@ figure of about 40 s. Earlier sums and the cost of each case are in
 Test plan
 ---------
 
-The bench runs the twelve cases below. The cycle counts are the model's
-estimate of bursts, gaps and register accesses at the core clock.
+"Compared" counts the whole blocks whose data are compared, or the staging
+words read over DIAG. Core cycles are the model's estimate. The last column
+names the first review's items (R1 to R16) and the second review's cases
+(1 to 6) in doc/design_review.rst that the run covers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 56 10 10
+=================  =========  ===========  ================
+run                compared   core cycles  review
+=================  =========  ===========  ================
+``workload``       12         159,541      R2, R14
+``capacity``       0          4,926
+``fic_crc``        25         183,456
+``subchannels``    3          354,865      R3
+``staging_pairs``  706 words  46,584       R1
+``lane_faults``    150 words  44,884       R5, 3
+``overrun``        7          347,173      R2, R3, 6
+``table_change``   0          43,758       R3, 4, 5
+``resets``         24         173,484      R4, R16, 1, 3, 4
+``counters``       0          85,762       R9
+``review_cases``   3          801,104      1, 2, 4, 5, 6
+``registers``      0          3,148
+total                         2,248,685
+=================  =========  ===========  ================
 
-   * - run
-     - what it shows
-     - clean blocks
-     - core cycles
-   * - ``workload``
-     - One frame at the real lane rate with FIC decoding and two subchannels
-       (UEP 32 kbit/s level 3 and EEP-1A 8 kbit/s, 36 CU), noise that the
-       code must correct. Gives the activity for power.
-     - 12
-     - 159,541
-   * - ``capacity``
-     - Both lanes at the core rate. Prints ``FIGURE symbol_cycles N`` after
-       the third burst (goal 1,600 or less, 1,544 by the combiner's
-       specification). No other run prints it. SYMBOL_CYCLES must lie
-       between 1,024 and 2,047.
-     - 0
-     - 4,926
-   * - ``fic_crc``
-     - One frame of FIBs, four of them with a failing CRC (``os_err`` high,
-       data compared). Four chosen sign errors at the start of the first
-       codeword (see Coverage and mutants). In frames 1 and 2 lane A ends
-       the phase reference at carrier 800 and lane B symbol 2, so symbol 2
-       is lost with no codeword open, FIBs 0 to 5 are owed and never sent,
-       and FIBs 6 to 11 are decoded from lane A alone. Frame 2 then loses
-       symbol 4 to both lanes stopping at carrier 1,200, while codeword 2
-       is open: FIB 6 whole, FIB 7 cut after 2 words, FIB 8 and codeword 3
-       omitted. In frame 3 symbol 2 is decoded from lane B alone, because
-       lane A stops at carrier 800, and lane B stops at the same carrier in
-       symbol 3. Symbol 3 is lost while codeword 1 is open. FIBs 0 to 2 are compared, FIB 3 is
-       cut after 2 words, FIBs 4 to 8 are omitted, and codeword 3 is decoded
-       from lane A alone. Before frame 3 one FIB must have ended with a
-       filler word after 2 words. At the end two FIBs must have, after 4
-       words in all, and CRC_FAIL_COUNT is 9, FIB_COUNT 27,
-       BLOCK_DROP_COUNT 21, SYMBOL_LOST_COUNT 220 and OVERRUN_COUNT 0.
-     - 25
-     - 183,456
-   * - ``subchannels``
-     - UEP and EEP subchannels of 36 CU together, clean after the 15-CIF
-       delay (CIF 15). In CIF 14 ``rst_cfg_n`` alone in mid-decode, then
-       entry 1 is replaced at the CIF 16 boundary while entry 0 stays clean
-       (R3). Random ``os_ready``.
-     - 3
-     - 354,865
-   * - ``staging_pairs``
-     - Every staging word after a symbol at each lane rate, and the 18 words
-       holding carriers 1 to 4 apart after offsets of 32 carriers, one lane
-       alone and the lane left out after it (R1).
-     - 706 words
-     - 46,584
-   * - ``lane_faults``
-     - Bursts 32 carriers apart in both orders, lane B absent, lane A
-       stopping at carrier 700, each lane late by 64 carriers and discarded,
-       lane B stopping at carrier 800 while lane A runs on, a symbol lost to
-       an absent and a stopping lane, and lane B stopping at carrier 800
-       with lane A 32 carriers ahead at the core rate, so that only the
-       16-entry stall rule keeps lane A's FIFO from overflowing. Then lane A
-       ends its burst after 300 carriers, and lane B pauses for 24 periods
-       after carrier 312 and goes on. Only the silence rule applies to lane
-       B then, so the symbol is received whole. Staging words after each
-       (after the next symbol for the pause), the drop counts with the junk
-       after each stop, and SYMBOL_LOST_COUNT (R5).
-     - 150 words
-     - 44,884
-   * - ``overrun``
-     - FIC decoding in frame 0, with ``os_ready`` held low from the
-       phase reference to the end of the burst of symbol 4. The burst of
-       symbol 3 cuts FIB 0 after the 3 words that the output FIFO holds,
-       which are compared, and it ends with the filler word. FIBs 1 to 5
-       start in the cut symbol and are omitted, and so are FIBs 6 to 8,
-       whose pass the burst of symbol 4 cuts while the filler still holds
-       the stream. Codeword 3 (FIBs 9 to 11) is clean. Then
-       an EEP 24 kbit/s entry (18 words) behind a one-CU entry 0, which the
-       pass has issued whole before each cut. A gap of 1,500 cycles after
-       the CIF 0 symbol cuts the pass before the first word, so that frame
-       is omitted. ``os_ready`` held low across the CIF 1 symbol stops the
-       pass, because 582 trellis steps do not fit into the stalled decoder,
-       and the next burst cuts it with words out, so that frame ends with a
-       filler word. Frames of CIF 15 and 16 of the EEP entry carry
-       ``os_err``, its CIF 17 frame and entry 0's frames of CIFs 15 to 17
-       are clean. A commit at the CIF 3 boundary turns FIC decoding on for
-       frame 1, which repeats the stall of frame 0 but holds ``os_ready``
-       low across the burst of symbol 5. That burst cuts the pass of symbol
-       4 and starts CIF 4, for which a commit turns FIC decoding off, and
-       the 3 FIBs of codeword 3 are still owed. After symbol 6
-       OVERRUN_COUNT is 7, BLOCK_DROP_COUNT 20 and FIB_COUNT 5. Entry 2
-       then holds CU 863 in CIF 5 only. The burst of symbol 41 follows that
-       of symbol 40 without a gap, so it cuts that pass before entry 2's
-       frame has started, and it starts the CIF for which a commit clears
-       entry 2. That frame is owed as well. Then OVERRUN_COUNT is 8,
-       BLOCK_DROP_COUNT 21, FIB_COUNT 5 and CRC_FAIL_COUNT 0, and the bench
-       must have seen exactly two FIBs and one frame end with a filler word
-       (R2, R3). Last, ``os_ready`` is held low for the whole of frame 5,
-       from its phase reference to that of frame 6. From CIF 18 the table
-       holds FIC decoding alone, and from CIF 20 the EEP entry is enabled
-       again beside a one-CU entry in CU 47, which the stopped pass never
-       reaches. FIB 0 takes the 3 free places and ends with the filler
-       word. The other 11 FIBs and the 8 frames of CIFs 20 to 23 are
-       omitted, and each of the 7 passes is cut. After the release
-       OVERRUN_COUNT is 15, BLOCK_DROP_COUNT 40 and FIB_COUNT 6, and three
-       FIBs (9 words) and one frame have ended with a filler word. FIC
-       decoding is off in frame 6, and the CIF 24 frames of both entries
-       are whole with ``os_err``. FRAME_COUNT is 37 at the end (case 6).
-     - 7
-     - 347,173
-   * - ``table_change``
-     - A commit in CIF 0 renumbers entry 0 from CIF 1 on. Right after the
-       acknowledge, before the CIF 1 boundary, entry 0 is written again and
-       entry 1 is given a decodable profile without a commit. Only the
-       committed table may act at that boundary, and the later writes never
-       take effect. ``rst_cfg_n`` alone makes no commit (COMMIT reads 0 in
-       the first cycle after). Entry 1 as committed has a PI of 25, so each
-       of its frames is refused and counted in BLOCK_DROP_COUNT.
-     - 0
-     - 43,758
-   * - ``resets``
-     - One decoded MSC frame of 582 trellis steps, then ``rst_core_n`` in
-       mid-burst (FIB_COUNT read in the first cycle after, new commit that
-       enables the FIC, first block whole), ``rst_fa_n`` in mid-burst,
-       ``rst_fb_n`` right before a burst and ``rst_cfg_n`` during FIC
-       decoding (FIBs stay exact, ID read in the first cycle after). In
-       frame 2 ``rst_fb_n`` alone in mid-burst of symbol 2 while lane A
-       runs on, so that lane A alone carries the rest of symbol 2 and all
-       of symbol 3, and the 12 FIBs of frame 2 are compared. Both lane drop
-       counts read 0 at the end (R4, R16).
-     - 24
-     - 173,484
-   * - ``counters``
-     - 6,144 lane drops in runs of consecutive core cycles, symbols before
-       frame sync and short symbols (one of 8 carriers) in
-       SYMBOL_LOST_COUNT, frames in FRAME_COUNT, and zero counts read
-       exactly (R9). Frame sync still holds 40,000 cycles after the last
-       marker.
-     - 0
-     - 85,762
-   * - ``review_cases``
-     - A symbol lost to both lanes stopping in CIF 1 flags frames up to CIF
-       16, and CIFs 17 and 18 are clean. A second commit, then ``rst_cfg_n``
-       and entries written without a commit, which change nothing. Frame 4
-       ends after symbol 41, once the CIF 18 frame has left, so the phase
-       reference of frame 5 comes early in frame sync. It ends frame sync
-       and gains it again at once, and ``STATUS`` shows frame sync 100
-       cycles into it. SYMBOL_LOST_COUNT reads 326 before it and 347 after
-       symbol 22 of frame 5, where BLOCK_DROP_COUNT reads 1 and FRAME_COUNT
-       19. CIF 19 is never sent, and only the loss tells the decoder of
-       that gap, so the frames of CIFs 20 to 22 carry ``os_err`` because of
-       it alone. In CIF 22, symbol 43 of frame 5 reaches neither lane while
-       both stay enabled with their clocks running. ``STATUS`` shows frame
-       sync 150,000 cycles after the last start and none at 155,700, with
-       both lanes usable. The lanes resume with symbol 44, and the 33
-       symbols up to the next phase reference are discarded and counted in
-       SYMBOL_LOST_COUNT. One of them is a whole new burst with the entry's
-       CUs of CIF 23, which must leave no frame. The frames of CIFs 24 to 38
-       carry ``os_err``. CIF 39, decoded with lane A alone after a commit
-       that disables lane B, is clean. Then ``rst_fa_n`` in mid-burst loses
-       frame sync, and CIF 40, the first frame after the next phase
-       reference, carries ``os_err``. Frame 10 runs to symbol 76, after
-       which nothing arrives for 309,200 cycles. ``STATUS`` shows frame sync
-       at 305,200 cycles, past the in-frame limit, and none at 309,200, and
-       SYMBOL_LOST_COUNT reads 757 in the silence, as before the loss. The
-       phase reference of frame 11 regains sync, which ``STATUS`` shows
-       after symbol 5, and the CIF 44 frame carries ``os_err``. After symbol
-       76 of frame 11 one more burst comes without the phase-reference flag,
-       which ends frame sync and counts in SYMBOL_LOST_COUNT (830 after it).
-       The phase reference of frame 12 regains sync, and the frames of CIFs
-       45 to 48 carry ``os_err``. The CIF 1 frame is omitted
-       (BLOCK_DROP_COUNT 1), and FRAME_COUNT is 46 at the end. The entry
-       takes CUs 45 to 47, the last of its symbol, and its profile leaves 36
-       padding bits, which the decoder must skip.
-     - 3
-     - 801,104
-   * - ``registers``
-     - Every setting of all four entries read back after writes with each
-       byte strobe (DIAG_ADDR after its read is done), a commit bit without its strobe,
-       writes to read-only registers, SLVERR and data 0 at unmapped
-       addresses, and STATUS[7:4] for four tables that test every rule of
-       the entry check at its limits. Then ``rst_core_n`` is held for 400
-       cycles. COMMIT and ID written during it are accepted at once, COMMIT
-       reads pending, and a second COMMIT is held back until the core
-       acknowledges the first after the release. COMMIT then reads 0 and
-       ID is unchanged.
-     - 0
-     - 3,148
-   * - total
-     -
-     -
-     - 2,248,685
+workload
+~~~~~~~~
 
-The cases of the second review map onto these runs: the lost-symbol gap and
-the loss of frame sync to a lane reset, to the time-out and to an early
-phase reference (case 1), and the 16 flagged frames (case 2) in
-``review_cases``, the lane reset
-against running core logic (case 3) in ``resets`` and ``lane_faults``, commit parity (case 4) in ``review_cases``,
-``table_change`` and ``resets``, uncommitted entries (case 5) in
-``table_change`` and ``review_cases``, and the filler word and omitted
-blocks (case 6) in ``overrun``, also for a stream held for a whole frame.
+One frame at the real lane rate with FIC decoding and two subchannels (UEP
+32 kbit/s level 3 and EEP-1A 8 kbit/s, 36 CU in all). The 12 FIBs are
+compared, and every MSC frame lies in its entry's first 15 CIFs and must
+carry ``os_err``. An overrun would cut a block and fail the run. The run
+gives the activity for power and IR drop.
 
-The lane B reset in frame 2 of ``resets`` is the lane A reset of frame 1
-with the lanes swapped. The bench asserts ``rst_fb_n`` 600 core cycles
-after both bursts of symbol 2 have started, holds it for 40 and releases it
-just after a rising edge of ``clk_fb``, so that the rest of lane B's burst
-meets the first lane cycle after the release. That rest carries no marker
-and is never written. Lane B leaves the sum at about carrier 600 and stays
-out of symbol 3, whose products would be taken against a stale carrier, so
-lane A alone carries the rest of symbol 2 and all of symbol 3, which hold
-codewords 0 and 1. Lane B rejoins in symbol 4. To reach frame 2, frame 1
-now runs to symbol 76 and decodes the entry in CIFs 5 to 7, whose frames
-carry ``os_err`` because the history after the core reset is still
-incomplete. Frame 2 runs to symbol 4, because codeword 2 starts in symbol
-3. The two drop counts cover all three lane resets of the run, since
-carriers that reach a lane in reset or restarting are neither written nor
-counted.
+capacity
+~~~~~~~~
 
-The lane B reset was seen to fail on two wrong expectations, each run with
-the sign-off build of the bench:
+Both lanes at the core rate. The only ``FIGURE symbol_cycles N`` is printed
+after the third burst, against a goal of 1,600 or less (1,544 by the
+combiner's specification). SYMBOL_CYCLES must lie between 1,024 and 2,047.
 
-- With LANE_B_DROP_COUNT expected as the 936 carriers of lane B's burst
-  after carrier 600 (a line added to the model), ``resets`` failed on that
-  read ("read of 02c: 00000000, expected 000003a8").
-- With symbol 2 of frame 2 expected lost, that is FIBs 0 to 5 of the frame
-  taken out of a copy of ``expected.hex``, it failed where FIB 0 came in
-  place of FIB 6 ("word 0 is 022a84b3, expected c575b70f") and on every FIB
-  after it, 12 errors in all.
+fic_crc
+~~~~~~~
 
-The time-out checks were seen to fail on wrong expectations. With the 15
-frames after the time-out (then CIFs 20 to 34) expected without ``os_err``,
-``review_cases`` failed on all of them, and with ``STATUS`` expected to keep
-frame sync at 155,700 cycles it failed on that read.
+- Frame 0: four FIBs with a failing CRC, which carry ``os_err`` and are
+  compared. Four chosen sign errors at the start of the first codeword,
+  listed in ``sign_errors.txt`` beside the case, catch the start-metric
+  mutant.
+- Frames 1 and 2: lane A ends the phase reference at carrier 800 and lane
+  B symbol 2, so symbol 2 is lost with no codeword open. FIBs 0 to 5 are
+  owed, and FIBs 6 to 11 are decoded from lane A alone.
+- Frame 2 loses symbol 4 to both lanes stopping at carrier 1,200 with
+  codeword 2 open. Its 1,536 values in symbol 3 complete steps 0 to 511, so
+  windows 0 to 9 have left (e(9) = 511). FIB 6 is whole, FIB 7 is cut after
+  2 words, and FIB 8 and codeword 3 are omitted.
+- Frame 3: lane A stops at carrier 800 in symbol 2, which is decoded from
+  lane B alone, and lane B there in symbol 3, which is lost with codeword 1
+  open. Its 768 values in symbol 2 complete steps 0 to 255 (e(1) = 255).
+  FIBs 0 to 2 are compared, FIB 3 is cut after 2 words, FIBs 4 to 8 are
+  omitted, and codeword 3 is decoded from lane A alone.
+- CUTS expects one FIB after 2 words before frame 3, and two after 4 words
+  in all at the end, where CRC_FAIL_COUNT reads 9, FIB_COUNT 27,
+  BLOCK_DROP_COUNT 21, SYMBOL_LOST_COUNT 220 and OVERRUN_COUNT 0.
 
-The time-out after symbol 76 was checked against two wrong models of it.
-Each generated ``review_cases`` into a separate folder, where the case
-differs from the committed one only in the expected value of one
-``STATUS`` read, and the sign-off build of the bench ran on each:
+Nine of the 25 compared FIBs fail their CRC, so the case README counts 16
+blocks with ``os_err`` low.
 
-- With the in-frame limit applied after symbol 76 as well, the run failed
-  on the read at 305,200 cycles ("read of 00c: 00000003, expected
-  00000002").
-- With no time-out after symbol 76, it failed on the read at 309,200
-  cycles ("read of 00c: 00000002, expected 00000003").
+subchannels
+~~~~~~~~~~~
 
-The burst after symbol 76 of frame 11 in ``review_cases`` repeats the last
-blocks, whole and at the core rate. Lane B is disabled by then, so lane A
-carries it alone. Symbol 76 is sent whole as well, so that lane A has a
-valid reference in the extra burst. A combiner that kept frame sync would
-then receive the burst whole and leave it out of SYMBOL_LOST_COUNT. The
-schedule reads ``STATUS`` and SYMBOL_LOST_COUNT 100 cycles after the burst,
-and ``STATUS`` again 100 cycles into the short phase reference of frame 12.
-The run then goes on to the CIF 48 frame.
+UEP and EEP subchannels of 36 CU together, clean after the 15-CIF delay
+(CIF 15), with ``os_ready`` low at random. In CIF 14 ``rst_cfg_n`` alone is
+asserted in mid-decode, and entry 1 is replaced at the CIF 16 boundary
+while entry 0 stays clean.
 
-The case was seen to fail on an RTL that keeps frame sync over such a
-start. In a copy of the RTL outside the repository, the ``resync`` term of
-``cdec_combiner`` for a start without the flag was tied to 0, and the
-sign-off check of design and bench ran on it in a scratch copy of the
-worktree. Only ``review_cases`` failed, on three reads (the counts are
-those of the run before the early phase reference, one frame shorter):
+staging_pairs
+~~~~~~~~~~~~~
 
-- ``STATUS`` after the burst ("read of 00c: 00000003, expected 00000002"),
-- SYMBOL_LOST_COUNT after the burst (791 seen, 792 expected),
-- SYMBOL_LOST_COUNT at the end (795 seen, 796 expected).
+Every staging word after a symbol at each lane rate, and the 18 words that
+hold carriers 1 to 4 apart, after offsets of 32 carriers, one lane alone
+and the lane left out after it.
 
-The early phase reference in ``review_cases`` follows the whole decode gap
-of symbol 41 of frame 4, so the pass has ended, and no FIC codeword or frame
-is open. CIFs 17 and 18 are the first clean frames after the lost symbol,
-so the entry's history is clean when the loss comes, and the marking shows
-in the next frames. The time-out in frame 5 marks the frames up to CIF 38
-anyway, which leaves the three frames of CIFs 20 to 22 to show it. Any
-other place would mark a clean frame that another check needs, or lie
-within 15 CIFs of another loss, so that its marking could only be seen
-after 16 more CIFs, about 110,000 core cycles by the model's estimate.
+lane_faults
+~~~~~~~~~~~
 
-The case was seen to fail on an RTL that keeps frame sync over an early
-phase reference. In a copy of the RTL outside the repository, the arm of
-the ``resync`` term of ``cdec_combiner`` for a phase reference was tied to
-0, so that such a start only sets the count to 1. The sign-off check of
-design and bench ran on it in a scratch copy of the worktree. Only
-``review_cases`` failed, on the frames of CIFs 20 to 22 ("os_err 0 on the
-last word, rule 1"), whose data are not compared. The ``STATUS`` read and
-the three counts passed, because a phase reference sets frame sync and the
-count either way and counts in SYMBOL_LOST_COUNT only when it is lost. The
-marking is thus the only sign of this loss at the ports.
+- Bursts 32 carriers apart in both orders, lane B absent, lane A stopping
+  at carrier 700, each lane late by 64 carriers and discarded, lane B
+  stopping at carrier 800 while lane A runs on, and a symbol lost to an
+  absent and a stopping lane.
+- Lane B stops at carrier 800 with lane A 32 carriers ahead at the core
+  rate, so only the 16-entry stall rule keeps lane A's FIFO from
+  overflowing.
+- Lane A ends a burst after 300 carriers, leaves the symbol at its next
+  marker and stops 40 carriers into that burst, short of the 48 that end a
+  symbol. Lane B pauses 24 periods after carrier 312 while lane A's FIFO
+  gains 16 entries behind the waiting marker. Only the 32-cycle silence
+  rule applies to lane B, so the symbol is received whole, and lane B alone
+  is summed in the next. The pause must lie between 18 and 32 periods.
+  With 17 or fewer the stall-flag mutant passes, and with 34 the RTL fails,
+  because the silence rule drops lane B.
+- Staging words after each case (after the next symbol for the pause), the
+  drop counts with the junk after each stop, and SYMBOL_LOST_COUNT.
 
-The lost-symbol checks in ``fic_crc`` were seen to fail in the same way.
-We generated three wrong cases in a separate folder and ran the sign-off
-build of the bench on each. With FIB 0 of frame 1 expected as a clean FIB,
-the run failed where FIB 6 came in its place. With BLOCK_DROP_COUNT
-expected as 15, it failed on that read (16 seen). With the cut FIB expected
-after 3 words, CUTS failed (2 seen).
+overrun
+~~~~~~~
 
-The loss of symbol 3 in frame 3 was checked in the same way, with three
-more wrong cases of ``fic_crc``:
+- Frame 0: ``os_ready`` is held low from the phase reference to the end of
+  the burst of symbol 4. The burst of symbol 3 cuts FIB 0 after the 3 words
+  in the FIFO, which are compared. FIBs 1 to 5 start in the cut symbol and
+  are omitted, and so are FIBs 6 to 8, whose pass the burst of symbol 4
+  cuts while the filler holds the stream. FIBs 9 to 11 are clean.
+- CIFs 0 and 1: an EEP 24 kbit/s entry (18 words) behind a one-CU entry 0,
+  which the pass issues whole before each cut. A gap of 1,500 cycles after
+  the CIF 0 symbol cuts the pass before the first word, so that frame is
+  omitted. ``os_ready`` held low across the CIF 1 symbol stops the pass,
+  because 582 trellis steps do not fit into the stalled decoder, and the
+  next burst cuts it with words out, so that frame ends with a filler. The
+  EEP frames of CIFs 15 and 16 carry ``os_err``, and its CIF 17 frame and
+  entry 0's frames of CIFs 15 to 17 are clean.
+- Frame 1 repeats the FIC stall from the CIF 3 boundary, with ``os_ready``
+  also low across the burst of symbol 5. That burst cuts the pass of symbol
+  4 and starts CIF 4, where a commit turns FIC decoding off, so the 3 FIBs
+  of codeword 3 are owed. After symbol 6 OVERRUN_COUNT reads 7,
+  BLOCK_DROP_COUNT 20 and FIB_COUNT 5.
+- Entry 2 holds CU 863 in CIF 5 only. The burst of symbol 41 follows symbol
+  40 without a gap, cuts that pass before entry 2's frame starts, and
+  starts the CIF at which a commit clears entry 2, so that frame is owed.
+  Then OVERRUN_COUNT reads 8, BLOCK_DROP_COUNT 21, FIB_COUNT 5 and
+  CRC_FAIL_COUNT 0, and CUTS expects exactly two FIBs and one frame.
+- Frame 5: ``os_ready`` is low from its phase reference to that of frame 6.
+  The table holds FIC decoding alone from CIF 18, and from CIF 20 also the
+  EEP entry and a one-CU entry in CU 47, which the stopped pass never
+  reaches. The CIF 20 pass gets 5,100 cycles, so that by the decoder's
+  specification it stops in the EEP entry's CUs, and the later passes are
+  cut 40 cycles after their bursts. FIB 0 takes the 3 free places and ends
+  with the filler. The other 11 FIBs and the 8 frames of CIFs 20 to 23 are
+  omitted, and all 7 passes are cut. This leaves a block of every kind
+  that a stall can leave, and owes at most 4 FIC codewords and 4 frames of
+  each entry, far below the owed counts' saturation at 15.
+- After the release, read after symbol 4 of frame 6 (a whole burst, so no
+  junk to wait for), OVERRUN_COUNT is 15, BLOCK_DROP_COUNT 40 and FIB_COUNT
+  6, and CUTS expects three FIBs (9 words) and one frame. FIC decoding is
+  off in frame 6, the CIF 24 frames of both entries are whole with
+  ``os_err``, and FRAME_COUNT reads 37 at the end.
 
-- With FIB 3 of frame 3 expected whole, the run failed where that FIB came
-  cut ("cut after 3 of 8 words", the filler included).
-- With that FIB expected cut after 3 words, the last CUTS failed (FIBs 2
-  after 4 words seen, after 5 expected).
-- With the cut FIB of frame 2 expected after 1 word and that of frame 3
-  after 3, the words at the end add up to the same 4. The CUTS read before
-  frame 3 failed (FIBs 1 after 2 words seen, after 1 expected).
+table_change
+~~~~~~~~~~~~
 
-The whole-frame stall in ``overrun`` holds a block of every kind that a
-stall can leave: a FIB with words on the stream, FIBs of that codeword and
-of codewords begun in later cut passes, an owed codeword, a frame that
-the pass has begun when the held stream stops it, and a frame that the
-stopped pass never reaches. The CIF 20 pass gets 5,100 cycles, so that by
-the decoder's specification it fills the decoder and stops in the EEP
-entry's CUs before the next burst cuts it. The later passes are cut 40
-cycles after their bursts. A whole frame owes at most 4 FIC codewords and
-4 frames of each entry, so the owed counts, which saturate at 15, stay far
-below that limit whether or not the owed blocks leave before the release.
-The reads after the release come after frame 6 symbol 4, a whole burst, so
-that no junk of a short burst must be waited for.
+A commit in CIF 0 renumbers entry 0 from CIF 1 on. Right after the
+acknowledge, before the CIF 1 boundary, entry 0 is written again and entry
+1 is given a decodable profile without a commit. Only the committed table
+may act at that boundary, and the later writes never take effect.
+``rst_cfg_n`` alone makes no commit (COMMIT reads 0 in the first cycle
+after). Entry 1 as committed has a PI of 25, so each of its frames is
+refused and counted in BLOCK_DROP_COUNT.
 
-The case was seen to fail on two wrong expectations, each run with the
-sign-off build of the bench:
+resets
+~~~~~~
 
-- With one block fewer omitted in the model, both BLOCK_DROP_COUNT reads
-  after the stall failed ("read of 030: 00000028, expected 00000027"), in
-  the sign-off check of design and bench on a scratch copy of the worktree
-  as well.
-- With FIB 0 of frame 5 expected whole, that is its droppable flag cleared
-  in a copy of ``expected.hex``, the run failed where that FIB came cut
-  ("cut after 4 of 8 words", the filler included) and on the CUTS read
-  after the release (FIBs 2 after 6 words seen, 3 after 9 expected).
+- One decoded MSC frame of 582 trellis steps, then ``rst_core_n`` in
+  mid-burst, with FIB_COUNT read in the first cycle after. A new commit
+  enables the FIC, whose first block must be whole.
+- ``rst_fa_n`` in mid-burst, ``rst_fb_n`` right before a burst, and
+  ``rst_cfg_n`` during FIC decoding, with the FIBs exact and ID read in the
+  first cycle after.
+- Frame 1 runs to symbol 76 and decodes the entry in CIFs 5 to 7, whose
+  frames carry ``os_err`` because the history after the core reset is
+  incomplete.
+- Frame 2: ``rst_fb_n`` is asserted 600 core cycles after both bursts of
+  symbol 2 start, held for 40 and released just after a rising edge of
+  ``clk_fb``, so the rest of the burst, which carries no marker, meets the
+  first lane cycle after the release and is never written. Lane B leaves
+  the sum at about carrier 600 and stays out of symbol 3, so lane A alone
+  carries codewords 0 and 1. Lane B rejoins in symbol 4, and the 12 FIBs
+  are compared.
+- Both lane drop counts read 0 at the end, because carriers that reach a
+  lane in reset or restarting are neither written nor counted.
+
+counters
+~~~~~~~~
+
+6,144 lane drops in runs of consecutive core cycles, symbols before frame
+sync and short symbols (one of 8 carriers) in SYMBOL_LOST_COUNT, and frames
+in FRAME_COUNT. Zero counts are read exactly, and frame sync still holds
+40,000 cycles after the last marker.
+
+review_cases
+~~~~~~~~~~~~
+
+The entry takes CUs 45 to 47, the last of its symbol, and its profile
+leaves 36 padding bits, which the decoder must skip.
+
+- Both lanes stop at carrier 800 in the CIF 1 symbol, which is lost. The
+  CIF 1 frame is omitted (BLOCK_DROP_COUNT 1), frames up to CIF 16 carry
+  ``os_err``, and CIFs 17 and 18 are clean.
+- A second commit, then ``rst_cfg_n`` and entries written without a
+  commit, which change nothing.
+- Frame 4 ends after symbol 41, after the whole decode gap with no
+  codeword or frame open, so the phase reference of frame 5 comes early in
+  frame sync. ``STATUS`` shows frame sync 100 cycles into it.
+  SYMBOL_LOST_COUNT reads 326 before it and 347 after symbol 22 of frame 5,
+  where BLOCK_DROP_COUNT reads 1 and FRAME_COUNT 19. CIF 19 is never sent,
+  and only the loss marks the frames of CIFs 20 to 22 with ``os_err``.
+  Elsewhere the loss would mark a clean frame that another check needs, or
+  show only 16 CIFs later (about 110,000 core cycles).
+- In CIF 22, symbol 43 of frame 5 reaches neither lane, with both enabled
+  and clocks running. ``STATUS`` shows frame sync 150,000 cycles after the
+  last start and none at 155,700, with both lanes usable. The 33 symbols
+  from symbol 44 to the next phase reference are discarded and counted,
+  one of them a whole burst with the CUs of CIF 23 that must leave no
+  frame. The frames of CIFs 24 to 38 carry ``os_err``.
+- CIF 39, decoded from lane A alone after a commit that disables lane B, is
+  clean. ``rst_fa_n`` in mid-burst then loses frame sync, and the CIF 40
+  frame, the first after the next phase reference, carries ``os_err``.
+- After symbol 76 of frame 10 nothing arrives for 309,200 cycles, so the
+  phase reference of frame 11 is late by about 101,000 cycles. ``STATUS``
+  shows frame sync at 305,200 cycles and none at 309,200, SYMBOL_LOST_COUNT
+  reads 757 in the silence, and ``STATUS`` shows frame sync after symbol 5
+  of frame 11. The CIF 44 frame carries ``os_err``.
+- After a whole symbol 76 of frame 11, lane A repeats its last block as a
+  whole burst at the core rate without the phase-reference flag. It ends
+  frame sync and counts in SYMBOL_LOST_COUNT (830 after it), where a
+  combiner that kept sync would receive it whole. ``STATUS`` and the count
+  are read 100 cycles after it, and ``STATUS`` 100 cycles into the short
+  phase reference of frame 12, which regains sync.
+- The frames of CIFs 45 to 48 carry ``os_err``, and FRAME_COUNT reads 46 at
+  the end.
+
+registers
+~~~~~~~~~
+
+- Every setting of all four entries read back after writes with each byte
+  strobe (DIAG_ADDR after its read is done), a commit bit without its
+  strobe, writes to read-only registers, and SLVERR and data 0 at unmapped
+  addresses.
+- STATUS[7:4] for four tables that test every rule of the entry check at
+  its limits.
+- ``rst_core_n`` held for 400 cycles, so the core cannot acknowledge.
+  COMMIT and ID written during it are accepted at once, COMMIT reads
+  pending, and a second COMMIT is held back until the core acknowledges
+  the first after the release. COMMIT then reads 0 and ID is unchanged.
+
+Wrong expectations
+~~~~~~~~~~~~~~~~~~
+
+Each case below was generated into a separate folder, differing from the
+committed case only as stated, and the sign-off build of the bench failed
+on it as listed. The ``eeddfbf`` counts are those of ``fic_crc`` before
+frame 3 was added.
+
+================  ===========  ============================================  ==============================================
+run               commit       wrong expectation                             failed on
+================  ===========  ============================================  ==============================================
+``review_cases``  ``ed2c661``  the 15 frames after the in-frame time-out     every one of them
+                               without ``os_err``
+``review_cases``  ``ed2c661``  frame sync kept at 155,700 cycles             that ``STATUS`` read
+``review_cases``  ``1dea6ce``  the in-frame limit after symbol 76 as well    the read at 305,200 (3, expected 2)
+``review_cases``  ``1dea6ce``  no time-out after symbol 76                   the read at 309,200 (2, expected 3)
+``fic_crc``       ``eeddfbf``  FIB 0 of frame 1 clean                        FIB 6, which came in its place
+``fic_crc``       ``eeddfbf``  BLOCK_DROP_COUNT 15                           that read (16 seen)
+``fic_crc``       ``eeddfbf``  the cut FIB after 3 words                     CUTS (2 seen)
+``fic_crc``       ``d6b437e``  FIB 3 of frame 3 whole                        that FIB, cut after 3 of 8 words with the
+                                                                             filler
+``fic_crc``       ``d6b437e``  that FIB cut after 3 words                    the last CUTS (2 FIBs after 4 words seen,
+                                                                             after 5 expected)
+``fic_crc``       ``d6b437e``  the cut FIBs after 1 word (frame 2) and 3     the CUTS before frame 3 (1 FIB after 2
+                               (frame 3), the same 4 at the end              words seen, after 1 expected)
+``resets``        ``5461e4a``  LANE_B_DROP_COUNT as the 936 carriers after   that read (0, expected 0x3a8)
+                               carrier 600
+``resets``        ``5461e4a``  symbol 2 of frame 2 lost (its FIBs 0 to 5     FIB 0 in place of FIB 6 and every FIB
+                               taken out)                                    after it, 12 errors
+``overrun``       ``c9c9113``  one block fewer omitted                       both BLOCK_DROP_COUNT reads after the stall
+                                                                             (0x28, expected 0x27), also in the sign-off
+                                                                             check of design and bench
+``overrun``       ``c9c9113``  FIB 0 of frame 5 whole                        that FIB, cut after 4 of 8 words with the
+                                                                             filler, and the CUTS after the release (2
+                                                                             FIBs after 6 words seen, 3 after 9 expected)
+================  ===========  ============================================  ==============================================
 
 Coverage and mutants
 --------------------
 
 The twelve runs reach 99.0% of the RTL's lines (1,805 of 1,823) and 98.5%
-of its branches (661 of 671) in the sign-off's coverage check, with no
-exclusion. The counts hold from the run of ``eeddfbf`` on, and the whole
-sign-off run of ``4914728`` reads the same percentages. The coverage
-report of ``027e676`` listed what the runs did not reach:
+of its branches (661 of 671), with no exclusion, against bars of 90%. The
+counts hold from the run of ``eeddfbf`` on, and the whole sign-off run of
+``4914728`` reads the same percentages. The later cases reach no new line
+or branch, because the combiner took the branch of the longer time-out
+after every symbol 76 already, and the other starts took both arms of its
+one-expression ``resync`` term.
+
+The coverage report of ``027e676`` listed what the runs did not reach:
 
 - a block whose values end before its tail, which needs an abort in
   mid-step, and a refused block of a single value,
 - more than 13 owed FIC codewords,
 - ``SYMBOL_CYCLES`` at its saturation of 65,535,
-- the ``test_mode`` paths of the reset synchronizers, which only scan
-  uses,
-- the read register of port 0 in ``cdec_sram``, because no unit reads
-  through port 0, and the branch metric of a soft value of -4, which the
-  3-bit soft values of -3 to +3 never take.
+- the ``test_mode`` paths of the reset synchronizers, which only scan uses,
+- the read register of port 0 in ``cdec_sram``, which no unit reads, and
+  the branch metric of a soft value of -4, which the 3-bit soft values
+  never take.
 
 The FIB cut in ``overrun`` has since added an abort in an FIC codeword at
 the CRC checker and the descriptor of an owed FIC codeword. The list has
 not been drawn again for the 18 lines and 10 branches that remain.
 
 The mutants check draws 30 mutants over all modules and 20 more in control
-logic, and simulates the RTL as Yosys reads it. The RTL places each
-depuncturer soft value by a compare per slot, because that reading lost a
-computed part-select write. The whole run of ``4914728`` caught 29 of 30
-(96.7%) and 18 of 20 (90%). Three checks for earlier survivors were each
-seen to catch theirs with the check's own mutant build: all four entries in
-``registers`` (a case match of the PROF1 write inverted for one entry),
-frame sync held 40,000 cycles in ``counters`` (bit 17 of the silence timer
-inverted) and the SYMBOL_CYCLES range in ``capacity`` (its update stuck
-off).
-
-The last whole sign-off run of that RTL (26 of 30, 15 of 20 in control logic)
-left nine survivors. Four of them now fail a directed check. Each was made
-by hand in a copy of the RTL and run on the bench, where it failed the named
-run, while the RTL passed all twelve runs:
-
-- A COMMIT write no longer held off while a commit is in flight, and an ID
-  write held off instead (a constant bit of the COMMIT compare). At its end
-  ``registers`` holds ``rst_core_n`` low for 400 cycles, so that the core
-  cannot acknowledge, and writes COMMIT, writes ID and writes COMMIT again.
-  The bench checks on which side of the release each write is accepted. With
-  the mutant the ID write waited for the release, and COMMIT read 0 where the
-  request must still be pending.
-- Bit 0 of entry 0's size stuck at 0 in the pass's detection of an entry's
-  last CU. In ``overrun`` entry 0 now holds one CU ahead of the EEP entry.
-  The pass has issued all of it before either cut, so the cuts leave its
-  history clean and its frames of CIFs 15 to 17 are compared. The mutant
-  never finds the end of a one-CU entry, so both cuts mark it, and its frames
-  of CIFs 15 and 16 came out with ``os_err``.
-- The Viterbi's ``next_step`` without reset. In ``resets`` the core reset
-  now follows one decoded MSC frame of 582 trellis steps, and FIC decoding
-  is enabled only in the commit after it, so the first block after the
-  reset is a compared FIB. With a step count of 513 to 800 kept through the
-  reset, the cleared count of written steps looks more than 223 steps ahead
-  of the first window, so the traceback starts that window before its steps
-  exist. With the mutant no block came after the reset.
-- The lane B stall drop inverted (``stall_b & b_valid``). In
-  ``lane_faults`` lane A now leads by 32 carriers when lane B stops at
-  carrier 800, at the core rate. Lane A's FIFO then overflows unless lane B
-  is dropped by the 16-entry stall rule, well before the 32-cycle silence
-  rule. With the mutant the staging words of that symbol were wrong.
-
-Of the other five, three change nothing at the ports and are the
-survivors of the run of ``4914728``:
+logic, with bars of 85% and 70%, and simulates the RTL as Yosys reads it.
+The RTL places each depuncturer soft value by a compare per slot, because
+that reading lost a computed part-select write. The whole run of
+``4914728`` caught 29 of 30 (96.7%) and 18 of 20 (90%). The three
+survivors change nothing at the ports:
 
 - The open-block update stuck on (``open_block`` takes the block of the
-  item in stage 2 in every cycle). ``open_block`` is read only when a job is
-  taken, and decides only for a job that is not the first of its block. A
-  block stays open only from its first symbol into the next, where it owns
-  CU 47 of the first, and every cut or lost symbol closes it. Entries own
-  contiguous CUs, so a job taken while a block is open, and not the first
-  of its own block, always belongs to the open block, and stage 2 then
-  holds an item of the job before it, which belongs to the same block.
-- The compare with CU 47 stuck at 0 in the same detection. It only marks an
-  entry done when the pass issues the last value of CU 47, which is the
-  pass's last value. The pass is idle from the next cycle, so no cut can
-  read the flag before ``sym_end`` clears it.
+  item in stage 2 in every cycle). ``open_block`` is read only when a job
+  is taken, and decides only for a job that is not the first of its block. A block stays open only from its
+  first symbol into the next, where it owns CU 47 of the first, and every
+  cut or lost symbol closes it. Entries own contiguous CUs, so such a job
+  belongs to the open block, and so does the item of the job before it in
+  stage 2.
+- The compare with CU 47 stuck at 0 in the detection of an entry's last
+  CU. It marks an entry done only at the pass's last value, and the pass is
+  idle from the next cycle, so no cut can read the flag before ``sym_end``
+  clears it.
 - The depuncturer's word count held on the branches after the padding
   branch. Those branches send only abort items, and the Viterbi reads the
-  word count only for the windows of a block that it traces, never for a
-  block pushed with an abort.
+  count only for the windows of a block that it traces, never for an
+  aborted one.
 
-Both that change the ports now fail a directed check:
+Earlier survivors now fail the directed checks below. The first three
+rows failed in the check's own mutant build (``runs/rtl-freeze.rst``). The
+whole run in ``runs/final-signoff.rst`` then left nine survivors, of which
+the next six rows now fail and three are those above. These six and the
+two ``resync`` mutants were made by hand in a copy of the RTL, and each
+failed the named run while the RTL passed all twelve. The ``resync``
+mutants ran in the sign-off check of design and bench on a scratch copy of
+the worktree. The draw holds no mutant of that term, so they are the only
+ones seen to fail their cases.
 
-- The Viterbi's ``init_step`` cleared after the first cycle of a block's
-  first step, so states 4 to 63 start at metric 0 instead of 48. The bits
-  of the first six steps follow from the state after step 6 alone, so the
-  start metrics matter only where the first coded bits of a block fit a
-  start in one of those states as well as the true start. In ``fic_crc``
-  the transmitter now inverts four coded bits at the start of the first
-  FIC codeword. The generator finds the path from a start in states 4 to
-  63 that differs in the first decoded bit and rejoins the true path with
-  the fewest kept coded bits against it (start state 20, eight bits within
-  seven steps) and inverts the first four of them. With start metrics of 48
-  the true path wins by 48, and FIB 0 is decoded clean. With start metrics
-  of 0 the two paths tie, and the decoder takes the even predecessor,
-  which is the wrong path because the first bit of that codeword after
-  scrambling is 1. With the mutant FIB 0 came out with ``os_err`` and
-  CRC_FAIL_COUNT read 5 instead of 4 (case of ``e215bd1``). The generator lists the four positions in
-  ``sign_errors.txt`` beside the case, and the model self-check leaves them
-  out of its count.
-- ``run & act_a`` stuck at 1 in lane B's stall flag, so that lane B can be
-  dropped for a stall while lane A is not in the symbol. The lane driver can
-  now pause a burst and resume it. In ``lane_faults`` lane A ends a burst
-  after 300 carriers, leaves the symbol at its next marker and stops 40
-  carriers into that next burst, short of the 48 that would end the
-  symbol. Lane B sends its whole burst with a pause of 24 periods after
-  carrier 312, while lane A's FIFO gains 16 entries behind the waiting
-  marker. Only the 32-cycle silence rule applies to lane B, so it stays in
-  the symbol, which is received whole, and lane B alone is summed in the
-  next symbol, whose staging words are read. The mutant was made by hand in
-  a copy of the RTL and failed ``lane_faults``: lane B was dropped during
-  the pause, all ten staging words read 0, LANE_B_DROP_COUNT read 4,868
-  instead of 3,644 (the 1,224 carriers after the pause) and
-  SYMBOL_LOST_COUNT 4 instead of 2. The RTL passed all twelve runs. With
-  pauses of 18 to 32 periods the mutant failed and the RTL passed, with 17
-  or fewer the mutant passed as well, and with 34 the RTL failed too,
-  because the silence rule then drops lane B.
+=================  ================================================  =================================================
+run                mutant                                            failed on
+=================  ================================================  =================================================
+``registers``      a case match of the PROF1 write inverted for      the read-back of all four entries
+                   one entry
+``counters``       bit 17 of the silence timer inverted              frame sync 40,000 cycles after the last marker
+``capacity``       the SYMBOL_CYCLES update stuck off                the SYMBOL_CYCLES range
+``registers``      a constant bit of the COMMIT compare, so COMMIT   the ID write, which waited for the release, and
+                   is not held off while a commit is in flight and   COMMIT, which read 0 where the request is still
+                   ID is                                             pending
+``overrun``        bit 0 of entry 0's size stuck at 0 in the         the frames of CIFs 15 and 16 of the one-CU entry,
+                   last-CU detection                                 which both cuts marked, with ``os_err``
+``resets``         the Viterbi's ``next_step`` without reset         no block after the core reset
+``lane_faults``    the lane B stall drop inverted                    the staging words of the symbol with lane A 32
+                   (``stall_b & b_valid``)                           carriers ahead
+``fic_crc``        ``init_step`` cleared after the first cycle of a  FIB 0 with ``os_err``, CRC_FAIL_COUNT 5 instead of
+                   block's first step                                4 (case of ``e215bd1``)
+``lane_faults``    ``run & act_a`` stuck at 1 in lane B's stall      all ten staging words 0, LANE_B_DROP_COUNT 4,868
+                   flag                                              instead of 3,644 (the 1,224 carriers after the
+                                                                     pause), SYMBOL_LOST_COUNT 4 instead of 2
+``review_cases``   the ``resync`` term of ``cdec_combiner`` tied to  ``STATUS`` after the burst (3, expected 2) and
+                   0 for a start without the flag                    SYMBOL_LOST_COUNT after it (791, expected 792) and
+                                                                     at the end (795, expected 796), at ``1df7236``
+``review_cases``   the arm of that term for a phase reference tied   only the frames of CIFs 20 to 22 ("os_err 0 on
+                   to 0, so such a start only sets the count to 1    the last word, rule 1"), because a phase reference
+                                                                     sets frame sync and the count either way
+=================  ================================================  =================================================
+
+With ``next_step`` kept at 513 to 800 through the core reset, the cleared
+count of written steps looks more than 223 steps ahead of the first window,
+so the traceback starts it before its steps exist. With ``init_step``
+cleared early, states 4 to 63 start at metric 0 instead of 48. The
+generator finds the path from those states that differs in the first
+decoded bit and rejoins the true path with the fewest kept coded bits
+against it (start state 20, eight bits within seven steps), and inverts the
+first four. At 48 the true path wins by 48. At 0 the paths tie and the
+decoder takes the even predecessor, the wrong path, because the codeword's
+first bit after scrambling is 1.
 
 Model self-check
 ----------------
 
 ``python3 model/loopback.py`` reads the case files as the bench does and
-decodes them without the generator. It first holds ``standard.py`` against
+decodes them without the generator. It holds ``standard.py`` against
 figures that the standard prints (the first 16 PRBS bits of Table 13, 15
-rows of Table 21, Table 20), against the depuncturer's rule for Table 14,
-against the octal generators 133, 171, 145, 133 and against the CRC check
-value 0xD64E of "123456789".
+rows of Table 21, Table 20), the depuncturer's rule for Table 14, the octal
+generators 133, 171, 145, 133 and the CRC check value 0xD64E of
+"123456789". It then receives every run twice:
 
-It then receives every run twice. The ideal receiver forms the
-floating-point DQPSK products of each lane, sums the lanes that have a
-valid reference, and decodes with a maximum-likelihood Viterbi over the whole
-block. The integer receiver uses the demapper and combiner arithmetic and the
-decoder's own rule (start metrics 0 and 48, the even predecessor on a tie,
-32-bit windows traced from min(32w + 223, I + 5)). Each run passes when
-every clean block of ``expected.hex`` is found, in order, among the decoded
-blocks of its stream, and when each decoded block agrees with its own
-re-encoding on all but 0.2% of its confident soft values, sign errors put
-in on purpose left out. The ideal receiver
-checks the sign of every non-zero field of the DIAG words, and the integer
-receiver checks each word exactly.
+- an ideal receiver (floating-point DQPSK products, the sum of the lanes
+  with a valid reference, a maximum-likelihood Viterbi over the whole
+  block), which checks the sign of every non-zero DIAG field,
+- an integer receiver (the demapper and combiner arithmetic and the
+  decoder's rule of start metrics 0 and 48, the even predecessor on a tie
+  and 32-bit windows traced from min(32w + 223, I + 5)), which checks each
+  DIAG word exactly.
 
-All twelve runs pass with both receivers (``capacity``, ``table_change``,
-``counters`` and ``registers`` have no clean block and report NONE). The check was seen to fail
-on wrong input. With the last kept bit of V16 moved one place at the
-transmitter (``gen_cases.py --wrong-puncturing 16``), ``workload`` fails on
-all 12 FIBs, ``resets`` on all 24, ``fic_crc`` on all 25 and ``overrun``
-on its 3 clean FIBs, although the code corrects most of the misplaced bits,
-because the re-encoding disagrees. V16
-is only used by the FIC, so the MSC runs pass. With V8 moved
-(``--wrong-puncturing 8``), ``subchannels`` fails on its two UEP frames.
+A run passes when every clean block of ``expected.hex`` is found in order
+among the decoded blocks of its stream, and each decoded block agrees with
+its re-encoding on all but 0.2% of its confident soft values, the chosen
+sign errors left out.
+
+At ``225d19f`` the generator rebuilt ``tests/cases/`` byte for byte, and
+all twelve runs passed with both receivers (``capacity``,
+``table_change``, ``counters`` and ``registers`` have no clean block). The
+worst disagreement was 0.10%, in ``workload`` with the integer receiver.
+With the last kept bit of V16 moved one place (``gen_cases.py
+--wrong-puncturing 16``), ``workload`` failed on all 12 FIBs, ``resets`` on
+24, ``fic_crc`` on 25 and ``overrun`` on its 3 clean FIBs, because the
+re-encoding disagrees although the code corrects most misplaced bits. V16
+serves only the FIC, so the MSC runs passed. With V8 moved,
+``subchannels`` failed on its two UEP frames.
+
+What was run
+------------
+
+- The whole sign-off run of ``4914728`` (``runs/clean-signoff.rst``) passed
+  the bench (all twelve runs), coverage, mutants and gate simulation with
+  the figures above.
+- The model self-check and both wrong-puncturing checks ran at
+  ``225d19f``.
+- The wrong expectations and the hand-made mutants ran at the commits that
+  their tables name, and not again on later benches.
+- The bench was never run with cases sized for NUM_ACS = 2 or 8.
 
 Limits
 ------
 
-- The expected blocks assume that the decoder returns the payload. This
-  holds for a correct decoder, because the soft values carry few sign errors,
-  but a decoder fault that only shows on noisy input can pass.
+- The expected blocks assume that the decoder returns the payload, which a
+  correct decoder does at these few sign errors. A decoder fault that only
+  shows on noisy input can pass.
 - Data are compared in 64 FIBs, the words before the filler of five cut
-  FIBs (3, 3, 3, 2 and 2) and 10 MSC frames. Frames with an incomplete history
-  are checked for ``os_err``, subchannel ID and length only.
-- The cut blocks in ``overrun`` and ``fic_crc`` are droppable in the
-  expected file, because its format has no rule for a block that must be
-  cut. The CUTS command fails the run unless exactly the expected FIBs and
-  frames ended with a filler word, with the expected number of FIB words
-  before the fillers, and BLOCK_DROP_COUNT, FIB_COUNT and OVERRUN_COUNT,
-  read as literals, catch a block that is omitted or sent whole instead.
-  CUTS sums the words of all cut FIBs, so ``fic_crc`` reads it after each
-  of its two cuts. The number of words in a cut frame is not checked.
-- Short symbols are lost symbols. The runs therefore exercise the lost-symbol
-  path in almost every frame, and the MSC symbols without selected CUs are
-  never received whole.
+  FIBs (3, 3, 3, 2 and 2) and 10 MSC frames. Frames with an incomplete
+  history are checked for ``os_err``, subchannel ID and length only.
+- Cut blocks are only droppable in the expected file, whose format has no
+  rule for a block that must be cut. CUTS and the literal reads of
+  BLOCK_DROP_COUNT, FIB_COUNT and OVERRUN_COUNT catch a block omitted or
+  sent whole instead. CUTS sums the words of all cut FIBs, so ``fic_crc``
+  reads it after each cut. The words of a cut frame are not counted.
+- Short symbols are lost symbols, so the lost-symbol path runs in almost
+  every frame, and MSC symbols without selected CUs are never received
+  whole.
 - The SYMBOL_LOST_COUNT after ``rst_core_n`` depends on the bench's timing
   and is not checked.
 - The decode gaps leave a few hundred cycles of slack at NUM_ACS = 4. A
-  decoder slower than its specified pace shows as an overrun, and the cases
-  must be rebuilt with ``--num-acs`` for another size.
-- At the core rate the lane clocks pause between whole bursts, so the
-  design never sees a running lane clock without a burst at that rate. At
-  the real rate (``workload``, part of ``staging_pairs``) they run
-  throughout.
-- The longest stall of the stream is the whole of frame 5 in ``overrun``.
-  No run holds ``os_ready`` low for the 15 CIFs (360 ms) up to which the
-  owed counts keep every omitted block counted, or longer.
-- FIC passes are cut only behind a held ``os_ready``, in ``overrun``. No
-  run cuts one while the stream moves, where the open FIB and the number
-  of its words follow from the decoder's timing.
-- FIC symbols are lost only in ``fic_crc``, with the stream moving: symbol
-  2 with no codeword open, and symbol 3 with codeword 1 and symbol 4 with
-  codeword 2 open after the whole decode gap. No run loses symbol 4 after a
-  symbol 3 in which codeword 1 is decoded too, or two FIC symbols in a row.
-  No run loses an FIC symbol while ``os_ready`` is low or random, or before
-  the decoder has caught up, where the open codeword's words follow from its
-  timing and the model refuses the case.
+  decoder slower than its specified pace shows as an overrun, and another
+  size needs the cases rebuilt with ``--num-acs``.
+- At the core rate the lane clocks stop between whole bursts, so the design
+  never sees a running lane clock without a burst at that rate. At the
+  real rate (``workload``, part of ``staging_pairs``) they run throughout.
+- No run holds ``os_ready`` low for the 15 CIFs (360 ms) up to which the
+  owed counts keep every omitted block counted, or longer. The longest
+  stall is frame 5 in ``overrun``.
+- FIC passes are cut only behind a held ``os_ready``, never while the
+  stream moves.
+- FIC symbols are lost only in ``fic_crc``, one at a time, after the whole
+  decode gap with the stream moving. No run loses symbol 4 after a symbol
+  3 that also decodes codeword 1, two FIC symbols in a row, or an FIC
+  symbol while ``os_ready`` is low or random or before the decoder has
+  caught up, which the model refuses.
 - The two cuts at a CIF boundary in ``overrun`` failed on the RTL of
-  commit ``88b23cb``, where BLOCK_DROP_COUNT read 17 instead of 20 and 21,
-  and pass since the pass keeps the cut symbol's table (``rtl-freeze.rst``
-  in ``runs/``). The entry case shows the fault only because the pass had
-  not reached CU 863 when it was cut, so a faster scan would hide it.
+  ``88b23cb`` (BLOCK_DROP_COUNT 17 instead of 20 and 21) and pass since the
+  pass keeps the cut symbol's table (``runs/rtl-freeze.rst``). The entry
+  case shows the fault only because the pass had not reached CU 863 when
+  it was cut, so a faster scan would hide it.
 - The CIF that such a cut marks incomplete is not seen at the ports,
   because an entry that a commit changes has its 15 CIFs before the
   boundary marked anyway, and a disabled entry sends no frame.
-- The phase reference is not the standard's table of section 1.9.3.2,
-  which the receiver does not need.
-- The time-out after symbol 76 is bracketed by two ``STATUS`` reads 2,000
-  cycles either side of 307,200, and the in-frame time-out by two reads
-  3,600 cycles below it and 2,100 above.
+- The phase reference has random multiples of pi/2 as its phases, not the
+  table of section 1.9.3.2, which the receiver does not need.
+- Each time-out is checked only by two ``STATUS`` reads, 2,000 cycles
+  either side of the one after symbol 76, and 3,600 cycles below and 2,100
+  above the in-frame one.
 - The CIF 44 frame in ``review_cases`` would carry ``os_err`` without the
-  time-out after symbol 76 as well, because the lane reset in frame 9
-  flags the frames up to CIF 54. The marking by that time-out alone would
-  first show in the CIF 55 frame, 11 CIFs later, which we left out for
-  its run time.
-- The frames of CIFs 45 to 48 in ``review_cases`` would carry ``os_err``
-  without the burst after symbol 76 of frame 11, because the silence after
-  symbol 76 of frame 10 flags the frames up to CIF 58. The marking by that
-  burst is therefore not seen at the ports. A combiner that kept frame sync
-  over the burst and lost it at the next phase reference would mark the
-  same frames, and only ``STATUS`` and SYMBOL_LOST_COUNT tell the two apart.
-- One run sends a phase reference before symbol 76 in frame sync, after
-  symbol 41 of frame 4 in ``review_cases``, once the pass has ended and
-  with no FIC codeword or frame open. The model refuses an early phase
-  reference in any other state, so no run shows a pass or a block cut by
-  this loss. ``STATUS`` cannot show the loss, because sync is regained at
-  once, and the marking is seen only in the frames of CIFs 20 to 22.
-- The model takes back the lost count of every short burst that no marker
-  follows, because the lane writes the rest of its carriers and the
-  combiner receives the symbol whole. A short burst out of frame sync is
-  counted by the combiner all the same, so for such a burst the model would
-  read SYMBOL_LOST_COUNT one low. No run sends one.
+  time-out after symbol 76, because the lane reset in frame 9 flags the
+  frames up to CIF 54. That time-out alone would first show in the CIF 55
+  frame, which we left out for its run time.
+- The frames of CIFs 45 to 48 would carry ``os_err`` without the burst
+  after symbol 76 of frame 11, because the silence after frame 10 flags the
+  frames up to CIF 58. A combiner that kept frame sync over the burst and
+  lost it at the next phase reference would mark the same frames, and only
+  ``STATUS`` and SYMBOL_LOST_COUNT tell the two apart.
+- The only early phase reference comes with the pass ended and no FIC
+  codeword or frame open, because the model refuses any other, so no run
+  shows a block cut by this loss. ``STATUS`` cannot show the loss, and only
+  the frames of CIFs 20 to 22 do.
+- The model takes back the lost count of a short burst that no marker
+  follows, because the combiner receives that symbol whole. The combiner
+  counts such a burst out of frame sync all the same, so for one the model
+  would read SYMBOL_LOST_COUNT one low. No run sends one.
