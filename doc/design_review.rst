@@ -265,7 +265,7 @@ design when their tests were first run.
        of an enabled entry marks its CIF incomplete for that entry, so the
        frames of CIFs r to r+15 all end with ``os_err``. The frame that
        starts in the lost symbol is omitted and counted.
-     - review_cases (both lanes pause at carrier 800 in the CIF 1 symbol,
+     - review_cases (both lanes stop at carrier 800 in the CIF 1 symbol,
        frames up to CIF 16 carry ``os_err``, CIF 17 is clean and
        ``BLOCK_DROP_COUNT`` reads 1), passed
    * - 3
@@ -321,7 +321,8 @@ design when their tests were first run.
        the FIC up to 15 each, which covers a stall of 15 CIFs.
      - overrun (``os_ready`` low across the CIF 1 symbol, so its started
        frame ends with a filler word, and a frame cut before its first word
-       omitted, with ``BLOCK_DROP_COUNT`` 1 and ``OVERRUN_COUNT`` 2) and
+       omitted, both in the counts read after symbol 6, ``OVERRUN_COUNT`` 7
+       and ``BLOCK_DROP_COUNT`` 20) and
        review_cases (the frame of a lost symbol omitted and counted), both
        passed. overrun also cuts FIB 0 after the three words that the FIFO
        takes, with its filler word and the CUTS count, and cuts two passes
