@@ -146,3 +146,6 @@ ci:
 
 # CLOCK AND LANE CAPTURE REPORTS
 -include flow/clocks.mk
+
+# WORST PATHS OF THE FINAL LAYOUT
+-include flow/paths.mk
