@@ -163,6 +163,10 @@ Records:
   the layout of the clean run of commit ``3ef34a3``, in its clone after its
   whole sign-off.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
+- ``worst-paths.rst``: the worst setup and hold path of each path class on
+  the final layout of ``4914728``, taken by ``make worst-paths``, with the
+  slack of the ACS loop, of each port group and the exceptions on the lane
+  capture paths.
 
 ``placed.png`` is the placed block of commit ``4adaa62``, drawn in the
 clone of its whole run by ``make picture``. ``routed.png`` is the final
