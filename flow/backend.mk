@@ -171,12 +171,13 @@ signoff: $(FINISH)/cdec.gds
 	exit $$status
 
 # RELEASE
-# The sign-off run with the release bars, then the views and their
-# standalone check, from a clean checkout.
+# The sign-off run with the release bars, then the views with their
+# standalone check and the worst paths of each class, from a clean checkout.
 release:
 	status=0; \
 	$(MAKE) signoff SIGNOFF_ARGS=--release || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
 # SUPPLY CURRENT DENSITY
