@@ -155,8 +155,8 @@ folder.
 only the folder and the kit's libraries, links ``cdec.v``, and reads each
 corner's SPEF and each mode's SDC in a session of its own. It fails on a
 missing file, a command error or any warning, such as a constraint that
-matches nothing, and it judges no slack. On the final layout of ``4914728``
-it gave these worst slacks in ns, beside the sign-off run's.
+matches nothing, and it judges no slack. In the release run of ``a096340``
+it gave these worst slacks in ns, beside the sign-off's in the same run.
 
 .. list-table::
    :header-rows: 1

@@ -55,6 +55,7 @@ same, at ``3ef34a3``, last hold pass  sign-off     +0.520   0.000    +0.046   55
 same, at ``2ab7525``, final commit    sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 same, at ``d16a276``, die-area goal   sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 same, at ``4914728``, frame stall     sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
+release 1.0, ``make release``         sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 WNS and TNS are those of clk_core, the clock with the least slack. In the
@@ -149,30 +150,29 @@ Records:
 - ``signal-current.rst``: the RMS and average current of every signal and
   clock net, bounded from its capacitance and edge, against the technology
   LEF's limits.
-- ``clean-signoff.rst``: ``make signoff`` from a clean checkout of the
-  final layout (commit ``a7c679e``), its verdict, clock report and
-  hand-off views, the run of ``4adaa62`` that missed the clk_core
-  insertion, the run with the clock muxes held that was taken back, and
-  the runs of the previous layout (``98dd378``, ``a60d205`` and
-  ``77b4c56``).
+- ``clean-signoff.rst``: the release run of ``a096340`` (``make release``
+  from a clean checkout), its verdict and every check's line, and a table
+  of the earlier clean runs with the one miss that no other record holds.
+- ``bench-history.rst``: the testbench's run time and instruction count as
+  its cases were added, and the coverage and mutant figures over time.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
 - ``signoff.csv``: the main figures that the sign-off's record check
   compares with, written by ``signoff run signoff/cdec.toml --record``
   (with ``--only size,placement,routing,slack,electrical,bench,sdc,``
   ``exceptions,constrained,crossings,clocks,corners,parasitics,power``) on
   the layout of the clean run of commit ``3ef34a3``, in its clone after its
-  whole sign-off.
+  whole sign-off. The same command in the clone of the release run wrote it
+  again, the same byte for byte.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 - ``worst-paths.rst``: the worst setup and hold path of each path class on
-  the final layout of ``4914728``, taken by ``make worst-paths``, with the
+  the final layout of the release run, taken by ``make worst-paths``, with the
   slack of the ACS loop, of each port group and the exceptions on the lane
   capture paths.
 
-``placed.png`` is the placed block of commit ``4adaa62``, drawn in the
-clone of its whole run by ``make picture``. ``routed.png`` is the final
-block of commit ``a7c679e``, drawn in the clone of its whole run by
-``make picture-routed``. The clean runs of ``eeddfbf`` and ``aad7471``
-drew the same picture, byte for byte, since it does not show met5.
+``placed.png`` and ``routed.png`` are the placed and the final block of
+the layout of ``3ef34a3``, drawn in its clone by ``make picture`` and
+``make picture-routed``. The release run's clone drew both again, the same
+byte for byte.
 
 Stage times
 -----------
@@ -181,22 +181,11 @@ On 8 threads from an empty build folder: synthesis 18 s, floorplan with scan
 swap and power grid 2 s, placement with repair and global route 38 s,
 equivalence about 35 s, the sign-off early run about 1.5 min, the floorplan
 check 6 s and the picture 7 s. From the placement on, the clock trees take
-about 1.5 to 2 min, routing with its repairs 3 to 4 min (detailed routing
-itself under 1 min), the shift-mode ECO 0.5 to 2 min, and the final
-database with the GDS 25 to 40 s. Each corner's hand-off views take about
-25 s. The whole sign-off run took 41 min, 16 of them in DRC, while the
-flow ran beside it; the last ones took about 50 min, the register
-comparison and DRC the longest at about 40 min each. ``make signoff`` from
-a clean checkout (``clean-signoff``, commit ``98dd378``) took 47 min: 11
-min to the GDS, 34 min for the sign-off command, in which DRC ran 33 min,
-and 2 min for the project's checks. The one of commit ``a60d205`` took 50
-min. ``.ci/run`` took 8.4 min from a clean clone (commit ``09e0b6b``),
-with one 4-thread layout job beside it, and 10.5 min earlier (``80c23da``),
-7 of them in the mutants. The machine that replaced the one of those runs
-is faster: ``make signoff`` from a clean clone took 27.5 min for
-``77b4c56`` and 25 min for ``4adaa62``, DRC 20 to 22 min of it,
-``make views`` with both pictures 34 s, and ``.ci/run`` from a clean
-clone 5.8 min (commit ``e5b6488``), 3.9 min of it in the mutants. Later clean runs of ``make signoff`` took 21 min for ``eeddfbf``,
-20.5 min for ``aad7471``, 19.7 min for ``d6b437e``, 19 min for
-``7c2bf04``, 19 min for ``a47821c``, 17 min for ``1df7236`` and 19 min for ``98e3f12``, and ``.ci/run`` from a clean clone took 5 min
-for ``610e5ca``.
+about 1.5 to 2 min, routing with its repairs 3 to 4 min, the shift-mode ECO
+0.5 to 2 min, and the final database with the GDS 25 to 40 s. The release
+run (``make release``, commit ``a096340``) took 25.8 min from a clean
+clone, the sign-off command's longest checks being the RTL comparison
+(19.4 min), mutants and DRC (19.1 min each) with eight jobs, and the views
+with their standalone check and the worst paths about 3 min. ``.ci/run``
+from a clean clone took 5.6 min at ``6d7db17``. Earlier machines were
+slower (``bench-history.rst``).

@@ -4,9 +4,107 @@ Whole sign-off from a clean checkout
 Release 1.0
 -----------
 
-The record of the release run of ``make signoff`` follows.
+Release 1.0 is the content of commit ``a096340``. We cloned it into an
+empty folder beside the specification's locked limits, linked ``build/``
+to an empty folder and ran ``make release`` with ``THREADS=8`` and an empty
+home folder, with nothing else running on the machine. That rebuilt the
+block from the RTL to the GDS, ran ``signoff run signoff/cdec.toml -j 8
+--release`` and the project's checks, then built the hand-off views,
+checked that they time alone and wrote the worst paths of each class
+(``worst-paths.rst``). It took 25.8 min and exited 0. The final DEF has the
+SHA-256 ``1636b31948cb407b...``, the same as that of the clean run of
+``4914728``, so the layout, pictures and figures are those of that run,
+except the bench time.
 
-.. RELEASE RUN
+The sign-off command's lines, in the order it printed them:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  bench        18 of 18 items passed, 41 s
+   PASS  antenna      1 of 1 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 84 s
+   PASS  crossings    9 of 9 items passed, 90 s
+   PASS  placement    4 of 4 items passed, 98 s
+   PASS  macros       7 of 7 items passed, 117 s
+   PASS  parasitics   3 of 3 items passed, 129 s
+   PASS  electrical   19 of 19 items passed, 131 s
+   PASS  slack        42 of 42 items passed, 135 s
+   PASS  corners      12 of 12 items passed, 135 s
+   PASS  coverage     3 of 3 items passed, 147 s
+   PASS  exceptions   3 of 3 items passed, 240 s
+   PASS  constrained  19 of 19 items passed, 240 s
+   PASS  clocks       19 of 19 items passed, 240 s
+   PASS  sdc          25 of 25 items passed, 242 s
+   PASS  routing      6 of 6 items passed, 386 s
+   PASS  power        6 of 6 items passed, 445 s
+   PASS  ir           2 of 2 items passed, 600 s
+   PASS  lvs          10 of 10 items passed, 628 s
+   PASS  equiv        6 of 6 items passed, 761 s
+   PASS  gatesim      24 of 24 items passed, 1028 s
+   PASS  drc          3 of 3 items passed, 1147 s
+   PASS  mutants      2 of 2 items passed, 1149 s
+   PASS  rtl          7 of 7 items passed, 1161 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``report.json`` gives ``"release": true`` and no check left unrun. The
+project's checks after it:
+
+.. code-block:: text
+
+   supply sources of signoff/cdec.toml equal those written from the floorplan
+   PASS every clock target at the slow corner
+   PASS every clock target at the fast corner
+   PASS: every capture flop of both lanes is within +0.60 ns at the slow corner.
+   PASS: every capture flop of both lanes is within +0.60 ns at the fast corner.
+   chain 0 to 7: 1553 cycles checked, 0 errors each (SCAN SHIFT PASSED)
+   643 falling clk_core edges checked, 0 with an unknown control output
+   floorplan and scan targets met
+   PASS: every supply segment and via is within the average-current limit.
+   PASS: every signal and clock net is within the current limits of its layers.
+   VIEWS func  ss_100C_1v60 setup +0.520 ns  hold +0.419 ns
+   VIEWS func  tt_025C_1v80 setup +1.099 ns  hold +0.193 ns
+   VIEWS func  ff_n40C_1v95 setup +1.204 ns  hold +0.078 ns
+   VIEWS shift ss_100C_1v60 setup +5.711 ns  hold +0.433 ns
+   VIEWS shift tt_025C_1v80 setup +7.536 ns  hold +0.151 ns
+   VIEWS shift ff_n40C_1v95 setup +8.247 ns  hold +0.046 ns
+
+The first and sixth lines are summaries of the target's output, which
+prints no pass line of its own for them. The views folder holds the GDS,
+the LEF abstract, the DEF, both netlists, the SPEF of each corner, a
+Liberty view of each mode at each corner, an SDC of each mode and the
+clock and capture-skew reports at ss and ff (``doc/integration.rst``).
+
+=============================== =================================
+Figure                          Release run
+=============================== =================================
+Setup, worst                    +0.520 ns (func, ss)
+Hold, worst                     +0.046 ns (shift, ff)
+clk_core insertion, skew (ss)   2.700 to 3.053 ns, 0.353 ns
+Lane insertion (ss)             2.764 / 2.651 ns
+Capture skew, worst             +0.482 ns ss, +0.235 ns ff
+Power, workload                 58.7 mW
+Synthesized / placed cells      34,524 / 47,022
+Bench, twelve runs              27.9 s
+Coverage, lines / branches      99.0% / 98.5%
+Mutants, all / control          29 of 30 / 18 of 20
+Worst via4, worst signal wire   50.3%, 90.7% of their limits
+=============================== =================================
+
+After it, ``signoff run ... --record`` with the record's checks wrote
+``signoff.csv`` the same, byte for byte, as the committed file, and ``make
+picture picture-routed`` drew ``placed.png`` and ``routed.png`` the same as
+the committed pictures. Not run at release: CI, which runs on every commit,
+and the placement-stage figures of ``make ci``.
 
 Earlier runs
 ------------

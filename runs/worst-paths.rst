@@ -11,13 +11,14 @@ and holds nothing to a limit.
 Database and run
 ----------------
 
-The paths come from the final layout of the clean ``make signoff`` of
-commit ``4914728`` (``clean-signoff.rst``), whose final DEF has the SHA-256
-``1636b31948cb407b...``, with that run's own extraction (maximum RC rules at
-ss, minimum at ff) and the constraints of that commit, which have not
-changed since. We took them with ``make worst-paths`` at commit ``993c172``
-in a work tree whose build folder links to that run's final database, SRAM
-views and sign-off folder. The four sessions took 1 min 45 s on 8 threads.
+The paths come from the release run (``make release`` in a clean clone of
+commit ``a096340``, ``clean-signoff.rst``), whose final DEF has the
+SHA-256 ``1636b31948cb407b...``, with that run's own extraction (maximum
+RC rules at ss, minimum at ff) and the constraints of that commit. The
+release run wrote them with ``make worst-paths`` after its sign-off. The
+same target, run first at ``993c172`` on the final database of the clean
+run of ``4914728``, which has the same DEF, gave the same four tables byte
+for byte. The four sessions took 1 min 45 s on 8 threads.
 
 Each session times one mode at one corner:
 
@@ -544,8 +545,7 @@ Exceptions on a lane pin to its capture flop         0             constraints a
 Multicycle or false paths on the ACS loop            none          constraints and timer, below
 ==================================================== ============= ==========================================================
 
-All are func figures of the ``make worst-paths`` run of ``993c172`` on the
-layout of ``4914728``. The ACS names are under ``u_viterbi.u_acs``, and the
+All are func figures of the release run's ``make worst-paths``. The ACS names are under ``u_viterbi.u_acs``, and the
 register suffixes (``$_DFF_P_`` and the like) are left out.
 
 The functional constraints hold ten exceptions: ``set_max_delay`` and
@@ -565,6 +565,20 @@ worst of them capture at the next edge (12.207 ns for the falling edge and
 24.414 ns for the rising edge), with the lane clock's uncertainty, so no
 exception shifts them.
 
+The port budgets are also read at the other corner from the sign-off
+run's own tables of every endpoint
+(``build/signoff/cdec/timing/func/CORNER/sta.tsv``), taking the worst row
+whose startpoint or endpoint is a port of the group. The worst setup at ss
+and hold at ff equal the rows above.
+
+========================= =========== =========== =========== ===========
+Ports, func               setup, ss   setup, ff   hold, ss    hold, ff
+========================= =========== =========== =========== ===========
+Lane window (+/-1.8 ns)   +0.520      +1.204      +1.157      +1.478
+Output stream (5.5 ns)    +1.520      +4.847      +0.717      +0.165
+AXI4-Lite (12.2 ns)       +6.548      +10.000     +0.510      +0.087
+========================= =========== =========== =========== ===========
+
 No multicycle or false path covers the ACS loop. The constraints hold no
 multicycle path, and their only false paths remove the hold checks of the
 reset pins and of the lane crossings. The timer checks the recursion as a
@@ -574,7 +588,7 @@ Not measured
 ------------
 
 - Setup at ff, hold at ss and the typical corner, which the sign-off
-  checks.
+  checks, except for the port groups above.
 - Paths through the SRAMs beyond the typical view with its 10% derate.
 - The duty-cycle reserve of the lane half cycle in the timer, since the SDC
   uses a 50% waveform. It is subtracted by hand above.
