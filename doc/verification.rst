@@ -649,20 +649,24 @@ or branch, because the combiner took the branch of the longer time-out
 after every symbol 76 already, and the other starts took both arms of its
 one-expression ``resync`` term.
 
-The coverage report of ``027e676`` listed what the runs did not reach:
+The coverage report of the release run lists the 10 branches that the
+runs do not reach:
 
-- a block whose values end before its tail, which needs an abort in
-  mid-step, and a refused block of a single value,
-- more than 13 owed FIC codewords,
-- ``SYMBOL_CYCLES`` at its saturation of 65,535,
-- the ``test_mode`` paths of the reset synchronizers, which only scan uses,
-- the read register of port 0 in ``cdec_sram``, which no unit reads, and
-  the branch metric of a soft value of -4, which the 3-bit soft values
+- ``owed_fic > 13`` in the deinterleaver pass, more than 13 owed FIC
+  codewords,
+- five branches of the depuncturer: a block of a single value, whether its
+  profile is refused or not (lines 190, 191 and 198), a cut while a coded
+  step is being gathered, which aborts the block in mid-step (lines 212
+  and 243), and an abort that arrives with no block open or in the padding
+  after a tail (line 289),
+- the ``test_mode`` path of the reset synchronizers, which only scan uses,
+- the read register of port 0 in ``cdec_sram``, which no unit reads,
+- the branch metric of a soft value of -4, which the 3-bit soft values
   never take.
 
-The FIB cut in ``overrun`` has since added an abort in an FIC codeword at
-the CRC checker and the descriptor of an owed FIC codeword. The list has
-not been drawn again for the 18 lines and 10 branches that remain.
+The report names only the first 4 of the 18 unreached lines
+(``cdec_deinterleaver_pass.sv`` 708 and 709, ``cdec_depuncturer.sv`` 191
+and 192), which lie in the first two items.
 
 The mutants check draws 30 mutants over all modules and 20 more in control
 logic, with bars of 85% and 70%, and simulates the RTL as Yosys reads it.
