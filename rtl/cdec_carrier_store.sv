@@ -63,6 +63,15 @@ module cdec_carrier_store (
     write_csi     <= {wr_a_csi, wr_b_csi};
   end
 
+  // READ SELECT
+  logic [2:0] select_2;
+  logic [2:0] select_3;
+
+  always_ff @(posedge clk_core) begin
+    select_2 <= {rd_carrier[10:9], rd_carrier[0]};
+    select_3 <= select_2;
+  end
+
   // IQ BANKS
   logic [31:0] iq_word [3];
   logic [3:0]  iq_mask;
@@ -71,20 +80,41 @@ module cdec_carrier_store (
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_iq_bank
     logic        read_here;
+    logic        read_here_2;
     logic        write_here;
+    logic        bank_read_clk;
+    logic        bank_write_clk;
     logic [31:0] unused_dout0;  // port 0 only writes
 
-    assign read_here  = rd_valid & (rd_carrier[10:9] == 2'(bank));
-    assign write_here = write_valid_10 & (write_carrier[10:9] == 2'(bank));
+    assign read_here   = rd_valid & (rd_carrier[10:9] == 2'(bank));
+    assign read_here_2 = read_valid_2 & (select_2[2:1] == 2'(bank));
+    assign write_here  = write_valid_10 & (write_carrier[10:9] == 2'(bank));
+
+    // Each port is clocked only in its own access cycles, and the read port
+    // once more for the macro-edge register.
+    cdec_clock_gate u_read_gate (
+      .clk         (clk_core),
+      .enable      (read_here | read_here_2),
+      .test_enable (scan_en),
+      .gated_clk   (bank_read_clk)
+    );
+
+    cdec_clock_gate u_write_gate (
+      .clk         (clk_core),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (bank_write_clk)
+    );
 
     cdec_sram u_sram (
-      .clk    (clk_core),
+      .clk0   (bank_write_clk),
       .en0    (write_here),
       .we0    (1'b1),
       .addr0  (write_carrier[8:0]),
       .wmask0 (iq_mask),
       .din0   (write_iq),
       .dout0  (unused_dout0),
+      .clk1   (bank_read_clk),
       .en1    (read_here),
       .addr1  (rd_carrier[8:0]),
       .dout1  (iq_word[bank])
@@ -103,33 +133,43 @@ module cdec_carrier_store (
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_csi_bank
     logic        read_here;
+    logic        read_here_2;
     logic        write_here;
+    logic        bank_read_clk;
+    logic        bank_write_clk;
     logic [31:0] unused_dout0;  // port 0 only writes
 
-    assign read_here  = rd_valid & ~rd_carrier[0] & (rd_carrier[10] == 1'(bank));
-    assign write_here = write_valid_10 & (write_carrier[10] == 1'(bank));
+    assign read_here   = rd_valid & ~rd_carrier[0] & (rd_carrier[10] == 1'(bank));
+    assign read_here_2 = read_valid_2 & ~select_2[0] & (select_2[2] == 1'(bank));
+    assign write_here  = write_valid_10 & (write_carrier[10] == 1'(bank));
+
+    cdec_clock_gate u_read_gate (
+      .clk         (clk_core),
+      .enable      (read_here | read_here_2),
+      .test_enable (scan_en),
+      .gated_clk   (bank_read_clk)
+    );
+
+    cdec_clock_gate u_write_gate (
+      .clk         (clk_core),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (bank_write_clk)
+    );
 
     cdec_sram u_sram (
-      .clk    (clk_core),
+      .clk0   (bank_write_clk),
       .en0    (write_here),
       .we0    (1'b1),
       .addr0  (write_carrier[9:1]),
       .wmask0 (csi_mask),
       .din0   ({write_csi, write_csi}),
       .dout0  (unused_dout0),
+      .clk1   (bank_read_clk),
       .en1    (read_here),
       .addr1  (rd_carrier[9:1]),
       .dout1  (csi_word[bank])
     );
-  end
-
-  // READ SELECT
-  logic [2:0] select_2;
-  logic [2:0] select_3;
-
-  always_ff @(posedge clk_core) begin
-    select_2 <= {rd_carrier[10:9], rd_carrier[0]};
-    select_3 <= select_2;
   end
 
   // STAGE 4 REGISTERS

@@ -287,13 +287,14 @@ module cdec_time_deinterleaver (
     );
 
     cdec_sram u_bank (
-      .clk    (bank_clk[b]),
+      .clk0   (bank_clk[b]),
       .en0    (write_enable[b]),
       .we0    (1'b1),
       .addr0  (write_row),
       .wmask0 (4'hF),
       .din0   ({2'b00, write_data}),
       .dout0  (bank_unused_dout[b]),
+      .clk1   (bank_clk[b]),
       .en1    (read_enable[b]),
       .addr1  (read_row),
       .dout1  (bank_dout[b])

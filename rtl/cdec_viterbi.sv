@@ -253,13 +253,14 @@ module cdec_viterbi #(
   logic [31:0] unused_port0;
 
   cdec_sram u_survivor (
-    .clk    (survivor_clk),
+    .clk0   (survivor_clk),
     .en0    (write_enable),
     .we0    (write_enable),
     .addr0  (write_address),
     .wmask0 (4'hF),
     .din0   (decisions),
     .dout0  (unused_port0),
+    .clk1   (survivor_clk),
     .en1    (read_enable),
     .addr1  (read_address),
     .dout1  (read_data)
