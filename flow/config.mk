@@ -19,3 +19,4 @@ SRAM_KIT_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 # first full sign-off). No other cell of the library has such a step except
 # the tie cell, which is padded in placement.
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
+export DONT_USE

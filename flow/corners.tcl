@@ -17,8 +17,8 @@ read_liberty -corner ss_100C_1v60 build/flow/sram/$sram_name.lib
 read_liberty -corner ff_n40C_1v95 $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner ff_n40C_1v95 build/flow/sram/$sram_name.lib
 
-# and2_0 breaks the kit's npc.2 rule (see flow/config.mk).
-set ::dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
+# CELLS LEFT OUT
+set ::dont_use_cells $::env(DONT_USE)
 set_dont_use $::dont_use_cells
 
 # ROUTER HOOKS

@@ -13,8 +13,8 @@ read_lef build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
-# and2_0 breaks the kit's npc.2 rule (see flow/config.mk).
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
+# CELLS LEFT OUT
+set_dont_use $::env(DONT_USE)
 
 # ROUTER HOOKS
 source $::env(LAYOUT_HOOKS)

@@ -88,12 +88,14 @@ proc is_dont_use_name {name} {
   return 0
 }
 
+set ::dbu_per_um [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+
 proc wire_length_um {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return 0.0
   }
-  return [expr {[$wire getLength] / 1000.0}]
+  return [expr {[$wire getLength] / $::dbu_per_um}]
 }
 
 # NET EDITS
@@ -125,8 +127,8 @@ proc mend_slew_net {sta_net long_wire_um buffer_cell} {
     if {[get_property $pin direction] eq "input"} {
       lappend loads $pin
       set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-      set x [expr {$x + [lindex $location 0] / 1000.0}]
-      set y [expr {$y + [lindex $location 1] / 1000.0}]
+      set x [expr {$x + [lindex $location 0] / $::dbu_per_um}]
+      set y [expr {$y + [lindex $location 1] / $::dbu_per_um}]
     }
   }
   if {$driver eq "NULL"} {
@@ -136,8 +138,8 @@ proc mend_slew_net {sta_net long_wire_um buffer_cell} {
   set master [[$driver getMaster] getName]
   set stronger [stronger_size $master]
   set location [$driver getLocation]
-  set driver_x [expr {[lindex $location 0] / 1000.0}]
-  set driver_y [expr {[lindex $location 1] / 1000.0}]
+  set driver_x [expr {[lindex $location 0] / $::dbu_per_um}]
+  set driver_y [expr {[lindex $location 1] / $::dbu_per_um}]
   if {$stronger ne ""} {
     replace_cell [$driver getName] $stronger
     lappend done "[$driver getName] $master to $stronger"

@@ -192,7 +192,9 @@ global_connect
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design_with_held_ports -slew_margin 10 -cap_margin 10
+with_test_controls_free {
+  repair_design_with_held_ports -slew_margin 10 -cap_margin 10
+}
 global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

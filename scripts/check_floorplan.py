@@ -176,6 +176,15 @@ def floorplan_slots(path):
     return slots
 
 
+def grid_layers(path):
+    layers = set()
+    for line in open(path).read().replace("\\\n", " ").splitlines():
+        words = line.split()
+        if words and words[0] in ("add_pdn_stripe", "add_pdn_ring"):
+            layers.update(re.findall(r"-layers? \{?(met\d)", line))
+    return layers
+
+
 def glob_match(pattern, name):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."), name) is not None
 
@@ -390,7 +399,7 @@ def main():
                   "the router is held to met1-met4 for signals and clocks")
     routed_high = sorted(n for n, net in design["nets"].items() if net["layers"] - SIGNAL_LAYERS - {"li1"})
     report.result(not routed_high, "no signal wire above met4%s" % (": " + " ".join(routed_high[:5]) if routed_high else ""))
-    pdn_layers = set(re.findall(r"-layer (met\d)", open(args.pdn).read()))
+    pdn_layers = grid_layers(args.pdn)
     report.result(pdn_layers <= SUPPLY_LAYERS and "met5" in pdn_layers, "power grid on %s" % " ".join(sorted(pdn_layers)))
     supply_nets = {"vccd1", "vssd1"}
     report.result(set(design["special"]) >= supply_nets, "supply nets vccd1 and vssd1 are drawn")
