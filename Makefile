@@ -149,3 +149,6 @@ ci:
 
 # WORST PATHS OF THE FINAL LAYOUT
 -include flow/paths.mk
+
+# POWER ESTIMATE AND DROP AT THE MACRO POWER
+-include flow/power.mk

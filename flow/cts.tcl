@@ -376,3 +376,4 @@ report_design_area >> $reports/timing.txt
 # RESULTS
 write_db build/flow/cts/cdec.odb
 write_def build/flow/cts/cdec.def
+write_verilog build/flow/cts/cdec.v

@@ -185,3 +185,18 @@ scheme = "qualified"
 from = ["u_lane_a.g_row[*].value", "u_lane_b.g_row[*].value"]
 to = ["u_lane_a.head", "u_lane_b.head"]
 reason = "FIFO words, read in the core clock only once the synchronized write pointer shows them written"
+
+# POWER RECOVERY
+# Release 1.1 takes the workload's power 20% below release 1.0 (58.7 mW),
+# and gives back no cell area and no cells for it.
+[[goal]]
+figure = "power_mw"
+max = 47.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 574182
+
+[[goal]]
+figure = "placed_cells"
+max = 47022
