@@ -26,4 +26,5 @@ run_reference = gatesyn ref --top cdec --lib $(LIB_SLOW) --lib $(SRAM_LIB) --thr
 run_equivalence = eqcheck --config
 
 -include tools/scan.mk
+-include tools/units.mk
 -include tools/backend.mk
