@@ -136,6 +136,7 @@ ci:
 	$(MAKE) check-power-sources || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) unit-sim || status=1; \
 	exit $$status
 
 # SCAN CHAINS AND TEST-MODE SIMULATIONS
@@ -152,3 +153,6 @@ ci:
 
 # POWER ESTIMATE AND DROP AT THE MACRO POWER
 -include flow/power.mk
+
+# UNIT BENCHES
+-include flow/units.mk

@@ -51,6 +51,17 @@ first final DEF of the 80 um floorplan it lost chains 6 and 7 behind a
 it did not count as a buffer. The scan shift simulation of the same netlist
 passed every chain, so the tracer now passes through those cells too.
 
+The grid's layers are read from the stripe and ring commands of
+``flow/pdn.tcl`` only. A copy with the met4 straps moved to met3 fails, and
+a copy with a comment naming met3 passes, as the unchanged file does
+(stitched DEF of the carrier-store clock gates, commit ``989272b`` plus the
+placement and tree changes of release 1.1):
+
+.. code-block:: text
+
+   FAIL  power grid on met1 met3 met5
+   PASS  power grid on met1 met4 met5
+
 Power sources
 -------------
 
@@ -218,3 +229,54 @@ from make, and the unchanged folder passed.
   .. code-block:: text
 
      build/views_check/func_ss_100C_1v60.log:Warning 366: cdec_func.sdc line 498, port 'os_fix' not found.
+
+Power by kind and unit
+----------------------
+
+``scripts/power_groups.py`` was given three copies of the sign-off power
+check's instance table with one fault each, and each exited with 1:
+
+.. code-block:: text
+
+   bad1.tsv:3: unparsed line 'u_x\tsky130_fd_sc_hd__buf_1\tabc\n'
+   bad2.tsv: unexpected header ['inst', 'cell', 'total_w']
+   bad3.tsv: no instances
+
+The unchanged table gives its sums with exit 0.
+
+Carrier-store unit bench
+------------------------
+
+``make unit-sim`` was pointed (``UNIT_RTL``, ``UNITS``) at two scratch
+copies of the carrier store and its SRAM wrapper with one fault each, and
+failed on both with exit 2. Without the trailing read edge
+(``read_here_2`` taken out of both read-gate enables):
+
+.. code-block:: text
+
+   ERROR cycle 5 (symbol 1, full rate, both lanes): macro 3 read port has no trailing clock edge after its access
+   UNIT FAIL carrier store: 36038 errors after 23230 reads and 130140 values compared, the first 10 shown above
+
+With the wrapper's read data register on ``clk0`` in place of ``clk1``:
+
+.. code-block:: text
+
+   ERROR cycle 1542 (symbol 2, full rate, both lanes): read of carrier 0, stage 4: prev_a_i xx (expected 20) prev_a_q xx (expected f7) prev_a_csi xx (expected 28) prev_b_i xx (expected 19) prev_b_q xx (expected 76) prev_b_csi xx (expected 99)
+   UNIT FAIL carrier store: 3989 errors after 23230 reads and 130140 values compared, the first 10 shown above
+
+The unchanged RTL passes with seeds 1, 2, 3, 77 and 12345.
+
+Macro read capture
+------------------
+
+The clock report's section on the macros' read capture registers first ran
+on the finished layout of the clock gates before the flow delayed the read
+clock pins (commit ``989272b`` with the placement, scan-clock and
+clock-slew changes of release 1.1). It failed at both corners on every
+macro whose registers came later than its pin, for example at ss:
+
+.. code-block:: text
+
+   u_deinterleaver.g_bank[3].u_bank                31    2.903     3.138   +0.235
+   FAIL u_deinterleaver.g_bank[3].u_bank read capture registers clocked 0.235 ns after the macro
+   FAIL u_viterbi.u_survivor read capture registers clocked 0.057 ns after the macro
