@@ -45,8 +45,11 @@ lappend blockages $blockage
 # GLOBAL PLACEMENT
 # The free core outside the keep-outs is less than half full, and a density
 # of 0.5 leaves room for the tree and the repairs, which add about ten
-# points.
-global_placement -timing_driven -density 0.5
+# points. The timing-driven passes size and buffer the netlist on the way;
+# at the stock setting they keep those changes from 0.3 overflow on, about
+# 8,000 buffers that the repair below makes again only where timing needs
+# them, so none are kept.
+global_placement -timing_driven -density 0.5 -keep_resize_below_overflow 0
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
