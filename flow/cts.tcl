@@ -217,6 +217,46 @@ for {set round 0} {$round < 20} {incr round} {
 set fast_gap [expr {[crossing_latency clk_cfg clk_core ff_n40C_1v95] - [crossing_latency clk_core clk_cfg ff_n40C_1v95]}]
 puts [format "clk_cfg at the fast corner: %.3f ns behind clk_core" $fast_gap]
 
+# SCAN CLOCK BALANCE
+# In shift clk_scan reaches the four clock muxes from the test pins over
+# 0.4 to 2.5 mm, so the port registers of each tree see it at a different
+# time, and sign-off holds their spread to 1.2 ns. Clock delay cells in
+# front of the scan input of each early mux bring the mean arrival at every
+# tree's input port registers within 0.25 ns of the latest. The arrivals are
+# taken with a probe clock on clk_scan and test_mode held high, so that
+# every tree runs on it as in shift.
+set scan_muxes {clk_core u_mux_core.u_mux clk_cfg u_mux_cfg.u_mux clk_fa u_mux_fa.u_mux clk_fb u_mux_fb.u_mux}
+create_clock -name scan_probe -period 24.414 [get_ports clk_scan]
+set_propagated_clock [get_clocks scan_probe]
+set_case_analysis 1 [get_ports test_mode]
+for {set round 0} {$round < 12} {incr round} {
+  set latencies {}
+  foreach path [find_timing_paths -path_delay max -scenes $slow -from [all_inputs] -to [get_clocks scan_probe] -group_path_count 10000 -endpoint_path_count 1] {
+    set launch [get_property $path startpoint_clock]
+    if {$launch ne "" && [dict exists $scan_muxes [get_name $launch]]} {
+      set interface [get_name $launch]
+      dict lappend latencies $interface [clock_latency $path]
+    }
+  }
+  set arrivals [dict map {interface values} $latencies { mean $values }]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts "scan clock round $round: [join [lmap {interface arrival} $arrivals { format {%s %.3f} $interface $arrival }] {, }]"
+  set added 0
+  dict for {interface arrival} $arrivals {
+    set deficit [expr {$latest - $arrival}]
+    if {$deficit < 0.25} continue
+    set cell [expr {$deficit > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_1"}]
+    set pin [get_pins [dict get $scan_muxes $interface]/A1]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_location $pin] \
+      -buffer_name scan_balance -net_name scan_balance
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+set_case_analysis 0 [get_ports test_mode]
+delete_clock [get_clocks scan_probe]
+
 # LANE CAPTURE DELAYS
 # Delay cells in front of each capture flop's D pin bring clock minus data
 # to +0.2 ns at the slow corner, where the falling-edge scan flop needs the
