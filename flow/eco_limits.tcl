@@ -35,5 +35,15 @@ with_test_controls_free {
 }
 puts "slew repair: $left net(s) left over 0.70 ns"
 
+# CLOCK PINS
+# Sign-off also holds clock pins to 0.15 ns at the typical corner, which
+# the flow does not load. The aim of 0.22 ns at the slow corner is 0.14 ns
+# at the typical one at the smallest ratio of the two seen in sign-off
+# (1.58). Nets left over the aim are reported, since the flow's extraction
+# reads them slower than sign-off does.
+set left [repair_clock_slew 0.22 2 $rc_rules_dir/rules.openrcx.sky130A.max.calibre \
+  $route_args $reports/clock_slew_repair.txt]
+puts "clock slew repair: $left clock net(s) left over 0.22 ns"
+
 # RESULTS
 write_db build/flow/eco/slew.odb

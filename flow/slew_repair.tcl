@@ -185,3 +185,68 @@ proc repair_slew_by_net {corner aim rounds rc_rules route_args log} {
   close $channel
   return $left
 }
+
+# CLOCK PIN SLEW
+# Sign-off holds the edge at every clock pin of a cell to 150 ps at the
+# typical corner, about 0.24 ns at the slow corner here, while the data
+# repair above aims only at the 0.75 ns limit. A clock net with a register
+# or latch over the aim gets its driver one size stronger, never a buffer.
+# Where the driver is a clock gate of the largest size, the net in front of
+# the gate is mended instead, because the gate passes part of its input
+# edge on. The tree's own buffers are left alone.
+proc clock_nets_over_slew {aim report} {
+  set channel [open $report w]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      if {[[$iterm getMTerm] getName] ni {CLK CLK_N GATE_N}} continue
+      if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      if {![string is double -strict $slew]} {
+        error "no slew at clock pin [$iterm getName]"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > $aim} {
+      puts $channel [format "%-40s %.3f" [$net getName] $worst]
+      lappend nets [sta::db_net_to_sta $net]
+    }
+  }
+  close $channel
+  return $nets
+}
+
+proc repair_clock_slew {aim rounds rc_rules route_args log} {
+  set channel [open $log w]
+  set left 0
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    extract_for_timing $rc_rules
+    set nets [clock_nets_over_slew $aim [file rootname $log]_$round.txt]
+    set left [llength $nets]
+    puts $channel "round $round: [llength $nets] clock net(s) over $aim ns"
+    if {$left == 0 || $round > $rounds} {
+      break
+    }
+    set mended {}
+    foreach net $nets {
+      set driver [net_driver [sta::sta_to_db_net $net]]
+      if {$driver ne "NULL" && [string match *dlclkp* [[$driver getMaster] getName]]
+          && [stronger_size [[$driver getMaster] getName]] eq ""} {
+        set net [sta::db_net_to_sta [[$driver findITerm CLK] getNet]]
+      }
+      if {[lsearch -exact $mended $net] < 0} {
+        lappend mended $net
+      }
+    }
+    open_routed_edits
+    foreach net $mended {
+      puts $channel "  [mend_slew_net $net 300 sky130_fd_sc_hd__buf_4]"
+    }
+    route_routed_edits $rc_rules $route_args
+  }
+  close $channel
+  return $left
+}
