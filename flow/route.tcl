@@ -29,6 +29,7 @@ global_route_on_tracks -congestion_report_file $reports/congestion.rpt
 # central channel crossing by 28 gcell edges.
 estimate_parasitics -global_routing
 global_route -start_incremental
+source flow/macro_read_clocks.tcl
 with_test_controls_free {
   repair_design_with_held_ports -slew_margin 10 -cap_margin 10
 }

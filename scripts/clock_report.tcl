@@ -50,6 +50,45 @@ if {$skew > $core_skew_limit} {
   fail [format "clk_core skew %.3f ns over %.2f" $skew $core_skew_limit]
 }
 
+# MACRO READ CAPTURE
+# The macro lets its read data go undefined after the rising edge that ends
+# the access, and its Liberty has no arc for that, so timing cannot show a
+# capture register clocked after the macro. Each read port's registers in
+# the SRAM wrapper must therefore see the edge no later than the macro pin.
+line ""
+line "MACRO READ CAPTURE (wrapper register clock minus macro read clock)"
+line ""
+line "%-44s %5s %8s %9s %8s" wrapper flops clk1 registers lag
+set capture_worst {}
+set capture_count 0
+dict for {name latency} $core_sinks {
+  if {![regexp {^(.*)\.u_macro/clk1$} $name -> wrapper]} continue
+  set pattern "[string map {\[ \\\[ \] \\\]} $wrapper].*"
+  set register_latencies {}
+  dict for {sink sink_latency} $core_sinks {
+    if {[string match "$pattern/CLK" $sink] && [regexp {\.(dout1\[\d+\]|read1_q)[^./]*/CLK$} $sink]} {
+      lappend register_latencies $sink_latency
+    }
+  }
+  if {![llength $register_latencies]} {
+    fail "$wrapper has no read capture register on clk_core"
+    continue
+  }
+  incr capture_count
+  set register_latest [tcl::mathfunc::max {*}$register_latencies]
+  set lag [expr {$register_latest - $latency}]
+  line "%-44s %5d %8.3f %9.3f %+8.3f" $wrapper [llength $register_latencies] $latency $register_latest $lag
+  if {![llength $capture_worst] || $lag > [lindex $capture_worst 0]} {
+    set capture_worst [list $lag $wrapper]
+  }
+  if {$lag > 0} {
+    fail [format "%s read capture registers clocked %.3f ns after the macro" $wrapper $lag]
+  }
+}
+if {$capture_count != $macro_count / 2} {
+  fail "$capture_count macro read ports checked, not [expr {$macro_count / 2}]"
+}
+
 # CLK_CFG AT THE CROSSINGS
 # clk_cfg is timed as synchronous with clk_core, so every crossing path is
 # held to the skew limit of clk_core. The launching registers are those of
