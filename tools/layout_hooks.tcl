@@ -44,8 +44,9 @@ proc repair_routed_hold_and_design {hold_margin rc_rules route_args} {
 
 # -more_rounds adds rounds that turn on the limits alone, after a round that
 # the repair takes back.
-proc repair_routed_limits {slew_margin rc_rules route_args} {
-  repair_routed_timing -skip_hold -more_rounds -design_args [list -case_ports -slew_margin $slew_margin] \
+proc repair_routed_limits {slew_margin cap_margin rc_rules route_args} {
+  repair_routed_timing -skip_hold -more_rounds \
+    -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $cap_margin] \
     -extract_args [list -ext_model_file $rc_rules] \
     -route_args $route_args
 }
