@@ -219,6 +219,46 @@ proc clock_nets_over_slew {aim report} {
   return $nets
 }
 
+proc split_clock_gate {sta_net} {
+  set block [ord::get_db_block]
+  set net [sta::sta_to_db_net $sta_net]
+  set gate [net_driver $net]
+  lassign [$gate getLocation] gate_x gate_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm [expr {hypot($x - $gate_x, $y - $gate_y)}] $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  if {![llength $far]} {
+    return "[$net getName]: nothing that this repair can do"
+  }
+
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  set x 0.0
+  set y 0.0
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+    set x [expr {$x + [lindex $load 2]}]
+    set y [expr {$y + [lindex $load 3]}]
+  }
+  $copy setLocation [expr {round($x / [llength $far])}] [expr {round($y / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  global_connect
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return "[$net getName]: [$gate getName] copied, [llength $far] of [llength $loads] registers to [$copy getName]"
+}
+
 proc repair_clock_slew {aim rounds rc_rules route_args log} {
   set channel [open $log w]
   set left 0
@@ -231,10 +271,12 @@ proc repair_clock_slew {aim rounds rc_rules route_args log} {
       break
     }
     set mended {}
+    set gated {}
     foreach net $nets {
       set driver [net_driver [sta::sta_to_db_net $net]]
       if {$driver ne "NULL" && [string match *dlclkp* [[$driver getMaster] getName]]
           && [stronger_size [[$driver getMaster] getName]] eq ""} {
+        lappend gated $net
         set net [sta::db_net_to_sta [[$driver findITerm CLK] getNet]]
       }
       if {[lsearch -exact $mended $net] < 0} {
@@ -244,6 +286,17 @@ proc repair_clock_slew {aim rounds rc_rules route_args log} {
     open_routed_edits
     foreach net $mended {
       puts $channel "  [mend_slew_net $net 300 sky130_fd_sc_hd__buf_4]"
+    }
+
+    # From the second round on, a gate whose own net is still over the aim
+    # is copied, and the copy takes the half of its registers farther from
+    # it. Its clock input was then no longer the cause: one such gate read
+    # 0.18 ns at its clock pin and 0.30 ns at its registers, and moving its
+    # net to the upper layers made that worse.
+    if {$round > 1} {
+      foreach net $gated {
+        puts $channel "  [split_clock_gate $net]"
+      }
     }
     route_routed_edits $rc_rules $route_args
   }
