@@ -251,6 +251,11 @@ port 0 with byte masks in stage 10. Every lane that delivered the carrier
 writes its bytes, whether it is summed or not, and the bytes of a lane that
 did not deliver it keep their old values.
 
+Each macro port has a clock gate of its own. A write port is clocked only
+in the cycles that write its bank, and a read port in the cycles that read
+it and once more in the next cycle, when the macro-edge register takes the
+word. Between bursts the five macros see no clock edge.
+
 Each demapper computes, for its lane, the product of the new carrier with
 the conjugate of the stored one, the new CSI from the carrier's power
 (restarted at the phase reference and whenever the lane's reference is not
@@ -347,8 +352,8 @@ gate-level runs share. It registers its inputs at the rising edge, writes
 with the byte mask and reads at the falling edge, and its read data is
 unknown from the rising edge until then, as in the kit's model. The kit's
 model orders a write and a read of one word on the same edge arbitrarily,
-so the replacement stops the run with an assertion when port 0 writes the
-word that port 1 reads in the same cycle.
+so the replacement reports an error, which fails the run, when port 0 writes
+the word that port 1 reads at a read edge.
 
 .. list-table::
    :header-rows: 1
@@ -955,10 +960,12 @@ at which the drop is computed. The macros' Liberty charges 13.81 pJ on every
 rising and every falling clock edge of each port, whether or not the port is
 selected. A macro clocked on both ports at 81.92 MHz therefore draws
 2 x 2 x 13.81 pJ x 81.92 MHz = 4.52 mW, which covers the 4 mW per active
-macro that the specification assumes, so no macro power is added on top.
-Ten clocked macros draw 45.2 mW, or 25.1 mA at 1.8 V. The cells' share comes
-from the workload's power report, and the power report shows the figure for
-each macro that the workload keeps active.
+macro that the specification assumes. Every macro port runs on a gated
+clock, so over the workload the ten macros draw 4.9 mW in all, and the drop
+from the workload's activity no longer covers the specification. The drop
+is therefore also run with 4 mW added to every macro at once (``make
+ir-macros``, a configuration of its own), 40 mW or 22.2 mA at 1.8 V on top
+of the workload's.
 
 Clock trees
 ~~~~~~~~~~~
@@ -973,8 +980,21 @@ Clock trees
   A gate is then the last cell before its registers, as a leaf buffer is,
   so gated and free registers lie the same number of levels from the root.
   The copies share their gate's enable and test enable.
+- Each macro's read clock pin gets one to three clock buffers on the
+  global routes, so that it comes at least 0.05 ns after the latest of its
+  wrapper's read registers at both corners. The macro's data goes undefined after
+  the rising edge, and its Liberty has no arc for that, so timing alone
+  would not see a register clocked after the macro.
 - ``clk_cfg`` is built to the insertion that ``clk_core`` has at the
   crossing registers.
+- In shift ``clk_scan`` reaches the four clock muxes over 0.4 to 2.5 mm.
+  Clock delay cells at the scan input of the early muxes bring every
+  tree's input-port registers within 0.25 ns of the latest.
+- Clock nets with more than 0.22 ns of slew at ss after routing get a
+  larger driver or the upper layers, never a buffer, so that the clock
+  pins stay within 0.15 ns at the typical corner. A clock gate whose own
+  net stays over that is copied once more, and the copy takes the farther
+  half of its registers.
 - The lane trees stay in the south-west slot. Insertion is at most 3.0 ns,
   and every capture flop keeps its skew against its data within +/-0.6 ns.
 
@@ -1020,7 +1040,7 @@ Sizes and margins
      - 4.342 mm2, the grid with 80 um channels (45.4%)
    * - placed cells, ``NUM_ACS`` = 4
      - about 34,000
-     - 47,022 in the final layout (34,524 at synthesis)
+     - 43,536 in the final layout (34,578 at synthesis)
 
 The lane FIFO holds the lead between the lanes plus the entries in flight
 across the crossing. An entry reaches the read side 5 to 7 core cycles after

@@ -163,12 +163,15 @@ Findings
        4.52 mW per macro at 81.92 MHz, and a locked macro power of 4 mW
        would have been added on top.
      - minor
-     - No macro power in the limits. The power report charges each of the
-       five carrier-store macros, which are clocked on every core edge,
-       4.54 mW, and the deinterleaver banks and the survivor store, whose
-       clocks are gated, 0.19 to 1.49 mW at the workload's activity.
+     - No macro power in the limits. In release 1.0 the power report
+       charged each of the five carrier-store macros, which were clocked
+       on every core edge, 4.54 mW, and the deinterleaver banks and the
+       survivor store, whose clocks are gated, 0.19 to 1.49 mW at the
+       workload's activity. Since release 1.1 every macro is gated and
+       the drop is also run with 4 mW on every macro (G10).
      - sign-off power and IR drop from the workload's activity, passed:
-       26.1 mW for the ten SRAMs, 0.12% of drop (clean run of ``3ef34a3``)
+       26.1 mW for the ten SRAMs, 0.12% of drop (clean run of ``3ef34a3``),
+       and the drop at 4 mW a macro (G10)
    * - R13
      - The negative-edge scan capture flop needs about 0.69 ns of setup at
        ss, which leaves about 0.32 ns at zero skew, so setup fails from
@@ -332,3 +335,137 @@ design when their tests were first run.
        the whole of frame 5 with the FIC and two entries decoded: FIB 0 ends
        with its filler word, the other 11 FIBs and the 8 frames of CIFs 20
        to 23 are omitted, and the counts read back exactly, passed.
+
+Clock gates of the carrier store
+--------------------------------
+
+Release 1.1 gives each carrier-store macro port a clock gate of its own
+(``runs/power-recovery.rst``). The plan of that change was reviewed once
+more, against the specification and the kit's views of the macro and the
+gate, by working the cases below, before any layout of it was judged. The
+review ran a scratch simulation of the plan's read path, gated and ungated
+side by side, with the kit's macro model. It did not read the RTL. Each
+finding has the run that covers it on the design as it stands, and every
+run named here passed unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - case and result
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - A read at edge N opens the read gate, and the trailing edge N+1
+       captures the macro's data in the wrapper and clears ``read1_q``.
+       With banks changing every cycle, and with a CSI pair whose odd
+       carrier opens no CSI bank, every access gets exactly one trailing
+       edge and each word is held until stage 3 has used it. Holds.
+     - none
+     - none needed
+     - the bench's runs at both lane rates, and ``make unit-sim``
+       (full-rate and half-rate bursts, random order with bank changes
+       every cycle, CSI pairs across carriers 1,022 to 1,025, every
+       stage-4 value checked)
+   * - G2
+     - A write and a read of one word in one cycle, with the two ports on
+       different gates, would return either word depending on 50 ps of
+       skew between them. The store never issues the pair, because carrier
+       c is written several cycles after its read and CSI words are read
+       for even carriers only. Holds.
+     - none
+     - none needed. The architecture states the rule for every store.
+     - the SRAM model's assertion on each read edge, in every bench run
+       and in ``make unit-sim``
+   * - G3
+     - After a burst the gate stays shut with the port deselected, and the
+       first read after any idle captures nothing at its access edge and
+       the new word at its trailing edge. Holds.
+     - none
+     - none needed
+     - ``make unit-sim`` (a read after 3,000 idle cycles), the bench's
+       workload (every symbol's burst after a decoding gap)
+   * - G4
+     - ``read1_q`` has no reset. A core reset between an access edge and
+       its trailing edge leaves it set, and after power-up it is unknown
+       until the bank's first read. The word captured at that first edge
+       is replaced at the trailing edge before stage 3 reads it, so no
+       output changes. Risk.
+     - low
+     - No change, since every output is right and the wrapper is that of
+       release 1.0. Resetting ``read1_q`` would hide nothing that a run
+       shows.
+     - the bench's ``resets`` (``rst_core_n`` in mid-burst), ``make
+       xprop-sim`` (control outputs known from an unknown state) and
+       ``make unit-sim`` (reset between the two edges of a read)
+   * - G5
+     - In shift every gate is open, so the macros and wrapper registers
+       see every ``clk_scan`` edge. In capture the gates follow their
+       enables. No mode times the change of ``scan_en``, which reaches the
+       gates' latches. Holds, with a rule for the chip.
+     - low
+     - The integration notes require ``scan_en`` to change only while
+       ``clk_scan`` is stopped low.
+     - ``make scan-sim`` (every chain shifted through, the wrapper
+       registers behind the gates included)
+   * - G6
+     - ``read_here`` drives ``csb1`` and the enable of every copy of its
+       read gate. The gate's enable is checked at the gate's own clock
+       pin, earlier than the macro's, so it has the tighter budget, still
+       several nanoseconds. Holds.
+     - low
+     - The gating checks of every gate copy are timed in both modes, and
+       timing is repaired after the tree.
+     - sign-off slack and corners, both modes at every corner
+   * - G7
+     - The macro lets its read data go undefined after the rising edge
+       that ends the access, and its Liberty has no arc for that, so
+       timing cannot show a wrapper register clocked after the macro. The
+       first layout of the change clocked the registers 0.00 to 0.24 ns
+       after the read clock pin at ss, at all ten macros, the deinterleaver
+       banks and survivor store of release 1.0 included. Fault.
+     - medium
+     - On the global routes, clock buffers in front of each read clock pin
+       bring the macro at least 0.05 ns after its latest wrapper register at
+       both corners. The clock report requires every register at or before
+       its macro.
+     - clock report, section "macro read capture", at both corners
+   * - G8
+     - The Liberty charges the same energy for a deselected clock edge as
+       for an access, so the saving that the power check reports follows
+       its flat table. The kit's netlist suggests that a deselected edge
+       costs far less in silicon, so the real saving is smaller. The gated
+       store equals the ungated one, because every edge with the port
+       selected is kept and a removed edge changes no word. Holds, saving
+       overstated.
+     - low
+     - The power figures are called estimates. No sequential comparison
+       of release 1.1 with 1.0 was run. The bench's outputs, compared with
+       the reference model, are the same in both.
+     - sign-off power from the workload's activity, which the gated
+       clock nets carry, and the bench on both releases
+   * - G9
+     - The write gate gives no trailing edge, so after the last write of a
+       burst port 0 stays selected with its clock low, and the macro's
+       control logic keeps one word line and the write drivers on until
+       the next write. The cell agrees with the drivers, so the state is
+       static, but none of the macro's views cover it. The deinterleaver
+       banks and the survivor store of release 1.0 may idle the same way.
+       Risk.
+     - low
+     - Open. A trailing write edge, as the read port has, would close it
+       for about 0.07 mW by the Liberty. It was left out of this release,
+       whose RTL changes only for the clock gates of the power report.
+     - none
+   * - G10
+     - The specification takes 4 mW for each active macro in the static
+       drop. The gated carrier store averages far less over the workload,
+       so a drop run from the workload's activity no longer covers the
+       specification. Risk.
+     - low
+     - The drop is also run with 4 mW added to every macro at once, in a
+       configuration of its own (``make ir-macros``), and the architecture
+       says that the workload's figure is below the specification's.
+     - sign-off ir with ``signoff/cdec-ir.toml``

@@ -80,9 +80,12 @@ its sources. The chip grid must connect to every one of them on both rails.
 Static drop inside the block is within 3% of the supply per rail, measured
 from those feed points. The chip's own drop to the feed points adds to it,
 so the chip's budget for that path must leave room for the block's 3%. The
-ten macros draw 45.2 mW when all are clocked on both ports (25.1 mA at
-1.8 V). The cells' share and the total come from the workload's power
-report, which the hand-off includes.
+drop is run from the workload's activity and again with 4 mW added to
+every macro at once, as the specification assumes for active macros. Each
+macro port is clocked only in the cycles that access it, so over the
+workload the ten macros draw 4.9 mW, and at most 45.2 mW when all are
+clocked on both ports (25.1 mA at 1.8 V). The cells' share and the total
+come from the workload's power report, which the hand-off includes.
 
 Hand-off
 --------
@@ -242,4 +245,6 @@ chain ends on a ``clk_core`` flop. While ``test_mode`` is high every clock root 
 The chip shifts at 25 MHz with ``scan_en`` high and all four reset pins
 high, inputs and outputs with 10 ns of the period each way at our pins. In
 functional use the scan pins are timed against ``clk_core`` with the output
-stream's budget (0.0 to 5.5 ns).
+stream's budget (0.0 to 5.5 ns). ``scan_en`` must change only while
+``clk_scan`` is stopped low, because it reaches the clock gates' latches
+and neither mode times its change.

@@ -123,5 +123,10 @@ stored values are used only after that lane has delivered a whole symbol
 carrier's power in that symbol (see the demapper).
 
 The read and write stage registers are clocked through one clock gate each,
-opened by the valid flag of the stage before. The macros' own clock is not
-gated.
+opened by the valid flag of the stage before. Each macro port has a clock
+gate as well. A bank's write port is clocked only in the cycles that write
+it (stage 10). Its read port is clocked in the cycles that read it (stage 1)
+and in the cycle after each of them (stage 2, from ``select_2`` and the
+stage-2 valid flag), so that the wrapper's read register takes the word. A
+CSI bank is clocked only for even carriers, whose read gives the odd
+carrier's value too. Between bursts the five macros see no clock edge.

@@ -11,7 +11,9 @@ cdec_sram
 
 One ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 words of 32 bits) with a read
 register beside the macro on each port. Port 0 reads and writes, port 1 only
-reads. Both macro ports run on ``clk``.
+reads. Each macro port runs on its own clock, with the read register of
+that port. A user that clocks a port only in some cycles must give its read
+port one more edge after each read, on which the register takes the data.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +22,9 @@ reads. Both macro ports run on ``clk``.
    * - port
      - dir
      - meaning
-   * - ``clk``
+   * - ``clk0``
      - in
-     - clock of both ports
+     - clock of port 0 and its read register
    * - ``en0``, ``we0``
      - in
      - port 0 request: a write when both are high, a read when only ``en0``
@@ -34,6 +36,9 @@ reads. Both macro ports run on ``clk``.
    * - ``dout0[31:0]``
      - out
      - port 0 read data
+   * - ``clk1``
+     - in
+     - clock of port 1 and its read register
    * - ``en1``, ``addr1[8:0]``
      - in
      - port 1 read request and address
@@ -49,13 +54,16 @@ at that edge. The user adds its own register where the data has to cross the
 block.
 
 - ``dout0`` loads only after a port 0 read and holds through idle cycles and
-  writes. ``dout1`` loads after every cycle with ``en1`` high and holds while
-  ``en1`` is low.
+  writes. ``dout1`` loads at the ``clk1`` edge after every cycle with
+  ``en1`` high and holds while ``en1`` is low.
 - The read registers have no reset. They are undefined until the first read.
 - A read and a write of the same word in one cycle are never issued, because
   the macro's result is then undefined. Every user states how it avoids them.
 
 The macro has a typical-corner view only, so its timing figures are estimates.
+Its Liberty has no arc for the read data going undefined after the rising
+edge, so the layout must clock each read register no later than the macro's
+own clock pin, and the clock report checks it.
 
 cdec_clock_gate
 ---------------
@@ -182,4 +190,5 @@ Simulation
 ----------
 
 The testbench and the gate-level runs take the kit's own models of the two
-cells and of the macro. No model of them is kept in the repository.
+cells. The macro is replaced by the zero-delay model ``tb/sram_model.sv``
+with the kit's ports, which the architecture describes under memories.
