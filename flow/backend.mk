@@ -168,14 +168,17 @@ signoff: $(FINISH)/cdec.gds
 	$(MAKE) -k scan-sim xprop-sim SCAN_STAGE=finish || status=1; \
 	$(MAKE) -k check-floorplan FLOORPLAN_STAGE=finish || status=1; \
 	$(MAKE) -k grid-current signal-current || status=1; \
+	$(MAKE) -k unit-sim || status=1; \
 	exit $$status
 
 # RELEASE
-# The sign-off run with the release bars, then the views with their
-# standalone check and the worst paths of each class, from a clean checkout.
+# The sign-off run with the release bars, the drop with 4 mW on every
+# macro, then the views with their standalone check and the worst paths of
+# each class, from a clean checkout.
 release:
 	status=0; \
 	$(MAKE) signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) ir-macros || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	exit $$status
