@@ -158,7 +158,7 @@ folder.
 only the folder and the kit's libraries, links ``cdec.v``, and reads each
 corner's SPEF and each mode's SDC in a session of its own. It fails on a
 missing file, a command error or any warning, such as a constraint that
-matches nothing, and it judges no slack. In the release run of ``a096340``
+matches nothing, and it judges no slack. In the release run of ``374168c``
 it gave these worst slacks in ns, beside the sign-off's in the same run.
 
 .. list-table::
@@ -173,45 +173,45 @@ it gave these worst slacks in ns, beside the sign-off's in the same run.
      - sign-off hold
    * - func
      - ss_100C_1v60
-     - +0.520
-     - +0.520
-     - +0.419
-     - +0.419
+     - +0.616
+     - +0.616
+     - +0.386
+     - +0.386
    * - func
      - tt_025C_1v80
-     - +1.099
-     - +1.099
-     - +0.193
-     - +0.194
+     - +1.154
+     - +1.154
+     - +0.187
+     - +0.187
    * - func
      - ff_n40C_1v95
-     - +1.204
-     - +1.204
-     - +0.078
-     - +0.087
+     - +1.237
+     - +1.237
+     - +0.088
+     - +0.093
    * - shift
      - ss_100C_1v60
-     - +5.711
-     - +5.711
-     - +0.433
-     - +0.433
+     - +5.311
+     - +5.311
+     - +0.366
+     - +0.366
    * - shift
      - tt_025C_1v80
-     - +7.536
-     - +7.574
-     - +0.151
-     - +0.151
+     - +7.345
+     - +7.359
+     - +0.121
+     - +0.121
    * - shift
      - ff_n40C_1v95
-     - +8.247
-     - +8.295
-     - +0.046
-     - +0.046
+     - +8.162
+     - +8.177
+     - +0.038
+     - +0.038
 
 At ss the figures are the sign-off's. At tt and ff the folder's SDC still
 counts every port budget from the reference register chosen at ss, where
-sign-off chooses one at each corner, so port paths read up to 0.048 ns less
-slack. The func hold at ff (+0.078 against +0.087 ns) is such a port path.
+sign-off chooses one at each corner, so port paths read up to 0.015 ns less
+slack. The func hold at ff (+0.088 against +0.093 ns) is such a port path.
 
 Capture-skew report
 -------------------

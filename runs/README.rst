@@ -56,8 +56,16 @@ same, at ``2ab7525``, final commit    sign-off     +0.520   0.000    +0.046   55
 same, at ``d16a276``, die-area goal   sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 same, at ``4914728``, frame stall     sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
 release 1.0, ``make release``         sign-off     +0.520   0.000    +0.046   55 trk     0     574,182
+``power-recovery``, gated store       sign-off     +0.589   0.000    +0.068   n/a        n/a   578,073
+same, no placement buffers            sign-off     +0.621   0.000    +0.040   n/a        0     552,566
+same, read clocks after the tree      sign-off     +0.431   0.000    +0.033   n/a        0     551,430
+same, gate copies for clock slew      sign-off     +0.616   0.000    +0.038   n/a        n/a   552,773
+release 1.1, ``make release``         sign-off     +0.616   0.000    +0.038   n/a        0     552,773
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
+The ``power-recovery`` rows are runs of the flow in work trees on eight
+threads, judged by the sign-off command (``power-recovery.rst``). The
+first and last judged only some checks, and their overflow was not kept.
 WNS and TNS are those of clk_core, the clock with the least slack. In the
 ``eco-electrical``, ``first-signoff``, ``misses-closed``,
 ``final-signoff``, ``slew-eco`` and ``clean-signoff`` rows and the rows
@@ -153,16 +161,19 @@ Records:
 - ``clean-signoff.rst``: the release run of ``a096340`` (``make release``
   from a clean checkout), its verdict and every check's line, and a table
   of the earlier clean runs with the one miss that no other record holds.
+- ``power-recovery.rst``: the workload's power of release 1.0 and 1.1 by
+  kind and by unit, the changes of release 1.1 with their causes,
+  estimates and sign-off figures, and what was tried and not taken.
 - ``bench-history.rst``: the testbench's run time and instruction count as
   its cases were added, and the coverage and mutant figures over time.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
 - ``signoff.csv``: the main figures that the sign-off's record check
   compares with, written by ``signoff run signoff/cdec.toml --record``
   (with ``--only size,placement,routing,slack,electrical,bench,sdc,``
-  ``exceptions,constrained,crossings,clocks,corners,parasitics,power``) on
-  the layout of the clean run of commit ``3ef34a3``, in its clone after its
-  whole sign-off. The same command in the clone of the release run wrote it
-  again, the same byte for byte.
+  ``exceptions,constrained,crossings,clocks,corners,parasitics,power``),
+  for release 1.1 on the layout of the release content in a work tree at
+  commit ``951b631`` with the documents of ``272df3b``. The release run compared its figures with it and
+  passed.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 - ``worst-paths.rst``: the worst setup and hold path of each path class on
   the final layout of the release run, taken by ``make worst-paths``, with the
@@ -170,9 +181,8 @@ Records:
   capture paths.
 
 ``placed.png`` and ``routed.png`` are the placed and the final block of
-the layout of ``3ef34a3``, drawn in its clone by ``make picture`` and
-``make picture-routed``. The release run's clone drew both again, the same
-byte for byte.
+release 1.1, drawn in the clone of its release run (``374168c``) by ``make
+picture`` and ``make picture-routed``.
 
 Stage times
 -----------
@@ -186,6 +196,8 @@ about 1.5 to 2 min, routing with its repairs 3 to 4 min, the shift-mode ECO
 run (``make release``, commit ``a096340``) took 25.8 min from a clean
 clone, the sign-off command's longest checks being the RTL comparison
 (19.4 min), mutants and DRC (19.1 min each) with eight jobs, and the views
-with their standalone check and the worst paths about 3 min. ``.ci/run``
+with their standalone check and the worst paths about 3 min. The release run
+of 1.1 (``374168c``) took 51 min, of which the drop at 4 mW a macro took
+10 min, since it runs the workload again for its activity. ``.ci/run``
 from a clean clone took 5.6 min at ``6d7db17``. Earlier machines were
 slower (``bench-history.rst``).

@@ -79,6 +79,87 @@ up in it: +1.220 ns at ``u_viterbi.u_acs.bank_b[30][7]`` from
 ``u_viterbi.read_a[1]``, +0.632 ns at ``u_demapper_b.q_ip_lo_5[14]`` and
 +1.741 ns at ``u_viterbi.u_traceback.read_step[6]``.
 
+Release 1.1
+-----------
+
+The tables below this section are those of release 1.0. The release run of
+1.1 (``make release`` in a clean clone of commit ``374168c``, final DEF
+SHA-256 ``4cdee1ebdaf6374e...``) wrote its own with the same target, and
+these are the slacks of every class in ns at ss (setup) and ff (hold), as
+``make worst-paths`` printed them. The worst setup path is now inside the
+demapper (+0.616 ns), and the ACS recursion keeps +1.837 ns.
+
+.. code-block:: text
+
+   class                                          check  slack
+   every path                                     setup  0.616
+   clk_core, every path                           setup  0.616
+   carrier store, macro to edge register          setup  1.825
+   carrier store, edge register across the block  setup  7.668
+   carrier store, register to demappers           setup  0.627
+   carrier store, macro inputs                    setup  5.564
+   deinterleaver banks, macro to edge register    setup  2.673
+   deinterleaver banks, edge register onward      setup  8.146
+   deinterleaver banks, macro inputs              setup  6.641
+   survivor store, macro to edge register         setup  3.523
+   survivor store, edge register onward           setup  6.250
+   survivor store, macro inputs                   setup  6.707
+   ACS recursion                                  setup  1.837
+   ACS metric registers, every start              setup  1.588
+   traceback                                      setup  1.516
+   clk_core to clk_cfg                            setup  4.263
+   clk_cfg to clk_core                            setup  2.739
+   output stream inputs                           setup  0.674
+   output stream outputs                          setup  5.086
+   AXI4-Lite inputs                               setup  6.312
+   AXI4-Lite outputs                              setup  9.789
+   lane A capture, rising edge                    setup  0.738
+   lane A capture, falling edge                   setup  0.720
+   lane A half cycle, fall to rise                setup  7.806
+   lane A half cycle, rise to fall                setup  10.720
+   lane A FIFO, clk_fa to clk_core                setup  5.489
+   lane A FIFO, clk_core to clk_fa                setup  10.532
+   lane B capture, rising edge                    setup  0.662
+   lane B capture, falling edge                   setup  0.636
+   lane B half cycle, fall to rise                setup  7.712
+   lane B half cycle, rise to fall                setup  11.052
+   lane B FIFO, clk_fb to clk_core                setup  5.838
+   lane B FIFO, clk_core to clk_fb                setup  10.220
+   class                                          check  slack
+   every path                                     hold   0.093
+   clk_core, every path                           hold   0.104
+   carrier store, macro to edge register          hold   6.522
+   carrier store, edge register across the block  hold   0.252
+   carrier store, register to demappers           hold   0.108
+   carrier store, macro inputs                    hold   0.122
+   deinterleaver banks, macro to edge register    hold   6.583
+   deinterleaver banks, edge register onward      hold   0.258
+   deinterleaver banks, macro inputs              hold   0.275
+   survivor store, macro to edge register         hold   6.588
+   survivor store, edge register onward           hold   0.766
+   survivor store, macro inputs                   hold   0.247
+   ACS recursion                                  hold   0.189
+   ACS metric registers, every start              hold   0.189
+   traceback                                      hold   0.241
+   clk_core to clk_cfg                            hold   0.229
+   clk_cfg to clk_core                            hold   0.193
+   output stream inputs                           hold   0.173
+   output stream outputs                          hold   0.268
+   AXI4-Lite inputs                               hold   0.093
+   AXI4-Lite outputs                              hold   0.405
+   lane A capture, rising edge                    hold   1.513
+   lane A capture, falling edge                   hold   1.427
+   lane A half cycle, fall to rise                hold   12.530
+   lane A half cycle, rise to fall                hold   12.250
+   lane A FIFO, clk_fa to clk_core                hold   none
+   lane A FIFO, clk_core to clk_fa                hold   none
+   lane B capture, rising edge                    hold   1.534
+   lane B capture, falling edge                   hold   1.451
+   lane B half cycle, fall to rise                hold   12.469
+   lane B half cycle, rise to fall                hold   12.156
+   lane B FIFO, clk_fb to clk_core                hold   none
+   lane B FIFO, clk_core to clk_fb                hold   none
+
 Paths by class
 --------------
 
