@@ -199,5 +199,6 @@ clone, the sign-off command's longest checks being the RTL comparison
 with their standalone check and the worst paths about 3 min. The release run
 of 1.1 (``374168c``) took 51 min, of which the drop at 4 mW a macro took
 10 min, since it runs the workload again for its activity. ``.ci/run``
-from a clean clone took 5.6 min at ``6d7db17``. Earlier machines were
+from a clean clone took 5.6 min at ``6d7db17`` and 11.0 min at ``19a323c``,
+with the machine otherwise idle. Earlier machines were
 slower (``bench-history.rst``).
