@@ -152,7 +152,7 @@ Tried and not taken
 Not tried
 ---------
 
-The goal was met after the first change with 10.8 mW to spare, so the
+The goal was met after the first change with 10.2 mW to spare, so the
 next shares were left as they are: registers that load rarely (the
 deinterleaver's 4.42 mW and the Viterbi decoder's 3.91 mW of registers
 outside their active cycles, the settings copies and the lane FIFO words)
