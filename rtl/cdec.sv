@@ -133,6 +133,10 @@ module cdec #(
   logic                 frame_sync;
   logic [15:0]          symbol_cycles;
 
+  // RESET CLEARS SEEN BY THE OTHER DOMAIN
+  logic                 cfg_run;
+  logic                 core_run;
+
   // SETTINGS
   logic                 lane_enable_a;
   logic                 lane_enable_b;
@@ -306,6 +310,7 @@ module cdec #(
   cdec_combiner u_combiner (
     .clk_core       (clk_core_root),
     .rst_core_n     (core_rst_n),
+    .core_run       (core_run),
     .scan_en        (scan_en),
     .a_valid        (lane_a_valid),
     .a_pref         (lane_a_pref),
@@ -449,6 +454,7 @@ module cdec #(
     .entry_pi       (entry_pi),
     .entry_base     (entry_base),
     .entry_changed  (entry_changed),
+    .cfg_run        (cfg_run),
     .diag_req       (diag_req),
     .diag_addr      (diag_addr),
     .diag_ack       (diag_ack),
@@ -647,6 +653,8 @@ module cdec #(
     .entry_pi       (entry_pi),
     .entry_base     (entry_base),
     .entry_changed  (entry_changed),
+    .cfg_run        (cfg_run),
+    .core_run       (core_run),
     .diag_req       (diag_req),
     .diag_addr      (diag_addr),
     .diag_ack       (diag_ack),

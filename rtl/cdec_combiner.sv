@@ -2,6 +2,7 @@
 module cdec_combiner (
   input  logic               clk_core,
   input  logic               rst_core_n,
+  input  logic               core_run,      // rst_core_n released through a synchronizer
   input  logic               scan_en,
   input  logic               a_valid,
   input  logic               a_pref,
@@ -615,7 +616,6 @@ module cdec_combiner (
       sym_end        <= 1'b0;
       sym_lost       <= 1'b0;
       sync_lost      <= 1'b0;
-      frame_sync     <= 1'b0;
       ev_symbol_lost <= 1'b0;
       last_write     <= 1'b0;
     end else begin
@@ -630,11 +630,17 @@ module cdec_combiner (
       if (carrier_valid[9] & g_symbol_slot[9].value.first & g_symbol_slot[9].value.staged) begin
         sym_number <= g_carrier_slot[9].value.number;
       end
-      if (sync_valid[11]) begin
-        frame_sync <= 1'b0;
-      end else if (carrier_valid[11] & g_symbol_slot[11].value.first & g_symbol_slot[11].value.gain) begin
-        frame_sync <= 1'b1;
-      end
+    end
+  end
+
+  // Read by the cfg part, so cleared synchronously.
+  always_ff @(posedge clk_core) begin
+    if (!core_run) begin
+      frame_sync <= 1'b0;
+    end else if (sync_valid[11]) begin
+      frame_sync <= 1'b0;
+    end else if (carrier_valid[11] & g_symbol_slot[11].value.first & g_symbol_slot[11].value.gain) begin
+      frame_sync <= 1'b1;
     end
   end
 
@@ -643,17 +649,20 @@ module cdec_combiner (
   // first staging write instead of following the symbol's first pair.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cycles_run    <= 16'd0;
+      cycles_run <= 16'd0;
+    end else if (carrier_valid[11] & g_symbol_slot[11].value.first & g_symbol_slot[11].value.staged) begin
+      cycles_run <= 16'd9;
+    end else if (cycles_run != 16'hFFFF) begin
+      cycles_run <= cycles_run + 16'd1;
+    end
+  end
+
+  // Read by the cfg part, so cleared synchronously.
+  always_ff @(posedge clk_core) begin
+    if (!core_run) begin
       symbol_cycles <= 16'd0;
-    end else begin
-      if (carrier_valid[11] & g_symbol_slot[11].value.first & g_symbol_slot[11].value.staged) begin
-        cycles_run <= 16'd9;
-      end else if (cycles_run != 16'hFFFF) begin
-        cycles_run <= cycles_run + 16'd1;
-      end
-      if (last_write) begin
-        symbol_cycles <= cycles_run;
-      end
+    end else if (last_write) begin
+      symbol_cycles <= cycles_run;
     end
   end
 

@@ -252,9 +252,11 @@ module cdec_deinterleaver_pass (
   logic [1:0]           pass_fic_starts;
   logic [1:0]           fic_starts;
   logic [3:0][3:0]      owed_entry;
-  logic [3:0]           owed_fic;
+  logic [4:0]           owed_fic;
   logic [3:0]           owed_entry_add;
   logic [1:0]           owed_fic_add;
+  logic [3:0][4:0]      owed_entry_next;
+  logic [5:0]           owed_fic_next;
   logic                 owed_valid;
   logic                 owed_is_fic;
   logic [1:0]           owed_pick;
@@ -692,24 +694,25 @@ module cdec_deinterleaver_pass (
 
   assign owed_taken = offer_grant & ~abort_pending & owed_valid;
 
-  // Each count saturates at 15, which covers an output stall of 15 CIFs.
+  // A stall of 15 CIFs can span the FIC symbols of four frames, so the FIC
+  // count holds 16 codewords and more. Each count keeps the add of a cycle
+  // that also takes a block, and saturates from any value.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      owed_entry_next[e] = 5'(owed_entry[e]) + 5'(owed_entry_add[e]) - 5'(owed_taken && !owed_is_fic && owed_pick == 2'(e));
+    end
+    owed_fic_next = 6'(owed_fic) + 6'(owed_fic_add) - 6'(owed_taken && owed_is_fic);
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       owed_entry <= '0;
       owed_fic   <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (owed_entry_add[e] && owed_entry[e] != 4'd15) begin
-          owed_entry[e] <= owed_entry[e] + 4'd1 - 4'(owed_taken && !owed_is_fic && owed_pick == 2'(e));
-        end else if (owed_taken && !owed_is_fic && owed_pick == 2'(e)) begin
-          owed_entry[e] <= owed_entry[e] - 4'd1;
-        end
+        owed_entry[e] <= (owed_entry_next[e] > 5'd15) ? 4'd15 : owed_entry_next[e][3:0];
       end
-      if (owed_fic > 4'd13) begin
-        owed_fic <= owed_fic - 4'(owed_taken && owed_is_fic);
-      end else begin
-        owed_fic <= owed_fic + 4'(owed_fic_add) - 4'(owed_taken && owed_is_fic);
-      end
+      owed_fic <= (owed_fic_next > 6'd31) ? 5'd31 : owed_fic_next[4:0];
     end
   end
 

@@ -61,6 +61,10 @@ module cdec_regs (
   output logic [3:0][10:0]     entry_base,
   output logic [3:0]           entry_changed,
 
+  // RESET CLEARS SEEN BY THE OTHER DOMAIN
+  output logic                 cfg_run,
+  output logic                 core_run,
+
   // DIAGNOSTIC READ
   output logic                 diag_req,
   output logic [10:0]          diag_addr,
@@ -91,9 +95,8 @@ module cdec_regs (
 
   localparam int          NUM_COUNTERS       = 8;
 
-  // RESET CLEARS SEEN BY THE OTHER DOMAIN
-  logic                  cfg_run;
-  logic                  core_run;
+  // STATUS
+  logic [1:0]            status_usable;
 
   // CFG WRITE CHANNEL
   logic                  write_ready;
@@ -432,8 +435,7 @@ module cdec_regs (
       end
       WORD_STATUS: begin
         read_value[0]   = frame_sync;
-        read_value[1]   = lane_a_usable;
-        read_value[2]   = lane_b_usable;
+        read_value[2:1] = status_usable;
         read_value[7:4] = active_rejected;
         read_value[8]   = commit_req;
         read_value[10]  = diag_valid;
@@ -616,6 +618,16 @@ module cdec_regs (
       active_rejected <= '0;
     end else if (activate) begin
       active_rejected <= pending_rejected;
+    end
+  end
+
+  // A lane's usable flag falls with its own core-side flops at a reset
+  // assertion, so STATUS takes a copy that changes only at clock edges.
+  always_ff @(posedge clk_core) begin
+    if (!core_run) begin
+      status_usable <= '0;
+    end else begin
+      status_usable <= {lane_b_usable, lane_a_usable};
     end
   end
 

@@ -26,6 +26,7 @@ module cdec_time_deinterleaver (
   input  logic [3:0][10:0]     entry_base,
   input  logic [3:0]           entry_changed,
 
+  input  logic                 cfg_run,      // cfg part out of reset, synchronous to clk_cfg
   input  logic                 diag_req,
   input  logic [10:0]          diag_addr,
   output logic                 diag_ack,
@@ -395,12 +396,19 @@ module cdec_time_deinterleaver (
   end
 
   // DIAGNOSTIC DATA
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      diag_ack  <= 1'b0;
-      diag_data <= '0;
+  // The acknowledge keeps its value through rst_core_n, so that a request
+  // still open at a core reset is served after the release. It clears with
+  // the request, from the cfg part's reset.
+  always_ff @(posedge clk_core) begin
+    if (!cfg_run) begin
+      diag_ack <= 1'b0;
     end else if (stage_merge.valid && stage_merge.diag) begin
-      diag_ack  <= diag_req;
+      diag_ack <= diag_req;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (stage_merge.valid && stage_merge.diag) begin
       diag_data <= merge_base;
     end
   end
