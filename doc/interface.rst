@@ -415,9 +415,10 @@ Reset values are those after ``rst_cfg_n`` for the cfg registers and after
      - RO
      - 0
      - [15:0] symbols in frame sync that end before carrier 1,535 or with
-       no summed lane left (the phase reference included), and symbols that
-       start out of frame sync. A phase reference that gains sync counts
-       only when it is lost.
+       no summed lane left (the phase reference included, though one that
+       gains sync counts only when it is lost), and symbols that start out
+       of frame sync, a start after symbol 76 without the phase-reference
+       flag included
    * - 0x038
      - FIB_COUNT
      - RO
@@ -511,7 +512,8 @@ turn, and ``COMMIT[0]`` reads 0 again within a few ``clk_cfg`` cycles.
 
 The pending set becomes active in the core cycle after the next CIF
 boundary (the start of symbols 5, 23, 41 and 59), or in the cycle after the
-copy while frame sync is lost. The entries take effect from the CIF that
+copy while frame sync is lost, or in the cycle after frame sync falls for a
+set copied before. The entries take effect from the CIF that
 starts at that boundary, so a logical frame never mixes two tables. A pass
 that the burst of the boundary symbol cuts belongs to the symbol before, so
 the blocks it owes and the CIF it marks incomplete follow the table that was
@@ -629,7 +631,7 @@ core is in reset.
        the core never copies a partly cleared table.
      - every cfg register reads its reset value. A transfer presented in the
        first cycle after the release is held with its ready low while the
-       release passes the synchronizer, and its ready rises by the fourth
+       release passes the synchronizer, and its ready rises at the fifth
        ``clk_cfg`` edge after the pin rises. It then completes normally. The
        host must write every register again before its next commit, because
        a commit copies the cleared values.

@@ -212,16 +212,16 @@ A symbol is the phase reference when the ``pref`` bit of a marker that starts
 it is set (either lane). The symbol count n follows these rules at each
 start:
 
-==================================  =====================================
+==================================  ========================================
 start                               outcome
-==================================  =====================================
+==================================  ========================================
 phase reference, no frame sync      frame sync gained, n = 1
 phase reference, sync, n = 76       n = 1
 phase reference, sync, n < 76       sync lost, then gained again, n = 1
 other, sync, n < 76                 n = n + 1
-other, sync, n = 76                 sync lost, symbol not counted
+other, sync, n = 76                 sync lost, the symbol starts out of sync
 other, no sync                      symbol not counted
-==================================  =====================================
+==================================  ========================================
 
 Frame sync is also lost, in idle, when:
 

@@ -223,7 +223,8 @@ time. Reads go on. A write to DIAG_ADDR, to a read-only or to an unmapped
 address does not stall.
 
 The pending set becomes the active set in the cycle after a ``cif_boundary``
-pulse, or in the cycle after it is copied while ``frame_sync`` is low. A logical
+pulse, or in the cycle after it is copied while ``frame_sync`` is low, or in
+the cycle after ``frame_sync`` falls for a set copied before. A logical
 frame therefore never mixes two tables. A second commit that is copied before
 the first pending set was activated replaces it. When a copy and an activation
 fall in the same cycle, the older pending set is activated and the new one
