@@ -25,12 +25,12 @@ def lanes(seed, noise=NOISE):
     ]
 
 
-def start(run, entries=(), fic=True, fast=False):
+def start(run, entries=(), fic=True, fast=False, scale=SCALE):
     """Lane rate, register writes and the first commit."""
     if fast:
         run.lane_rate(True)
     run.axi_read(runs.ID, 0x43444543, comment="ID")
-    run.write_ctrl(True, True, fic, SCALE)
+    run.write_ctrl(True, True, fic, scale)
     for index, entry in enumerate(entries):
         run.write_entry(index, entry)
     run.commit()

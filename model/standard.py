@@ -116,7 +116,9 @@ def puncturing_vector(pi, table=None):
 class Profile:
     """Puncturing profile: blocks of 128 mother bits as (L, PI) pairs, and the codeword length in bits."""
 
-    def __init__(self, name, info_bits, blocks, size_cu):
+    def __init__(self, name, info_bits, blocks, size_cu, padded=False):
+        """padded: the codeword may leave a whole CU or more of padding, which no profile of the
+        standard's tables does."""
         self.name = name
         self.info_bits = info_bits
         self.blocks = [(count, pi) for count, pi in blocks if count]
@@ -125,7 +127,7 @@ class Profile:
         self.padding = size_cu * CU_BITS - self.coded_bits
         if sum(count for count, _ in self.blocks) * 32 != info_bits:
             raise ValueError(f"{name}: blocks do not cover {info_bits} bits")
-        if self.padding < 0 or (size_cu and self.padding >= CU_BITS):
+        if self.padding < 0 or (size_cu and self.padding >= CU_BITS and not padded):
             raise ValueError(f"{name}: {self.coded_bits} coded bits do not fit {size_cu} CU")
 
     @property
