@@ -91,7 +91,8 @@
       "+test=resets",
       "+test=counters",
       "+test=review_cases",
-      "+test=registers"
+      "+test=registers",
+      "+test=owed_fic"
     ]
   },
   "spec": "doc/architecture.rst",

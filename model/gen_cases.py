@@ -717,8 +717,45 @@ def registers(seed, table=None):
     return run
 
 
+OWED_SCALE = 8
+
+
+def owed_fic(seed, table=None):
+    """os_ready held low from frame 1 to symbol 5 of frame 4, which owes 15 FIC codewords, all counted in BLOCK_DROP_COUNT."""
+    run = Run("owed_fic", seed, [], lanes(seed), table=table)
+    start(run, fic=True, fast=True, scale=OWED_SCALE)
+
+    def stall(run):
+        run.stall(True)
+
+    def released(run):
+        run.idle(QUIET, 200000)
+        counter_checks(run, ("overrun", "omitted", "fib", "crc_fail"))
+
+    # Frame 0 leaves with the stream moving. FIB 0 of frame 1 takes the three free FIFO places, and
+    # the whole decode gap lets the decoder stop behind it, so that the abort items of the cut pass
+    # wait as well. Every later FIC pass then waits behind the owed codewords until the next burst
+    # cuts it, and codewords 1 to 3 of frame 1 and the 12 of frames 2 to 4 fill the FIC count to 15.
+    options = {(1, 1): dict(after=stall)}
+    for frame in range(1, 5):
+        for number in (2, 3, 4):
+            if (frame, number) != (1, 2):
+                options[(frame, number)] = dict(gap=runs.IDLE_GAP)
+    options[(4, 5)] = dict(release=True, after=released)
+    frames(run, 4, until=5, options=options)
+
+    # How many words of FIB 0 leave before its filler depends on the decoder's queues. A filler
+    # after 7 words makes an 8-word block that the bench cannot tell from a whole FIB, so os_err
+    # is left open and CUTS is not read.
+    fib = next(block for block in run.expected if block["tag"] == "frame 1 FIB 0 cut")
+    fib["err"] = runs.ERR_EITHER_COMPARE_CLEAN
+    fib["compare"] = False
+    run.end()
+    return run
+
+
 RUNS = [workload, capacity, fic_crc, subchannels, staging_pairs, lane_faults, overrun, table_change, resets,
-        counters, review_cases, registers]
+        counters, review_cases, registers, owed_fic]
 
 
 def readme(rows, num_acs):
