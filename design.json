@@ -92,7 +92,8 @@
       "+test=counters",
       "+test=review_cases",
       "+test=registers",
-      "+test=owed_fic"
+      "+test=owed_fic",
+      "+test=owed_stall"
     ]
   },
   "spec": "doc/architecture.rst",

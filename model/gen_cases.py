@@ -754,8 +754,56 @@ def owed_fic(seed, table=None):
     return run
 
 
+# L1 = 4 at PI 2 leaves 84 of the 256 values of 4 CU as padding.
+SMALL_4CU = std.Profile("PI 2 in 4 CU", 128, [(4, 2)], 4, padded=True)
+
+
+def owed_stall(seed, table=None):
+    """os_ready held low across 14 CIF boundaries, less than 15 CIFs, which owes 16 FIC codewords and 26 frames, all counted in BLOCK_DROP_COUNT."""
+    # both entries in the last symbol of every CIF, at CU 816 + 5 and 820 + 5 + 11
+    first_cu = 821
+    second_cu = 836
+    services = [tx.Service(21, first_cu, SMALL_4CU, seed), tx.Service(22, second_cu, SMALL_4CU, seed)]
+    entries = [Entry(first_cu, SMALL_4CU, 21, 0), Entry(second_cu, SMALL_4CU, 22, 192)]
+    run = Run("owed_stall", seed, services, lanes(seed), table=table)
+    start(run, entries, fic=True, fast=True, scale=OWED_SCALE)
+
+    def hold(run):
+        run.ready(2)
+
+    # The held stream does not cut the pass of symbol 58 of frame 1. Entry 0's frame fills the
+    # four FIFO places whole, and entry 1's frame is decoded and waits in the decoder until the
+    # release. The model therefore takes the stall, with the stream already taken, from there on.
+    def held(run):
+        run.stalled = True
+        run.stream_taken = True
+
+    def released(run):
+        run.idle(QUIET, 200000)
+        counter_checks(run, ("overrun", "omitted", "fib", "frame"))
+        run.cuts()
+
+    # os_ready falls before symbol 50 of frame 1 and rises after the burst of symbol 22 of frame 5.
+    # Every pass in between is cut before its first value. The pass of symbol 22 starts only
+    # once the owed blocks have left, so it gets 1,000 cycles more than its decode gap.
+    options = {(1, 49): dict(after=hold), (1, 58): dict(after=held)}
+    for frame in range(1, 5):
+        for number in (22, 40, 58, 76):
+            if (frame, number) > (1, 58):
+                options[(frame, number)] = dict(gap=runs.IDLE_GAP, cut="omitted")
+    for frame in range(2, 6):
+        for number in (2, 3, 4):
+            options[(frame, number)] = dict(gap=runs.IDLE_GAP)
+    steps = 2 * (SMALL_4CU.info_bits + 6)
+    options[(5, 22)] = dict(release=True, gap=run.decode_gap(steps) + 1000)
+    options[(5, 23)] = dict(after=released)
+    frames(run, 5, until=23, options=options)
+    run.end()
+    return run
+
+
 RUNS = [workload, capacity, fic_crc, subchannels, staging_pairs, lane_faults, overrun, table_change, resets,
-        counters, review_cases, registers, owed_fic]
+        counters, review_cases, registers, owed_fic, owed_stall]
 
 
 def readme(rows, num_acs):
