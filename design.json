@@ -93,7 +93,8 @@
       "+test=review_cases",
       "+test=registers",
       "+test=owed_fic",
-      "+test=owed_stall"
+      "+test=owed_stall",
+      "+test=diag_core_reset"
     ]
   },
   "spec": "doc/architecture.rst",

@@ -802,8 +802,36 @@ def owed_stall(seed, table=None):
     return run
 
 
+DIAG_WORD = 131
+
+
+def diag_core_reset(seed, table=None):
+    """A diagnostic read whose DIAG_ADDR write is followed at once by rst_core_n alone is served after the release with the word."""
+    run = Run("diag_core_reset", seed, [], lanes(seed), table=table)
+    start(run, fic=False, fast=True, scale=OWED_SCALE)
+    run.symbol()
+    run.symbol(diag=[DIAG_WORD])
+    address = runs.STAGING_BASE + DIAG_WORD
+    mask = receiver.staging_mask(DIAG_WORD)
+    word = run.staging[DIAG_WORD] & mask
+
+    # Each DIAG leaves the request toggle and the acknowledge at 1. The write toggles the request
+    # back to 0, and the reset clears the acknowledge to 0 before the core has served it. The
+    # reset lands a few core cycles after the write's handshake only when the bench raises bready
+    # at once, so the sequence is repeated with several reset lengths.
+    for cycles in (6, 26, 11, 17, 8, 22, 14, 6):
+        run.axi_write(runs.DIAG_ADDR, address, core_reset=False, comment=f"DIAG_ADDR = {address}, read left open")
+        run.reset(runs.RESET_CORE, cycles, f"rst_core_n alone for {cycles} before the read is served", background=True)
+        run.wait(cycles + 100)
+        run.axi_read(runs.STATUS, 1 << 10, 3 << 10, comment="read served after the release, data valid")
+        run.axi_read(runs.DIAG_DATA, word, mask, comment=f"DIAG_DATA holds staging word {DIAG_WORD}")
+        run.command([(runs.DIAG << 56) | address, (mask << 32) | word], f"staging word {DIAG_WORD}", 40)
+    run.end()
+    return run
+
+
 RUNS = [workload, capacity, fic_crc, subchannels, staging_pairs, lane_faults, overrun, table_change, resets,
-        counters, review_cases, registers, owed_fic, owed_stall]
+        counters, review_cases, registers, owed_fic, owed_stall, diag_core_reset]
 
 
 def readme(rows, num_acs):
