@@ -7,7 +7,7 @@ block on the output stream with the blocks that the model expects. The
 model is written from the specification (doc/interface.rst and the unit
 specifications in doc/units) and from "Sistema Eureka 147", sections 1.5 to
 1.9, and sees the decoder only through its ports and registers. The
-sign-off command runs the twelve runs on the RTL and the netlists, with
+sign-off command runs the fifteen runs on the RTL and the netlists, with
 coverage and mutants.
 
 Reference model
@@ -40,7 +40,9 @@ time-interleaver delays (section 1.7) and the frequency interleaving
 vector of Table 14, the EEP profiles of Tables 17 and 19 as formulas in n,
 and three UEP profiles at 32 kbit/s. A profile is rejected unless its
 blocks cover I bits and its coded length fits its CU size with less than
-64 bits of padding.
+64 bits of padding. The one exception is the profile of ``owed_stall``
+(L1 = 4 and PI1 = 2 in 4 CU, 84 bits of padding), which is marked as
+padded.
 
 A FIB that must fail has its CRC inverted. Logical frames are random,
 seeded by run, subchannel and frame, and unused CUs carry the padding PRBS.
@@ -48,7 +50,8 @@ Each lane has a static two-path channel (echo 0.45 at 5.5 samples on lane
 A, 0.6 at 9.1 on lane B), a level of 900 (lane A) or 720 (lane B) for a
 unit carrier, complex Gaussian noise of 45 per component (170 in
 ``subchannels``, 230 in ``workload``), and rounding and clipping to 12
-bits. Every run programs a scale of 11.
+bits. Every run programs a scale of 11, except ``owed_fic``, ``owed_stall``
+and ``diag_core_reset``, which program 8.
 
 Receiver expectations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -366,23 +369,26 @@ words read over DIAG. Core cycles are the model's estimate. The last column
 names the first review's items (R1 to R16) and the second review's cases
 (1 to 6) in doc/design_review.rst that the run covers.
 
-=================  =========  ===========  ================
-run                compared   core cycles  review
-=================  =========  ===========  ================
-``workload``       12         159,541      R2, R14
-``capacity``       0          4,926
-``fic_crc``        25         183,456
-``subchannels``    3          354,865      R3
-``staging_pairs``  706 words  46,584       R1
-``lane_faults``    150 words  44,884       R5, 3
-``overrun``        7          347,173      R2, R3, 6
-``table_change``   0          43,758       R3, 4, 5
-``resets``         24         173,484      R4, R16, 1, 3, 4
-``counters``       0          85,762       R9
-``review_cases``   3          801,104      1, 2, 4, 5, 6
-``registers``      0          3,148
-total                         2,248,685
-=================  =========  ===========  ================
+===================  =========  ===========  ================
+run                  compared   core cycles  review
+===================  =========  ===========  ================
+``workload``         12         159,541      R2, R14
+``capacity``         0          4,926
+``fic_crc``          25         183,456
+``subchannels``      3          354,865      R3
+``staging_pairs``    706 words  46,584       R1
+``lane_faults``      150 words  44,884       R5, 3
+``overrun``          7          347,173      R2, R3, 6
+``table_change``     0          43,758       R3, 4, 5
+``resets``           24         173,484      R4, R16, 1, 3, 4
+``counters``         0          85,762       R9
+``review_cases``     3          801,104      1, 2, 4, 5, 6
+``registers``        0          3,148
+``owed_fic``         12         123,656
+``owed_stall``       24         273,870
+``diag_core_reset``  9 words    4,866
+total                           2,651,077
+===================  =========  ===========  ================
 
 workload
 ~~~~~~~~
@@ -601,6 +607,63 @@ registers
   pending, and a second COMMIT is held back until the core acknowledges
   the first after the release. COMMIT then reads 0 and ID is unchanged.
 
+owed_fic
+~~~~~~~~
+
+FIC decoding alone. Frame 0 leaves with the stream moving, and
+``os_ready`` is then held low from the phase reference of frame 1 to the
+end of the burst of symbol 5 of frame 4. FIB 0 of frame 1 takes the three
+free FIFO places, and the whole decode gap after symbol 2 lets the decoder
+stop behind it, so the abort items of the cut passes wait as well. Every
+later FIC pass then waits behind the owed codewords and is cut before its
+first value. Codewords 1 to 3 of frame 1 and all 12 of frames 2 to 4 fill
+the FIC count to exactly 15. After the release BLOCK_DROP_COUNT reads 47
+(FIBs 1 and 2 of frame 1 and 15 codewords of 3 FIBs), OVERRUN_COUNT 12 and
+FIB_COUNT 13. The RTL of release 1.1 read 44, one codeword short.
+
+FIB 0 of frame 1 ends with its filler after 7 data words, because the
+decoder had traced most of it when it stopped. The bench cannot tell such a
+block from a whole FIB, so its ``os_err`` is left open, its data are not
+compared and CUTS is not read.
+
+owed_stall
+~~~~~~~~~~
+
+FIC decoding and two entries of 4 CU (L1 = 4, PI1 = 2, 4 words a frame) in
+the last symbol of every CIF, at CUs 821 and 836. ``os_ready`` falls before
+symbol 50 of frame 1 and rises after the burst of symbol 22 of frame 5. The
+stall crosses 14 CIF boundaries and lasts about 350 ms of transmission, less
+than 15 CIFs, yet it spans the FIC symbols of frames 2 to 5.
+
+- The pass of symbol 58 of frame 1 is not cut. Entry 0's frame fills the
+  four FIFO places whole, and entry 1's frame is decoded and waits in the
+  decoder, which then stops.
+- The 13 later MSC passes and the 12 FIC passes of frames 2 to 5 are cut
+  before their first value, which owes 26 frames and 16 FIC codewords.
+- After the release both frames of symbol 58 and those of symbol 22 of
+  frame 5 leave whole with ``os_err``. BLOCK_DROP_COUNT reads 74 (48 FIBs
+  and 26 frames), OVERRUN_COUNT 25, FIB_COUNT 24 and FRAME_COUNT 16, and no
+  block is cut. The RTL of release 1.1 read 71, one codeword short.
+
+diag_core_reset
+~~~~~~~~~~~~~~~
+
+Both lanes at the core rate deliver symbols 1 and 2, and staging word 131
+(word 1,859) is read over DIAG, which leaves the request toggle and the
+acknowledge at 1. The host then writes DIAG_ADDR with the same word, which
+toggles the request to 0, and ``rst_core_n`` alone is asserted right after
+that write's handshake, before the core serves it, for 6 to 26 core cycles.
+``STATUS`` must then show the data valid and no read busy, and DIAG_DATA
+must hold the word. A DIAG command restores the odd count before the next
+of eight repetitions.
+
+The reset can only follow the write's response, so it lands 3 to 4 core
+cycles after the handshake when the bench raises ``bready`` at once, and
+about 2, 4 or 6 cycles later otherwise, which may be after the read is
+served. Such a repetition passes whatever the design does. On the RTL of
+release 1.1 six of the eight repetitions landed in time under the simulator
+and all eight in the sign-off bench, and each of them failed (DIAG_DATA 0).
+
 Wrong expectations
 ~~~~~~~~~~~~~~~~~~
 
@@ -811,9 +874,10 @@ Limits
 - At the core rate the lane clocks stop between whole bursts, so the design
   never sees a running lane clock without a burst at that rate. At the
   real rate (``workload``, part of ``staging_pairs``) they run throughout.
-- No run holds ``os_ready`` low for the 15 CIFs (360 ms) up to which the
-  owed counts keep every omitted block counted, or longer. The longest
-  stall is frame 5 in ``overrun``.
+- No run holds ``os_ready`` low for longer than 15 CIFs (360 ms), beyond
+  which owed blocks go uncounted. The longest stall is in ``owed_stall``
+  (about 350 ms), and only ``owed_fic`` fills the FIC count to 15 before the
+  release. No entry count reaches 15.
 - FIC passes are cut only behind a held ``os_ready``, never while the
   stream moves.
 - FIC symbols are lost only in ``fic_crc``, one at a time, after the whole
