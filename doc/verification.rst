@@ -385,9 +385,9 @@ run                  compared   core cycles  review
 ``review_cases``     3          801,104      1, 2, 4, 5, 6
 ``registers``        0          3,148
 ``owed_fic``         12         123,656
-``owed_stall``       24         273,870
+``owed_stall``       12         180,063
 ``diag_core_reset``  9 words    4,866
-total                           2,651,077
+total                           2,557,270
 ===================  =========  ===========  ================
 
 workload
@@ -630,7 +630,9 @@ owed_stall
 ~~~~~~~~~~
 
 FIC decoding and two entries of 4 CU (L1 = 4, PI1 = 2, 4 words a frame) in
-the last symbol of every CIF, at CUs 821 and 836. ``os_ready`` falls before
+the last symbol of every CIF, at CUs 821 and 836. The run starts at frame 1
+(CIF 4), and its FIBs and the frames of CIFs 4 and 5 leave with the stream
+moving. ``os_ready`` falls before
 symbol 50 of frame 1 and rises after the burst of symbol 22 of frame 5. The
 stall crosses 14 CIF boundaries and lasts about 350 ms of transmission, less
 than 15 CIFs, yet it spans the FIC symbols of frames 2 to 5.
@@ -642,7 +644,7 @@ than 15 CIFs, yet it spans the FIC symbols of frames 2 to 5.
   before their first value, which owes 26 frames and 16 FIC codewords.
 - After the release both frames of symbol 58 and those of symbol 22 of
   frame 5 leave whole with ``os_err``. BLOCK_DROP_COUNT reads 74 (48 FIBs
-  and 26 frames), OVERRUN_COUNT 25, FIB_COUNT 24 and FRAME_COUNT 16, and no
+  and 26 frames), OVERRUN_COUNT 25, FIB_COUNT 12 and FRAME_COUNT 8, and no
   block is cut. The RTL of release 1.1 read 71, one codeword short.
 
 diag_core_reset

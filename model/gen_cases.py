@@ -767,6 +767,7 @@ def owed_stall(seed, table=None):
     entries = [Entry(first_cu, SMALL_4CU, 21, 0), Entry(second_cu, SMALL_4CU, 22, 192)]
     run = Run("owed_stall", seed, services, lanes(seed), table=table)
     start(run, entries, fic=True, fast=True, scale=OWED_SCALE)
+    run.frame = 1
 
     def hold(run):
         run.ready(2)
