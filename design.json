@@ -91,7 +91,10 @@
       "+test=resets",
       "+test=counters",
       "+test=review_cases",
-      "+test=registers"
+      "+test=registers",
+      "+test=owed_fic",
+      "+test=owed_stall",
+      "+test=diag_core_reset"
     ]
   },
   "spec": "doc/architecture.rst",

@@ -25,12 +25,12 @@ def lanes(seed, noise=NOISE):
     ]
 
 
-def start(run, entries=(), fic=True, fast=False):
+def start(run, entries=(), fic=True, fast=False, scale=SCALE):
     """Lane rate, register writes and the first commit."""
     if fast:
         run.lane_rate(True)
     run.axi_read(runs.ID, 0x43444543, comment="ID")
-    run.write_ctrl(True, True, fic, SCALE)
+    run.write_ctrl(True, True, fic, scale)
     for index, entry in enumerate(entries):
         run.write_entry(index, entry)
     run.commit()
@@ -717,8 +717,122 @@ def registers(seed, table=None):
     return run
 
 
+OWED_SCALE = 8
+
+
+def owed_fic(seed, table=None):
+    """os_ready held low from frame 1 to symbol 5 of frame 4, which owes 15 FIC codewords, all counted in BLOCK_DROP_COUNT."""
+    run = Run("owed_fic", seed, [], lanes(seed), table=table)
+    start(run, fic=True, fast=True, scale=OWED_SCALE)
+
+    def stall(run):
+        run.stall(True)
+
+    def released(run):
+        run.idle(QUIET, 200000)
+        counter_checks(run, ("overrun", "omitted", "fib", "crc_fail"))
+
+    # Frame 0 leaves with the stream moving. FIB 0 of frame 1 takes the three free FIFO places, and
+    # the whole decode gap lets the decoder stop behind it, so that the abort items of the cut pass
+    # wait as well. Every later FIC pass then waits behind the owed codewords until the next burst
+    # cuts it, and codewords 1 to 3 of frame 1 and the 12 of frames 2 to 4 fill the FIC count to 15.
+    options = {(1, 1): dict(after=stall)}
+    for frame in range(1, 5):
+        for number in (2, 3, 4):
+            if (frame, number) != (1, 2):
+                options[(frame, number)] = dict(gap=runs.IDLE_GAP)
+    options[(4, 5)] = dict(release=True, after=released)
+    frames(run, 4, until=5, options=options)
+
+    # How many words of FIB 0 leave before its filler depends on the decoder's queues. A filler
+    # after 7 words makes an 8-word block that the bench cannot tell from a whole FIB, so os_err
+    # is left open and CUTS is not read.
+    fib = next(block for block in run.expected if block["tag"] == "frame 1 FIB 0 cut")
+    fib["err"] = runs.ERR_EITHER_COMPARE_CLEAN
+    fib["compare"] = False
+    run.end()
+    return run
+
+
+# L1 = 4 at PI 2 leaves 84 of the 256 values of 4 CU as padding.
+SMALL_4CU = std.Profile("PI 2 in 4 CU", 128, [(4, 2)], 4, padded=True)
+
+
+def owed_stall(seed, table=None):
+    """os_ready held low across 14 CIF boundaries, less than 15 CIFs, which owes 16 FIC codewords and 26 frames, all counted in BLOCK_DROP_COUNT."""
+    # both entries in the last symbol of every CIF, at CU 816 + 5 and 820 + 5 + 11
+    first_cu = 821
+    second_cu = 836
+    services = [tx.Service(21, first_cu, SMALL_4CU, seed), tx.Service(22, second_cu, SMALL_4CU, seed)]
+    entries = [Entry(first_cu, SMALL_4CU, 21, 0), Entry(second_cu, SMALL_4CU, 22, 192)]
+    run = Run("owed_stall", seed, services, lanes(seed), table=table)
+    start(run, entries, fic=True, fast=True, scale=OWED_SCALE)
+    run.frame = 1
+
+    def hold(run):
+        run.ready(2)
+
+    # The held stream does not cut the pass of symbol 58 of frame 1. Entry 0's frame fills the
+    # four FIFO places whole, and entry 1's frame is decoded and waits in the decoder until the
+    # release. The model therefore takes the stall, with the stream already taken, from there on.
+    def held(run):
+        run.stalled = True
+        run.stream_taken = True
+
+    def released(run):
+        run.idle(QUIET, 200000)
+        counter_checks(run, ("overrun", "omitted", "fib", "frame"))
+        run.cuts()
+
+    # os_ready falls before symbol 50 of frame 1 and rises after the burst of symbol 22 of frame 5.
+    # Every pass in between is cut before its first value. The pass of symbol 22 starts only
+    # once the owed blocks have left, so it gets 1,000 cycles more than its decode gap.
+    options = {(1, 49): dict(after=hold), (1, 58): dict(after=held)}
+    for frame in range(1, 5):
+        for number in (22, 40, 58, 76):
+            if (frame, number) > (1, 58):
+                options[(frame, number)] = dict(gap=runs.IDLE_GAP, cut="omitted")
+    for frame in range(2, 6):
+        for number in (2, 3, 4):
+            options[(frame, number)] = dict(gap=runs.IDLE_GAP)
+    steps = 2 * (SMALL_4CU.info_bits + 6)
+    options[(5, 22)] = dict(release=True, gap=run.decode_gap(steps) + 1000)
+    options[(5, 23)] = dict(after=released)
+    frames(run, 5, until=23, options=options)
+    run.end()
+    return run
+
+
+DIAG_WORD = 131
+
+
+def diag_core_reset(seed, table=None):
+    """A diagnostic read whose DIAG_ADDR write is followed at once by rst_core_n alone is served after the release with the word."""
+    run = Run("diag_core_reset", seed, [], lanes(seed), table=table)
+    start(run, fic=False, fast=True, scale=OWED_SCALE)
+    run.symbol()
+    run.symbol(diag=[DIAG_WORD])
+    address = runs.STAGING_BASE + DIAG_WORD
+    mask = receiver.staging_mask(DIAG_WORD)
+    word = run.staging[DIAG_WORD] & mask
+
+    # Each DIAG leaves the request toggle and the acknowledge at 1. The write toggles the request
+    # back to 0, and the reset clears the acknowledge to 0 before the core has served it. The
+    # reset lands a few core cycles after the write's handshake only when the bench raises bready
+    # at once, so the sequence is repeated with several reset lengths.
+    for cycles in (6, 26, 11, 17, 8, 22, 14, 6):
+        run.axi_write(runs.DIAG_ADDR, address, core_reset=False, comment=f"DIAG_ADDR = {address}, read left open")
+        run.reset(runs.RESET_CORE, cycles, f"rst_core_n alone for {cycles} before the read is served", background=True)
+        run.wait(cycles + 100)
+        run.axi_read(runs.STATUS, 1 << 10, 3 << 10, comment="read served after the release, data valid")
+        run.axi_read(runs.DIAG_DATA, word, mask, comment=f"DIAG_DATA holds staging word {DIAG_WORD}")
+        run.command([(runs.DIAG << 56) | address, (mask << 32) | word], f"staging word {DIAG_WORD}", 40)
+    run.end()
+    return run
+
+
 RUNS = [workload, capacity, fic_crc, subchannels, staging_pairs, lane_faults, overrun, table_change, resets,
-        counters, review_cases, registers]
+        counters, review_cases, registers, owed_fic, owed_stall, diag_core_reset]
 
 
 def readme(rows, num_acs):
