@@ -503,7 +503,8 @@ overrun
   with the filler. The other 11 FIBs and the 8 frames of CIFs 20 to 23 are
   omitted, and all 7 passes are cut. This leaves a block of every kind
   that a stall can leave, and owes at most 4 FIC codewords and 4 frames of
-  each entry, far below the owed counts' saturation at 15.
+  each entry, far below the owed counts' saturation (15 for an entry, 31
+  for the FIC).
 - After the release, read after symbol 4 of frame 6 (a whole burst, so no
   junk to wait for), OVERRUN_COUNT is 15, BLOCK_DROP_COUNT 40 and FIB_COUNT
   6, and CUTS expects three FIBs (9 words) and one frame. FIC decoding is

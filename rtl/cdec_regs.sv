@@ -386,9 +386,6 @@ module cdec_regs (
   end
 
   // DIAGNOSTIC REQUEST
-  // After a reset of one side alone the toggles can differ with no request
-  // of ours open. A new request then waits until the deinterleaver has
-  // answered the unrequested one, and that answer is not captured.
   assign diag_idle = ~diag_wait & (diag_ack == diag_req);
 
   always_ff @(posedge clk_cfg) begin
