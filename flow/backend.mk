@@ -35,7 +35,7 @@ $(CTS)/cdec.odb: $(CTS)/inputs.sha256 $(CTS_AFTER)
 
 # ROUTING
 $(ROUTE)/inputs.sha256: FORCE | $(CTS)/cdec.odb
-	$(call stamp, $(CTS)/cdec.odb $(BACKEND_SCRIPTS) flow/route.tcl flow/macro_read_clocks.tcl)
+	$(call stamp, $(CTS)/cdec.odb $(BACKEND_SCRIPTS) flow/route.tcl flow/macro_read_clocks.tcl scripts/read_capture.tcl)
 
 $(ROUTE)/cdec.odb: $(ROUTE)/inputs.sha256 $(CTS)/cdec.odb
 	$(run_backend) flow/route.tcl > $(ROUTE)/log.txt 2>&1 || { tail -20 $(ROUTE)/log.txt; false; }

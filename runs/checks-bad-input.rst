@@ -269,14 +269,22 @@ The unchanged RTL passes with seeds 1, 2, 3, 77 and 12345.
 Macro read capture
 ------------------
 
-The clock report's section on the macros' read capture registers first ran
-on the finished layout of the clock gates before the flow delayed the read
-clock pins (commit ``989272b`` with the placement, scan-clock and
-clock-slew changes of release 1.1). It failed at both corners on every
-macro whose registers came later than its pin, for example at ss:
+The clock report's section on the macros' read capture takes each read
+clock pin's early arrival, less the latest read register's late arrival,
+its library hold time and the 0.05 ns hold uncertainty, plus the pessimism
+of the clock path that the two share (``scripts/read_capture.tcl``). It was
+run on release 1.1 (``374168c``) rebuilt on this machine. On the layout
+after the clock tree, before the routing stage delays any read clock pin, it
+failed at ff on six of the ten macros, and ``make clock-report`` stopped
+with an error:
 
 .. code-block:: text
 
-   u_deinterleaver.g_bank[3].u_bank                31    2.903     3.138   +0.235
-   FAIL u_deinterleaver.g_bank[3].u_bank read capture registers clocked 0.235 ns after the macro
-   FAIL u_viterbi.u_survivor read capture registers clocked 0.057 ns after the macro
+   u_deinterleaver.g_bank[3].u_bank            30    1.037     1.211  -0.098  0.050   -0.075  dout1[1]$_DFFE_PP_
+   FAIL u_carrier_store.g_csi_bank[0].u_sram read clock pin 0.061 ns short of its read registers' hold window
+   FAIL u_deinterleaver.g_bank[1].u_bank read clock pin 0.071 ns short of its read registers' hold window
+   FAIL u_deinterleaver.g_bank[3].u_bank read clock pin 0.075 ns short of its read registers' hold window
+
+At ss the same layout passed, worst +0.008 ns. On the final layout of
+release 1.1 it passed at both corners, worst +0.018 ns at ff
+(``u_carrier_store.g_csi_bank[0].u_sram``) and +0.311 ns at ss.

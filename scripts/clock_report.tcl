@@ -51,42 +51,29 @@ if {$skew > $core_skew_limit} {
 }
 
 # MACRO READ CAPTURE
-# The macro lets its read data go undefined after the rising edge that ends
-# the access, and its Liberty has no arc for that, so timing cannot show a
-# capture register clocked after the macro. Each read port's registers in
-# the SRAM wrapper must therefore see the edge no later than the macro pin.
+# The margin of each macro's read clock pin over its latest read register,
+# as scripts/read_capture.tcl takes it.
+source [file dirname [info script]]/read_capture.tcl
 line ""
-line "MACRO READ CAPTURE (wrapper register clock minus macro read clock)"
+line "MACRO READ CAPTURE (clk1 early minus register late, hold and %.2f ns uncertainty, plus common path pessimism)" $read_capture_uncertainty
 line ""
-line "%-44s %5s %8s %9s %8s" wrapper flops clk1 registers lag
+line "%-40s %5s %8s %9s %7s %6s %8s  %s" wrapper flops clk1 register hold crpr margin "worst register"
 set capture_worst {}
-set capture_count 0
-dict for {name latency} $core_sinks {
-  if {![regexp {^(.*)\.u_macro/clk1$} $name -> wrapper]} continue
-  set pattern "[string map {\[ \\\[ \] \\\]} $wrapper].*"
-  set register_latencies {}
-  dict for {sink sink_latency} $core_sinks {
-    if {[string match "$pattern/CLK" $sink] && [regexp {\.(dout1\[\d+\]|read1_q)[^./]*/CLK$} $sink]} {
-      lappend register_latencies $sink_latency
-    }
+set capture_margins [read_capture_margins ""]
+dict for {wrapper result} $capture_margins {
+  lassign $result margin macro_early register_late hold crpr register count
+  line "%-40s %5d %8.3f %9.3f %+7.3f %6.3f %+8.3f  %s" $wrapper $count $macro_early $register_late $hold $crpr $margin [lindex [split $register .] end]
+  if {![llength $capture_worst] || $margin < [lindex $capture_worst 0]} {
+    set capture_worst [list $margin $wrapper]
   }
-  if {![llength $register_latencies]} {
-    fail "$wrapper has no read capture register on clk_core"
-    continue
-  }
-  incr capture_count
-  set register_latest [tcl::mathfunc::max {*}$register_latencies]
-  set lag [expr {$register_latest - $latency}]
-  line "%-44s %5d %8.3f %9.3f %+8.3f" $wrapper [llength $register_latencies] $latency $register_latest $lag
-  if {![llength $capture_worst] || $lag > [lindex $capture_worst 0]} {
-    set capture_worst [list $lag $wrapper]
-  }
-  if {$lag > 0} {
-    fail [format "%s read capture registers clocked %.3f ns after the macro" $wrapper $lag]
+  if {$margin < 0} {
+    fail [format "%s read clock pin %.3f ns short of its read registers' hold window" $wrapper [expr {-$margin}]]
   }
 }
-if {$capture_count != $macro_count / 2} {
-  fail "$capture_count macro read ports checked, not [expr {$macro_count / 2}]"
+line ""
+line "%-12s %+.3f ns %s" worst {*}$capture_worst
+if {[dict size $capture_margins] != $macro_count / 2} {
+  fail "[dict size $capture_margins] macro read ports checked, not [expr {$macro_count / 2}]"
 }
 
 # CLK_CFG AT THE CROSSINGS
