@@ -319,9 +319,10 @@ is incomplete. These are the rules.
   and the deinterleaver sends one abort item with the block's descriptor for
   it, so that the output stream omits the block and counts it in
   ``BLOCK_DROP_COUNT``. On the stream a cut block that has started ends with
-  one filler word. The owed blocks are counted per entry and for the FIC,
-  each count saturating at 15, so an output stall of up to 15 CIFs loses no
-  count.
+  one filler word. The owed blocks are counted per entry up to 15 and for
+  the FIC up to 31 codewords. A stall of up to 15 CIFs owes at most 15
+  blocks of an entry and, since it can span the FIC symbols of four
+  frames, 16 codewords, so it loses no count.
 - Incomplete CIFs. The delay lines work in place, so a missing or stale
   value stays in its slot for up to 15 CIFs. Each entry keeps a history of
   16 flags, one for the CIF now received and one for each of the 15 before.
@@ -586,13 +587,20 @@ entries up to a marker. The lane's unit specification gives the handshake.
 
 ``clk_core`` and ``clk_cfg`` are timed together, but a reset asserted
 asynchronously in one of them would still change flops inside the other's
-setup window. The flops that the other domain samples (the settings
-registers, the entry check results, the commit request and acknowledge, the
-diagnostic request and address, the counters and the rejected-entry status)
-therefore
-take their own domain's reset through one more synchronizer and clear
-synchronously, two or three edges after the assertion. The core never
-copies a partly cleared table.
+setup window. The flops that the other domain samples therefore take their
+own domain's reset through one more synchronizer and clear synchronously,
+two or three edges after the assertion:
+
+- in the cfg part, the settings registers, the entry check results, the
+  commit request and the diagnostic request and address,
+- in the core part, the commit acknowledge, the counters, the
+  rejected-entry status, frame sync, ``SYMBOL_CYCLES`` and a registered
+  copy of the lanes' usable flags for ``STATUS[2:1]``.
+
+The diagnostic acknowledge clears with the request from the cfg part's
+reset and keeps its value through the core reset, so a read that is open
+at a core reset is served after it. The core never copies a partly
+cleared table.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -605,14 +613,14 @@ copies a partly cleared table.
      - the core pipeline, both FIFOs' read sides and pointers, frame sync,
        every pending and active setting, the counters, the output FIFO. A
        block cut on the stream is not completed.
-     - the cfg registers and a pending commit request, which the core
-       serves after release. Macro contents are kept but not trusted, so
+     - the cfg registers, a pending commit request and an open diagnostic
+       read, which the core serves after release. Macro contents are kept but not trusted, so
        frame sync waits for a phase reference, which also restarts the CSI,
        and every entry's history starts incomplete. The core has no active
        table and both lanes disabled until a commit.
    * - ``rst_cfg_n``
-     - the cfg registers, the commit request, the diagnostic read state,
-       any open AXI transfer
+     - the cfg registers, the commit request, the diagnostic read state
+       and its acknowledge in the core, any open AXI transfer
      - the core's pending and active settings, so decoding goes on with the
        last committed table. The host must write every register again
        before its next commit.

@@ -320,8 +320,8 @@ design when their tests were first run.
        ``os_err``), for which one FIFO place is always free. A block that
        has not started, including one whose first value the decoder never
        sent, reaches the stream as an abort and is omitted and counted in
-       ``BLOCK_DROP_COUNT``. The owed blocks are counted per entry and for
-       the FIC up to 15 each, which covers a stall of 15 CIFs.
+       ``BLOCK_DROP_COUNT``. The owed blocks are counted up to 15 for each
+       entry and 31 for the FIC, which covers a stall of 15 CIFs.
      - overrun (``os_ready`` low across the CIF 1 symbol, so its started
        frame ends with a filler word, and a frame cut before its first word
        omitted, both in the counts read after symbol 6, ``OVERRUN_COUNT`` 7

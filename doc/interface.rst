@@ -324,7 +324,7 @@ each enabled entry. A long stall of ``os_ready`` stops the decoder, and the
 next burst then cuts the pass as an overrun. Only the one started block
 needs a FIFO place for its filler, so every later block that cannot be sent
 is omitted. The decoder keeps count of the blocks it owes, up to 15 for each
-entry and 15 FIC codewords, so every omitted block is counted for a stall
+entry and 31 FIC codewords, so every omitted block is counted for a stall
 of up to 15 CIFs (360 ms). Blocks owed beyond that are omitted without a
 count. ``FIB_COUNT`` and
 ``FRAME_COUNT`` count every block whose last word is taken, cut blocks
@@ -541,10 +541,9 @@ bits 29:0 of the word, ``STATUS[10]`` is set and ``STATUS[11]`` cleared. A
 write to ``DIAG_ADDR`` while ``STATUS[11]`` is 1 is answered OKAY and
 ignored.
 
-After a reset of either domain alone the two sides of the diagnostic
-handshake can disagree. The deinterleaver then answers once more without a
-request, and ``STATUS[11]`` stays 1 until it has. The host must therefore
-wait for ``STATUS[11]`` = 0 before it writes ``DIAG_ADDR`` after any reset.
+A read that is open when ``rst_core_n`` alone is asserted is served after
+the release, with the word as it stands then. ``rst_cfg_n`` ends an open
+read unanswered.
 
 Where requests meet
 -------------------
@@ -612,8 +611,9 @@ core is in reset.
      - ``os_valid`` low. A block on the stream is cut without ``os_last``.
        From the third core edge after the assertion the counters,
        ``SYMBOL_CYCLES`` and ``STATUS[7:0]`` read 0. A read completed before
-       then returns the old counters and ``STATUS[7:4]``, and either value
-       of ``SYMBOL_CYCLES`` and ``STATUS[2:0]``. AXI works. Writes to
+       then returns the old counters, ``SYMBOL_CYCLES``, ``STATUS[0]`` and
+       ``STATUS[7:4]``, and each of ``STATUS[2:1]`` as it was or 0. AXI
+       works. Writes to
        ``CTRL``, ``COMMIT`` and the entries stall while a commit request is
        pending, because the core cannot acknowledge it.
      - the core has no active table and both lanes disabled. A pending
@@ -621,7 +621,7 @@ core is in reset.
        frame sync is lost. A commit that the core acknowledged before the
        reset is lost with its pending set and must be repeated. Decoding resumes at the next phase reference,
        every entry's first 15 frames end with ``os_err``, and the first block
-       on the stream is whole.
+       on the stream is whole. A diagnostic read left open is served.
    * - ``rst_cfg_n``
      - every AXI ready and valid low. An open transfer ends without a
        response. Decoding goes on with the active set. The registers and

@@ -620,7 +620,7 @@ later FIC pass then waits behind the owed codewords and is cut before its
 first value. Codewords 1 to 3 of frame 1 and all 12 of frames 2 to 4 fill
 the FIC count to exactly 15. After the release BLOCK_DROP_COUNT reads 47
 (FIBs 1 and 2 of frame 1 and 15 codewords of 3 FIBs), OVERRUN_COUNT 12 and
-FIB_COUNT 13. The RTL of release 1.1 read 44, one codeword short.
+FIB_COUNT 13.
 
 FIB 0 of frame 1 ends with its filler after 7 data words, because the
 decoder had traced most of it when it stopped. The bench cannot tell such a
@@ -646,7 +646,7 @@ than 15 CIFs, yet it spans the FIC symbols of frames 2 to 5.
 - After the release both frames of symbol 58 and those of symbol 22 of
   frame 5 leave whole with ``os_err``. BLOCK_DROP_COUNT reads 74 (48 FIBs
   and 26 frames), OVERRUN_COUNT 25, FIB_COUNT 12 and FRAME_COUNT 8, and no
-  block is cut. The RTL of release 1.1 read 71, one codeword short.
+  block is cut.
 
 diag_core_reset
 ~~~~~~~~~~~~~~~
@@ -663,9 +663,8 @@ of eight repetitions.
 The reset can only follow the write's response, so it lands 3 to 4 core
 cycles after the handshake when the bench raises ``bready`` at once, and
 about 2, 4 or 6 cycles later otherwise, which may be after the read is
-served. Such a repetition passes whatever the design does. On the RTL of
-release 1.1 six of the eight repetitions landed in time under the simulator
-and all eight in the sign-off bench, and each of them failed (DIAG_DATA 0).
+served. Such a repetition passes whatever the design does, so the run
+relies on the others.
 
 Wrong expectations
 ~~~~~~~~~~~~~~~~~~

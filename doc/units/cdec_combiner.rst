@@ -27,6 +27,10 @@ lane, with the prefix ``a_`` or ``b_``.
      - in
      -
      - core clock, synchronized core reset, clock gate test enable
+   * - ``core_run``
+     - in
+     -
+     - ``rst_core_n`` released through the register block's synchronizer
    * - ``a_valid``, ``a_pref``, ``a_sym``, ``a_i[11:0]``, ``a_q[11:0]``,
        ``a_level[6:0]``, ``a_usable``, ``a_drop``
      - in
@@ -333,6 +337,10 @@ The core reset clears the pipeline's valid flags and tokens, frame sync, the
 symbol count and both reference-valid flags, and leaves the front in idle.
 ``frame_sync`` is 0 after the reset and no ``sync_lost`` pulse is sent. The
 data registers of the pipeline have no reset.
+
+``frame_sync`` and ``symbol_cycles``, which the cfg part reads, clear while
+``core_run`` is low, from the third core edge after the assertion, so they
+change only at clock edges.
 
 Clock gating
 ------------

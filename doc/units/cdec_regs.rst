@@ -78,6 +78,11 @@ Ports
      - in
      - core
      - diagnostic read acknowledge (toggle) and the word read
+   * - ``cfg_run``, ``core_run``
+     - out
+     - cfg, core
+     - ``rst_cfg_n`` and ``rst_core_n`` released through one more two-flop
+       synchronizer, for the flops that clear synchronously
 
 Register map
 ------------
@@ -271,10 +276,8 @@ cycle, and holds ``diag_data`` until the next request. The cfg part captures
 bit.
 
 The busy bit STATUS[11] is high while a read is open or while ``diag_req`` and
-``diag_ack`` differ. They can differ with no read requested after a reset of
-one side alone, and the deinterleaver then makes one read that nobody asked
-for. Its data is not captured. A write to DIAG_ADDR while busy is answered
-OKAY and ignored, so the host should poll STATUS[11] low before it writes.
+``diag_ack`` differ. A write to DIAG_ADDR while busy is answered OKAY and
+ignored, so the host should poll STATUS[11] low before it writes.
 
 Counters
 --------
@@ -294,7 +297,9 @@ Resets
 
 ``rst_cfg_n`` alone
    Clears the registers, the commit request, DIAG_ADDR, DIAG_DATA and the
-   diagnostic state, and ends any open AXI transfer without a response.
+   diagnostic state, with the deinterleaver's ``diag_ack``, and ends any
+   open AXI transfer without a response. An open diagnostic read ends
+   unanswered.
    The registers read 0 once the readies rise again. The
    core part keeps its pending and active sets, so decoding goes on with the
    last committed table. A commit that the core had already copied is still
@@ -306,9 +311,10 @@ Resets
    core then has no active table until a new commit is activated. The cfg
    registers and the request level are kept, so a request that was not yet
    acknowledged is served as soon as the core reset ends. A request that the
-   core had acknowledged before the reset is lost and must be repeated. A
-   diagnostic read that is open during the core reset may complete with
-   undefined data, with STATUS[10] set.
+   core had acknowledged before the reset is lost and must be repeated. The
+   deinterleaver's ``diag_ack`` keeps its value through the core reset, so a
+   diagnostic read that is open then is served after the release, with the
+   word as it stands then.
 
 Both together
    Everything is cleared. The first access after the resets end sees the reset
@@ -324,9 +330,13 @@ that the other domain is timed against:
 
 - cfg part: the settings registers, the entry check results, the commit
   request, ``diag_req`` and ``diag_addr``,
-- core part: the commit acknowledge, STATUS[7:4] and the counters.
+- core part: the commit acknowledge, STATUS[2:1] (a registered copy of the
+  lanes' ``usable`` flags, which fall with the lanes' own flops), STATUS[7:4]
+  and the counters, and in other units ``frame_sync`` (STATUS[0]) and
+  ``symbol_cycles``,
+- the deinterleaver's ``diag_ack``, which clears with ``diag_req`` from the
+  cfg part's reset and is not touched by the core reset. ``diag_data`` has
+  no reset.
 
 A copy never takes a half-cleared table, and the commit request and
-acknowledge never change inside the other side's setup window. STATUS[2:0]
-come from other units and can change at any time during a core reset
-assertion, so a read in that cycle may show either value for them.
+acknowledge never change inside the other side's setup window.

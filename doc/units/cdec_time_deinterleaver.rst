@@ -65,6 +65,10 @@ All ports are in the ``clk_core`` domain.
    * - ``entry_changed[3:0]``
      - in
      - one-cycle pulse per entry whose settings changed at activation
+   * - ``cfg_run``
+     - in
+     - ``rst_cfg_n`` released through the register block's synchronizer,
+       a ``clk_cfg`` signal
    * - ``diag_req``, ``diag_addr[10:0]``
      - in
      - diagnostic read request (toggle) and word address, held by the
@@ -321,8 +325,10 @@ and owes the codewords that start in it: codewords 0 and 1 in symbol 2,
 codeword 2 in symbol 3 and codeword 3 in symbol 4. An entry owes the frame
 whose start CU lies in the symbol.
 
-The owed blocks are counted per entry and for the FIC, each count saturating
-at 15, so an output stall of up to 15 CIFs loses no count. While a count is
+The owed blocks are counted per entry, saturating at 15, and for the FIC,
+saturating at 31. A stall of up to 15 CIFs can span the FIC symbols of four
+frames and owe 16 codewords, so it loses no count. A count takes the blocks
+added and taken in one cycle together before it saturates. While a count is
 not zero the next pass waits, and a burst that comes first cuts it before
 its first value, which adds that symbol's blocks to the counts. The
 descriptor of an owed block is taken when its abort item is issued.
@@ -349,6 +355,11 @@ happens 6 cycles after ``diag_req`` changes, and each staging write in the way
 adds one cycle, so the read waits at most for the end of a burst. Staging
 words hold the layout above, delay-line words the fields of the current
 pointers, and never-written words an undefined value.
+
+``diag_ack`` clears while ``cfg_run`` is low, together with the request, and
+keeps its value through ``rst_core_n``, so a request that is open at a core
+reset is issued again after the release and answered with the word.
+``diag_data`` has no reset.
 
 Clock gating
 ------------
