@@ -5,8 +5,8 @@ proc repair_design_with_held_ports {args} {
   repair_design {*}$args -case_ports
 }
 
-proc repair_setup_on_failing_paths {} {
-  repair_timing -setup -few_cells
+proc repair_setup_on_failing_paths {args} {
+  repair_timing -setup -few_cells {*}$args
 }
 
 # Without -hold_missed_only, laypnr also pads ends that already meet the
