@@ -391,9 +391,14 @@ puts "constant inputs: $tie_count tie cells added, $removed buffers and tie cell
 # TIMING REPAIR
 # Setup repair touches only the failing paths, because left to itself it
 # resized and buffered paths that met as well (1,308 buffers for one failing
-# endpoint), and those crowded the channel crossings. Hold is repaired at
-# both corners, with a margin for routing.
-repair_setup_on_failing_paths
+# endpoint), and those crowded the channel crossings. It runs only where an
+# end fails, because once started it also sizes up every path near the worst:
+# on one layout whose worst slack was +0.045 ns it sized up 6,850 cells, 0.8%
+# of cell area. Hold is repaired at both corners, with a margin for routing.
+puts "worst setup slack after the tree: [worst_slack -max]"
+if {[worst_slack -max] < 0} {
+  repair_setup_on_failing_paths
+}
 repair_missed_hold 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -33,7 +33,10 @@ source flow/macro_read_clocks.tcl
 with_test_controls_free {
   repair_design_with_held_ports -slew_margin 10 -cap_margin 10
 }
-repair_setup_on_failing_paths
+
+# Setup is repaired here to 0.4 ns, the margin that the block keeps for the
+# detailed routes, because the clock tree stage repairs only failing ends.
+repair_setup_on_failing_paths -setup_margin 0.4
 
 # Hold gets a small margin here, and only on the ends that miss it. Padding
 # every end added 955 hold buffers for 59 ends, and a margin of 0.12 ns over
