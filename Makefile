@@ -137,6 +137,7 @@ ci:
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xprop-sim || status=1; \
 	$(MAKE) unit-sim || status=1; \
+	$(MAKE) case-sim || status=1; \
 	exit $$status
 
 # SCAN CHAINS AND TEST-MODE SIMULATIONS

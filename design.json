@@ -91,10 +91,7 @@
       "+test=resets",
       "+test=counters",
       "+test=review_cases",
-      "+test=registers",
-      "+test=owed_fic",
-      "+test=owed_stall",
-      "+test=diag_core_reset"
+      "+test=registers"
     ]
   },
   "spec": "doc/architecture.rst",

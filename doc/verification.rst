@@ -7,8 +7,12 @@ block on the output stream with the blocks that the model expects. The
 model is written from the specification (doc/interface.rst and the unit
 specifications in doc/units) and from "Sistema Eureka 147", sections 1.5 to
 1.9, and sees the decoder only through its ports and registers. The
-sign-off command runs the fifteen runs on the RTL and the netlists, with
-coverage and mutants.
+sign-off command takes at most twelve runs of a bench. It runs the twelve
+runs that design.json lists on the RTL and the netlists, with coverage and
+mutants, and takes ``owed_fic``, ``owed_stall`` and ``diag_core_reset`` as
+an extra bench of the same top in coverage and mutants alone. ``make
+case-sim`` runs those three on the RTL in the simulator, in ``make ci`` and
+``make signoff``.
 
 Reference model
 ---------------

@@ -168,7 +168,7 @@ signoff: $(FINISH)/cdec.gds
 	$(MAKE) -k scan-sim xprop-sim SCAN_STAGE=finish || status=1; \
 	$(MAKE) -k check-floorplan FLOORPLAN_STAGE=finish || status=1; \
 	$(MAKE) -k grid-current signal-current || status=1; \
-	$(MAKE) -k unit-sim || status=1; \
+	$(MAKE) -k unit-sim case-sim || status=1; \
 	exit $$status
 
 # RELEASE

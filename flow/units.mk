@@ -18,3 +18,24 @@ $(UNITS)/carrier_store/passed: tests/units/carrier_store_tb.sv $(CARRIER_STORE_R
 	! grep -iE 'error|fatal' $(@D)/sim.log
 	grep '^UNIT PASS' $(@D)/sim.log
 	touch $@
+
+# CASES BEYOND THE SIGN-OFF'S RUNS
+# The sign-off runs at most twelve bench cases, and the twelve of release 1.1
+# fill them, so these three run on the RTL here and as the sign-off's extra
+# bench. CASE_RTL may point at a copy of the RTL, to see them fail.
+CASE_RTL ?= rtl
+EXTRA_CASES := owed_fic owed_stall diag_core_reset
+CASE_SOURCES := $(patsubst rtl/%,$(CASE_RTL)/%,$(RTL_FILES)) tb/cdec_tb_lane.sv tb/cdec_tb.sv
+
+.PHONY: case-sim
+
+case-sim: $(patsubst %,$(UNITS)/cases/%/passed,$(EXTRA_CASES))
+
+$(UNITS)/cases/%/passed: tests/cases/%/schedule.hex $(CASE_SOURCES) tb/sram_model.sv tools/units.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(run_unit_sim) --top cdec_tb $(UNIT_MODELS) $(CASE_SOURCES) +test=$* > $(@D)/sim.log 2>&1 \
+	  || { grep -iE -m20 'error|fatal|BENCH FAIL' $(@D)/sim.log; false; }
+	! grep -E 'BENCH FAIL|\$$error|Error' $(@D)/sim.log
+	grep -E '^BENCH (PASS|FAIL)' $(@D)/sim.log | tail -1 | grep -x 'BENCH PASS'
+	touch $@

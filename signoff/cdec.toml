@@ -125,6 +125,16 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[30]"]
 reason = "the two low address bits select no register in a word-aligned map, and no register field lies at write data bits 13 to 15 or 30"
 
+# The sign-off takes at most twelve runs of a bench, and design.json lists
+# twelve. The cases of the owed counts and of the diagnostic read at a core
+# reset run as a second bench of the same top, in coverage and mutants, and
+# in make case-sim.
+[[extra_bench]]
+top = "cdec_tb"
+files = ["tb/cdec_tb_lane.sv", "tb/cdec_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=owed_fic", "+test=owed_stall", "+test=diag_core_reset"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
