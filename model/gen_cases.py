@@ -831,8 +831,45 @@ def diag_core_reset(seed, table=None):
     return run
 
 
+# An owed FIC codeword leaves as one abort item, which the stream counts as its three FIBs.
+FIC_OWED_LIMIT = 31
+
+
+def owed_saturation(seed, table=None):
+    """os_ready held low from frame 1 to symbol 5 of frame 9, which owes 35 FIC codewords, of which the count keeps 31."""
+    run = Run("owed_saturation", seed, [], lanes(seed), table=table)
+    start(run, fic=True, fast=True, scale=OWED_SCALE)
+
+    def stall(run):
+        run.stall(True)
+
+    # The model counts all 35 owed codewords. The decoder keeps 31 of them and omits the other 4
+    # without a count, so BLOCK_DROP_COUNT reads FIBs 1 and 2 of frame 1 and 31 codewords of 3 FIBs.
+    def released(run):
+        run.idle(QUIET, 200000)
+        run.counts["omitted"] = 2 + 3 * FIC_OWED_LIMIT
+        counter_checks(run, ("overrun", "omitted", "fib", "crc_fail"))
+
+    # The same stall as owed_fic, held for five frames more. Codewords 1 to 3 of frame 1 and the
+    # 32 of frames 2 to 9 are owed. The count reaches 31 at symbol 4 of frame 8, so the four
+    # codewords of frame 9 find it full.
+    options = {(1, 1): dict(after=stall)}
+    for frame in range(1, 10):
+        for number in (2, 3, 4):
+            if (frame, number) != (1, 2):
+                options[(frame, number)] = dict(gap=runs.IDLE_GAP)
+    options[(9, 5)] = dict(release=True, after=released)
+    frames(run, 9, until=5, options=options)
+
+    fib = next(block for block in run.expected if block["tag"] == "frame 1 FIB 0 cut")
+    fib["err"] = runs.ERR_EITHER_COMPARE_CLEAN
+    fib["compare"] = False
+    run.end()
+    return run
+
+
 RUNS = [workload, capacity, fic_crc, subchannels, staging_pairs, lane_faults, overrun, table_change, resets,
-        counters, review_cases, registers, owed_fic, owed_stall, diag_core_reset]
+        counters, review_cases, registers, owed_fic, owed_stall, diag_core_reset, owed_saturation]
 
 
 def readme(rows, num_acs):
