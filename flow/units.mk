@@ -21,10 +21,10 @@ $(UNITS)/carrier_store/passed: tests/units/carrier_store_tb.sv $(CARRIER_STORE_R
 
 # CASES BEYOND THE SIGN-OFF'S RUNS
 # The sign-off runs at most twelve bench cases, and the twelve of release 1.1
-# fill them, so these three run on the RTL here and as the sign-off's extra
+# fill them, so these four run on the RTL here and as the sign-off's extra
 # bench. CASE_RTL may point at a copy of the RTL, to see them fail.
 CASE_RTL ?= rtl
-EXTRA_CASES := owed_fic owed_stall diag_core_reset
+EXTRA_CASES := owed_fic owed_stall diag_core_reset owed_saturation
 CASE_SOURCES := $(patsubst rtl/%,$(CASE_RTL)/%,$(RTL_FILES)) tb/cdec_tb_lane.sv tb/cdec_tb.sv
 
 .PHONY: case-sim

@@ -133,7 +133,7 @@ reason = "the two low address bits select no register in a word-aligned map, and
 top = "cdec_tb"
 files = ["tb/cdec_tb_lane.sv", "tb/cdec_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=owed_fic", "+test=owed_stall", "+test=diag_core_reset"]
+plusargs = ["+test=owed_fic", "+test=owed_stall", "+test=diag_core_reset", "+test=owed_saturation"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
