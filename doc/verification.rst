@@ -9,10 +9,10 @@ specifications in doc/units) and from "Sistema Eureka 147", sections 1.5 to
 1.9, and sees the decoder only through its ports and registers. The
 sign-off command takes at most twelve runs of a bench. It runs the twelve
 runs that design.json lists on the RTL and the netlists, with coverage and
-mutants, and takes ``owed_fic``, ``owed_stall`` and ``diag_core_reset`` as
-an extra bench of the same top in coverage and mutants alone. ``make
-case-sim`` runs those three on the RTL in the simulator, in ``make ci`` and
-``make signoff``.
+mutants, and takes ``owed_fic``, ``owed_stall``, ``diag_core_reset`` and
+``owed_saturation`` as an extra bench of the same top in coverage and
+mutants alone. ``make case-sim`` runs those four on the RTL in the
+simulator, in ``make ci`` and ``make signoff``.
 
 Reference model
 ---------------
@@ -54,8 +54,8 @@ Each lane has a static two-path channel (echo 0.45 at 5.5 samples on lane
 A, 0.6 at 9.1 on lane B), a level of 900 (lane A) or 720 (lane B) for a
 unit carrier, complex Gaussian noise of 45 per component (170 in
 ``subchannels``, 230 in ``workload``), and rounding and clipping to 12
-bits. Every run programs a scale of 11, except ``owed_fic``, ``owed_stall``
-and ``diag_core_reset``, which program 8.
+bits. Every run programs a scale of 11, except ``owed_fic``, ``owed_stall``,
+``diag_core_reset`` and ``owed_saturation``, which program 8.
 
 Receiver expectations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -391,7 +391,8 @@ run                  compared   core cycles  review
 ``owed_fic``         12         123,656
 ``owed_stall``       12         180,063
 ``diag_core_reset``  9 words    4,866
-total                           2,557,270
+``owed_saturation``  12         178,816
+total                           2,736,086
 ===================  =========  ===========  ================
 
 workload
@@ -670,6 +671,32 @@ about 2, 4 or 6 cycles later otherwise, which may be after the read is
 served. Such a repetition passes whatever the design does, so the run
 relies on the others.
 
+owed_saturation
+~~~~~~~~~~~~~~~
+
+The stall of ``owed_fic``, held for five frames more. ``os_ready`` is held
+low from the phase reference of frame 1 to the end of the burst of symbol 5
+of frame 9, which spans 33 CIF boundaries. Codewords 1 to 3 of frame 1 and
+all 32 of frames 2 to 9 are owed, 35 in all. The FIC count reaches 31 at
+symbol 4 of frame 8 and holds there while the four codewords of frame 9 are
+added, and those four are omitted without a count. After the release
+BLOCK_DROP_COUNT reads 95 (FIBs 1 and 2 of frame 1 and 31 codewords of 3
+FIBs), OVERRUN_COUNT 27 and FIB_COUNT 13. The model counts every omitted
+block, so the run sets the expected BLOCK_DROP_COUNT itself.
+
+The figure holds only while no abort item leaves the pass before the
+release. Each one taken during the stall would make room for one more
+codeword in the count and add 3 to the figure. As in ``owed_fic``, the
+decoder stops behind FIB 0 with the output buffer of the time deinterleaver
+full, so the owed items wait. A probe in a copy of the RTL showed the count
+rise to 31 with no item taken until the release.
+
+FIB 0 of frame 1 is handled as in ``owed_fic``. A count that wraps past 31
+holds 3 codewords at the release, and BLOCK_DROP_COUNT then reads 11. We
+saw this with bit 5 of the saturation compare stuck at 0 in a copy of the
+RTL. On the RTL of release 1.1, whose count stopped adding above 13, it
+reads 44.
+
 Wrong expectations
 ~~~~~~~~~~~~~~~~~~
 
@@ -854,6 +881,10 @@ What was run
 - The wrong expectations and the hand-made mutants ran at the commits that
   their tables name, and not again on later benches.
 - The bench was never run with cases sized for NUM_ACS = 2 or 8.
+- ``owed_saturation`` ran in ``make case-sim`` on the RTL of ``ecc6e1b``
+  (3.4 s), on the copy with the stuck compare and on release 1.1, and the
+  model self-check passed on it. It has not yet run in the sign-off
+  command.
 
 Limits
 ------
@@ -880,10 +911,11 @@ Limits
 - At the core rate the lane clocks stop between whole bursts, so the design
   never sees a running lane clock without a burst at that rate. At the
   real rate (``workload``, part of ``staging_pairs``) they run throughout.
-- No run holds ``os_ready`` low for longer than 15 CIFs (360 ms), beyond
-  which owed blocks go uncounted. The longest stall is in ``owed_stall``
-  (about 350 ms), and only ``owed_fic`` fills the FIC count to 15 before the
-  release. No entry count reaches 15.
+- Only ``owed_saturation`` holds ``os_ready`` low for longer than 15 CIFs
+  (360 ms), beyond which owed blocks can go uncounted, and only it fills
+  the FIC count to 31. It decodes the FIC alone, so no entry count reaches
+  15, and the longest stall with an entry is in ``owed_stall`` (about 350
+  ms). No run adds to a full count in a cycle that also takes a block.
 - FIC passes are cut only behind a held ``os_ready``, never while the
   stream moves.
 - FIC symbols are lost only in ``fic_crc``, one at a time, after the whole
