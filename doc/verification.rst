@@ -694,8 +694,7 @@ rise to 31 with no item taken until the release.
 FIB 0 of frame 1 is handled as in ``owed_fic``. A count that wraps past 31
 holds 3 codewords at the release, and BLOCK_DROP_COUNT then reads 11. We
 saw this with bit 5 of the saturation compare stuck at 0 in a copy of the
-RTL. On the RTL of release 1.1, whose count stopped adding above 13, it
-reads 44.
+RTL.
 
 Wrong expectations
 ~~~~~~~~~~~~~~~~~~
