@@ -857,7 +857,12 @@ the middle row, and most of that demand came from cells in the channel
 strips themselves. All three channels are therefore 80 um, and during global
 placement partial blockages hold the rows beside the middle row to 20% and a
 150 um strip in front of the lane pins to 35%, where the lane trees and
-capture delay cells land later (runs/floorplan-channels.rst).
+capture delay cells land later (runs/floorplan-channels.rst). The first
+global placement also holds the lane registers, and the gates that only
+they and the lane pins feed, in a region along the south edge of the
+south-west slot, as high as they fill at the placement density. Left free,
+one placement took half of lane B north of the middle row, and the global
+route then had more nets than tracks across the row (runs/owed-counts.rst).
 
 ::
 
@@ -988,11 +993,14 @@ Clock trees
   A gate is then the last cell before its registers, as a leaf buffer is,
   so gated and free registers lie the same number of levels from the root.
   The copies share their gate's enable and test enable.
-- Each macro's read clock pin gets one to three clock buffers on the
-  global routes, so that it comes at least 0.05 ns after the latest of its
-  wrapper's read registers at both corners. The macro's data goes undefined after
-  the rising edge, and its Liberty has no arc for that, so timing alone
-  would not see a register clocked after the macro.
+- The macro's read data goes undefined after the rising edge of its read
+  clock pin, and its Liberty has no arc for that, so timing alone would not
+  see a read register clocked too late. At both corners the pin's early
+  arrival must come no sooner than each read register's late arrival plus
+  its library hold time and the 0.05 ns hold uncertainty, less the
+  pessimism of the clock path they share. Clock buffers in front of the pin
+  on the global routes leave 0.04 ns over that, and the clock report checks
+  it on the final layout.
 - ``clk_cfg`` is built to the insertion that ``clk_core`` has at the
   crossing registers.
 - In shift ``clk_scan`` reaches the four clock muxes over 0.4 to 2.5 mm.

@@ -427,10 +427,11 @@ run named here passed unless the row says otherwise.
        after the read clock pin at ss, at all ten macros, the deinterleaver
        banks and survivor store of release 1.0 included. Fault.
      - medium
-     - On the global routes, clock buffers in front of each read clock pin
-       bring the macro at least 0.05 ns after its latest wrapper register at
-       both corners. The clock report requires every register at or before
-       its macro.
+     - Each read clock pin's early arrival must come no sooner than every
+       read register's late arrival plus its hold time and the 0.05 ns hold
+       uncertainty, less the shared clock path's pessimism. On the global
+       routes, clock buffers in front of the pin leave 0.04 ns over that at
+       both corners, and the clock report checks it on the final layout.
      - clock report, section "macro read capture", at both corners
    * - G8
      - The Liberty charges the same energy for a deselected clock edge as

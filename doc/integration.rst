@@ -158,8 +158,9 @@ folder.
 only the folder and the kit's libraries, links ``cdec.v``, and reads each
 corner's SPEF and each mode's SDC in a session of its own. It fails on a
 missing file, a command error or any warning, such as a constraint that
-matches nothing, and it judges no slack. In the release run of ``374168c``
-it gave these worst slacks in ns, beside the sign-off's in the same run.
+matches nothing, and it judges no slack. On the layout of ``117f4e8``
+(``runs/owed-counts.rst``) it gave these worst slacks in ns, beside those of
+the sign-off run on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -173,45 +174,46 @@ it gave these worst slacks in ns, beside the sign-off's in the same run.
      - sign-off hold
    * - func
      - ss_100C_1v60
-     - +0.616
-     - +0.616
-     - +0.386
-     - +0.386
+     - +0.438
+     - +0.438
+     - +0.384
+     - +0.384
    * - func
      - tt_025C_1v80
-     - +1.154
-     - +1.154
-     - +0.187
-     - +0.187
+     - +1.058
+     - +1.058
+     - +0.184
+     - +0.184
    * - func
      - ff_n40C_1v95
-     - +1.237
-     - +1.237
-     - +0.088
-     - +0.093
+     - +1.178
+     - +1.178
+     - +0.085
+     - +0.085
    * - shift
      - ss_100C_1v60
-     - +5.311
-     - +5.311
-     - +0.366
-     - +0.366
+     - +5.670
+     - +5.670
+     - +0.468
+     - +0.468
    * - shift
      - tt_025C_1v80
-     - +7.345
-     - +7.359
-     - +0.121
-     - +0.121
+     - +7.592
+     - +7.622
+     - +0.138
+     - +0.138
    * - shift
      - ff_n40C_1v95
-     - +8.162
-     - +8.177
-     - +0.038
-     - +0.038
+     - +8.276
+     - +8.296
+     - +0.048
+     - +0.048
 
 At ss the figures are the sign-off's. At tt and ff the folder's SDC still
 counts every port budget from the reference register chosen at ss, where
-sign-off chooses one at each corner, so port paths read up to 0.015 ns less
-slack. The func hold at ff (+0.088 against +0.093 ns) is such a port path.
+sign-off chooses one at each corner, so port paths read up to 0.03 ns less
+slack. The shift setup at tt and ff (+7.592 against +7.622 ns, +8.276
+against +8.296 ns) is such a port path.
 
 Capture-skew report
 -------------------

@@ -736,19 +736,14 @@ run               commit       wrong expectation                             fai
 Coverage and mutants
 --------------------
 
-The twelve runs reach 99.0% of the RTL's lines (1,805 of 1,823) and 98.5%
-of its branches (661 of 671), with no exclusion, against bars of 90%. The
-counts hold from the run of ``eeddfbf`` on, and the whole sign-off run of
-``4914728`` reads the same percentages. The later cases reach no new line
-or branch, because the combiner took the branch of the longer time-out
-after every symbol 76 already, and the other starts took both arms of its
-one-expression ``resync`` term.
+In the sign-off run of ``a1cdc65`` the twelve runs and the extra bench
+reach 99.1% of the RTL's lines and 98.5% of its branches, with no
+exclusion, against bars of 90%. The twelve runs alone reach 99.1% and
+98.4%, the figures that bind at a release. The coverage report lists the
+10 branches that the runs do not reach:
 
-The coverage report of the release run lists the 10 branches that the
-runs do not reach:
-
-- ``owed_fic > 13`` in the deinterleaver pass, more than 13 owed FIC
-  codewords,
+- the saturation of an entry's owed count in the deinterleaver pass, since
+  no run owes 15 blocks of an entry,
 - five branches of the depuncturer: a block of a single value, whether its
   profile is refused or not (lines 190, 191 and 198), a cut while a coded
   step is being gathered, which aborts the block in mid-step (lines 212
@@ -759,16 +754,14 @@ runs do not reach:
 - the branch metric of a soft value of -4, which the 3-bit soft values
   never take.
 
-The report names only the first 4 of the 18 unreached lines
-(``cdec_deinterleaver_pass.sv`` 708 and 709, ``cdec_depuncturer.sv`` 191
-and 192), which lie in the first two items.
-
 The mutants check draws 30 mutants over all modules and 20 more in control
 logic, with bars of 85% and 70%, and simulates the RTL as Yosys reads it.
 The RTL places each depuncturer soft value by a compare per slot, because
-that reading lost a computed part-select write. The whole run of
-``4914728`` caught 29 of 30 (96.7%) and 18 of 20 (90%). The three
-survivors change nothing at the ports:
+that reading lost a computed part-select write. The sign-off run of
+``a1cdc65`` caught 29 of 30 (96.7%) and 18 of 20 (90%) with the extra
+bench. The twelve runs alone catch 28 of 30, because only
+``owed_saturation`` catches bit 5 of the FIC count's saturation compare
+stuck at 0. The three survivors change nothing at the ports:
 
 - The open-block update stuck on (``open_block`` takes the block of the
   item in stage 2 in every cycle). ``open_block`` is read only when a job
@@ -882,8 +875,8 @@ What was run
 - The bench was never run with cases sized for NUM_ACS = 2 or 8.
 - ``owed_saturation`` ran in ``make case-sim`` on the RTL of ``ecc6e1b``
   (3.4 s), on the copy with the stuck compare and on release 1.1, and the
-  model self-check passed on it. It has not yet run in the sign-off
-  command.
+  model self-check passed on it. The sign-off run of ``a1cdc65`` ran it in
+  coverage and mutants.
 
 Limits
 ------

@@ -61,10 +61,18 @@ same, no placement buffers            sign-off     +0.621   0.000    +0.040   n/
 same, read clocks after the tree      sign-off     +0.431   0.000    +0.033   n/a        0     551,430
 same, gate copies for clock slew      sign-off     +0.616   0.000    +0.038   n/a        n/a   552,773
 release 1.1, ``make release``         sign-off     +0.616   0.000    +0.038   n/a        0     552,773
+``owed-counts``, free placement       global route n/a      n/a      n/a      91 edges   n/a   n/a
+same, lane region over the slot       final        -0.135   -0.260   +0.101   n/a        n/a   n/a
+same, sized region, tree repair       sign-off     +0.435   0.000    +0.043   n/a        0     574,606
+same, repair on global routes         sign-off     +0.438   0.000    +0.048   n/a        0     550,998
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 The ``power-recovery`` rows are runs of the flow in work trees on eight
 threads, judged by the sign-off command (``power-recovery.rst``). The
+``owed-counts`` rows are runs of the flow in the main tree on eight
+threads (``owed-counts.rst``). The first stopped at global route, the
+second gives the flow's final report at ss and ff, and the last two the
+sign-off's figures, the last from ``make signoff``. The
 first and last judged only some checks, and their overflow was not kept.
 WNS and TNS are those of clk_core, the clock with the least slack. In the
 ``eco-electrical``, ``first-signoff``, ``misses-closed``,
@@ -164,6 +172,10 @@ Records:
 - ``power-recovery.rst``: the workload's power of release 1.0 and 1.1 by
   kind and by unit, the changes of release 1.1 with their causes,
   estimates and sign-off figures, and what was tried and not taken.
+- ``owed-counts.rst``: the owed counts, the diagnostic read at a core
+  reset, the synchronous clears and the macro read capture check, the bench
+  cases that fail on release 1.1, the placements and repairs that the new
+  RTL needed, and the bin density left open.
 - ``bench-history.rst``: the testbench's run time and instruction count as
   its cases were added, and the coverage and mutant figures over time.
 - ``rtl-freeze.rst``: the RTL freeze and the outline figures.
@@ -171,9 +183,8 @@ Records:
   compares with, written by ``signoff run signoff/cdec.toml --record``
   (with ``--only size,placement,routing,slack,electrical,bench,sdc,``
   ``exceptions,constrained,crossings,clocks,corners,parasitics,power``),
-  for release 1.1 on the layout of the release content in a work tree at
-  commit ``951b631`` with the documents of ``272df3b``. The release run compared its figures with it and
-  passed.
+  for the layout of ``117f4e8``, in the main tree. The sign-off run of
+  ``a1cdc65`` compared its figures with it and passed.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 - ``worst-paths.rst``: the worst setup and hold path of each path class on
   the final layout of the release run, taken by ``make worst-paths``, with the
@@ -181,8 +192,7 @@ Records:
   capture paths.
 
 ``placed.png`` and ``routed.png`` are the placed and the final block of
-release 1.1, drawn in the clone of its release run (``374168c``) by ``make
-picture`` and ``make picture-routed``.
+``117f4e8``, drawn by ``make picture`` and ``make picture-routed``.
 
 Stage times
 -----------

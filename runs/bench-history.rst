@@ -114,3 +114,9 @@ Coverage and mutants
   whole.
 - The whole-frame stall was not run through coverage and mutants at its own
   commit, only in the whole run of ``4914728``.
+- The owed counts and the diagnostic read of ``a1cdc65`` brought four
+  cases that run as the sign-off's extra bench. Its run summed 36.5 s for
+  the twelve runs, and read 99.1% of lines and 98.5% of branches and 29 of
+  30 and 18 of 20 mutants with the extra bench. Without ``owed_saturation``
+  the draw's mutant of the FIC count's saturation compare survived (28 of
+  30 in the run before it).

@@ -79,86 +79,53 @@ up in it: +1.220 ns at ``u_viterbi.u_acs.bank_b[30][7]`` from
 ``u_viterbi.read_a[1]``, +0.632 ns at ``u_demapper_b.q_ip_lo_5[14]`` and
 +1.741 ns at ``u_viterbi.u_traceback.read_step[6]``.
 
-Release 1.1
------------
+Current layout
+--------------
 
-The tables below this section are those of release 1.0. The release run of
-1.1 (``make release`` in a clean clone of commit ``374168c``, final DEF
-SHA-256 ``4cdee1ebdaf6374e...``) wrote its own with the same target, and
-these are the slacks of every class in ns at ss (setup) and ff (hold), as
-``make worst-paths`` printed them. The worst setup path is now inside the
-demapper (+0.616 ns), and the ACS recursion keeps +1.837 ns.
+The tables below this section are those of release 1.0. On the layout of
+``117f4e8`` (``owed-counts.rst``, final DEF SHA-256 ``1de60f20903aec51...``)
+``make worst-paths`` after the sign-off run gave these slacks of every
+class in ns, setup at ss and hold at ff. The worst setup path is a lane B
+capture at the falling edge (+0.438 ns), the worst in ``clk_core`` runs
+from the carrier store into a demapper (+0.619 ns), and the ACS recursion
+keeps +1.537 ns. Release 1.1 read +0.616, +0.616 and +1.837 ns there.
 
 .. code-block:: text
 
-   class                                          check  slack
-   every path                                     setup  0.616
-   clk_core, every path                           setup  0.616
-   carrier store, macro to edge register          setup  1.825
-   carrier store, edge register across the block  setup  7.668
-   carrier store, register to demappers           setup  0.627
-   carrier store, macro inputs                    setup  5.564
-   deinterleaver banks, macro to edge register    setup  2.673
-   deinterleaver banks, edge register onward      setup  8.146
-   deinterleaver banks, macro inputs              setup  6.641
-   survivor store, macro to edge register         setup  3.523
-   survivor store, edge register onward           setup  6.250
-   survivor store, macro inputs                   setup  6.707
-   ACS recursion                                  setup  1.837
-   ACS metric registers, every start              setup  1.588
-   traceback                                      setup  1.516
-   clk_core to clk_cfg                            setup  4.263
-   clk_cfg to clk_core                            setup  2.739
-   output stream inputs                           setup  0.674
-   output stream outputs                          setup  5.086
-   AXI4-Lite inputs                               setup  6.312
-   AXI4-Lite outputs                              setup  9.789
-   lane A capture, rising edge                    setup  0.738
-   lane A capture, falling edge                   setup  0.720
-   lane A half cycle, fall to rise                setup  7.806
-   lane A half cycle, rise to fall                setup  10.720
-   lane A FIFO, clk_fa to clk_core                setup  5.489
-   lane A FIFO, clk_core to clk_fa                setup  10.532
-   lane B capture, rising edge                    setup  0.662
-   lane B capture, falling edge                   setup  0.636
-   lane B half cycle, fall to rise                setup  7.712
-   lane B half cycle, rise to fall                setup  11.052
-   lane B FIFO, clk_fb to clk_core                setup  5.838
-   lane B FIFO, clk_core to clk_fb                setup  10.220
-   class                                          check  slack
-   every path                                     hold   0.093
-   clk_core, every path                           hold   0.104
-   carrier store, macro to edge register          hold   6.522
-   carrier store, edge register across the block  hold   0.252
-   carrier store, register to demappers           hold   0.108
-   carrier store, macro inputs                    hold   0.122
-   deinterleaver banks, macro to edge register    hold   6.583
-   deinterleaver banks, edge register onward      hold   0.258
-   deinterleaver banks, macro inputs              hold   0.275
-   survivor store, macro to edge register         hold   6.588
-   survivor store, edge register onward           hold   0.766
-   survivor store, macro inputs                   hold   0.247
-   ACS recursion                                  hold   0.189
-   ACS metric registers, every start              hold   0.189
-   traceback                                      hold   0.241
-   clk_core to clk_cfg                            hold   0.229
-   clk_cfg to clk_core                            hold   0.193
-   output stream inputs                           hold   0.173
-   output stream outputs                          hold   0.268
-   AXI4-Lite inputs                               hold   0.093
-   AXI4-Lite outputs                              hold   0.405
-   lane A capture, rising edge                    hold   1.513
-   lane A capture, falling edge                   hold   1.427
-   lane A half cycle, fall to rise                hold   12.530
-   lane A half cycle, rise to fall                hold   12.250
-   lane A FIFO, clk_fa to clk_core                hold   none
-   lane A FIFO, clk_core to clk_fa                hold   none
-   lane B capture, rising edge                    hold   1.534
-   lane B capture, falling edge                   hold   1.451
-   lane B half cycle, fall to rise                hold   12.469
-   lane B half cycle, rise to fall                hold   12.156
-   lane B FIFO, clk_fb to clk_core                hold   none
-   lane B FIFO, clk_core to clk_fb                hold   none
+   class                                            setup    hold
+   every path                                       0.438   0.085
+   clk_core, every path                             0.619   0.085
+   carrier store, macro to edge register            2.990   6.572
+   carrier store, edge register across the block    6.980   0.232
+   carrier store, register to demappers             0.619   0.142
+   carrier store, macro inputs                      5.876   0.237
+   deinterleaver banks, macro to edge register      3.042   6.567
+   deinterleaver banks, edge register onward        8.109   0.248
+   deinterleaver banks, macro inputs                7.071   0.245
+   survivor store, macro to edge register           3.635   6.563
+   survivor store, edge register onward             7.185   0.542
+   survivor store, macro inputs                     7.151   0.157
+   ACS recursion                                    1.537   0.173
+   ACS metric registers, every start                1.298   0.173
+   traceback                                        0.942   0.216
+   clk_core to clk_cfg                              5.044   0.426
+   clk_cfg to clk_core                              1.588   0.186
+   output stream inputs                             0.696   0.228
+   output stream outputs                            4.707   0.257
+   AXI4-Lite inputs                                 5.595   0.104
+   AXI4-Lite outputs                                9.367   0.437
+   lane A capture, rising edge                      0.489   1.610
+   lane A capture, falling edge                     0.515   1.489
+   lane A half cycle, fall to rise                  7.811  12.490
+   lane A half cycle, rise to fall                 10.575  12.297
+   lane A FIFO, clk_fa to clk_core                  5.433    none
+   lane A FIFO, clk_core to clk_fa                  9.954    none
+   lane B capture, rising edge                      0.454   1.549
+   lane B capture, falling edge                     0.438   1.488
+   lane B half cycle, fall to rise                  7.413  12.503
+   lane B half cycle, rise to fall                 10.817  12.235
+   lane B FIFO, clk_fb to clk_core                  5.224    none
+   lane B FIFO, clk_core to clk_fb                  8.177    none
 
 Paths by class
 --------------

@@ -62,8 +62,9 @@ block.
 
 The macro has a typical-corner view only, so its timing figures are estimates.
 Its Liberty has no arc for the read data going undefined after the rising
-edge, so the layout must clock each read register no later than the macro's
-own clock pin, and the clock report checks it.
+edge, so the layout must clock each read register early enough that its
+hold window ends before the macro's own clock pin sees the edge, and the
+clock report checks it.
 
 cdec_clock_gate
 ---------------
