@@ -280,7 +280,10 @@ design when their tests were first run.
        reset reaches the core through a synchronizer, blocks the read side
        before a disturbed pointer can reach its comparison, and the read
        pointer is then cleared synchronously. Flops that the other of
-       ``clk_core`` and ``clk_cfg`` samples clear synchronously as well.
+       ``clk_core`` and ``clk_cfg`` samples clear synchronously as well,
+       ``frame_sync``, ``SYMBOL_CYCLES`` and the copy of the lanes' usable
+       flags for ``STATUS[2:1]`` among them (architecture, "Resets"). The
+       diagnostic acknowledge is not cleared by the core reset at all.
      - resets (``rst_fa_n`` and ``rst_fb_n`` each alone in mid-burst while
        the other lane runs on, and ``rst_fb_n`` just before a burst) and
        lane_faults, both passed. A zero-delay run cannot show
