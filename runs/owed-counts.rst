@@ -131,6 +131,11 @@ that tried to lower it were judged at placement and not taken:
 - a placement density of 0.45 in place of 0.5 (HPWL 2.00 m, setup
   -3.40 ns).
 
+Global placement that ends at 7% overflow in place of 10% (HPWL 1.75 m,
+densest bin 62% at placement) was run to the end in a work tree. Its
+final layout had a bin at 75.9%, clk_core insertion of 3.510 ns and skew
+of 0.740 ns, and it was not taken.
+
 A lane region as high as the lanes fill at a density of 0.4, in place of
 0.5, kept the placement's bins under 61%, but in its final layout a read
 register of ``u_deinterleaver.g_bank[1]`` was pushed 290 um from its macro
