@@ -3,7 +3,7 @@ ROUTE := $(FLOW)/route
 FINISH := $(FLOW)/finish
 ECO := $(FLOW)/eco
 VIEWS := $(FLOW)/views
-BACKEND_SCRIPTS := flow/corners.tcl flow/test_controls.tcl $(LAYOUT_HOOKS) constraints/cdec_func.sdc
+BACKEND_SCRIPTS := flow/corners.tcl flow/density.tcl flow/test_controls.tcl $(LAYOUT_HOOKS) constraints/cdec_func.sdc
 
 # The clock tree starts from the stitched scan chains where that stage is
 # part of the flow, else from the placement.

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/density.tcl
 
 # STAGE INPUT
 read_layout $::env(CTS_INPUT)
@@ -402,6 +403,12 @@ if {[worst_slack -max] < 0} {
 repair_missed_hold 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# LOCAL DENSITY
+# The gate copies, the tree and the repairs took the densest bin from 65%
+# to 74% on one layout. The bins are brought to 64% here, which leaves room
+# for the cells that routing and the shift-mode repairs add.
+relieve_dense_bins 64 6 $reports/density.txt
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/density.tcl
 
 # STAGE INPUT
 set ::clock_tree_built 1
@@ -44,6 +45,11 @@ repair_setup_on_failing_paths -setup_margin 0.4
 repair_missed_hold 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# The repairs add cells beside the nets they mend, about five points in the
+# densest bins, so the bins are brought under 65% again before the moved
+# cells' nets are routed.
+relieve_dense_bins 65 6 $reports/density.txt
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # ANTENNAS
