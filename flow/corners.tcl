@@ -68,3 +68,53 @@ proc write_timing_summary {file title {corners {ss_100C_1v60 ff_n40C_1v95}}} {
   }
   close $channel
 }
+
+# CLOCK CELLS
+# The cells between the clock ports and the clock pins of registers and
+# macros: muxes, tree buffers and inverters, clock gates and their copies,
+# and the delay buffers in front of the macros' read clock pins. The repairs
+# on routed wires legalize around the cells they add and move the cells
+# beside them; one such pass took a clock gate copy 52 um, and the read
+# clock of the macro it drives 0.12 ns later. hold_clock_cells FIRM keeps
+# the clock cells in place for such a pass, and PLACED lets them go again.
+proc clock_cells {} {
+  set block [ord::get_db_block]
+  set seen [dict create]
+  set cells {}
+  set nets {}
+  foreach port {clk_core clk_cfg clk_fa clk_fb clk_scan} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {__(s?e?df|e?dlx)} [$master getName]]} continue
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+proc hold_clock_cells {status} {
+  set count 0
+  foreach inst [clock_cells] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus $status
+      incr count
+    }
+  }
+  puts "clock cells: $count set $status"
+}

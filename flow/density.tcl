@@ -9,7 +9,8 @@
 #
 # relieve_dense_bins moves cells out of each bin over the limit into its
 # emptiest neighbour, choosing the cells that lie nearest the shared edge so
-# that each moves only as far as it must, and legalizes after each round.
+# that each moves only as far as it must, and legalizes them after each
+# round with every other cell held.
 # Registers, clock cells, cells on clock or port nets, tie cells and cells
 # that are not to be touched stay where they are, so the clock tree, the
 # lane capture paths and the held delays are not changed.
@@ -151,7 +152,7 @@ proc density::relieve_round {limit gap channel} {
       lappend over [list $key [percent $bin]]
     }
   }
-  set moved 0
+  set moved {}
   set longest 0.0
   foreach item [lsort -real -decreasing -index 1 $over] {
     set key [lindex $item 0]
@@ -201,7 +202,7 @@ proc density::relieve_round {limit gap channel} {
         dict set bins $key used [expr {[dict get $bins $key used] - $area}]
         dict set bins $other used [expr {[dict get $bins $other used] + $area}]
         set longest [expr {max($longest, $distance)}]
-        incr moved
+        lappend moved $inst
       }
     }
     if {$excess > 0} {
@@ -211,6 +212,27 @@ proc density::relieve_round {limit gap channel} {
   return [list [llength $over] $moved $longest]
 }
 
+# Every other cell is locked while the moved cells are legalized, so that
+# only they move: the legalizer otherwise shifts the cells they land on,
+# clock cells among them.
+proc density::legalize_only {moved} {
+  set free [dict create]
+  foreach inst $moved {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Rounds of moves and legalization until no bin is over the limit or the
 # rounds run out. The report lists each round and the densest bins left.
 proc relieve_dense_bins {limit rounds report} {
@@ -218,9 +240,9 @@ proc relieve_dense_bins {limit rounds report} {
   puts $channel [format "LOCAL DENSITY RELIEF (limit %.1f%% of each 50 um bin's room)" $limit]
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [density::relieve_round $limit [expr {2.0 * ($round + 1)}] $channel] over moved longest
-    puts $channel [format "round %d: %d bin(s) over the limit, %d cell(s) moved, longest move %.1f um" $round $over $moved $longest]
-    if {!$moved} break
-    detailed_placement
+    puts $channel [format "round %d: %d bin(s) over the limit, %d cell(s) moved, longest move %.1f um" $round $over [llength $moved] $longest]
+    if {![llength $moved]} break
+    density::legalize_only $moved
   }
   set densities {}
   dict for {key bin} [density::measure] {

@@ -24,7 +24,9 @@ set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 # stays out until the last hold pass.
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+hold_clock_cells FIRM
 repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.min.calibre $route_args
+hold_clock_cells PLACED
 
 # RESULTS
 write_db build/flow/eco/hold.odb

@@ -19,7 +19,9 @@ set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 # path from +0.162 to +0.035 ns, and sign-off's extraction reads such paths
 # about 0.06 ns tighter still.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+hold_clock_cells FIRM
 repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.min.calibre $route_args
+hold_clock_cells PLACED
 
 # DECAP AND FILL
 fill_rows

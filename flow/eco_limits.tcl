@@ -18,9 +18,11 @@ set route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 # its slew with 2.4 ns of functional setup. Capacitance keeps a margin too,
 # since an SRAM output of 117 um read 27.75 fF in sign-off against its limit
 # of 27.56 fF, over what this extraction gave.
+hold_clock_cells FIRM
 with_test_controls_free {
   repair_routed_limits 10 10 $rc_rules_dir/rules.openrcx.sky130A.max.calibre $route_args
 }
+hold_clock_cells PLACED
 write_db build/flow/eco/limits.odb
 
 # NET BY NET

@@ -46,6 +46,10 @@ repair_missed_hold 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
+# The clock cells stay where this legalization left them, with the read
+# clock buffers off the macros, through the rest of the stage.
+hold_clock_cells FIRM
+
 # The repairs add cells beside the nets they mend, about five points in the
 # densest bins, so the bins are brought under 65% again before the moved
 # cells' nets are routed.
@@ -72,6 +76,7 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 with_test_controls_free {
   repair_routed_hold_and_design 0.1 $rc_rules_dir/rules.openrcx.sky130A.max.calibre $route_args
 }
+hold_clock_cells PLACED
 
 # DECAP AND FILL
 fill_rows
