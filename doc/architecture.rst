@@ -892,7 +892,15 @@ route then had more nets than tracks across the row (runs/owed-counts.rst).
 - The combiner's staging writes (about 45 bits) cross the middle with
   pipeline registers.
 - No 50 um bin exceeds about 70% density, either at placement or in the
-  final layout.
+  final layout. The cells that come after placement land beside their
+  loads (clock-gate copies and leaf buffers among their registers, repair
+  buffers on their nets) and add up to ten points to the densest bins, so
+  the clock tree stage takes every bin down to 64% and the routing stage,
+  after its repairs, to 65%. Each moves the data cells nearest the edge
+  into the emptiest neighbour; registers, clock cells and cells on port
+  nets stay.
+- The clock cells stay in place through the repairs on routed wires,
+  which otherwise push them aside to legalize their own cells.
 
 Outline
 ~~~~~~~
@@ -922,14 +930,15 @@ With all three channels at 60 um the grid would allow a core of 2,913.2 x
 smallest outline that the grid allows, but its central channel does not
 route.
 
-The 45% target applies to the final layout. Its cells, taps included and
-fill and decap left out, cover 596,148 um2, so the floorplan check on the
-final DEF reports 45.4% and a densest 50 um bin of 65.6%. The stitched
-placement covers 547,603 um2 (41.7%), and the clock trees, the capture
-delay cells, the clock-gate copies and the repairs after it add about 9%.
-A core of exactly 45% for the final cells would be 0.5961 / 0.45 + 3.030 =
-4.354 mm2, within 0.3% of the grid's outline, so we keep the grid's
-outline. At RTL freeze the outline was the grid with 60 um outer channels,
+The 45% target applies to the final layout. In the layout signed off at
+``31ee4b0`` its cells, taps included and fill and decap left out, cover
+574,217 um2, so the floorplan check on the final DEF reports 43.8% and a
+densest 50 um bin of 67.3%. The stitched placement covers 520,906 um2
+(39.7%, densest bin 65.0%), and the clock trees, the capture delay cells,
+the clock-gate copies and the repairs after it add about 10%. A core of
+exactly 45% for the final cells would be 0.5742 / 0.45 + 3.030 =
+4.306 mm2, 0.8% under the grid's outline, whose width the macro grid
+fixes, so we keep the grid's outline. At RTL freeze the outline was the grid with 60 um outer channels,
 set from the stitched placement at 45.5%, and its final layout stood at
 49.6% (runs/floorplan-channels.rst).
 

@@ -122,12 +122,14 @@ Findings
      - Channels of 80 um, 10 um halos, macros on the core edge, logic
        spread into the channels beside its macros, a 70% ceiling on local
        density, and the outline set from the measured area. The grid's core
-       of 4.342 mm2 gives 45.4% for the cells of the final layout.
+       of 4.342 mm2 gives 43.8% for the cells of the final layout. The tree
+       and routing stages move cells out of any 50 um bin over 64% and 65%.
      - the global routes of the 80 um floorplan (free tracks on every gcell
        edge, runs/floorplan-channels.rst), the floorplan check on the
-       stitched placement in CI (41.7%, densest bin 54.2%) and on the final
-       DEF in sign-off (45.4%, densest bin 65.6%), all passed, and detailed
-       routing with no router violation in sign-off. The read data pins
+       stitched placement in CI (39.7%, densest bin 65.0%) and on the final
+       DEF after the sign-off of 31ee4b0 (43.8%, densest bin 67.3%), all
+       passed, and detailed routing with no router violation in sign-off.
+       The read data pins
        of the outer macro rows face the middle channels, where their
        registers sit, and their loads pass sign-off
        (runs/misses-closed.rst).

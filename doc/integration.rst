@@ -158,7 +158,7 @@ folder.
 only the folder and the kit's libraries, links ``cdec.v``, and reads each
 corner's SPEF and each mode's SDC in a session of its own. It fails on a
 missing file, a command error or any warning, such as a constraint that
-matches nothing, and it judges no slack. On the layout of ``117f4e8``
+matches nothing, and it judges no slack. On the layout of ``31ee4b0``
 (``runs/owed-counts.rst``) it gave these worst slacks in ns, beside those of
 the sign-off run on the same layout.
 
@@ -174,46 +174,46 @@ the sign-off run on the same layout.
      - sign-off hold
    * - func
      - ss_100C_1v60
-     - +0.438
-     - +0.438
+     - +0.434
+     - +0.434
      - +0.384
      - +0.384
    * - func
      - tt_025C_1v80
-     - +1.058
-     - +1.058
+     - +1.052
+     - +1.052
      - +0.184
      - +0.184
    * - func
      - ff_n40C_1v95
-     - +1.178
-     - +1.178
-     - +0.085
-     - +0.085
+     - +1.174
+     - +1.174
+     - +0.102
+     - +0.102
    * - shift
      - ss_100C_1v60
-     - +5.670
-     - +5.670
-     - +0.468
-     - +0.468
+     - +5.656
+     - +5.656
+     - +0.328
+     - +0.328
    * - shift
      - tt_025C_1v80
-     - +7.592
-     - +7.622
-     - +0.138
-     - +0.138
+     - +7.587
+     - +7.581
+     - +0.110
+     - +0.110
    * - shift
      - ff_n40C_1v95
-     - +8.276
-     - +8.296
-     - +0.048
-     - +0.048
+     - +8.268
+     - +8.268
+     - +0.038
+     - +0.038
 
 At ss the figures are the sign-off's. At tt and ff the folder's SDC still
 counts every port budget from the reference register chosen at ss, where
-sign-off chooses one at each corner, so port paths read up to 0.03 ns less
-slack. The shift setup at tt and ff (+7.592 against +7.622 ns, +8.276
-against +8.296 ns) is such a port path.
+sign-off chooses one at each corner, so port paths may read up to 0.03 ns
+more or less slack. On this layout only the shift setup at tt differs
+(+7.587 against +7.581 ns).
 
 Capture-skew report
 -------------------

@@ -736,7 +736,7 @@ run               commit       wrong expectation                             fai
 Coverage and mutants
 --------------------
 
-In the sign-off run of ``a1cdc65`` the twelve runs and the extra bench
+In the sign-off runs of ``a1cdc65`` and ``31ee4b0`` the twelve runs and the extra bench
 reach 99.1% of the RTL's lines and 98.5% of its branches, with no
 exclusion, against bars of 90%. The twelve runs alone reach 99.1% and
 98.4%, the figures that bind at a release. The coverage report lists the
@@ -757,9 +757,9 @@ exclusion, against bars of 90%. The twelve runs alone reach 99.1% and
 The mutants check draws 30 mutants over all modules and 20 more in control
 logic, with bars of 85% and 70%, and simulates the RTL as Yosys reads it.
 The RTL places each depuncturer soft value by a compare per slot, because
-that reading lost a computed part-select write. The sign-off run of
-``a1cdc65`` caught 29 of 30 (96.7%) and 18 of 20 (90%) with the extra
-bench. The twelve runs alone catch 28 of 30, because only
+that reading lost a computed part-select write. The sign-off runs of
+``a1cdc65`` and ``31ee4b0`` caught 29 of 30 (96.7%) and 18 of 20 (90%)
+with the extra bench. The twelve runs alone catch 28 of 30, because only
 ``owed_saturation`` catches bit 5 of the FIC count's saturation compare
 stuck at 0. The three survivors change nothing at the ports:
 
@@ -875,8 +875,8 @@ What was run
 - The bench was never run with cases sized for NUM_ACS = 2 or 8.
 - ``owed_saturation`` ran in ``make case-sim`` on the RTL of ``ecc6e1b``
   (3.4 s), on the copy with the stuck compare and on release 1.1, and the
-  model self-check passed on it. The sign-off run of ``a1cdc65`` ran it in
-  coverage and mutants.
+  model self-check passed on it. The sign-off runs of ``a1cdc65`` and
+  ``31ee4b0`` ran it in coverage and mutants.
 
 Limits
 ------

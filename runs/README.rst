@@ -65,15 +65,18 @@ release 1.1, ``make release``         sign-off     +0.616   0.000    +0.038   n/
 same, lane region over the slot       final        -0.135   -0.260   +0.101   n/a        n/a   n/a
 same, sized region, tree repair       sign-off     +0.435   0.000    +0.043   n/a        0     574,606
 same, repair on global routes         sign-off     +0.438   0.000    +0.048   n/a        0     550,998
+same, density step                    sign-off     +0.454   0.000    +0.049   n/a        0     551,069
+same, clock cells held                sign-off     +0.434   0.000    +0.038   n/a        0     552,251
 ===================================== ============ ======== ======== ======== ========== ===== ==========
 
 The ``power-recovery`` rows are runs of the flow in work trees on eight
 threads, judged by the sign-off command (``power-recovery.rst``). The
-``owed-counts`` rows are runs of the flow in the main tree on eight
-threads (``owed-counts.rst``). The first stopped at global route, the
-second gives the flow's final report at ss and ff, and the last two the
-sign-off's figures, the last from ``make signoff``. The
 first and last judged only some checks, and their overflow was not kept.
+The ``owed-counts`` rows are runs of the flow in the main tree on eight
+threads (``owed-counts.rst``). The first stopped at global route, the
+second gives the flow's final report at ss and ff, and the last four the
+sign-off's figures, the last three from ``make signoff`` at ``a1cdc65``,
+``ccd88b7`` and ``31ee4b0``.
 WNS and TNS are those of clk_core, the clock with the least slack. In the
 ``eco-electrical``, ``first-signoff``, ``misses-closed``,
 ``final-signoff``, ``slew-eco`` and ``clean-signoff`` rows and the rows
@@ -183,8 +186,9 @@ Records:
   compares with, written by ``signoff run signoff/cdec.toml --record``
   (with ``--only size,placement,routing,slack,electrical,bench,sdc,``
   ``exceptions,constrained,crossings,clocks,corners,parasitics,power``),
-  for the layout of ``117f4e8``, in the main tree. The sign-off run of
-  ``a1cdc65`` compared its figures with it and passed.
+  for the layout of ``31ee4b0``, in the main tree, after that layout's
+  sign-off run, whose record check had passed against the figures of the
+  layout of ``117f4e8``.
 - ``num-acs.rst``: the cell counts at each value of ``NUM_ACS``.
 - ``worst-paths.rst``: the worst setup and hold path of each path class on
   the final layout of the release run, taken by ``make worst-paths``, with the

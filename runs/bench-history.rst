@@ -120,3 +120,6 @@ Coverage and mutants
   30 and 18 of 20 mutants with the extra bench. Without ``owed_saturation``
   the draw's mutant of the FIC count's saturation compare survived (28 of
   30 in the run before it).
+- The same bench in the sign-off run of ``31ee4b0``, where only the flow
+  had changed, summed 40.8 s for the twelve runs on the same machine, and
+  read the same coverage and mutant figures.

@@ -4,7 +4,8 @@ Owed counts, diagnostic read and macro read capture
 Four faults were found in release 1.1 (``374168c``). Three are in the RTL
 and one in the flow's check of the macros' read capture. Each RTL fault
 got a bench case that fails on release 1.1 and passes after the mend, and
-the block was laid out again once, from RTL to GDS.
+the block was laid out again from RTL to GDS, with the flow changes that
+its final layout needed for the plan's local density.
 
 RTL faults
 ----------
@@ -72,9 +73,9 @@ global routes and keeps 0.04 ns above it, because the margin fell by up to
 On release 1.1 rebuilt here the check failed at ff on six macros of the
 layout after the clock tree (worst -0.075 ns), before the routing step
 delays the pins, and passed on the final layout with +0.018 ns at ff and
-+0.311 ns at ss (``checks-bad-input.rst``). On this change's final layout
-11 clock buffers stand in front of the ten read clock pins, and the least
-margin is +0.028 ns at ff and +0.295 ns at ss, both at
++0.311 ns at ss (``checks-bad-input.rst``). On the final layout of
+``31ee4b0`` ten clock buffers stand in front of the ten read clock pins,
+and the least margin is +0.039 ns at ff and +0.315 ns at ss, both at
 ``u_carrier_store.g_iq_bank[0]``.
 
 Layout
@@ -98,32 +99,11 @@ area against the goal of 574,182. Sizing down afterwards recovered
 stage now repairs setup only where an end fails, and the routing stage
 repairs to 0.4 ns on global routes, which resized 29 cells.
 
-``make signoff`` at ``a1cdc65`` ended SIGNOFF PASS with 30 checks.
-Against the release run of 1.1:
-
-================================== ================ ================
-figure                             release 1.1      this change
-================================== ================ ================
-setup, worst (sign-off)            +0.616 ns        +0.438 ns
-hold, worst (sign-off)             +0.038 ns        +0.048 ns
-power, workload                    36.35 mW         35.83 mW
-placed cells                       43,536           43,205
-cell area                          552,773 um2      550,998 um2
-clk_core insertion / skew at ss    3.412 / 0.561 ns 3.262 / 0.576 ns
-lane insertion at ss               2.953 / 2.893 ns 2.773 / 2.678 ns
-lane capture skew, worst           +0.506 ns        +0.468 ns
-utilization, final                 43.8%            43.7%
-densest 50 um bin, final           68.6%            74.7%
-================================== ================ ================
-
-The worst setup path is now a lane B capture at the falling edge, and the
-worst in ``clk_core`` (+0.619 ns) runs from the carrier store into a
-demapper. Every project check after the sign-off passed except the
-floorplan check on the final DEF, whose densest 50 um bin holds 74.7% at
-(1270, 972) um, with three more bins at 70.5 to 72.2%, against the plan's
-70%. The bin held 65% at placement, and the clock gate copies and the
-clock and repair buffers of the later stages filled it. Three placements
-that tried to lower it were judged at placement and not taken:
+``make signoff`` at ``a1cdc65`` ended SIGNOFF PASS with 30 checks, and
+every project check after it passed but the floorplan check on the final
+DEF, whose densest 50 um bin held 74.7% at (1270, 972) um, with three
+more bins at 70.5 to 72.2%, against the plan's 70%. Three placements that
+tried to lower it were judged at placement and not taken:
 
 - the two channels between the macro rows capped at 50% during global
   placement (HPWL 2.04 m against 1.71 m, setup -2.36 ns),
@@ -141,3 +121,65 @@ A lane region as high as the lanes fill at a density of 0.4, in place of
 register of ``u_deinterleaver.g_bank[1]`` was pushed 290 um from its macro
 by the shift-mode hold repair, which left setup at -2.117 ns, and
 clk_core insertion reached 3.641 ns. It was not taken either.
+
+Local density
+-------------
+
+The bins of that layout were read cell by cell at each stage. The bin at
+(1270, 972) held 64.8% after placement and 73.5% after the clock tree:
+ten clock-gate copies (7.6 points) and three leaf inverters (1.8) had
+come to the demapper registers they clock. The bins of lane B's slot at
+(670, 172) and (420, 322) went from 51 to 70% with the lane clock's tree
+buffers. The bin at (720, 1022) gained 4.8 points of repair buffers in the
+routing stage, and the one at (2520, 272) 2.4 points of shift-mode hold
+buffers. Placement itself was not the cause, so the cells are moved after
+the stages that add them.
+
+``flow/density.tcl`` measures the bins on the floorplan check's grid and
+moves cells out of each bin over its limit into the emptiest neighbour
+that stays three points under it, taking the cells nearest the shared edge
+first, and legalizes only the moved cells, with every other cell held.
+Registers, clock cells, tie cells, held cells and cells on clock or port
+nets are not moved. The clock tree stage runs it at 64% and the routing
+stage, after its repairs on global routes, at 65%. On the tree stage's
+database it moved 223 cells in the first round, 24 um at most, and left
+the densest bin at 64.7%.
+
+The first whole run with it (``ccd88b7``) ended SIGNOFF PASS with 30
+checks and a densest final bin of 66.8%, but clk_core skew at ss was
+0.698 ns against the limit of 0.70 ns. The shift-mode hold repair had
+legalized its new cells by pushing the cells around them, and took
+``clock_gate_copy_707`` 52 um and its three read clock buffers up to
+15 um, so the read clock of ``u_deinterleaver.g_bank[3]`` came 0.116 ns
+later (3.378 ns) than in the layout of ``a1cdc65``. In ``31ee4b0`` the
+clock cells, found by walking from the clock ports to the register and
+macro clock pins, are held FIRM through the routing stage's repairs after
+its first legalization, the shift-mode hold passes and the functional
+limits repair. The slew repairs that size clock drivers run with them
+free.
+
+``make signoff`` on the layout of ``31ee4b0`` ended SIGNOFF PASS with 30
+checks, and every project check after it passed, the floorplan check on
+the final DEF among them. Against the release run of 1.1 and the sign-off
+of ``a1cdc65``:
+
+================================== ================ ================ ================
+figure                             release 1.1      ``a1cdc65``      ``31ee4b0``
+================================== ================ ================ ================
+setup, worst (sign-off)            +0.616 ns        +0.438 ns        +0.434 ns
+hold, worst (sign-off)             +0.038 ns        +0.048 ns        +0.038 ns
+power, workload                    36.35 mW         35.83 mW         35.86 mW
+placed cells                       43,536           43,205           43,348
+cell area                          552,773 um2      550,998 um2      552,251 um2
+clk_core insertion / skew at ss    3.412 / 0.561 ns 3.262 / 0.576 ns 3.158 / 0.486 ns
+lane insertion at ss               2.953 / 2.893 ns 2.773 / 2.678 ns 2.772 / 2.673 ns
+lane capture skew, worst           +0.506 ns        +0.468 ns        +0.471 ns
+macro read capture, ss / ff        +0.311 / +0.018  +0.295 / +0.028  +0.315 / +0.039
+utilization, final                 43.8%            43.7%            43.8%
+densest 50 um bin, final           68.6%            74.7%            67.3%
+================================== ================ ================ ================
+
+The release 1.1 read capture figures come from release 1.1 rebuilt on this
+machine. The worst setup path is a lane B capture at the falling edge, and
+the worst hold path a shift-mode path between two configuration
+registers at ff. The densest final bin is at (720, 472) um.

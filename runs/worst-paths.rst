@@ -83,49 +83,50 @@ Current layout
 --------------
 
 The tables below this section are those of release 1.0. On the layout of
-``117f4e8`` (``owed-counts.rst``, final DEF SHA-256 ``1de60f20903aec51...``)
+``31ee4b0`` (``owed-counts.rst``, final DEF SHA-256 ``4b7050950d6ff194...``)
 ``make worst-paths`` after the sign-off run gave these slacks of every
 class in ns, setup at ss and hold at ff. The worst setup path is a lane B
-capture at the falling edge (+0.438 ns), the worst in ``clk_core`` runs
-from the carrier store into a demapper (+0.619 ns), and the ACS recursion
-keeps +1.537 ns. Release 1.1 read +0.616, +0.616 and +1.837 ns there.
+capture at the falling edge (+0.434 ns), the worst in ``clk_core`` runs
+from the carrier store into a demapper (+0.689 ns), and the ACS recursion
+keeps +1.584 ns. Release 1.1 read +0.616,
++0.616 and +1.837 ns there.
 
 .. code-block:: text
 
    class                                            setup    hold
-   every path                                       0.438   0.085
-   clk_core, every path                             0.619   0.085
-   carrier store, macro to edge register            2.990   6.572
-   carrier store, edge register across the block    6.980   0.232
-   carrier store, register to demappers             0.619   0.142
-   carrier store, macro inputs                      5.876   0.237
-   deinterleaver banks, macro to edge register      3.042   6.567
-   deinterleaver banks, edge register onward        8.109   0.248
-   deinterleaver banks, macro inputs                7.071   0.245
-   survivor store, macro to edge register           3.635   6.563
-   survivor store, edge register onward             7.185   0.542
-   survivor store, macro inputs                     7.151   0.157
-   ACS recursion                                    1.537   0.173
-   ACS metric registers, every start                1.298   0.173
-   traceback                                        0.942   0.216
-   clk_core to clk_cfg                              5.044   0.426
-   clk_cfg to clk_core                              1.588   0.186
-   output stream inputs                             0.696   0.228
-   output stream outputs                            4.707   0.257
-   AXI4-Lite inputs                                 5.595   0.104
-   AXI4-Lite outputs                                9.367   0.437
-   lane A capture, rising edge                      0.489   1.610
-   lane A capture, falling edge                     0.515   1.489
-   lane A half cycle, fall to rise                  7.811  12.490
-   lane A half cycle, rise to fall                 10.575  12.297
-   lane A FIFO, clk_fa to clk_core                  5.433    none
-   lane A FIFO, clk_core to clk_fa                  9.954    none
-   lane B capture, rising edge                      0.454   1.549
-   lane B capture, falling edge                     0.438   1.488
-   lane B half cycle, fall to rise                  7.413  12.503
-   lane B half cycle, rise to fall                 10.817  12.235
-   lane B FIFO, clk_fb to clk_core                  5.224    none
-   lane B FIFO, clk_core to clk_fb                  8.177    none
+   every path                                       0.434   0.102
+   clk_core, every path                             0.689   0.102
+   carrier store, macro to edge register            2.956   6.581
+   carrier store, edge register across the block    6.918   0.245
+   carrier store, register to demappers             0.689   0.136
+   carrier store, macro inputs                      5.614   0.227
+   deinterleaver banks, macro to edge register      3.015   6.539
+   deinterleaver banks, edge register onward        8.034   0.246
+   deinterleaver banks, macro inputs                7.110   0.221
+   survivor store, macro to edge register           3.610   6.570
+   survivor store, edge register onward             7.112   0.554
+   survivor store, macro inputs                     7.224   0.148
+   ACS recursion                                    1.584   0.173
+   ACS metric registers, every start                1.364   0.173
+   traceback                                        0.963   0.217
+   clk_core to clk_cfg                              4.871   0.414
+   clk_cfg to clk_core                              1.359   0.176
+   output stream inputs                             0.782   0.243
+   output stream outputs                            4.703   0.247
+   AXI4-Lite inputs                                 5.508   0.104
+   AXI4-Lite outputs                                9.701   0.408
+   lane A capture, rising edge                      0.482   1.616
+   lane A capture, falling edge                     0.514   1.493
+   lane A half cycle, fall to rise                  7.814  12.491
+   lane A half cycle, rise to fall                 10.593  12.298
+   lane A FIFO, clk_fa to clk_core                  5.403    none
+   lane A FIFO, clk_core to clk_fa                  9.927    none
+   lane B capture, rising edge                      0.446   1.552
+   lane B capture, falling edge                     0.434   1.492
+   lane B half cycle, fall to rise                  7.396  12.503
+   lane B half cycle, rise to fall                 10.819  12.235
+   lane B FIFO, clk_fb to clk_core                  5.233    none
+   lane B FIFO, clk_core to clk_fb                  8.864    none
 
 Paths by class
 --------------
